@@ -1,0 +1,367 @@
+.. ==========================================================================
+.. specification.rst : Redshank-ED design specification
+.. ==========================================================================
+
+=================================
+Redshank-ED Design Specification
+=================================
+
+1. Design
+=========
+
+Redshank-ED is the level and linearity analyzer of a PAM4 error detector on
+ASAP7. Eight lane partitions (``redshank_lane``) each check 48 decided
+symbols per word clock against a self-seeded PRBS13Q or PRBS31Q reference,
+count symbol and bit errors, class eight ADC samples per word by the previous
+and current reference level, keep count, sum and sum of squares per class,
+and drive an error trigger back to the PHY. Classed samples cross to the core
+clock in a lane FIFO. The top (``redshank``) holds the AXI4-Lite port, the
+register bus to the lanes, an 8:1 lane select and a histogram engine of eight
+slots. Slot i bins sample i of every selected word into its own 1,024-bin,
+32-bit copy held in four 128x64 register-file macros. Firmware reads the
+summed copies and derives eye levels, ratio level mismatch and SNDR.
+
+Ports, buses and registers are specified in *Redshank-ED Ports and
+Registers*. This document gives the behaviour behind them.
+
+2. Clocks and modes
+===================
+
+2.1 Clocks
+----------
+
+The clocks are listed in the following table. SDC clock names equal the port
+names. A clock created on an inner pin has a name that begins with its
+source clock's name.
+
+=========== ========= ========== ===========================================
+Clock       Period    Frequency  Source
+=========== ========= ========== ===========================================
+core_clk    0.8889 ns 1.125 GHz  chip PLL
+axi_clk     1.7778 ns 562.5 MHz  chip PLL, rising edges aligned with core_clk
+rxclk_f     0.9035 ns 1.1068 GHz recovered word clock, 53.125 GBd
+rxclk_h     1.8070 ns 553.4 MHz  recovered word clock, 26.5625 GBd
+scan_clk    10.0 ns   100 MHz    tester, shift only
+=========== ========= ========== ===========================================
+
+core_clk and axi_clk are synchronous, so paths between them are timed as
+ordinary paths and carry no synchronizer. Each lane's rxclk_f and rxclk_h are
+asynchronous to the core clocks and to every other lane. Both keep running
+while the rate changes.
+
+2.2 Lane word clock
+-------------------
+
+A glitch-free mux in each lane selects rxclk_f or rxclk_h as the lane word
+clock. Each source has an enable that is set by two synchronizing flops and
+one falling-edge flop on its own clock, and gates its clock by an AND cell.
+The two gated clocks are merged by an OR cell. A source is enabled only after
+the other source's enable has been seen off, so no pulse at the mux output is
+shorter than the high phase of rxclk_f (451.75 ps). The enable flops have no
+reset. They settle from a known select within four cycles of their clock,
+so the word clock keeps running during rx_rst_n.
+
+The select of the mux is the applied rate (section 6.7). The word clock stops
+for at most three cycles of the old clock and three cycles of the new clock
+during a switch.
+
+2.3 Test clocks
+---------------
+
+A test clock mux stands at each clock root: rxclk_f, rxclk_h, the glitch-free
+mux output, core_clk and axi_clk in each lane, and core_clk and axi_clk at the
+top. ``test_mode`` = 1 selects scan_clk at every one of them.
+
+2.4 Modes
+---------
+
+The three signed-off modes are listed in the following table. func_106 is the
+main mode.
+
+========= ================================================== =====================================
+Mode      Case analysis                                      Clocks at registers
+========= ================================================== =====================================
+func_106  test_mode 0, scan_en 0, lane mux on rxclk_f        core_clk, axi_clk, rxclk_f
+func_53   test_mode 0, scan_en 0, lane mux on rxclk_h        core_clk, axi_clk, rxclk_h
+shift     test_mode 1, scan_en 1                             scan_clk
+========= ================================================== =====================================
+
+In func_106 rxclk_h still clocks the mux's own enable flops, and in func_53
+rxclk_f does.
+
+3. Resets
+=========
+
+3.1 Reset domains
+-----------------
+
+The three resets and their effects are given in the following table. Each is
+asserted asynchronously and released through a reset synchronizer in every
+clock domain that it clears. All other registers, except the mux enables,
+take a synchronous reset from a synchronizer output. The synchronizers are
+held inactive while ``test_mode`` = 1.
+
+=========== ============ ====================================================
+Reset       Minimum      Effect when asserted alone
+=========== ============ ====================================================
+rx_rst_n_k  40 ns        Lane k's receive side returns to its reset state:
+                         controls (RATE 0, PRBS13Q, trigger off), checker
+                         unlocked, counters, statistics and snapshot
+                         registers 0, trigger low. The lane FIFO is flushed
+                         on both sides. CTRL reads 0. A command in progress
+                         is cancelled. The applied rate returns to 0 once any
+                         switch in progress has completed.
+core_rst_n  24 ns        The histogram engine stops (RUNNING, CLEARING, DONE,
+                         SAT and HIST_COUNT 0), its lane and run length
+                         copies return to 0, and the lane select tree is
+                         emptied. Every lane FIFO is flushed on both sides.
+                         The histogram contents are not cleared. Accesses to
+                         the core domain get SLVERR (interface section 5.3).
+axi_rst_n   24 ns        The AXI port, the top registers (HIST_LANE,
+                         HIST_WORDS), the register bus and each lane's
+                         axi_clk registers return to their reset state. The
+                         receive sides and the histogram engine keep running
+                         with the controls and run values that they loaded.
+=========== ============ ====================================================
+
+Each minimum covers the longest rate-switch gap, a switch back to the reset
+rate, the handshakes that cross to the other domains, and two cycles of the
+slowest clock that the reset clears (rxclk_h, 1.807 ns). The rx_rst_n figure
+is 2 x (3 x 0.9035 + 3 x 1.807) + 4 x 1.807 + margin, rounded up to 40 ns.
+The core_rst_n and axi_rst_n figures cover one switch gap (8.13 ns), three
+word clocks for the synchronizer in the receive domain (5.42 ns), and two
+cycles of rxclk_h (3.61 ns), rounded up to 24 ns.
+
+At power-up all resets are asserted together with the clocks running.
+
+3.2 Lane FIFO resets
+--------------------
+
+The lane FIFO is flushed by either rx_rst_n or core_rst_n. Each side of the
+FIFO stays in reset until it has seen the other side's reset through a
+synchronized flag, so neither side runs while the other still holds stale
+pointers. ``smp_valid`` is low while either side is in reset.
+
+3.3 Handshakes across resets
+----------------------------
+
+Every request and acknowledge pair between the lane's axi_clk and word
+clock domains is re-aligned when either side is reset, so that a reset of
+one side alone never makes the other side see a request that was not made.
+A control load or command that was in progress is cancelled, and its busy
+flag clears.
+
+4. Reference pattern
+====================
+
+4.1 Bit stream and symbols
+--------------------------
+
+The reference is a PRBS bit stream b(0), b(1), ... mapped to symbols in
+pairs. Reference symbol j of the stream is formed from b(2j) as the most
+significant bit and b(2j+1) as the least, and the pair is mapped to a level
+by the Gray code 00 to 0, 01 to 1, 11 to 2 and 10 to 3. Word w carries stream
+bits b(96w) to b(96w+95), so its symbol j uses b(96w+2j) and b(96w+2j+1).
+
+The two patterns are given in the following table.
+
+========= =================================== =========================================
+Pattern   Polynomial                          Recurrence
+========= =================================== =========================================
+PRBS13Q   x^13 + x^12 + x^2 + x + 1            b(n) = b(n-1) ^ b(n-2) ^ b(n-12) ^ b(n-13)
+PRBS31Q   x^31 + x^28 + 1                      b(n) = b(n-28) ^ b(n-31)
+========= =================================== =========================================
+
+4.2 Self-seeding
+----------------
+
+A seed word is converted back into 96 stream bits by the inverse Gray map.
+The last 13 bits (PRBS13Q) or 31 bits (PRBS31Q) of the word are the state,
+and the reference of every following word continues the recurrence from
+them. One error-free word therefore determines the pattern.
+
+5. Lane pipeline
+================
+
+The lane registers each word at its PHY inputs (the capture stage), compares
+it with the reference, counts, and then drives the trigger and accumulates the
+statistics. The reference for a word is computed one word ahead. PHY inputs
+pass hold delay cells inside the lane before the capture flops, because the
+PHY budgets refer to the lane's clock pin and the data may change at that
+pin's clock edge.
+
+6. Lane functions
+=================
+
+6.1 Symbol errors
+-----------------
+
+For each symbol the received level d is compared with the reference level r.
+The eyes are numbered 0 (between levels 0 and 1), 1 (between 1 and 2) and
+2 (between 2 and 3). The per-word figures are given in the following table.
+
+============== ==============================================================
+Figure         Count per word
+============== ==============================================================
+symbol errors  symbols with d different from r
+eye k errors   symbols with min(d, r) <= k < max(d, r)
+bit errors     sum over symbols of the ones in gray(d) XOR gray(r)
+============== ==============================================================
+
+A symbol error two levels off counts in two eyes and, under the Gray code,
+as one or two bit errors.
+
+6.2 Lock
+--------
+
+The checker works on words. Its states are SEARCH, VERIFY and LOCKED.
+
+- SEARCH: the next word is taken as the seed, and the checker enters VERIFY.
+- VERIFY: the four words that follow the seed are compared. If all four
+  have no symbol error, the checker is LOCKED from the fifth word after the
+  seed. At the first word with an error it returns to SEARCH, and a later
+  word becomes the new seed.
+- LOCKED: a word with 8 or more symbol errors is a bad word. After four
+  bad words in a row the checker returns to SEARCH and RELOCKS increments.
+
+A change of the applied pattern or the applied rate, and rx_rst_n, return
+the checker to SEARCH without a RELOCKS increment. Only LOCKED words are
+counted, accumulated, sent to the FIFO and able to fire the trigger. The
+four bad words that end a lock are counted.
+
+6.3 Counters
+------------
+
+Each LOCKED word adds 1 to WORDS, 48 to SYMBOLS and its figures of section
+6.1 to SYM_ERR, EYE0_ERR, EYE1_ERR, EYE2_ERR and BIT_ERR. RELOCKS counts
+losses of lock. The counters are 48 bits wide (RELOCKS 32), so none wraps
+within the longest measurement window of 2^32 words (3.9 s at 53.125 GBd).
+Firmware clears or reads them at least once per window.
+
+6.4 Trigger
+-----------
+
+When TRIG_EN = 1, ``err_trigger`` is high for one word clock for each LOCKED
+word whose symbol errors are at least TRIG_LEVEL (at least 1 where
+TRIG_LEVEL is 0). The trigger flop drives the pin through its port buffer.
+The latency from the word's arrival at the pins to the trigger at the pin is
+at most five word clocks.
+
+6.5 Level statistics
+--------------------
+
+Sample i of a LOCKED word belongs to class c = 4 x p + q, where p is the
+reference level of symbol 6i-1 (symbol 47 of the previous word for i = 0)
+and q that of symbol 6i. Each LOCKED word adds, for each of its eight
+samples, 1 to COUNT[c], the code to SUM[c] and the square of the code to
+SQUARES[c]. Within the window of 2^32 words, COUNT reaches at most 2^35,
+SUM at most 63 x 2^35 and SQUARES at most 3,969 x 2^35, so the widths are 36,
+42 and 48 bits.
+
+6.6 Snapshot and clear
+----------------------
+
+A SNAPSHOT or CLEAR command acts at one word boundary on the receive side, so
+every counter and statistic that firmware reads belongs to the same set of
+words.
+
+6.7 Rate and controls
+---------------------
+
+RATE, PATTERN, TRIG_EN and TRIG_LEVEL are held on the receive side and
+cleared only by rx_rst_n. A CTRL write stores the value on the axi_clk side
+and starts a load, which carries it to the receive side by a request and
+acknowledge handshake. RATE_BUSY is high from the write until the load and
+any rate switch that it starts have completed. A switch is complete when the
+new enable is on and the old one is off, both seen back on the receive side.
+A CTRL write during a load or a switch is stored and loaded when the one in
+progress has completed, so the last value written is applied. The applied
+rate never changes while a switch is in progress, whatever reset is asserted,
+and is known after every reset.
+
+6.8 Sample FIFO
+---------------
+
+Each LOCKED word writes its eight entries (interface section 3) into an
+eight-word asynchronous FIFO with Gray-coded pointers. The read side pops one
+word in every core_clk cycle in which the FIFO is not empty and presents it
+on the sample bus. core_clk is faster than rxclk_f, so the FIFO never fills.
+
+7. Histogram engine
+===================
+
+7.1 Runs
+--------
+
+START copies HIST_LANE and HIST_WORDS into the engine, clears DONE and
+HIST_COUNT, and sets RUNNING. While RUNNING, each word from the lane select
+tree whose lane tag equals the run's lane is binned and adds 1 to HIST_COUNT.
+When HIST_COUNT reaches the run's length, RUNNING falls and DONE rises. A run
+of length 0 ends at once. STOP ends a run at once and sets DONE. START does
+not clear the histogram.
+
+A run bins at most 2^32 - 1 words, so no 32-bit copy can reach its limit
+within one run. Each slot still saturates its increment at 0xFFFFFFFF and sets
+its sticky SAT flag, which CLEAR resets.
+
+7.2 Lane select
+---------------
+
+The lane select is a registered binary tree along the lane row. Each lane's
+word enters a leaf register with a 3-bit tag equal to its lane number. The
+pairs (0,1), (2,3), (4,5), (6,7) merge first, then (0-3) and (4-7), and the
+root feeds the slots. The tree is steered by the run's lane. Words still in
+the tree after a change of lane carry the old tag and are not binned.
+
+7.3 Slots
+---------
+
+Slot i bins entry i of each binned word. The bin is the 10-bit entry. The
+bank is bin[9:8], the row bin[7:1] and bin[0] selects the 32-bit half of the
+64-bit row. The slot pipeline is as follows.
+
+- Edge E1: the bin is registered, with its bank's read enable.
+- Edge E2: the read address enters the bank's macro.
+- Between E2 and E3: the read data passes the bank select, the forwarding mux
+  and a saturating 32-bit increment of the addressed half.
+- Edge E3: the whole 64-bit row is written with the mask fully set.
+
+A read of a row in the cycle in which that row is written returns undefined
+data. The slot therefore keeps the last row that it wrote (bank and row, and
+the 64-bit image) and a read of that row in the next cycle takes the image in
+place of the macro's data. A write at edge E is visible to a read at E+1, so
+one stage of forwarding is enough. Forwarding compares rows (bin[9:1]), not
+bins, because two bins of one row share the row's image. The slot never
+stalls.
+
+Each macro's rclk and wclk pass a clock gate that is enabled by that bank's
+registered read or write enable, since each slot touches one bank in four per
+cycle.
+
+7.4 Clear
+---------
+
+CLEAR, accepted only while the engine is stopped, writes zeros to the 128 rows
+of every bank of every slot in parallel, one row per cycle, and clears the SAT
+flags. CLEARING is high until the last row has been written.
+
+7.5 Readout
+-----------
+
+A window read reads one bin in every slot, sums the copies to 35 bits, returns
+bits 31:0 and latches bits 34:32 into HIST_HIGH. Readout is allowed only while
+the engine is neither running nor clearing.
+
+8. Performance
+==============
+
+The performance figures are given in the following table. The testbenches
+print them as FIGURE lines.
+
+================================ ======== ===========================================
+Figure                           Target   Meaning
+================================ ======== ===========================================
+lane_symbols_per_word            48       symbols checked per locked word
+lane_samples_per_word            8        samples classed per locked word
+hist_samples_per_word            8        samples binned per word of the selected lane
+================================ ======== ===========================================
