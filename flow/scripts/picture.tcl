@@ -1,0 +1,11 @@
+# ==============================================================================
+# picture.tcl : layout picture of a placed DEF
+# ==============================================================================
+
+foreach lef $::env(PICTURE_LEFS) {
+    read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+gui::set_display_controls "Instances/StdCells/*" visible true
+gui::set_display_controls "Misc/Instances/*" visible true
+save_image -resolution 0.25 $::env(PICTURE_PNG)

@@ -1,0 +1,58 @@
+# ==============================================================================
+# top_pdn.tcl : top power grid, M1 to M8
+# ==============================================================================
+
+source $::env(FLOW_SCRIPTS)/floorplan_plan.tcl
+
+# ------------------------------------------------------------------------------
+# Supplies
+# ------------------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ------------------------------------------------------------------------------
+# Core grid
+# ------------------------------------------------------------------------------
+
+# Rails and M5 feed the top's own rows. M6 is sparse, since the east-west
+# buses over the macro row need most of its tracks. M7 and M8 cross the whole
+# die, lanes included, and the supply pins are the M8 straps.
+define_pdn_grid -name top -voltage_domains CORE -pins M8
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.456 -pitch [plan m7_period] -offset [plan m7_strap_offset]
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+
+# The vias between M6 and M7 would stand 34 nm apart by default, under the
+# 45 nm that the rule deck asks for.
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid top -layers {M7 M8}
+
+# ------------------------------------------------------------------------------
+# SRAM macros
+# ------------------------------------------------------------------------------
+
+# The macros' supply pins are M4 bars across their width. M5 straps over each
+# macro join them to the core grid's M6 and M7.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
+add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
+add_pdn_connect -grid sram -layers {M5 M7}
+
+# ------------------------------------------------------------------------------
+# Lanes
+# ------------------------------------------------------------------------------
+
+# Each lane's M6 supply pins meet the M7 straps that cross it.
+define_pdn_grid -name lanes -voltage_domains CORE -macro -cells redshank_lane -halo {0.5 0.5 0.5 0.5}
+add_pdn_connect -grid lanes -layers {M6 M7} -cut_pitch {0.34 0.08}
