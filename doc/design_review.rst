@@ -1,0 +1,152 @@
+.. ==========================================================================
+.. design_review.rst : review findings and the runs that cover them
+.. ==========================================================================
+
+============================
+Redshank-ED Design Review
+============================
+
+1. Findings
+===========
+
+The plan was reviewed before design work by reviewers who had no part in it,
+each working concrete cases through it. A second reading of the plan added
+cases S1 to S3. Each finding is listed in the following table with its
+severity, the fix now in the specification, and the test or run that covers
+it. A run named "lane bench" or "top bench" is a run of the self-checking
+testbench of that level, named by its plusargs. The status column says
+whether that run has been made and passed, and names the open item
+otherwise.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - Slot 3 hits bin 0x19A and, one word later, bin 0x19B. Both lie in row
+       77 of bank 1, so the second read meets the first write and a
+       bin-compare bypass is not taken.
+     - serious
+     - Forwarding on the row (bin[9:1]) from a 64-bit image of the last row
+       written, whole rows written with the mask set. The SRAM model returns X
+       for a read of the row being written (specification 7.3).
+     - top bench ``test=samebin``
+   * - O2
+     - Select and START written back to back while the tree still holds
+       words of the old lane, which are then binned into the new run.
+     - moderate
+     - Each tree word carries a 3-bit lane tag, and slots bin only words of
+       the run's lane (specification 7.2).
+     - top bench ``test=select``
+   * - O3
+     - axi_rst_n alone returns RATE to 0 under a running 26.5625 GBd lane, so
+       the lane samples each word twice and fires the trigger.
+     - moderate
+     - Controls are held on the receive side, cleared only by rx_rst_n and
+       loaded by handshake (specification 6.7).
+     - lane bench ``test=resets``
+   * - O4
+     - Lane PHY ports without a buffer fail the electrical check when the
+       lane is signed off alone.
+     - moderate
+     - Every lane signal port gets a buffer, and the capture and trigger
+       flops stand near the south edge.
+     - lane sign-off ``electrical`` and ``clocks`` (first full pass)
+   * - L1
+     - RATE written back to 0 one cycle after a write of 1, or axi_rst_n in
+       that window, turns both mux enables on and makes runt pulses.
+     - serious
+     - The applied select changes only after the last switch has completed,
+       RATE_BUSY shows a switch, and no reset of one domain alone changes
+       the applied select during a switch (specification 6.7).
+     - lane bench ``test=rate``; netlist rate-flip simulation (first full
+       pass)
+   * - L2
+     - A synchronous reset on the mux enables stops the word clock during
+       rx_rst_n, so the word domain's resets never act and the FIFO pops
+       stale words.
+     - serious
+     - The enable flops have no reset and settle within four source cycles.
+       Each FIFO side stays in reset until it has seen the other side's
+       reset. Each reset's minimum length covers the switch gap
+       (specification 3).
+     - lane bench ``test=resets``; four-state check after reset (first full
+       pass)
+   * - L3
+     - In func_53 the top times the lane's Liberty view with rxclk_f arcs
+       against rxclk_h's output delay, and all eight triggers fail.
+     - moderate
+     - Each top mode disables the view's arcs of the rate not in use.
+     - top sign-off timing in func_53 and flat timing (first full pass)
+   * - L4
+     - The peak bin of a clean eye reaches 2^32 in 62 s at 53.125 GBd and
+       wraps silently.
+     - moderate
+     - A run bins at most 2^32 - 1 words. The increment still saturates and
+       sets a sticky SAT flag per slot (specification 7.1).
+     - top bench ``test=runs``; the saturation itself is not reachable by
+       a legal short stimulus
+   * - B1
+     - Measured against the lane's clock pin, the PHY inputs miss hold at the
+       top by the clock insertion.
+     - serious
+     - PHY budgets refer to the lane's clock pin. The lane delays its PHY
+       inputs by hold cells and keeps the word clock insertion near 250 ps.
+     - lane sign-off hold on phy_* at FF in both functional modes (first
+       full pass)
+   * - B2
+     - Ungated macro clocks draw about 6 mW per macro before sign-off's
+       3 mW, about 290 mW in the macro row.
+     - serious
+     - Each macro's rclk and wclk pass a clock gate enabled by its bank's
+       registered enable.
+     - top RTL (clock_gate in sram_128x64); top power and ir checks (first
+       full pass)
+   * - B3
+     - East-west buses planned on M7, which is vertical, overflow a 5 um
+       select band.
+     - serious
+     - A 10 um select band carries the buses on M2, M4 and M6. Lane read data
+       is combined by an OR chain (34 wires). Half of M6 over the macro row
+       stays free of straps.
+     - top global-route congestion map (first full pass)
+   * - B4
+     - Rows of the 8 um logic strips are shorter than 14 um and get no tap
+       cells from the kit's step.
+     - moderate
+     - The floorplan script places a tap at the end of every strip row.
+     - ``signoff run --early`` tap rule at the top; floorplan check
+   * - B5
+     - The cell ceiling is twice the estimate, so the size check does not
+       protect the lane outline.
+     - moderate
+     - The lane outline is derived from the synthesized area at 58%.
+     - first synthesis record in runs/
+   * - S1
+     - The plan does not say which symbol each ADC sample measures, nor the
+       time order of the symbols, so RTL, model and bench could share a wrong
+       mapping.
+     - serious
+     - Symbol 0 is the earliest, and sample i measures symbol 6i
+       (interface 2.1 and 2.2). The model and the bench drive the PHY from
+       that table.
+     - lane bench ``test=workload`` (statistics per class)
+   * - S2
+     - axi_rst_n alone during a run returns the lane select to 0, and the
+       engine then bins lane 0 words into a lane 5 histogram.
+     - moderate
+     - The run's lane and length are core_clk copies loaded at START and
+       cleared only by core_rst_n.
+     - top bench ``test=resets``
+   * - S3
+     - core_rst_n asserted behind an accepted window read leaves the AXI port
+       waiting forever.
+     - moderate
+     - The access ends with SLVERR and any late reply is discarded. Lane
+       registers never wait for the receive side.
+     - top bench ``test=resets``
