@@ -365,3 +365,75 @@ lane_symbols_per_word            48       symbols checked per locked word
 lane_samples_per_word            8        samples classed per locked word
 hist_samples_per_word            8        samples binned per word of the selected lane
 ================================ ======== ===========================================
+
+9. Timing budgets
+=================
+
+All targets hold at the slow corner (SS, 0.63 V, 100 C) with 5% on-chip
+variation, and hold also at the fast corner (FF). The fakeregfile macro has
+only a typical timing view, so a 10% derate applies to it, and every figure
+that rests on it is an estimate.
+
+9.1 Histogram increment
+-----------------------
+
+The increment path of section 7.3 sets the core clock. Its budget is given in
+the following table.
+
+=================================== ===========
+Item                                ps
+=================================== ===========
+core_clk period                     888.9
+setup uncertainty (3%)              26.7
+macro clock to output (218 + 10%)   240.0
+macro write setup                   55.0
+macro clock skew                    20.0
+left for select, forward, increment 547.2
+=================================== ===========
+
+Placed timing must leave at least 5% of the period (44 ps) on this path.
+
+9.2 PHY inputs and trigger
+--------------------------
+
+PHY inputs arrive 35% of the lane period after the edge at the lane's clock
+pin and may change at that edge. The capture flops are clocked one insertion
+later, so each PHY input passes hold delay cells inside the lane, and the word
+clock insertion is kept near 250 ps, inside the 350 ps limit. Setup on these
+inputs then has about 500 ps to spare at rxclk_f.
+
+The trigger flop drives ``err_trigger`` through its port buffer. With an
+output budget of 35% (316.2 ps) and 3% uncertainty (27.1 ps), the trigger
+must reach its pin within 903.5 - 316.2 - 27.1 = 560.2 ps of the clock pin
+edge. After an insertion of up to 350 ps, about 210 ps remain for the
+clock-to-output delay and the port wire. The capture and trigger flops stand
+within a few um of the south edge.
+
+9.3 AXI4-Lite and register bus
+------------------------------
+
+AXI inputs and outputs are registered at the port, with 890 ps outside the
+block in each direction. The register bus to the lanes runs on axi_clk
+(1,777.8 ps) and is registered at both ends.
+
+9.4 Clock trees
+---------------
+
+The clock tree targets are given in the following table.
+
+============================== ============= ======== ==========================
+Clock                          Insertion     Skew     Measured from
+============================== ============= ======== ==========================
+lane word clock, both rates    350 ps        80 ps    lane pin, through the mux
+core_clk, axi_clk              595 ps        100 ps   block port, to every
+                                                      register in top and lanes
+============================== ============= ======== ==========================
+
+The lane's own share of core_clk and axi_clk insertion is planned at 180 ps
+and the top's at 400 ps. The top's tree taps each lane's clock pins early by
+the lane's measured latency.
+
+9.5 Cell mix
+------------
+
+At most 25% of the cells are SLVT.
