@@ -1,0 +1,40 @@
+# ==============================================================================
+# flow.sdc : top constraints for synthesis, placement and repair
+# ==============================================================================
+
+set here [file dirname [info script]]
+source /opt/signoff/sdc.tcl
+source $here/clocks.sdc
+source $here/scan_clock.sdc
+source $here/variation.sdc
+
+# ------------------------------------------------------------------------------
+# Test clock muxes
+# ------------------------------------------------------------------------------
+
+# test_mode and scan_en are left free, so that repair also fixes hold on the
+# shift paths. Each clock root, at the top or in a lane, passes scan_clk or
+# its functional clock, never both.
+set_clock_groups -physically_exclusive -group scan_clk \
+    -group [get_clocks {core_clk axi_clk rxclk_f_* rxclk_h_*}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ------------------------------------------------------------------------------
+# Ports and crossings
+# ------------------------------------------------------------------------------
+
+# Both rates stay in, so that the lanes' views time the PHY pins and triggers
+# at each rate.
+set word_clocks {rxclk_f rxclk_h}
+source $here/drive.sdc
+source $here/io.sdc
+source $here/crossings.sdc
+
+set outside [at_mean_arrival scan_clk]
+set_input_delay  {*}$outside -max [expr {0.30 * $period(scan_clk)}] [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$outside -min 0.0                               [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$outside -max [expr {0.30 * $period(scan_clk)}] [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min 0.0                               [get_ports {scan_out[*]}]
