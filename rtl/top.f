@@ -1,0 +1,27 @@
+rtl/common/reset_sync.sv
+rtl/common/sync_bit.sv
+rtl/common/clock_gate.sv
+rtl/common/clock_test_mux.sv
+rtl/common/clock_switch.sv
+rtl/lane/lane_clock.sv
+rtl/lane/capture.sv
+rtl/lane/prbs_ref.sv
+rtl/lane/symbol_check.sv
+rtl/lane/split_accumulator.sv
+rtl/lane/error_counters.sv
+rtl/lane/trigger.sv
+rtl/lane/level_stats.sv
+rtl/lane/sample_fifo.sv
+rtl/lane/rx_control.sv
+rtl/lane/lane_regs.sv
+rtl/lane/redshank_lane.sv
+rtl/top/hist_increment.sv
+rtl/top/sram_128x64.sv
+rtl/top/hist_slot.sv
+rtl/top/hist_readout.sv
+rtl/top/hist_ctrl.sv
+rtl/top/lane_select.sv
+rtl/top/lane_bus.sv
+rtl/top/top_regs.sv
+rtl/top/axi_slave.sv
+rtl/top/redshank.sv
