@@ -36,7 +36,7 @@ foreach {from to} {
 # each domain that it clears. Its port is bounded to one period of the fastest
 # of those clocks and has no removal check.
 foreach {port clock} {
-    rx_rst_n   rxclk_f
+    rx_rst_n   core_clk
     core_rst_n core_clk
     axi_rst_n  axi_clk
 } {
