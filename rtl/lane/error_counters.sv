@@ -49,8 +49,7 @@ module error_counters (
     .clock          (clock),
     .reset_n        (reset_n),
     .snapshot_clock (snapshot_clock),
-    .increment_a    (word_valid),
-    .increment_b    (1'b0),
+    .increments     (word_valid),
     .clear          (clear),
     .snapshot       (words_snapshot)
   );
@@ -59,8 +58,7 @@ module error_counters (
     .clock          (clock),
     .reset_n        (reset_n),
     .snapshot_clock (snapshot_clock),
-    .increment_a    (symbol_increment),
-    .increment_b    (6'd0),
+    .increments     (symbol_increment),
     .clear          (clear),
     .snapshot       (symbol_snapshot)
   );
@@ -69,8 +67,7 @@ module error_counters (
     .clock          (clock),
     .reset_n        (reset_n),
     .snapshot_clock (snapshot_clock),
-    .increment_a    (eye0_increment),
-    .increment_b    (6'd0),
+    .increments     (eye0_increment),
     .clear          (clear),
     .snapshot       (eye0_snapshot)
   );
@@ -79,8 +76,7 @@ module error_counters (
     .clock          (clock),
     .reset_n        (reset_n),
     .snapshot_clock (snapshot_clock),
-    .increment_a    (eye1_increment),
-    .increment_b    (6'd0),
+    .increments     (eye1_increment),
     .clear          (clear),
     .snapshot       (eye1_snapshot)
   );
@@ -89,19 +85,17 @@ module error_counters (
     .clock          (clock),
     .reset_n        (reset_n),
     .snapshot_clock (snapshot_clock),
-    .increment_a    (eye2_increment),
-    .increment_b    (6'd0),
+    .increments     (eye2_increment),
     .clear          (clear),
     .snapshot       (eye2_snapshot)
   );
 
   // Gray bit errors: the middle eye flips the high bit, an outer eye the low
-  split_accumulator #(.WIDTH(48), .INCREMENT_WIDTH(6)) u_bits (
+  split_accumulator #(.WIDTH(48), .ROWS(2), .INCREMENT_WIDTH(6)) u_bits (
     .clock          (clock),
     .reset_n        (reset_n),
     .snapshot_clock (snapshot_clock),
-    .increment_a    (eye1_increment),
-    .increment_b    (flip_increment),
+    .increments     ({eye1_increment, flip_increment}),
     .clear          (clear),
     .snapshot       (bit_snapshot)
   );
@@ -110,8 +104,7 @@ module error_counters (
     .clock          (clock),
     .reset_n        (reset_n),
     .snapshot_clock (snapshot_clock),
-    .increment_a    (relock),
-    .increment_b    (1'b0),
+    .increments     (relock),
     .clear          (clear),
     .snapshot       (relocks_snapshot)
   );

@@ -120,7 +120,6 @@ module redshank_lane (
   logic       trigger_enable;
   logic [5:0] trigger_level;
   logic       restart;
-  logic       switch_hold;
   logic       switch_busy;
   logic       load_busy;
   logic       command_busy;
@@ -142,7 +141,6 @@ module redshank_lane (
     .trigger_enable  (trigger_enable),
     .trigger_level   (trigger_level),
     .restart         (restart),
-    .switch_hold     (switch_hold),
     .switch_busy     (switch_busy),
     .load_busy       (load_busy),
     .command_busy    (command_busy),
@@ -182,7 +180,7 @@ module redshank_lane (
     .reset_n       (rx_reset_word_n),
     .pattern       (pattern),
     .restart       (restart),
-    .hold          (switch_hold),
+    .hold          (switch_busy),
     .symbols       (symbols),
     .symbol_errors (symbol_errors),
     .reference     (reference),

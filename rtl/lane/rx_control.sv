@@ -16,7 +16,6 @@ module rx_control (
   output logic       trigger_enable,
   output logic [5:0] trigger_level,
   output logic       restart,
-  output logic       switch_hold,
   output logic       switch_busy,
   output logic       load_busy,
   output logic       command_busy,
@@ -81,7 +80,6 @@ module rx_control (
   // A switch is complete when the new enable is on and the old one off, both
   // seen here. The select moves only between switches.
   assign settled     = rate_applied ? (enable_h_seen & ~enable_f_seen) : (enable_f_seen & ~enable_h_seen);
-  assign switch_hold = ~settled;
   assign rate_change = settled && rate_applied != rate_control;
   assign rate_done   = settled && rate_applied == rate_control;
 

@@ -4,30 +4,36 @@
 
 module split_accumulator #(
   parameter int WIDTH           = 48,
+  parameter int LOW             = 16,
+  parameter int ROWS            = 1,
   parameter int INCREMENT_WIDTH = 8
 ) (
-  input  logic                       clock,
-  input  logic                       reset_n,
-  input  logic                       snapshot_clock,
-  input  logic [INCREMENT_WIDTH-1:0] increment_a,
-  input  logic [INCREMENT_WIDTH-1:0] increment_b,
-  input  logic                       clear,
-  output logic [WIDTH-1:0]           snapshot
+  input  logic                                  clock,
+  input  logic                                  reset_n,
+  input  logic                                  snapshot_clock,
+  input  logic [ROWS-1:0][INCREMENT_WIDTH-1:0]  increments,
+  input  logic                                  clear,
+  output logic [WIDTH-1:0]                      snapshot
 );
 
-  localparam int LOW  = WIDTH / 2;
   localparam int HIGH = WIDTH - LOW;
 
   logic [LOW-1:0]  low;
   logic            carry;
   logic [HIGH-1:0] high;
-  logic [LOW-1:0]  low_base;
+  logic [LOW:0]    fresh_sum;
   logic [LOW:0]    low_sum;
   logic [HIGH-1:0] high_sum;
 
-  // low half, carry kept for the next word
-  assign low_base = clear ? '0 : low;
-  assign low_sum  = {1'b0, low_base} + (LOW+1)'(increment_a) + (LOW+1)'(increment_b);
+  // low half, carry kept for the next word; clear selects late, off the adder
+  always_comb begin
+    fresh_sum = '0;
+    for (int r = 0; r < ROWS; r++) begin
+      fresh_sum = fresh_sum + (LOW+1)'(increments[r]);
+    end
+  end
+
+  assign low_sum = {1'b0, low} + fresh_sum;
 
   // high half takes the carry one word late
   assign high_sum = high + HIGH'(carry);
@@ -38,8 +44,8 @@ module split_accumulator #(
       carry <= 1'b0;
       high  <= '0;
     end else begin
-      low   <= low_sum[LOW-1:0];
-      carry <= low_sum[LOW];
+      low   <= clear ? fresh_sum[LOW-1:0] : low_sum[LOW-1:0];
+      carry <= clear ? 1'b0 : low_sum[LOW];
       high  <= clear ? '0 : high_sum;
     end
   end
