@@ -225,7 +225,13 @@ The checker works on words. Its states are SEARCH, VERIFY and LOCKED.
   bad words in a row the checker returns to SEARCH and RELOCKS increments.
 
 A change of the applied pattern or the applied rate, and rx_rst_n, return
-the checker to SEARCH without a RELOCKS increment. Only LOCKED words are
+the checker to SEARCH without a RELOCKS increment. The checker judges each
+word two stages after capture. After a failed verify word or a loss of lock
+at word m, the new seed is word m+3. After rx_rst_n the first seed is the
+word in the capture stage at the fourth word clock after the receive reset
+synchronizer releases, and the first LOCKED word reaches the counters eleven
+word clocks after that release. No seed is taken while a rate switch is in
+progress. Only LOCKED words are
 counted, accumulated, sent to the FIFO and able to fire the trigger. The
 four bad words that end a lock are counted.
 
@@ -245,7 +251,8 @@ When TRIG_EN = 1, ``err_trigger`` is high for one word clock for each LOCKED
 word whose symbol errors are at least TRIG_LEVEL (at least 1 where
 TRIG_LEVEL is 0). The trigger flop drives the pin through its port buffer.
 The latency from the word's arrival at the pins to the trigger at the pin is
-at most five word clocks.
+at most five word clocks. As built, ``err_trigger`` rises at the fourth
+word clock edge after the edge at which the PHY presents the word.
 
 6.5 Level statistics
 --------------------
@@ -263,7 +270,10 @@ SUM at most 63 x 2^35 and SQUARES at most 3,969 x 2^35, so the widths are 36,
 
 A SNAPSHOT or CLEAR command acts at one word boundary on the receive side, so
 every counter and statistic that firmware reads belongs to the same set of
-words.
+words. Both act on the word in the counting stage, two stages after capture,
+and the statistics take the same word after their own two stages. CMD_BUSY
+clears four word clocks after the command has acted. A CMD write of 0 is
+accepted and does nothing. SYMBOLS is read as 48 x WORDS.
 
 6.7 Rate and controls
 ---------------------
@@ -279,13 +289,29 @@ progress has completed, so the last value written is applied. The applied
 rate never changes while a switch is in progress, whatever reset is asserted,
 and is known after every reset.
 
+A switch is judged complete from both enables synchronized into the word
+clock domain, and lasts at most four word clock edges. During rx_rst_n the
+applied rate is forced to 0 only after eight word clock edges in reset, by
+which time any switch has completed. A control value in flight to the
+receive side, and the acknowledge synchronizers, are cleared only by
+rx_rst_n, so axi_rst_n alone never changes what the receive side may still
+load. RATE_BUSY is high while a write is pending, a load is in progress, or
+the receive side's switch is in progress. A PATTERN load restarts the checker
+only if the value changes. Words received between a CTRL write and its load
+are checked against the old controls. A TRIG_LEVEL change takes effect one
+word later.
+
 6.8 Sample FIFO
 ---------------
 
 Each LOCKED word writes its eight entries (interface section 3) into an
 eight-word asynchronous FIFO with Gray-coded pointers. The read side pops one
 word in every core_clk cycle in which the FIFO is not empty and presents it
-on the sample bus. core_clk is faster than rxclk_f, so the FIFO never fills.
+on the sample bus. core_clk is faster than rxclk_f, so the FIFO never fills and has no full
+flag. Each side stays in reset until it has seen the other side's reset flag
+rise and fall through a synchronizer. The lane register file sees RX_RESET
+in the same way, and answers register bus requests from the second axi_clk
+edge after axi_rst_n rises.
 
 7. Histogram engine
 ===================
