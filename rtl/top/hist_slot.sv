@@ -84,23 +84,37 @@ module hist_slot (
     end
   end
 
-  // One-hot selects of the counted half
-  logic [3:0] bank_low_e2;
-  logic [3:0] bank_high_e2;
-  logic       image_low_e2;
-  logic       image_high_e2;
+  // One-hot selects of the counted and the kept half
+  // The counted half is on the critical path, so its selects are registered
+  // twice, each copy driving sixteen bits, with no buffer tree behind them.
+  logic [3:0] take_low_e2 [0:1];
+  logic [3:0] take_high_e2 [0:1];
+  logic [1:0] image_take_low_e2;
+  logic [1:0] image_take_high_e2;
+  logic [3:0] keep_low_e2;
+  logic [3:0] keep_high_e2;
+  logic       image_keep_low_e2;
+  logic       image_keep_high_e2;
   logic       place_low_e2;
   logic       place_high_e2;
 
   always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
-      bank_low_e2[b]  <= read_enable_e1[b] && !forward && !bin_e1[0];
-      bank_high_e2[b] <= read_enable_e1[b] && !forward && bin_e1[0];
+    for (int c = 0; c < 2; c++) begin
+      for (int b = 0; b < 4; b++) begin
+        take_low_e2[c][b]  <= read_enable_e1[b] && !forward && !bin_e1[0];
+        take_high_e2[c][b] <= read_enable_e1[b] && !forward && bin_e1[0];
+      end
+      image_take_low_e2[c]  <= forward && !bin_e1[0];
+      image_take_high_e2[c] <= forward && bin_e1[0];
     end
-    image_low_e2  <= forward && !bin_e1[0];
-    image_high_e2 <= forward && bin_e1[0];
-    place_low_e2  <= !clear_write && !bin_e1[0];
-    place_high_e2 <= !clear_write && bin_e1[0];
+    for (int b = 0; b < 4; b++) begin
+      keep_low_e2[b]  <= read_enable_e1[b] && !forward && bin_e1[0];
+      keep_high_e2[b] <= read_enable_e1[b] && !forward && !bin_e1[0];
+    end
+    image_keep_low_e2  <= forward && bin_e1[0];
+    image_keep_high_e2 <= forward && !bin_e1[0];
+    place_low_e2       <= !clear_write && !bin_e1[0];
+    place_high_e2      <= !clear_write && bin_e1[0];
   end
 
   // --------------------------------------------------------------------------
@@ -132,18 +146,38 @@ module hist_slot (
   logic        full;
 
   always_comb begin
-    count = ({32{image_low_e2}} & image_e3[31:0]) | ({32{image_high_e2}} & image_e3[63:32]);
-    kept  = ({32{image_high_e2}} & image_e3[31:0]) | ({32{image_low_e2}} & image_e3[63:32]);
+    for (int c = 0; c < 2; c++) begin
+      count[16*c +: 16] = ({16{image_take_low_e2[c]}} & image_e3[16*c +: 16]) | ({16{image_take_high_e2[c]}} & image_e3[32+16*c +: 16]);
+      for (int b = 0; b < 4; b++) begin
+        count[16*c +: 16] = count[16*c +: 16] | ({16{take_low_e2[c][b]}} & read_data[b][16*c +: 16]) | ({16{take_high_e2[c][b]}} & read_data[b][32+16*c +: 16]);
+      end
+    end
+  end
+
+  // Nibble flags of every source, selected like the count
+  logic [7:0] nibble_ones;
+
+  always_comb begin
+    for (int k = 0; k < 8; k++) begin
+      nibble_ones[k] = (image_take_low_e2[k/4] && (&image_e3[4*k +: 4])) || (image_take_high_e2[k/4] && (&image_e3[32+4*k +: 4]));
+      for (int b = 0; b < 4; b++) begin
+        nibble_ones[k] = nibble_ones[k] || (take_low_e2[k/4][b] && (&read_data[b][4*k +: 4])) || (take_high_e2[k/4][b] && (&read_data[b][32+4*k +: 4]));
+      end
+    end
+  end
+
+  always_comb begin
+    kept = ({32{image_keep_low_e2}} & image_e3[31:0]) | ({32{image_keep_high_e2}} & image_e3[63:32]);
     for (int b = 0; b < 4; b++) begin
-      count = count | ({32{bank_low_e2[b]}} & read_data[b][31:0]) | ({32{bank_high_e2[b]}} & read_data[b][63:32]);
-      kept  = kept | ({32{bank_high_e2[b]}} & read_data[b][31:0]) | ({32{bank_low_e2[b]}} & read_data[b][63:32]);
+      kept = kept | ({32{keep_low_e2[b]}} & read_data[b][31:0]) | ({32{keep_high_e2[b]}} & read_data[b][63:32]);
     end
   end
 
   hist_increment u_increment (
-    .value     (count),
-    .result    (incremented),
-    .saturated (full)
+    .value       (count),
+    .nibble_ones (nibble_ones),
+    .result      (incremented),
+    .saturated   (full)
   );
 
   // Row image, zero while clearing
