@@ -60,9 +60,9 @@ module hist_slot (
   logic       read_e2;
 
   // Row forwarding
-  // The op now in E2 writes its row at the edge where the op in E1 reads, and
-  // that read returns undefined data, so the compare is made here on the row
-  // numbers and the E1 op takes the written image in place of the macro.
+  // The access now in E2 writes its row at the edge where the access in E1
+  // reads it, and that read returns undefined data. The rows are compared
+  // here, a cycle early, and the E1 access takes the written image instead.
   logic forward;
 
   assign forward = (|read_enable_e1) && bin_write_e2 && (bin_e1[9:1] == {bank_e2, row_e2});
