@@ -10,12 +10,12 @@ related_clocks = [["core_clk", "axi_clk"]]
 
 # The build folder can be pointed elsewhere with -D build=DIR.
 [vars]
-build = "build/lane"
+build = "build/flow_lane"
 
 [files]
 synth = "$build/synth/redshank_lane.v"
-def   = "$build/final/redshank_lane.def"
-gds   = "$build/final/redshank_lane.gds"
+def   = "$build/def/6_final.def"
+gds   = "$build/results/asap7/lane/base/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

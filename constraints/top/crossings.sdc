@@ -13,7 +13,7 @@ foreach {port clock} {
 } {
     set_max_delay $period($clock) -ignore_clock_latency -from [get_ports $port]
     set_max_delay $period($clock) -ignore_clock_latency -from [get_ports $port] \
-        -to [get_pins u_lane_*/$port]
+        -to [get_pins u_lane_?/$port]
     set_false_path -hold -from [get_ports $port]
 }
 for {set lane 0} {$lane < 8} {incr lane} {

@@ -33,6 +33,17 @@ source $here/drive.sdc
 source $here/io.sdc
 source $here/crossings.sdc
 
+# A lane's PHY pins and trigger now carry both rates, while the PHY sends at
+# one rate at a time. Paths from one rate of a lane to the other are bounded
+# to the rxclk_f period, without clock latency, and not checked for hold.
+for {set lane 0} {$lane < 8} {incr lane} {
+    foreach {from to} {rxclk_f rxclk_h rxclk_h rxclk_f} {
+        set_max_delay $period(rxclk_f) -ignore_clock_latency \
+            -from [get_clocks ${from}_$lane] -to [get_clocks ${to}_$lane]
+        set_false_path -hold -from [get_clocks ${from}_$lane] -to [get_clocks ${to}_$lane]
+    }
+}
+
 set outside [at_mean_arrival scan_clk]
 set_input_delay  {*}$outside -max [expr {0.30 * $period(scan_clk)}] [get_ports {scan_en scan_in[*]}]
 set_input_delay  {*}$outside -min 0.0                               [get_ports {scan_en scan_in[*]}]

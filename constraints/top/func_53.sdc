@@ -23,7 +23,7 @@ set_case_analysis 0 [get_ports scan_clk]
 # Every lane runs on rxclk_h. A lane's Liberty view has no pins for its rate
 # mux enables, so the arcs of rxclk_f are cut at the view's clock pin. Left
 # in, they would time the PHY pins and the trigger at the wrong rate.
-set_disable_timing -from rxclk_f [get_cells {u_lane_*}]
+set_disable_timing -from rxclk_f [get_cells {u_lane_?}]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -10,6 +10,7 @@ set_false_path -hold -from [get_ports {scan_in[*]}]
 set_max_delay $period(core_clk) -ignore_clock_latency -to [get_ports {scan_out[*]}]
 set_false_path -hold -to [get_ports {scan_out[*]}]
 
-# A lane's view has no scan_en pin and shows its chains as paths of the
-# functional clocks, so its scan pins are cut while the chains are idle.
-set_disable_timing [get_pins {u_lane_*/scan_in[*] u_lane_*/scan_out[*]}]
+# A lane's view has no scan_en pin and shows its chain outputs as paths of
+# the lane's functional clocks, which would reach the next lane's chain as
+# crossings between unrelated clocks. The idle chains are cut at those pins.
+set_disable_timing [get_pins {u_lane_?/scan_out[*]}]

@@ -1,0 +1,204 @@
+{
+  "top": "redshank",
+  "files": [
+    "rtl/common/reset_sync.sv",
+    "rtl/common/sync_bit.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/clock_test_mux.sv",
+    "rtl/common/clock_switch.sv",
+    "rtl/lane/lane_clock.sv",
+    "rtl/lane/capture.sv",
+    "rtl/lane/prbs_ref.sv",
+    "rtl/lane/symbol_check.sv",
+    "rtl/lane/split_accumulator.sv",
+    "rtl/lane/error_counters.sv",
+    "rtl/lane/trigger.sv",
+    "rtl/lane/level_stats.sv",
+    "rtl/lane/sample_fifo.sv",
+    "rtl/lane/rx_control.sv",
+    "rtl/lane/lane_regs.sv",
+    "rtl/lane/redshank_lane.sv",
+    "rtl/top/hist_increment.sv",
+    "rtl/top/sram_128x64.sv",
+    "rtl/top/hist_slot.sv",
+    "rtl/top/hist_readout.sv",
+    "rtl/top/hist_ctrl.sv",
+    "rtl/top/lane_select.sv",
+    "rtl/top/lane_bus.sv",
+    "rtl/top/top_regs.sv",
+    "rtl/top/axi_slave.sv",
+    "rtl/top/redshank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.8889,
+      "target_ns": 0.8889
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.7778,
+      "target_ns": 1.7778
+    },
+    {
+      "port": "rxclk_f_0",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_f_1",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_f_2",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_f_3",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_f_4",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_f_5",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_f_6",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_f_7",
+      "period_ns": 0.9035,
+      "target_ns": 0.9035
+    },
+    {
+      "port": "rxclk_h_0",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "rxclk_h_1",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "rxclk_h_2",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "rxclk_h_3",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "rxclk_h_4",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "rxclk_h_5",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "rxclk_h_6",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "rxclk_h_7",
+      "period_ns": 1.807,
+      "target_ns": 1.807
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": null,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_0",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_1",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_2",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_3",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_4",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_5",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_6",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "rx_rst_n_7",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/hist_model_pkg.sv",
+  "macros": [
+    "fakeregfile_128x64",
+    "redshank_lane"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/top/config.mk",
+    "sdc": [
+      "constraints/top/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

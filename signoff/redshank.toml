@@ -1,0 +1,72 @@
+# ==============================================================================
+# redshank.toml : sign-off configuration of the top level
+# ==============================================================================
+
+include = "signoff/redshank.limits.toml"
+design  = "designs/redshank.json"
+
+# core_clk and axi_clk come from one PLL at 2:1, rising edges aligned.
+related_clocks = [["core_clk", "axi_clk"]]
+
+# The build folders can be pointed elsewhere with -D build=DIR -D lane=DIR.
+[vars]
+build = "build/flow_top"
+lane  = "build/flow_lane"
+
+[files]
+synth = "$build/synth/redshank.v"
+def   = "$build/def/6_final.def"
+gds   = "$build/results/asap7/top/base/6_final.gds"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func_106"
+sdc  = ["constraints/top/func_106.sdc"]
+
+[[mode]]
+name = "func_53"
+sdc  = ["constraints/top/func_53.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/top/shift.sdc"]
+
+# ------------------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------------------
+
+# The kit ships a typical view only, and a model with other ports.
+[[macro]]
+name  = "fakeregfile_128x64"
+lef   = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
+lib   = { typical = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeregfile_128x64.lib" }
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "redshank_lane"
+lef  = "$lane/results/asap7/lane/base/redshank_lane.lef"
+gds  = "$lane/results/asap7/lane/base/6_final.gds"
+lib  = { slow = "$lane/views/redshank_lane_SS.lib", typical = "$lane/views/redshank_lane_TT.lib", fast = "$lane/views/redshank_lane_FF.lib" }
+
+# ------------------------------------------------------------------------------
+# Budgets in shift
+# ------------------------------------------------------------------------------
+
+[[timing.port]]
+name       = ["*"]
+modes      = ["shift"]
+input_pct  = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in and the chains stitched during layout"
