@@ -17,7 +17,7 @@ foreach {port clock} {
     set_false_path -hold -from [get_ports $port]
 }
 for {set lane 0} {$lane < 8} {incr lane} {
-    set_max_delay $period(rxclk_f) -ignore_clock_latency -from [get_ports rx_rst_n_$lane] \
+    set_max_delay $period(core_clk) -ignore_clock_latency -from [get_ports rx_rst_n_$lane] \
         -to [get_pins u_lane_$lane/rx_rst_n]
     set_false_path -hold -from [get_ports rx_rst_n_$lane]
 }
