@@ -326,6 +326,12 @@ When HIST_COUNT reaches the run's length, RUNNING falls and DONE rises. A run
 of length 0 ends at once. STOP ends a run at once and sets DONE. START does
 not clear the histogram.
 
+The run's length is kept as a count of remaining words. A HIST_CTRL write
+with more than one of START, STOP and CLEAR set gets SLVERR and does nothing,
+and a write of 0 does nothing. STOP with no run in progress changes nothing
+and does not end a clear. DONE rises only when a run ends. A word binned at
+the edge at which STOP acts is still counted and written.
+
 A run bins at most 2^32 - 1 words, so no 32-bit copy can reach its limit
 within one run. Each slot still saturates its increment at 0xFFFFFFFF and sets
 its sticky SAT flag, which CLEAR resets.
@@ -337,7 +343,10 @@ The lane select is a registered binary tree along the lane row. Each lane's
 word enters a leaf register with a 3-bit tag equal to its lane number. The
 pairs (0,1), (2,3), (4,5), (6,7) merge first, then (0-3) and (4-7), and the
 root feeds the slots. The tree is steered by the run's lane. Words still in
-the tree after a change of lane carry the old tag and are not binned.
+the tree after a change of lane carry the old tag and are not binned. Each
+node registers the select bit that it used, and the three bits form the tag
+at the root. A word takes four core cycles from the lane's sample bus to the
+root, and the slot's E1 is the cycle after the root.
 
 7.3 Slots
 ---------
@@ -369,14 +378,46 @@ cycle.
 
 CLEAR, accepted only while the engine is stopped, writes zeros to the 128 rows
 of every bank of every slot in parallel, one row per cycle, and clears the SAT
-flags. CLEARING is high until the last row has been written.
+flags. CLEARING is high until the last row has been written: rows are written
+from 2 to 129 cycles after the command is accepted, and CLEARING falls 130
+cycles after it.
 
 7.5 Readout
 -----------
 
 A window read reads one bin in every slot, sums the copies to 35 bits, returns
 bits 31:0 and latches bits 34:32 into HIST_HIGH. Readout is allowed only while
-the engine is neither running nor clearing.
+the engine is neither running nor clearing. The core side answers seven core
+cycles after the request. A read made after RUNNING or CLEARING has fallen
+reaches the macros at least one cycle after the last write of the run,
+because of the request latency, so it sees every hit.
+
+7.6 Register access from axi_clk
+--------------------------------
+
+The axi_clk side raises a request for one axi_clk cycle and the core side
+acts on its rising edge. The axi side takes an answer only while the core
+side's ready register is high. If core_rst_n clears that register while an
+access is open, the access ends with SLVERR and read data 0, and a later
+answer is ignored. A lane register access that gets no ``csr_ack`` in cycle
+n+2 ends with SLVERR. Answers are masked per lane and combined by an OR chain
+from lane 0 to lane 7.
+
+The latencies at the AXI port, counted in axi_clk edges from the later of the
+AW and W handshakes (or from AR) to the edge that raises BVALID or RVALID,
+are given in the following table.
+
+======================================================== ======
+Access                                                   Cycles
+======================================================== ======
+DECERR, or SLVERR for a write strobe that is not all ones 1
+top register, or core access while the core is in reset  2
+HIST_CTRL, HIST_STATUS, HIST_COUNT, HIST_HIGH            3
+lane register                                            5
+window read (3 when refused)                             6
+======================================================== ======
+
+DECERR takes priority over the write strobe SLVERR. HIST_CTRL reads 0.
 
 8. Performance
 ==============
