@@ -59,6 +59,60 @@ input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+# The rate mux request ANDs the applied rate with the other side's enable.
+# The two change one at a time, a whole switch apart, so the first stage sees
+# one change at a time. The RATE netlist simulation checks every switch.
+[[crossing]]
+scheme = "other"
+from   = ["u_control.rate_applied", "u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h"]
+to     = ["u_clock.u_switch.sync_f", "u_clock.u_switch.sync_h"]
+reason = "rate mux requests, whose two inputs change one at a time a switch apart"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rx_rst_n", "core_rst_n", "axi_rst_n"]
+modes  = ["func_106", "func_53"]
+reason = "reset ports, asserted at once and released by the reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_control.in_reset", "u_fifo.read_flag", "u_fifo.write_flag"]
+modes  = ["func_106", "func_53"]
+reason = "one side's reset flag, released on the other side by a reset synchronizer"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_fifo.write_gray"]
+gated_by = ["u_fifo.read_waiting"]
+reason   = "sample FIFO write pointer in Gray code, one synchronizer a bit"
+
+[[crossing]]
+scheme   = "synchroniser"
+from     = ["u_regs.load_request", "u_regs.command_request", "u_control.load_busy",
+            "u_control.command_busy", "u_control.switch_busy", "u_reference.locked_status",
+            "u_control.rate_applied"]
+gated_by = ["u_regs.rx_waiting"]
+reason   = "handshake request and busy levels, lock and rate status"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_fifo.g_entry[*].entry_word"]
+reason = "sample FIFO words, read only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.load_data", "u_regs.command_data"]
+reason = "control and command words, held from the request until its busy level returns"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_counters.*.snapshot", "u_stats.g_class[*].*.snapshot"]
+reason = "snapshot registers, read only while no command is in progress"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
