@@ -32,7 +32,7 @@ list_files  = $(shell sed -e 's://.*::' -e 's:^\s*\#.*::' $(1) 2>/dev/null | tr 
 FLOW_COMMON  = flow/common.mk flow/scripts/corner.tcl flow/scripts/scan_cells.tcl \
                flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pin_rows.tcl \
                flow/scripts/floorplan_plan.tcl tools/tools.mk
-FLOW_PLACE   = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/corner.tcl tools/tools.mk
+FLOW_PLACE   = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/corner.tcl tools/tools.mk
 
 CELL_LEFS    = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
@@ -61,10 +61,14 @@ $(LANE_DIR)/stamps/synth.$(LANE_SYNTH_KEY):
 	$(call synthesize,redshank_lane,$(REPO)/rtl/lane.f,$(REPO)/$(LANE_SDC),$(LANE_DIR)/synth)
 	touch $@
 
+# The flow SDC reads its neighbours from its own folder, so the copy that the
+# flow keeps only sources it.
 $(LANE_DIR)/stamps/floorplan.$(LANE_FLOOR_KEY): | $(LANE_DIR)/stamps/synth.$(LANE_SYNTH_KEY)
 	rm -f $(LANE_DIR)/stamps/floorplan.* $(LANE_DIR)/stamps/place.* $(LANE_DIR)/stamps/abstract.*
 	mkdir -p $(LANE_DIR)/def
-	$(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),do-yosys do-1_synth do-floorplan,$(LANE_ORFS_VARS))
+	$(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),do-yosys,$(LANE_ORFS_VARS))
+	echo "source $(REPO)/$(LANE_SDC)" > $(LANE_DIR)/results/asap7/lane/base/1_2_yosys.sdc
+	$(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),do-1_synth do-floorplan,$(LANE_ORFS_VARS))
 	$(call stage_def,$(LANE_DIR),lane,2_floorplan)
 	touch $@
 
@@ -115,7 +119,9 @@ $(TOP_DIR)/stamps/synth.$(TOP_SYNTH_KEY):
 $(TOP_DIR)/stamps/floorplan.$(TOP_FLOOR_KEY): | $(TOP_DIR)/stamps/synth.$(TOP_SYNTH_KEY) $(LANE_DIR)/stamps/abstract.$(LANE_PLACE_KEY)
 	rm -f $(TOP_DIR)/stamps/floorplan.* $(TOP_DIR)/stamps/place.*
 	mkdir -p $(TOP_DIR)/def
-	$(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),do-yosys do-1_synth do-floorplan,$(TOP_ORFS_VARS))
+	$(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),do-yosys,$(TOP_ORFS_VARS))
+	echo "source $(REPO)/$(TOP_SDC)" > $(TOP_DIR)/results/asap7/top/base/1_2_yosys.sdc
+	$(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),do-1_synth do-floorplan,$(TOP_ORFS_VARS))
 	$(call stage_def,$(TOP_DIR),top,2_floorplan)
 	touch $@
 

@@ -38,6 +38,7 @@ export MACRO_ROWS_HALO_Y  = 1.0
 # ------------------------------------------------------------------------------
 
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/place_report.tcl
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER      = M2

@@ -208,4 +208,7 @@ foreach members [bands $scan_flops $chain_count] {
 }
 
 set removed [remove_dangling_cells]
+
+# The lockup latches join the supply nets by the grid's rules.
+global_connect
 puts "Scan chains: $chain_index chains of [join $lengths {, }] flops, $latches lockup latches, $removed constant cells removed"

@@ -14,7 +14,7 @@ set core_width [expr {double([$core dx]) / $dbu}]
 
 proc fix_macro {name location orientation} {
     place_macro -macro_name $name -location $location -orientation $orientation
-    [[ord::get_db_block] findInst $name] setPlacementStatus FIXED
+    [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
 }
 
 # ------------------------------------------------------------------------------
@@ -57,7 +57,8 @@ foreach inst [$block getInsts] {
     if {[$inst getMaster] ne $sram_master} {
         continue
     }
-    if {![regexp {g_slot\[(\d+)\]\.u_slot\.g_bank\[(\d+)\]} [$inst getName] -> slot bank]} {
+    set plain_name [string map {\\ {}} [$inst getName]]
+    if {![regexp {g_slot\[(\d+)\]\.u_slot\.g_bank\[(\d+)\]} $plain_name -> slot bank]} {
         error "top_macros: unexpected SRAM instance [$inst getName]"
     }
     set pair [expr {2 * $slot + $bank / 2}]

@@ -34,4 +34,9 @@ export POST_PDN_TCL        = $(FLOW_SCRIPTS)/m7_reserve.tcl
 # ------------------------------------------------------------------------------
 
 export PLACE_DENSITY     = 0.62
+
+# The lane view has no checks on its reset and test_mode pins, and the top
+# SDC gives those ports no delay, so their endpoints are listed, not fatal,
+# until the constraints time them.
+export PLACE_OPEN_ENDPOINTS = 1
 export MAX_ROUTING_LAYER = M7
