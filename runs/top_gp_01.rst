@@ -9,20 +9,23 @@ Run top_gp_01: top placed
 1. Synthesis
 ============
 
-The first synthesis of the top with the lane as a black box gave the counts
-in the following table.
+The first synthesis of the top, with the lane as a black box, gave 11,739
+cells. The RTL then shortened the slot increment path and the readout adder,
+and the placed run took the netlist of that RTL, with the counts in the
+following table.
 
-=========================  ==========
-Figure                     Value
-=========================  ==========
-Cells                      11,739
-Registers                  3,106
-SRAM macros                32
-Lane instances             8
-Cell area without macros   1,647.6 um2
-Cell area with scan flops  2,137.0 um2
-SLVT share                 0.5%
-=========================  ==========
+==============================  ==========
+Figure                          Value
+==============================  ==========
+Cells, first synthesis          11,739
+Cells, placed netlist           12,465
+Registers                       3,106
+SRAM macros                     32
+Lane instances                  8
+Cell area without macros        1,728.2 um2
+Cell area with scan flops       2,137.0 um2 (floorplan log)
+SLVT share                      0.4%
+==============================  ==========
 
 2. Floorplan
 ============
