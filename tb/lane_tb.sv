@@ -1,0 +1,638 @@
+// ==========================================================================
+// lane_tb.sv : self-checking testbench of the lane partition
+// ==========================================================================
+
+`timescale 1ns/1ps
+
+module lane_tb;
+  import pam4_pkg::*;
+  import phy_source_pkg::*;
+  import lane_model_pkg::*;
+  import redshank_tb_pkg::*;
+
+  // ------------------------------------------------------------------------
+  // Ports
+  // ------------------------------------------------------------------------
+
+  bit          core_clk;
+  bit          axi_clk;
+  logic        core_rst_n;
+  logic        axi_rst_n;
+  logic        rx_rst_n;
+  bit          rxclk_f;
+  bit          rxclk_h;
+  logic [95:0] phy_symbols;
+  logic [47:0] phy_samples;
+  wire         err_trigger;
+  wire  [79:0] smp_data;
+  wire         smp_valid;
+  logic        scan_clk;
+  logic        scan_en;
+  logic        test_mode;
+  logic [7:0]  scan_in;
+  wire  [7:0]  scan_out;
+
+  csr_bus_if bus (.axi_clk(axi_clk));
+
+  redshank_lane dut (
+    .rxclk_f     (rxclk_f),
+    .rxclk_h     (rxclk_h),
+    .rx_rst_n    (rx_rst_n),
+    .phy_symbols (phy_symbols),
+    .phy_samples (phy_samples),
+    .err_trigger (err_trigger),
+    .core_clk    (core_clk),
+    .core_rst_n  (core_rst_n),
+    .axi_clk     (axi_clk),
+    .axi_rst_n   (axi_rst_n),
+    .smp_data    (smp_data),
+    .smp_valid   (smp_valid),
+    .csr_sel     (bus.csr_sel),
+    .csr_write   (bus.csr_write),
+    .csr_addr    (bus.csr_addr),
+    .csr_wdata   (bus.csr_wdata),
+    .csr_rdata   (bus.csr_rdata),
+    .csr_ack     (bus.csr_ack),
+    .csr_err     (bus.csr_err),
+    .scan_clk    (scan_clk),
+    .scan_en     (scan_en),
+    .test_mode   (test_mode),
+    .scan_in     (scan_in),
+    .scan_out    (scan_out)
+  );
+
+  bit run = 0;
+
+  phy_lane #(0) u_phy (
+    .run         (run),
+    .rxclk_f     (rxclk_f),
+    .rxclk_h     (rxclk_h),
+    .phy_symbols (phy_symbols),
+    .phy_samples (phy_samples),
+    .err_trigger (err_trigger)
+  );
+
+  phy_lane_state lane;
+  lane_model     model;
+  lane_agent     agent;
+
+  // ------------------------------------------------------------------------
+  // Core and register clocks
+  // ------------------------------------------------------------------------
+
+  real    core_period = 0.8889;
+  longint core_edges = 0;
+  longint axi_edges = 0;
+
+  // axi_clk rises with every other core_clk edge in the same step, so
+  // that paths between the two domains see no race.
+  initial begin
+    real origin;
+    core_clk = 0;
+    axi_clk = 0;
+    if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
+    origin = $realtime;
+    forever begin
+      core_clk = 1;
+      axi_clk = !core_edges[0];
+      core_edges++;
+      if (axi_clk) axi_edges++;
+      bus.edges = axi_edges;
+      #(origin + (core_edges - 0.5) * core_period - $realtime);
+      core_clk = 0;
+      #(origin + core_edges * core_period - $realtime);
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Register bus and sample bus monitors
+  // ------------------------------------------------------------------------
+
+  bit     csr_watch = 0;
+  bit     fifo_watch = 0;
+  bit     core_held = 0;
+  longint core_reset_edge = 0;
+
+  // Outside its answer cycle a lane drives ack, err and data low
+  always @(posedge axi_clk) begin
+    #0.05;
+    if (csr_watch && axi_edges != bus.answer_edge)
+      if (bus.csr_ack !== 0 || bus.csr_err !== 0 || bus.csr_rdata !== 0)
+        fail($sformatf("register bus answer outside its cycle: ack %b err %b data 0x%h",
+                       bus.csr_ack, bus.csr_err, bus.csr_rdata));
+  end
+
+  always @(posedge core_clk) begin
+    #0.05;
+    if (fifo_watch) begin
+      if (core_held && core_edges > core_reset_edge + 4)
+        expect_true(smp_valid === 0, "smp_valid low while core_rst_n is asserted");
+      if (lane.in_reset && core_edges > core_reset_edge + 12)
+        expect_true(smp_valid === 0, "smp_valid low while rx_rst_n is asserted");
+      if (smp_valid === 1) lane.sample_word(smp_data);
+      else if (smp_valid !== 0) fail("smp_valid unknown");
+    end
+  end
+
+  // ------------------------------------------------------------------------
+  // Reset and start
+  // ------------------------------------------------------------------------
+
+  task automatic power_up();
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    rx_rst_n = 0;
+    bus.csr_sel = 0;
+    bus.csr_write = 0;
+    bus.csr_addr = 0;
+    bus.csr_wdata = 0;
+    bus.answer_edge = -1;
+    scan_clk = 0;
+    scan_en = 0;
+    test_mode = 0;
+    scan_in = 0;
+    lane.in_reset = 1;
+    run = 1;
+    #40;
+    @(posedge axi_clk);
+    #0.3;
+    core_rst_n = 1;
+    axi_rst_n = 1;
+    rx_rst_n = 1;
+    lane.in_reset = 0;
+    lane.fifo_restart(0);
+    fifo_watch = 1;
+    repeat (4) @(posedge axi_clk);
+    csr_watch = 1;
+    agent.wait_status(ST_RX_RESET, 0, 200, "power-up: RX_RESET falls");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Tests
+  // ------------------------------------------------------------------------
+
+  task automatic figures();
+    totals_t t = agent.last_seen;
+    longint unsigned samples = 0;
+    for (int c = 0; c < 16; c++) samples += t[T_COUNT + c];
+    if (t[T_WORDS] == 0) begin
+      fail("no locked words for the figures");
+      return;
+    end
+    $display("FIGURE lane_symbols_per_word %.3f", real'(t[T_SYMBOLS]) / t[T_WORDS]);
+    $display("FIGURE lane_samples_per_word %.3f", real'(samples) / t[T_WORDS]);
+    $display("FIGURE lane_trigger_latency %0d", lane.latency);
+  endtask
+
+  task automatic test_workload();
+    bit [31:0] value;
+    power_up();
+    agent.read(LANE_ID, value);
+    expect_equal(value, 32'h4C4E0100, "LANE_ID");
+    agent.read(STATUS, value);
+    expect_equal(value & 32'h1e, 0, "STATUS after power-up");
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.wait_status(ST_RATE_BUSY, 0, 300, "trigger load");
+    agent.wait_status(ST_LOCKED, 1, 300, "first lock");
+    lane.start_watch();
+    agent.snapshot(0, TOTALS, "first lock");
+    agent.traffic(300);
+    agent.snapshot(0, TOTALS, "errors on every eye");
+    agent.set_ctrl(0, 0, 1, 3);
+    agent.wait_status(ST_RATE_BUSY, 0, 300, "TRIG_LEVEL 3");
+    lane.start_watch();
+    agent.traffic(300, 30);
+    agent.snapshot(1, TOTALS, "TRIG_LEVEL 3");
+    agent.traffic(600);
+    agent.snapshot(0, TOTALS, "workload");
+    expect_true(lane.fifo_next >= model.stream.size() - 12, "every locked word reached the sample bus");
+    figures();
+  endtask
+
+  task automatic test_pattern();
+    power_up();
+    agent.set_ctrl(1, 1, 1, 8);
+    agent.relock("PRBS31Q at rate 1", 1);
+    agent.traffic(200, 40);
+    agent.snapshot(0, TOTALS, "PRBS31Q");
+
+    // Four bad words end the lock, and the next word seeds the relock
+    repeat (4) begin
+      lane.src.corrupt(12);
+      agent.words(1);
+    end
+    agent.words(1);
+    agent.wait_status(ST_LOCKED, 1, 300, "relock after four bad words");
+    agent.traffic(100);
+    agent.snapshot(0, T_COUNT, "one loss of lock");
+    expect_equal(agent.last_seen[T_RELOCKS], 1, "RELOCKS after four bad words");
+
+    // Garbage keeps the checker searching deadline clean words return
+    lane.src.garbage = 1;
+    agent.words(30);
+    lane.src.garbage = 0;
+    agent.wait_status(ST_LOCKED, 1, 300, "relock after garbage");
+    agent.traffic(100);
+    agent.snapshot(0, TOTALS, "after garbage");
+
+    // CLEAR alone at a word that the model does not know
+    begin
+      int first = model.stream.size() - 4;
+      agent.write(CMD, 2);
+      agent.wait_status(ST_CMD_BUSY, 0, 400, "CLEAR");
+      model.rebase(first, model.stream.size() + 1);
+    end
+    agent.traffic(150);
+    agent.snapshot(0, TOTALS, "after CLEAR");
+
+    agent.set_ctrl(1, 0, 1, 0);
+    agent.relock("PRBS13Q at rate 1", 1);
+    agent.traffic(200);
+    agent.snapshot(0, TOTALS, "PRBS13Q at rate 1");
+    figures();
+  endtask
+
+  // Twenty switches; some are reversed or repeated while in progress
+  task automatic test_rate();
+    bit rate = 0;
+    power_up();
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.relock("start", 0);
+    for (int flip = 0; flip < 20; flip++) begin
+      string what = $sformatf("switch %0d", flip);
+      bit target = !rate;
+      agent.set_ctrl(target, 0, 1, 0);
+      case (flip % 4)
+        1: begin
+          repeat ($urandom_range(0, 6)) @(posedge axi_clk);
+          agent.set_ctrl(target, 0, 1, 0);
+        end
+        2: begin
+          repeat ($urandom_range(0, 6)) @(posedge axi_clk);
+          target = !target;
+          agent.set_ctrl(target, 0, 1, 0);
+        end
+        default: ;
+      endcase
+      rate = target;
+      agent.relock(what, rate);
+      for (int eye = 0; eye < 3; eye++) begin
+        lane.src.cross_eye(eye, 2);
+        agent.words(3);
+      end
+      agent.traffic(30);
+      agent.snapshot(0, TOTALS, what);
+    end
+    agent.traffic(100);
+    agent.snapshot(0, TOTALS, "after twenty switches");
+    figures();
+  endtask
+
+  // rx_rst_n at its minimum length
+  task automatic rx_reset_pulse(input real length_ns);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    int resp;
+    lane.stop_watch();
+    rx_rst_n = 0;
+    lane.in_reset = 1;
+    core_reset_edge = core_edges;
+    model.reset();
+    lane.src.set_pattern(0);
+    lane.phy_rate = 0;
+    lane.fifo_restart(0);
+    #(length_ns);
+    rx_rst_n = 1;
+    lane.in_reset = 0;
+
+    // First cycle after the reset: a CTRL write is refused or performed
+    agent.port.access(1, CTRL, 32'h4, 4'hF, rdata, resp);
+    expect_true(resp == OKAY || resp == SLVERR, "CTRL write in the first cycle after rx_rst_n answered");
+    agent.read(CTRL, value);
+    expect_equal(value, resp == OKAY ? 4 : 0, "CTRL after a first-cycle write");
+    if (resp == OKAY) model.trig_en = 1;
+    agent.wait_status(ST_RX_RESET, 0, 200, "RX_RESET falls");
+    agent.wait_status(ST_RATE_BUSY, 0, 300, "RATE_BUSY after rx_rst_n");
+    agent.read(STATUS, value);
+    expect_equal(value[ST_RATE_APPLIED], 0, "RATE_APPLIED after rx_rst_n");
+    agent.read(8'h08, value);
+    expect_equal(value, 0, "WORDS after rx_rst_n");
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.wait_status(ST_RATE_BUSY, 0, 300, "load after rx_rst_n");
+    agent.wait_status(ST_LOCKED, 1, 400, "lock after rx_rst_n");
+    lane.start_watch();
+  endtask
+
+  task automatic test_rx_reset();
+    power_up();
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.relock("start", 0);
+    agent.traffic(100);
+    rx_reset_pulse(40);
+    agent.traffic(100);
+    agent.snapshot(0, TOTALS, "rx_rst_n at rate 0");
+
+    agent.set_ctrl(1, 1, 1, 0);
+    agent.relock("rate 1", 1);
+    agent.traffic(60);
+    rx_reset_pulse(40);
+    agent.traffic(100);
+    agent.snapshot(0, T_COUNT, "rx_rst_n at rate 1");
+
+    // Reset start swept over the cycles of a rate switch
+    for (int step = 0; step < 36; step++) begin
+      agent.set_ctrl(1, 0, 1, 0);
+      #(step * 0.9035);
+      rx_reset_pulse(40);
+      agent.traffic(20);
+      agent.snapshot(0, T_COUNT, $sformatf("rx_rst_n %.1f ns into a switch", step * 0.9035));
+    end
+
+    // Reset start swept over the cycles of a FIFO transfer
+    for (int step = 0; step < 12; step++) begin
+      agent.words(1);
+      #(step * 0.45);
+      rx_reset_pulse(40);
+      agent.traffic(20);
+      agent.snapshot(0, T_COUNT, $sformatf("rx_rst_n %.2f ns after a word", step * 0.45));
+    end
+    figures();
+  endtask
+
+  task automatic test_core_reset();
+    power_up();
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.relock("start", 0);
+    agent.traffic(100);
+    for (int step = 0; step < 120; step++) begin
+      bit [31:0] value;
+      agent.words(1);
+      #(step * 0.1);
+      core_rst_n = 0;
+      core_held = 1;
+      core_reset_edge = core_edges;
+      lane.fifo_restart(0);
+      #24;
+      core_rst_n = 1;
+      core_held = 0;
+      agent.read(STATUS, value);
+      expect_equal(value & 32'h19, 1, "STATUS in the first cycle after core_rst_n");
+      agent.traffic(40);
+      if (step % 8 == 7) agent.snapshot(0, TOTALS, $sformatf("core_rst_n %.1f ns after a word", step * 0.1));
+    end
+    expect_true(lane.fifo_next >= model.stream.size() - 12, "sample bus resumed after core_rst_n");
+    figures();
+  endtask
+
+  task automatic axi_reset_pulse(input bit rate);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    int resp;
+    real deadline = $realtime + 24;
+    csr_watch = 0;
+    axi_rst_n = 0;
+
+    // Traffic with errors goes on through the reset
+    for (int n = 0; $realtime < deadline; n++) begin
+      if (n % 3 == 0) lane.src.cross_eye(n % 9 / 3, 1);
+      agent.words(1);
+    end
+    axi_rst_n = 1;
+
+    // First cycle after the reset; the lane answers once its own
+    // synchronizer has released, as the top holds its port that long
+    agent.port.access(0, LANE_ID, 0, 4'hF, rdata, resp);
+    if (resp != NONE) expect_equal(rdata, 32'h4C4E0100, "LANE_ID in the first cycle after axi_rst_n");
+    repeat (4) @(posedge axi_clk);
+    csr_watch = 1;
+    agent.read(CTRL, value);
+    expect_equal(value, 0, "CTRL after axi_rst_n");
+    agent.read(STATUS, value);
+    expect_equal(value[ST_LOCKED], 1, "LOCKED through axi_rst_n");
+    expect_equal(value[ST_RATE_APPLIED], rate, "RATE_APPLIED through axi_rst_n");
+  endtask
+
+  task automatic test_axi_reset();
+    power_up();
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.relock("start", 0);
+    agent.traffic(100);
+    agent.snapshot(0, TOTALS, "before axi_rst_n");
+    axi_reset_pulse(0);
+    agent.traffic(100);
+    agent.snapshot(0, TOTALS, "axi_rst_n at rate 0");
+
+    agent.set_ctrl(1, 1, 1, 2);
+    agent.relock("rate 1", 1);
+    agent.traffic(60);
+    axi_reset_pulse(1);
+    agent.traffic(100);
+    agent.snapshot(0, TOTALS, "axi_rst_n at rate 1");
+
+    // Reset start swept over the cycles of a switch; the load may have
+    // reached the receive side or been cancelled, so the rate is read back
+    for (int step = 0; step < 36; step++) begin
+      bit [31:0] status;
+      bit old_rate = lane.phy_rate;
+      agent.set_ctrl(!old_rate, 0, 1, 0);
+      #(step * 0.9035);
+      axi_rst_n = 0;
+      csr_watch = 0;
+      #24;
+      axi_rst_n = 1;
+      repeat (4) @(posedge axi_clk);
+      csr_watch = 1;
+      agent.wait_status(ST_RATE_BUSY, 0, 300, "RATE_BUSY after axi_rst_n in a switch");
+      agent.read(STATUS, status);
+      if (status[ST_RATE_APPLIED] != lane.phy_rate) begin
+        lane.phy_rate = status[ST_RATE_APPLIED];
+        model.restart();
+        lane.fifo_restart(1);
+      end
+      agent.write(CTRL, {29'd0, 1'b1, 1'b0, lane.phy_rate});
+      agent.relock($sformatf("axi_rst_n %.1f ns into a switch", step * 0.9035), lane.phy_rate);
+      agent.traffic(20);
+      agent.snapshot(0, T_COUNT, $sformatf("axi_rst_n %.1f ns into a switch", step * 0.9035));
+    end
+    figures();
+  endtask
+
+  task automatic test_all_resets();
+    power_up();
+    agent.set_ctrl(1, 0, 1, 0);
+    agent.relock("rate 1", 1);
+    agent.traffic(60);
+    for (int step = 0; step < 8; step++) begin
+      bit [31:0] value;
+      agent.set_ctrl(step % 2 == 0, 0, 1, 0);
+      #(step * 2.3);
+      core_rst_n = 0;
+      axi_rst_n = 0;
+      csr_watch = 0;
+      core_held = 1;
+      core_reset_edge = core_edges;
+      rx_rst_n = 0;
+      lane.in_reset = 1;
+      lane.stop_watch();
+      model.reset();
+      lane.src.set_pattern(0);
+      lane.phy_rate = 0;
+      lane.fifo_restart(0);
+      #24;
+      if (step % 2) begin
+        core_rst_n = 1;
+        axi_rst_n = 1;
+        core_held = 0;
+      end
+      #16;
+      core_rst_n = 1;
+      axi_rst_n = 1;
+      core_held = 0;
+      rx_rst_n = 1;
+      lane.in_reset = 0;
+      repeat (4) @(posedge axi_clk);
+      csr_watch = 1;
+      agent.wait_status(ST_RX_RESET, 0, 200, "RX_RESET after all resets");
+      agent.read(CTRL, value);
+      expect_equal(value, 0, "CTRL after all resets");
+      agent.read(8'h08, value);
+      expect_equal(value, 0, "WORDS after all resets");
+      agent.set_ctrl(0, 0, 1, 0);
+      agent.wait_status(ST_RATE_BUSY, 0, 300, "load after all resets");
+      agent.read(STATUS, value);
+      expect_equal(value[ST_RATE_APPLIED], 0, "RATE_APPLIED after all resets");
+      agent.wait_status(ST_LOCKED, 1, 400, "lock after all resets");
+      lane.start_watch();
+      agent.traffic(40);
+      agent.snapshot(0, TOTALS, $sformatf("all resets, step %0d", step));
+    end
+    figures();
+  endtask
+
+  task automatic test_commands();
+    bit [7:0] holes[6] = '{8'h04, 8'h07, 8'h17, 8'h3F, 8'hC0, 8'hFF};
+    bit [31:0] value;
+    bit [31:0] rdata;
+    int resp;
+    power_up();
+
+    // CTRL and CMD refused while the receive side is in reset
+    rx_rst_n = 0;
+    lane.in_reset = 1;
+    model.reset();
+    #2;
+    agent.read(STATUS, value);
+    expect_equal(value[ST_RX_RESET], 1, "RX_RESET while rx_rst_n is asserted");
+    agent.refused(1, CTRL, 32'h7, "CTRL while RX_RESET");
+    agent.refused(1, CMD, 32'h1, "CMD while RX_RESET");
+    agent.read(CTRL, value);
+    expect_equal(value, 0, "CTRL after a refused write");
+    #40;
+    rx_rst_n = 1;
+    lane.in_reset = 0;
+    agent.wait_status(ST_RX_RESET, 0, 200, "RX_RESET falls");
+
+    // Register map
+    agent.read(LANE_ID, value);
+    expect_equal(value, 32'h4C4E0100, "LANE_ID");
+    agent.refused(1, LANE_ID, 1, "write to LANE_ID");
+    agent.refused(1, STATUS, 1, "write to STATUS");
+    agent.refused(1, 8'h08, 1, "write to a snapshot register");
+    foreach (holes[n]) begin
+      agent.refused(0, holes[n], 0, "unmapped read");
+      agent.refused(1, holes[n], 32'h1, "unmapped write");
+    end
+    for (int c = 0; c < 16; c += 5) begin
+      agent.read(8'h46 + 8 * c, value);
+      expect_equal(value, 0, "spare word of a class");
+      agent.read(8'h47 + 8 * c, value);
+      expect_equal(value, 0, "spare word of a class");
+    end
+    agent.read(CMD, value);
+    expect_equal(value, 0, "CMD reads 0");
+    agent.write(CTRL, 32'h0000_3F04);
+    agent.read(CTRL, value);
+    expect_equal(value, 32'h0000_3F04, "CTRL reads back");
+    agent.write(CTRL, 32'hFFFF_C0F8);
+    agent.read(CTRL, value);
+    expect_equal(value, 0, "CTRL reserved bits");
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.relock("start", 0);
+    agent.traffic(100);
+
+    // A command while one is in progress, and snapshot reads meanwhile.
+    // CMD_BUSY only falls, so STATUS read after an access tells whether
+    // the access met it.
+    agent.write(CMD, 1);
+    agent.port.access(0, 8'h08, 0, 4'hF, rdata, resp);
+    agent.read(STATUS, value);
+    if (value[ST_CMD_BUSY]) begin
+      expect_equal(resp, SLVERR, "snapshot read while CMD_BUSY");
+      expect_equal(rdata, 0, "snapshot read data while CMD_BUSY");
+    end else
+      fail("CMD_BUSY fell within two accesses of a command");
+    agent.write(CMD, 1);
+    agent.port.access(1, CMD, 2, 4'hF, rdata, resp);
+    agent.read(STATUS, value);
+    if (value[ST_CMD_BUSY]) expect_equal(resp, SLVERR, "CMD while CMD_BUSY");
+    else fail("CMD_BUSY fell within two accesses of a command");
+    agent.port.access(1, CMD, 0, 4'hF, rdata, resp);
+    expect_true(resp == OKAY || resp == SLVERR, "CMD write of 0 answered");
+    agent.wait_status(ST_CMD_BUSY, 0, 400, "CMD_BUSY falls");
+    agent.snapshot(1, TOTALS, "SNAPSHOT and CLEAR together");
+    agent.traffic(100);
+    agent.snapshot(0, TOTALS, "after SNAPSHOT and CLEAR");
+
+    // Snapshot registers hold deadline the next SNAPSHOT
+    agent.traffic(50);
+    agent.read_totals(T_COUNT, agent.last_seen);
+    begin
+      totals_t again;
+      agent.read_totals(T_COUNT, again);
+      expect_true(again == agent.last_seen, "snapshot registers hold between commands");
+    end
+    figures();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Run
+  // ------------------------------------------------------------------------
+
+  initial begin
+    real limit_ns;
+    csr_port port;
+    limit_ns = 40000;
+    core_rst_n = 0;
+    axi_rst_n = 0;
+    rx_rst_n = 0;
+    lane = new(0);
+    lanes[0] = lane;
+    model = lane.model;
+    port = new(bus);
+    agent = new(port, lane);
+    if (!$value$plusargs("test=%s", test)) test = "workload";
+    fork
+      begin
+        #(limit_ns);
+        fail($sformatf("watchdog: test %s still running after %.0f ns", test, limit_ns));
+        verdict();
+        $finish;
+      end
+    join_none
+    case (test)
+      "workload":   test_workload();
+      "pattern":    test_pattern();
+      "rate":       test_rate();
+      "rx_reset":   test_rx_reset();
+      "core_reset": test_core_reset();
+      "axi_reset":  test_axi_reset();
+      "all_resets": test_all_resets();
+      "commands":   test_commands();
+      "random_start": test_workload();
+      default:      fail({"unknown test ", test});
+    endcase
+    verdict();
+    $finish;
+  end
+
+endmodule

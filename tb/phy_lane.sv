@@ -1,0 +1,67 @@
+// ==========================================================================
+// phy_lane.sv : PHY side of one lane, word clocks, data, trigger
+// ==========================================================================
+
+module phy_lane #(parameter int INDEX = 0) (
+  input  bit          run,
+  output bit          rxclk_f,
+  output bit          rxclk_h,
+  output logic [95:0] phy_symbols,
+  output logic [47:0] phy_samples,
+  input  logic        err_trigger
+);
+  import redshank_tb_pkg::*;
+
+  real phase_f;
+  real phase_h;
+  real period_f;
+  real period_h;
+  real rise_time;
+
+  // Each lane gets its own phase and a small frequency offset, so that
+  // the crossings see every alignment with the core clock.
+  initial begin
+    phase_f = $urandom_range(900) / 1000.0;
+    phase_h = $urandom_range(1800) / 1000.0;
+    period_f = RXCLK_F_NS * (1.0 + (INDEX - 3.5) * 20.0e-6);
+    period_h = RXCLK_H_NS * (1.0 - (INDEX - 3.5) * 15.0e-6);
+    rise_time = 0;
+    phy_symbols = '0;
+    phy_samples = '0;
+  end
+
+  word_clock u_clock_f (.run(run), .period_ns(period_f), .phase_ns(phase_f), .clk(rxclk_f));
+  word_clock u_clock_h (.run(run), .period_ns(period_h), .phase_ns(phase_h), .clk(rxclk_h));
+
+  // Trigger is read just after the edge, the word changes 100 ps after it
+  task automatic word_edge();
+    #0.05;
+    lanes[INDEX].sample_trigger(err_trigger);
+    #0.05;
+    lanes[INDEX].present();
+    phy_symbols = lanes[INDEX].src.received;
+    phy_samples = lanes[INDEX].src.codes;
+  endtask
+
+  always @(posedge rxclk_f)
+    if (lanes[INDEX] != null)
+      if (!lanes[INDEX].phy_rate) word_edge();
+
+  always @(posedge rxclk_h)
+    if (lanes[INDEX] != null)
+      if (lanes[INDEX].phy_rate) word_edge();
+
+  // A trigger pulse lasts a whole number of word clocks of the applied rate
+  always @(posedge err_trigger) rise_time = $realtime;
+
+  always @(negedge err_trigger)
+    if (lanes[INDEX] != null)
+      if (lanes[INDEX].watch && rise_time > 0) begin
+      real words;
+      words = ($realtime - rise_time) / lanes[INDEX].period();
+      expect_true(words > 0.9 && (words - $floor(words + 0.5)) < 0.05 && ($floor(words + 0.5) - words) < 0.05,
+                  $sformatf("lane %0d err_trigger pulse of %.3f ns is not a whole number of %.4f ns word clocks",
+                            INDEX, $realtime - rise_time, lanes[INDEX].period()));
+    end
+
+endmodule
