@@ -62,6 +62,34 @@ input_pct  = [0.0, 30.0]
 output_pct = [0.0, 30.0]
 
 # ------------------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "axi_rst_n"]
+to     = ["u_core_reset.stage", "u_axi_reset.stage"]
+modes  = ["func_106", "func_53"]
+reason = "reset ports, asserted at once and released by the top's reset synchronizers"
+
+# Each lane releases its resets through its own synchronizers, which the
+# lane's sign-off checks. The top sees only the lane's pins.
+[[crossing]]
+scheme = "other"
+from   = ["rx_rst_n_*", "core_rst_n", "axi_rst_n"]
+to     = ["u_lane_*.rx_rst_n", "u_lane_*.core_rst_n", "u_lane_*.axi_rst_n"]
+modes  = ["func_106", "func_53"]
+reason = "reset ports into the lanes, whose own reset synchronizers release them"
+
+# The lane's view shows its chain outputs with no clock, although scan_clk
+# launches them inside the lane in shift.
+[[crossing]]
+scheme = "other"
+from   = ["u_lane_*.scan_out"]
+modes  = ["shift"]
+reason = "lane scan chain outputs, launched by scan_clk inside the lane"
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 
