@@ -179,7 +179,37 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "top_tb",
+    "files": [
+      "model/pam4_pkg.sv",
+      "model/phy_source_pkg.sv",
+      "model/lane_model_pkg.sv",
+      "model/hist_model_pkg.sv",
+      "model/word_clock.sv",
+      "tb/csr_bus_if.sv",
+      "tb/axi_lite_if.sv",
+      "tb/redshank_tb_pkg.sv",
+      "tb/phy_lane.sv",
+      "tb/top_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=hazards",
+      "+test=select",
+      "+test=refusals",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=rx_reset",
+      "+test=rate",
+      "+test=run_limits",
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/hist_model_pkg.sv",
   "macros": [

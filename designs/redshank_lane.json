@@ -70,7 +70,10 @@
       "model/pam4_pkg.sv",
       "model/phy_source_pkg.sv",
       "model/lane_model_pkg.sv",
+      "model/hist_model_pkg.sv",
       "model/word_clock.sv",
+      "tb/csr_bus_if.sv",
+      "tb/axi_lite_if.sv",
       "tb/redshank_tb_pkg.sv",
       "tb/phy_lane.sv",
       "tb/lane_tb.sv"
@@ -88,7 +91,7 @@
       "+test=axi_reset",
       "+test=all_resets",
       "+test=commands",
-      "+test=random_start"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11"
     ]
   },
   "spec": "doc/specification.rst",
