@@ -504,3 +504,84 @@ the lane's measured latency.
 ------------
 
 At most 25% of the cells are SLVT.
+
+10. Floorplan
+=============
+
+10.1 Regions
+------------
+
+The die is a wide rectangle. From south to north it holds a port strip, the
+lane row, the select band, the macro row and the north strip. The regions are
+given in the following table, with sizes from run top_gp_01.
+
+============== ====================== =============================================
+Region         Size                   Contents
+============== ====================== =============================================
+die            412.776 x 239.760 um
+port strip     2.7 um                 PHY and trigger port buffers under each lane
+lane row       8 x 49.572 x 185.220   lane k at the k-th position from the west,
+               um, 2 um apart         in PHY lane order
+select band    10 um                  lane_select, lane_bus, sample and register
+                                      bus repeaters
+macro row      33.6 um plus halos     16 macro pairs, pin edges facing an 8 um
+                                      logic strip
+north strip    5 um                   AXI slave, top registers, readout tree,
+                                      clock entry
+============== ====================== =============================================
+
+A macro pair is a mirrored macro (MY, pins east), its logic strip and a macro
+in R0 (pins west). Slot i owns two neighbouring pairs, and its logic stays in
+their strips. The non-pin edges of neighbouring pairs stand 1 um apart with no
+rows, so no channel is wider than 10 um. Rows shorter than 14 um get no taps
+from the kit's step, so a tap cell stands at the end of every strip row, and
+each strip keeps at least 6 um of row.
+
+10.2 Derived sizes
+------------------
+
+The macro row sets the width: 16 pairs of 2 x 8.36 + 8 um and 15 gaps of 1 um
+make 410.5 um. Each lane takes an eighth of that width less the seven 2 um
+gaps, 49.572 um on whole sites. The first lane synthesis (run lane_gp_01) gave
+4,493.5 um2 of cells, 5,028.4 um2 with scan flops. At 58% utilization that
+sets the lane height to 185.22 um. The plan's estimate was 22,000 cells and
+107 um, and the lane came out at 30,052 cells, so the die is taller than the
+plan's 160 um.
+
+Utilization is standard-cell area over core area in a lane, and standard-cell
+plus macro area over the core less the lane outlines at the top. The top's
+height above the lanes is set by the select band, the macro row and the north
+strip at its minimum, so the top comes out at 46.1% (run top_gp_01) rather
+than the starting 52%.
+
+10.3 Pins and layers
+--------------------
+
+Pins are placed by script from the data flow: the PHY, clock, reset and
+trigger pins of lane k under lane k, AXI and the core clocks at the centre of
+the north edge, scan on the west. In the lane, scan_in is on the west edge
+and scan_out on the east edge, so the chains run through the lanes from west
+to east. Lanes route to M6 and the top to M7. In ASAP7 the even layers run
+east-west and the odd layers north-south. Over a lane the top can use only
+M7, so the east-west buses run in the select band on M2, M4 and M6 and over
+the macro row on M6. One third of M7 over the whole top is kept free for the
+chip's PHY control routes, as vertical routing blockages of 3.6 um on a
+10.8 um pitch.
+
+10.4 Power grid
+---------------
+
+The lane grid uses M1 and M2 rails, M5 straps and M6 straps with pins on M6.
+The top grid adds M5 straps over its own cells and macros, sparse M6 straps,
+and M7 and M8 straps over the whole die, with supply pins on M8. The static
+IR drop limit of 3% is shared out as 1.0% in a lane and 2.0% at the top,
+against sign-off's power figure, which adds 3 mW per macro to the macro
+view's own power.
+
+10.5 Scan
+---------
+
+Each level has eight scan chains. At the top, chain k enters at scan_in[k],
+passes the lanes from west to east with a lockup latch behind each lane, then
+the top's own flops, and leaves at scan_out[k]. The glitch-free mux's enable
+flops and the reset synchronizers stay off the chains.
