@@ -158,3 +158,40 @@ check-floorplan-case:
 	@echo "floorplan check rejects tests/cases/check_floorplan/lane_pin_wrong_edge.def"
 
 ci-flow: check-floorplan-case check-lane
+
+# ------------------------------------------------------------------------------
+# Equivalence of the placed lane
+# ------------------------------------------------------------------------------
+
+include $(REPO)/tools/eqcheck.mk
+
+.PHONY: netlist-lane ci-eqcheck ci-eqcheck-case
+
+# The prover takes no path through a symbolic link, so the build folder is
+# resolved. Its inputs lie one folder below its own.
+EQ_LANE_DIR = $(realpath $(BUILD))/eq_lane
+EQ_CASE_DIR = $(realpath $(BUILD))/eq_lane_case
+EQ_INPUTS   = $(EQ_LANE_DIR)/inputs
+
+netlist-lane: place-lane
+	rm -rf $(EQ_LANE_DIR)
+	mkdir -p $(EQ_INPUTS)
+	STAGE_ODB=$(LANE_DIR)/results/asap7/lane/base/3_3_place_gp.odb \
+	NETLIST_FILE=$(EQ_LANE_DIR)/redshank_lane_placed.v NETLIST_COPY=$(EQ_INPUTS)/lane.v \
+	NETLIST_REMOVE_CELLS='TAPCELL*' NETLIST_REMOVE_PORTS='scan_out*' \
+	$(call pnr_script,$(REPO)/flow/scripts/write_netlist.tcl,$(EQ_LANE_DIR)/write_netlist.log)
+	$(call eq_reference,redshank_lane,rtl/lane.f,scan_out,$(EQ_INPUTS)/reference.v)
+	cp -r $(LANE_DIR)/synth/stages $(EQ_INPUTS)/stages
+
+# The check must find the gate that the case inverts.
+ci-eqcheck-case: netlist-lane
+	rm -rf $(EQ_CASE_DIR)
+	mkdir -p $(EQ_CASE_DIR)
+	cp -r $(EQ_INPUTS) $(EQ_CASE_DIR)/inputs
+	tests/cases/equivalence/invert_gate $(EQ_INPUTS)/lane.v $(EQ_CASE_DIR)/inputs/lane.v
+	$(call eq_job,$(EQ_LANE_JOB),$(EQ_CASE_DIR),$(EQ_CASE_WALL))
+	$(call eq_refute,$(EQ_CASE_DIR))
+
+ci-eqcheck: netlist-lane ci-eqcheck-case
+	$(call eq_job,$(EQ_LANE_JOB),$(EQ_LANE_DIR),$(EQ_PROOF_WALL))
+	$(call eq_prove,$(EQ_LANE_DIR))
