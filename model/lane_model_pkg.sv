@@ -242,12 +242,21 @@ package lane_model_pkg;
       return (hi > lo) ? hi - lo : 0;
     endfunction
 
-    // Find the word boundary of a snapshot: the boundary lies in
-    // [last_lo, last_hi] and the base in [base_lo, base_hi]; an open
-    // acquisition may have skipped up to its whole length.
-    function bit explain(totals_t seen, int fields, int last_lo, int last_hi, output int last, output int base, output int skip);
+    // Find the word boundaries that explain a snapshot: the boundary lies
+    // in [last_lo, last_hi] and the base in [base_lo, base_hi]; an open
+    // acquisition may have skipped up to its whole length. Where sparse
+    // errors leave several boundaries possible, all of them are kept.
+    int found_last_lo;
+    int found_last_hi;
+    int found_base_lo;
+    int found_base_hi;
+    int found_skip_lo;
+    int found_skip_hi;
+
+    function bit explain(totals_t seen, int fields, int last_lo, int last_hi);
       totals_t t;
       int skips;
+      bit any = 0;
       if (last_lo < 0) last_lo = 0;
       if (last_hi > stream.size()) last_hi = stream.size();
       skips = (acquiring >= 0) ? stream.size() - acquiring : 0;
@@ -257,14 +266,23 @@ package lane_model_pkg;
             if (k < b) continue;
             if (words_between(b, k, s) != seen[T_WORDS]) continue;
             totals(b, k, s, t);
-            if (same(t, seen, fields)) begin
-              last = k;
-              base = b;
-              skip = s;
-              return 1;
+            if (!same(t, seen, fields)) continue;
+            if (!any) begin
+              found_last_lo = k;
+              found_last_hi = k;
+              found_base_lo = b;
+              found_base_hi = b;
+              found_skip_lo = s;
+              found_skip_hi = s;
             end
+            any = 1;
+            if (k < found_last_lo) found_last_lo = k;
+            if (k > found_last_hi) found_last_hi = k;
+            if (b > found_base_hi) found_base_hi = b;
+            if (s < found_skip_lo) found_skip_lo = s;
+            if (s > found_skip_hi) found_skip_hi = s;
           end
-      return 0;
+      return any;
     endfunction
 
     function bit same(totals_t a, totals_t b, int fields);
@@ -284,12 +302,13 @@ package lane_model_pkg;
       acquisition_open = 0;
     endfunction
 
-    // After a matched snapshot: fix the base, and close the acquisition
-    // once the lane's lock lies before the boundary
-    function void settle(int last, int base, int skip, bit cleared);
-      base_lo = cleared ? last : base;
-      base_hi = base_lo;
-      if (acquiring >= 0 && acquiring + skip < last) resolve(skip);
+    // After a matched snapshot: narrow the base, and close the acquisition
+    // once its skip is known and the lane's lock lies before the boundary
+    function void settle(bit cleared);
+      base_lo = cleared ? found_last_lo : found_base_lo;
+      base_hi = cleared ? found_last_hi : found_base_hi;
+      if (acquiring >= 0 && found_skip_lo == found_skip_hi && acquiring + found_skip_lo < found_last_lo)
+        resolve(found_skip_lo);
     endfunction
 
     // The acquisition started at index acquiring skipped count words

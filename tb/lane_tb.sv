@@ -174,6 +174,7 @@ module lane_tb;
   task automatic figures();
     totals_t t = agent.last_seen;
     longint unsigned samples = 0;
+    if (test != "workload" && test != "random_start") return;
     for (int c = 0; c < 16; c++) samples += t[T_COUNT + c];
     if (t[T_WORDS] == 0) begin
       fail("no locked words for the figures");

@@ -6,6 +6,7 @@ package redshank_tb_pkg;
   import pam4_pkg::*;
   import phy_source_pkg::*;
   import lane_model_pkg::*;
+  import hist_model_pkg::*;
 
   localparam real RXCLK_F_NS = 0.9035;
   localparam real RXCLK_H_NS = 1.8070;
@@ -104,16 +105,24 @@ package redshank_tb_pkg;
       fifo_floor = 0;
       fifo_next = 0;
       fifo_words = 0;
+      error_percent = 0;
     endfunction
 
     function real period();
       return phy_rate ? RXCLK_H_NS : RXCLK_F_NS;
     endfunction
 
+    // Errors injected by the PHY itself, in percent of words
+    int         error_percent;
+
     // A new word at the pins at edge edge_count
     function void present();
       locked_word_t w;
       bit counted;
+      if (error_percent > 0 && $urandom_range(99) < error_percent) begin
+        if ($urandom_range(1)) src.cross_eye($urandom_range(2), $urandom_range(1, 3));
+        else src.corrupt($urandom_range(1, 6));
+      end
       src.next();
       if (in_reset) model.restart();
       counted = model.take(src.received, src.codes, w);
@@ -442,15 +451,12 @@ package redshank_tb_pkg;
     task snapshot(input bit clear, input int fields, input string what);
       totals_t seen;
       int first = model.stream.size() - 4;
-      int last;
-      int base;
-      int skip;
       write(CMD, clear ? 3 : 1);
       wait_status(ST_CMD_BUSY, 0, 400, {what, ": CMD_BUSY falls"});
       read_totals(fields, seen);
       last_seen = seen;
-      if (model.explain(seen, fields, first, model.stream.size() + 1, last, base, skip)) begin
-        model.settle(last, base, skip, clear);
+      if (model.explain(seen, fields, first, model.stream.size() + 1)) begin
+        model.settle(clear);
         checks++;
       end else
         report(seen, fields, what);
@@ -529,6 +535,188 @@ package redshank_tb_pkg;
         words(1);
       end
       words(8);
+    endtask
+  endclass
+
+  // ------------------------------------------------------------------------
+  // Histogram engine procedures over the AXI port
+  // ------------------------------------------------------------------------
+
+  localparam bit [15:0] ID          = 16'h0000;
+  localparam bit [15:0] HIST_CTRL   = 16'h0004;
+  localparam bit [15:0] HIST_STATUS = 16'h0008;
+  localparam bit [15:0] HIST_LANE   = 16'h000C;
+  localparam bit [15:0] HIST_WORDS  = 16'h0010;
+  localparam bit [15:0] HIST_COUNT  = 16'h0014;
+  localparam bit [15:0] HIST_HIGH   = 16'h0018;
+  localparam bit [15:0] HIST_SLOTS  = 16'h001C;
+  localparam bit [15:0] WINDOW      = 16'h1000;
+
+  localparam int HS_RUNNING    = 0;
+  localparam int HS_CLEARING   = 1;
+  localparam int HS_DONE       = 2;
+  localparam int HS_CORE_RESET = 3;
+
+  class hist_agent;
+    axi_master axi;
+    hist_model model;
+    real       samples_per_word;
+
+    function new(axi_master axi);
+      this.axi = axi;
+      model = new();
+      samples_per_word = 0;
+    endfunction
+
+    task read(input bit [15:0] addr, output bit [31:0] value);
+      int resp;
+      axi.read(addr, value, resp);
+      expect_equal(resp, OKAY, $sformatf("response to a read of 0x%04h", addr));
+    endtask
+
+    task write(input bit [15:0] addr, input bit [31:0] value);
+      int resp;
+      axi.write(addr, value, resp);
+      expect_equal(resp, OKAY, $sformatf("response to a write of 0x%0h to 0x%04h", value, addr));
+    endtask
+
+    // A refused or undecoded access: its response, and read data 0
+    task refused(input bit write, input bit [15:0] addr, input bit [31:0] data, input int wanted,
+                 input string why, input bit [3:0] strobes = 4'hF);
+      bit [31:0] value;
+      int resp;
+      if (write) axi.write(addr, data, resp, strobes);
+      else axi.read(addr, value, resp);
+      expect_equal(resp, wanted, $sformatf("%s: response to the %s of 0x%04h", why, write ? "write" : "read", addr));
+      if (!write) expect_equal(value, 0, $sformatf("%s: read data", why));
+    endtask
+
+    task wait_idle(input string what, input real limit_ns = 20000);
+      bit [31:0] status;
+      real deadline = $realtime + limit_ns;
+      do begin
+        read(HIST_STATUS, status);
+        if (!status[HS_RUNNING] && !status[HS_CLEARING]) return;
+      end while ($realtime < deadline);
+      fail($sformatf("%s: HIST_STATUS 0x%0h after %.0f ns", what, status, limit_ns));
+    endtask
+
+    task clear(input string what);
+      write(HIST_CTRL, 4);
+      wait_idle({what, ": CLEARING falls"});
+      model.clear();
+    endtask
+
+    // Lane and length written, then START in the next transfer
+    task start(input int lane, input longint unsigned length, output int first);
+      write(HIST_LANE, lane);
+      write(HIST_WORDS, length);
+      first = lanes[lane].model.stream.size();
+      write(HIST_CTRL, 1);
+    endtask
+
+    task finish(input int lane, input longint unsigned length, input int first, input string what);
+      bit [31:0] value;
+      wait_idle(what);
+      read(HIST_STATUS, value);
+      expect_equal(value[2:0], 3'b100, {what, ": DONE after the run"});
+      expect_equal(value[15:8], 0, {what, ": SAT flags"});
+      read(HIST_COUNT, value);
+      expect_equal(value, length, {what, ": HIST_COUNT"});
+      check(lane, first, value, what);
+    endtask
+
+    // The copies hold the old contents plus count consecutive locked words
+    // of the lane. Which word comes first depends on the crossing, so the
+    // window is searched from a little before START.
+    task check(input int lane, input int first, input longint unsigned count, input string what,
+               input bit count_open = 0);
+      lane_model m = lanes[lane].model;
+      int        index[$];
+      bit        wanted[BINS];
+      longint unsigned seen[BINS];
+      longint unsigned expected[BINS];
+      longint unsigned total_seen = 0;
+      longint unsigned total_expected = 0;
+      bit [31:0] value;
+      int        found = -1;
+      int        best = BINS;
+      if (first - 24 > 0) first = first - 24;
+      else first = 0;
+      for (int s = first; s < m.stream.size(); s++)
+        if (m.counted(s)) index.push_back(s);
+      if (count_open) count = index.size();
+      if (index.size() < count) begin
+        fail($sformatf("%s: lane %0d has %0d locked words since START, the run binned %0d", what, lane, index.size(), count));
+        return;
+      end
+      for (int b = 0; b < BINS; b++) begin
+        expected[b] = model.sum(b);
+        wanted[b] = (expected[b] != 0);
+        total_expected += expected[b];
+      end
+      foreach (index[n])
+        for (int i = 0; i < SLOTS; i++) wanted[m.stream[index[n]].entries[10*i +: 10]] = 1;
+      for (int b = 0; b < BINS; b++)
+        if (wanted[b]) begin
+          read(WINDOW + 4 * b, value);
+          seen[b] = value;
+          total_seen += value;
+        end
+      read(HIST_HIGH, value);
+      expect_equal(value, 0, {what, ": HIST_HIGH"});
+
+      // A run cut short binned an unknown number of words: grow the window
+      // from each start
+      if (count_open) begin
+        longint unsigned prior[BINS] = expected;
+        for (int p = 0; p < index.size() && found < 0; p++) begin
+          expected = prior;
+          for (int n = 0; p + n <= index.size(); n++) begin
+            int differ = 0;
+            if (n > 0)
+              for (int i = 0; i < SLOTS; i++) expected[m.stream[index[p + n - 1]].entries[10*i +: 10]]++;
+            for (int b = 0; b < BINS; b++)
+              if (wanted[b] && expected[b] != seen[b]) differ++;
+            if (differ < best) best = differ;
+            if (differ == 0) begin
+              found = p;
+              count = n;
+              break;
+            end
+          end
+        end
+      end
+
+      // Slide the window over the lane's words
+      if (!count_open)
+        for (int n = 0; n < count; n++)
+          for (int i = 0; i < SLOTS; i++) expected[m.stream[index[n]].entries[10*i +: 10]]++;
+      for (int p = 0; !count_open && p + count <= index.size(); p++) begin
+        int differ = 0;
+        if (p > 0) begin
+          for (int i = 0; i < SLOTS; i++) expected[m.stream[index[p - 1]].entries[10*i +: 10]]--;
+          for (int i = 0; i < SLOTS; i++) expected[m.stream[index[p + count - 1]].entries[10*i +: 10]]++;
+        end
+        for (int b = 0; b < BINS; b++)
+          if (wanted[b] && expected[b] != seen[b]) differ++;
+        if (differ < best) best = differ;
+        if (differ == 0) begin
+          found = p;
+          break;
+        end
+      end
+      if (found < 0) begin
+        fail($sformatf("%s: histogram matches no %0d consecutive words of lane %0d (best differs in %0d bins, %0d samples read)",
+                       what, count, lane, best, total_seen));
+        return;
+      end
+      checks++;
+      if (count > 0) samples_per_word = real'(total_seen - total_expected) / count;
+      for (int n = found; n < found + count; n++) model.bin_word(m.stream[index[n]].entries);
+      total_expected = 0;
+      for (int b = 0; b < BINS; b++) total_expected += model.sum(b);
+      expect_equal(total_seen, total_expected, {what, ": samples in the bins read"});
     endtask
   endclass
 
