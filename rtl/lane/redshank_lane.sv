@@ -152,19 +152,20 @@ module redshank_lane (
   // ------------------------------------------------------------------------
   // Receive pipeline
   // ------------------------------------------------------------------------
-  logic [95:0] symbols;
-  logic [47:0] samples;
-  logic [95:0] reference;
-  logic [1:0]  previous_last;
-  logic [5:0]  symbol_errors;
-  logic [5:0]  eye0_errors;
-  logic [5:0]  eye1_errors;
-  logic [5:0]  eye2_errors;
-  logic [5:0]  flip_errors;
-  logic [79:0] entries;
-  logic        locked;
-  logic        relock;
-  logic        locked_status;
+  logic [95:0]      symbols;
+  logic [47:0]      samples;
+  logic [95:0]      reference;
+  logic [1:0]       previous_last;
+  logic [5:0]       symbol_errors;
+  logic [5:0]       eye0_errors;
+  logic [5:0]       eye1_errors;
+  logic [5:0]       eye2_errors;
+  logic [6:0]       bit_errors;
+  logic [79:0]      entries;
+  logic [7:0][11:0] squares;
+  logic             locked;
+  logic             relock;
+  logic             locked_status;
 
   capture u_capture (
     .clock       (word_clock),
@@ -201,8 +202,9 @@ module redshank_lane (
     .eye0_errors   (eye0_errors),
     .eye1_errors   (eye1_errors),
     .eye2_errors   (eye2_errors),
-    .flip_errors   (flip_errors),
-    .entries       (entries)
+    .bit_errors    (bit_errors),
+    .entries       (entries),
+    .squares       (squares)
   );
 
   trigger u_trigger (
@@ -238,7 +240,7 @@ module redshank_lane (
     .eye0_errors      (eye0_errors),
     .eye1_errors      (eye1_errors),
     .eye2_errors      (eye2_errors),
-    .flip_errors      (flip_errors),
+    .bit_errors       (bit_errors),
     .relock           (relock),
     .snapshot         (snapshot),
     .clear            (clear),
@@ -257,6 +259,7 @@ module redshank_lane (
     .test_enable      (scan_en),
     .word_valid       (locked),
     .entries          (entries),
+    .squares          (squares),
     .snapshot         (snapshot),
     .clear            (clear),
     .count_snapshot   (count_snapshot),

@@ -1,62 +1,74 @@
 // ============================================================================
-// split_accumulator.sv : wide accumulator with registered carry and snapshot
+// split_accumulator.sv : segmented accumulator with stepped snapshot and clear
 // ============================================================================
 
 module split_accumulator #(
   parameter int WIDTH           = 48,
-  parameter int LOW             = 16,
+  parameter int SEGMENTS        = 3,
   parameter int ROWS            = 1,
   parameter int INCREMENT_WIDTH = 8
 ) (
   input  logic                                  clock,
   input  logic                                  reset_n,
-  input  logic                                  snapshot_clock,
+  input  logic [SEGMENTS-1:0]                   snapshot_clocks,
   input  logic [ROWS-1:0][INCREMENT_WIDTH-1:0]  increments,
-  input  logic                                  clear,
+  input  logic [SEGMENTS-1:0]                   clear,
   output logic [WIDTH-1:0]                      snapshot
 );
 
-  localparam int HIGH = WIDTH - LOW;
+  localparam int SIZE = (WIDTH + SEGMENTS - 1) / SEGMENTS;
 
-  logic [LOW-1:0]  low;
-  logic            carry;
-  logic [HIGH-1:0] high;
-  logic [LOW:0]    fresh_sum;
-  logic [LOW:0]    low_sum;
-  logic [HIGH-1:0] high_sum;
+  logic [SIZE:0] fresh_sum;
 
-  // low half, carry kept for the next word; clear selects late, off the adder
   always_comb begin
     fresh_sum = '0;
     for (int r = 0; r < ROWS; r++) begin
-      fresh_sum = fresh_sum + (LOW+1)'(increments[r]);
+      fresh_sum = fresh_sum + (SIZE+1)'(increments[r]);
     end
   end
 
-  assign low_sum = {1'b0, low} + fresh_sum;
+  // Segment k takes the carry of segment k-1 one word later, so it holds its
+  // share of the total k words late. Snapshot and clear of segment k are
+  // stepped by the same k words, so the copy still ends at one word boundary.
+  for (genvar k = 0; k < SEGMENTS; k++) begin : g_segment
+    localparam int LOW  = k * SIZE;
+    localparam int BITS = (WIDTH - LOW < SIZE) ? WIDTH - LOW : SIZE;
 
-  // high half takes the carry one word late
-  assign high_sum = high + HIGH'(carry);
+    logic [BITS-1:0] total;
+    logic [BITS:0]   carry_in;
+    logic [BITS:0]   next;
+    logic            restart;
+    logic            carry;
 
-  always_ff @(posedge clock) begin
-    if (!reset_n) begin
-      low   <= '0;
-      carry <= 1'b0;
-      high  <= '0;
-    end else begin
-      low   <= clear ? fresh_sum[LOW-1:0] : low_sum[LOW-1:0];
-      carry <= clear ? 1'b0 : low_sum[LOW];
-      high  <= clear ? '0 : high_sum;
+    // Clear and reset restart the segment from its carry in. They select
+    // late, off the adder, because their strobe drives every segment.
+    assign restart = clear[k] | ~reset_n;
+
+    if (k == 0) begin : g_first
+      logic [BITS:0] grown;
+
+      // rows and total in one sum; the restart value has its own
+      always_comb begin
+        grown = (BITS+1)'(total);
+        for (int r = 0; r < ROWS; r++) begin
+          grown = grown + (BITS+1)'(increments[r]);
+        end
+      end
+
+      assign carry_in = (BITS+1)'(fresh_sum);
+      assign next     = restart ? carry_in : grown;
+    end else begin : g_upper
+      assign carry_in = (BITS+1)'(g_segment[k-1].carry);
+      assign next     = restart ? carry_in : {1'b0, total} + carry_in;
     end
-  end
 
-  // The pending carry is folded in here, so the copy is the exact total of
-  // every word before the strobe even while the high half lags.
-  always_ff @(posedge snapshot_clock) begin
-    if (!reset_n) begin
-      snapshot <= '0;
-    end else begin
-      snapshot <= {high_sum, low};
+    always_ff @(posedge clock) begin
+      total <= next[BITS-1:0];
+      carry <= reset_n & next[BITS];
+    end
+
+    always_ff @(posedge snapshot_clocks[k]) begin
+      snapshot[LOW +: BITS] <= total;
     end
   end
 

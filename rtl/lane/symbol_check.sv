@@ -3,18 +3,19 @@
 // ============================================================================
 
 module symbol_check (
-  input  logic        clock,
-  input  logic        reset_n,
-  input  logic [95:0] symbols,
-  input  logic [47:0] samples,
-  input  logic [95:0] reference,
-  input  logic [1:0]  previous_last,
-  output logic [5:0]  symbol_errors,
-  output logic [5:0]  eye0_errors,
-  output logic [5:0]  eye1_errors,
-  output logic [5:0]  eye2_errors,
-  output logic [5:0]  flip_errors,
-  output logic [79:0] entries
+  input  logic             clock,
+  input  logic             reset_n,
+  input  logic [95:0]      symbols,
+  input  logic [47:0]      samples,
+  input  logic [95:0]      reference,
+  input  logic [1:0]       previous_last,
+  output logic [5:0]       symbol_errors,
+  output logic [5:0]       eye0_errors,
+  output logic [5:0]       eye1_errors,
+  output logic [5:0]       eye2_errors,
+  output logic [6:0]       bit_errors,
+  output logic [79:0]      entries,
+  output logic [7:0][11:0] squares
 );
 
   // ------------------------------------------------------------------------
@@ -108,15 +109,20 @@ module symbol_check (
       eye0_errors   <= '0;
       eye1_errors   <= '0;
       eye2_errors   <= '0;
-      flip_errors   <= '0;
+      bit_errors    <= '0;
       entries       <= '0;
+      squares       <= '0;
     end else begin
       symbol_errors <= count_word(symbol_group);
       eye0_errors   <= count_word(eye0_group);
       eye1_errors   <= count_word(eye1_group);
       eye2_errors   <= count_word(eye2_group);
-      flip_errors   <= count_word(flip_group);
+      // Gray bit errors: the middle eye flips the high bit, an outer eye the low
+      bit_errors    <= 7'(count_word(eye1_group)) + 7'(count_word(flip_group));
       entries       <= entries_2;
+      for (int i = 0; i < 8; i++) begin
+        squares[i] <= entries_2[10*i +: 6] * entries_2[10*i +: 6];
+      end
     end
   end
 
