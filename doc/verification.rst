@@ -1,0 +1,264 @@
+.. ==========================================================================
+.. verification.rst : testbenches, runs and measured figures
+.. ==========================================================================
+
+=================================
+Redshank-ED Verification Plan
+=================================
+
+1. Testbenches
+==============
+
+Two self-checking testbenches check the RTL against a SystemVerilog
+reference model. ``lane_tb`` holds one ``redshank_lane`` as ``dut`` and
+reaches it through its register bus and sample bus. ``top_tb`` holds one
+``redshank`` as ``dut`` and reaches it through the AXI4-Lite port alone. Both
+were written from the specification and the port and register map. They use
+the ports only, set no parameter, read no file and use no DPI.
+
+Each bench has a watchdog and prints ``BENCH PASS`` or ``BENCH FAIL`` as its
+last line. A run is selected by ``+test=NAME``. The core clock takes
+``+period_ns`` when it is given. Every mismatch is printed with the time and
+the expected and observed values.
+
+2. Reference model and stimulus
+===============================
+
+The model is made of four packages, listed in the following table.
+
+=================== ====================================================
+Package             Contents
+=================== ====================================================
+pam4_pkg            Gray map, PRBS13Q and PRBS31Q streams, self-seeding,
+                    per-word error figures, sample entries
+phy_source_pkg      PHY words with errors stepped across a chosen eye or
+                    at random levels, ADC codes by level with noise
+lane_model_pkg      lock states, counters, 16-class statistics, trigger
+                    rule, locked-word stream with running totals
+hist_model_pkg      eight slot copies of 1,024 32-bit bins with saturation
+                    and SAT flags, runs, clear, 35-bit readout sum
+=================== ====================================================
+
+The PHY stimulus draws each ADC code from the transmitted level of symbol
+6i, so a lane that classes a sample by another symbol, or takes the symbols
+in the wrong time order, fails the statistics and histogram checks. The
+level means of lane k are offset by k - 4 codes, so words of one lane fall
+into other bins than those of its neighbours.
+
+The model keeps the running totals of every word that it counts. A command
+crosses from axi_clk to the word clock, so the word at which a SNAPSHOT or
+CLEAR acts is open. The bench therefore accepts a snapshot when one word
+boundary between the CMD write and the fall of CMD_BUSY explains every
+counter and statistic at once. Where sparse errors leave several boundaries
+possible, all of them are kept until a later snapshot decides. The first
+locked word after a reset, a rate switch or a pattern change is open in the
+same way. The lane bench takes it from the first word on the sample bus,
+and the top bench from the next snapshot. Errors are injected only once
+STATUS shows the lane locked.
+
+The histogram check reads every bin that the model can have filled and
+compares the copies with the old contents plus a run of consecutive locked
+words of the selected lane. The first word is searched from 24 words before
+START. The sum of the bins read must equal eight samples per binned word,
+so that no other bin holds a hit.
+
+3. Clocks and resets
+====================
+
+The bench clocks are listed in the following table. Each lane's two word
+clocks take their own phase, and a frequency offset of a few ppm, so that
+the crossings meet every alignment with the core clock.
+
+=========== ============ ================================================
+Clock       Period       Bench source
+=========== ============ ================================================
+core_clk    0.8889 ns    ``+period_ns``, edges on an absolute grid
+axi_clk     1.7778 ns    every other core_clk edge, in the same time step
+rxclk_f     0.9035 ns    per lane, random phase, offset (k - 3.5) x 20 ppm
+rxclk_h     1.8070 ns    per lane, random phase, offset (k - 3.5) x -15 ppm
+scan_clk    held low     no run shifts scan
+=========== ============ ================================================
+
+The PHY presents a word 100 ps after the rising edge of the clock of the
+rate that it sends. ``err_trigger`` is sampled 50 ps after each word clock
+edge. Resets are asserted at their minimum lengths: rx_rst_n 40 ns,
+core_rst_n 24 ns and axi_rst_n 24 ns. Each run starts with all resets
+asserted together for 40 ns with the clocks running.
+
+4. Lane bench runs
+==================
+
+The lane bench runs are listed in the following table.
+
+============== ================================================================
+Run            Coverage
+============== ================================================================
+workload       PRBS13Q at rate 0, errors on each eye and at random levels,
+               bad words, TRIG_LEVEL 0 and 3, full snapshots, sample bus,
+               figures
+pattern        PRBS31Q at rate 1, TRIG_LEVEL 8, loss of lock after four bad
+               words and relock at word m+3, garbage until clean words
+               return, CLEAR alone, pattern change back to PRBS13Q
+rate           twenty RATE switches under traffic, a second write of the same
+               value and a reversal during a switch (L1), counters and
+               statistics after every relock, trigger pulse width against
+               the word clock of the applied rate
+rx_reset       rx_rst_n alone at each rate, CTRL write in the first cycle
+               after the release, start swept over 36 steps of 0.9 ns through
+               a rate switch (L2) and 48 steps of 0.15 ns after a word (FIFO
+               transfer)
+core_reset     core_rst_n alone, start swept over 120 steps of 0.1 ns after a
+               word (FIFO transfer), smp_valid low during the reset, order and
+               flush of the sample bus, counters unchanged
+axi_reset      axi_rst_n alone at each rate with errors and triggers going on
+               (O3), CTRL reads 0, lock and applied rate kept, start swept over
+               36 steps of 0.9 ns through a switch (L1)
+all_resets     all three resets together, eight times, a switch in progress,
+               core and axi released at 24 ns or with rx_rst_n at 40 ns
+commands       CTRL and CMD refused while RX_RESET, unlisted and read-only
+               addresses, spare class words, CTRL read back and reserved bits,
+               CMD and snapshot reads while CMD_BUSY, SNAPSHOT with CLEAR
+random_start   the workload after a random start state (seed 11)
+============== ================================================================
+
+Every lane run checks the register bus answer in cycle n+2 and all three
+outputs at 0 outside it, the trigger of every locked word against the rule
+at a latency of at most five word clocks, and every word on the sample bus
+against the model.
+
+5. Top bench runs
+=================
+
+The top bench runs are listed in the following table. Every run streams all
+eight lanes, and all eight triggers are checked.
+
+============== ================================================================
+Run            Coverage
+============== ================================================================
+workload       lanes 6 and 7 at rate 1, PHY errors on every lane, a run of
+               1,200 words of lane 3, snapshots of all lanes, figures
+hazards        codes restricted to two per level on lanes 2 and 5, so one
+               slot hits one bin or both halves of one row in consecutive
+               cycles (rate 0) and two cycles apart (rate 1) (O1)
+select         HIST_LANE and START in consecutive transfers after runs of
+               another lane (O2), HIST_LANE and HIST_WORDS written while
+               running, axi_rst_n during a run of lane 5 (case 2)
+refusals       DECERR for unmapped and unaligned addresses, SLVERR for
+               read-only registers, window writes, unlisted lane registers,
+               strobes other than 1111 and HIST_CTRL with two commands, write
+               and read in one cycle, split address and data, window read,
+               START and CLEAR while running and while clearing, STOP
+core_reset     core_rst_n during a run: refusals, CORE_RESET, contents kept,
+               lane counts unchanged, access in the first cycle after; then a
+               window read cut by core_rst_n 3.1 to 10.6 ns after its address
+               (case 3)
+axi_reset      axi_rst_n alone during a run of lane 6 with lanes at both rates
+               (O3), CTRL reads 0, lock and rate kept, then swept over a
+               switch of lane 4 (L1)
+rx_reset       rx_rst_n of lanes 0 and 5 alone, the neighbours keep counting,
+               CTRL write in the first cycle after the release
+rate           three RATE switches on lanes 1 and 6 under traffic, with a
+               repeated write, counts after each relock
+run_limits     a run of length 0, a run of 2^32 - 1 words stopped by STOP, STOP
+               with no run, SAT flags, clear (L4)
+random_start   the workload after a random start state (seed 5)
+============== ================================================================
+
+6. Review findings and settled cases
+====================================
+
+The review findings and the cases settled in the specification are covered
+by the runs in the following table.
+
+=========================================== ===================================
+Finding or case                             Runs
+=========================================== ===================================
+O1 same row, other half, read while written top hazards, workload
+O2 select tree drains old lanes             top select
+O3 axi_rst_n alone under a running lane     lane axi_reset, top axi_reset
+L1 RATE reversed or rewritten in a switch   lane rate, lane axi_reset,
+                                            top axi_reset
+L2 resets during a switch and a transfer    lane rx_reset, lane core_reset,
+                                            lane all_resets
+L4 run length limit and sticky SAT flag     top run_limits
+sample i measures symbol 6i, time order     every run with statistics or bins
+axi_rst_n during a run keeps its lane       top select, top axi_reset
+reset behind an accepted access             top core_reset
+=========================================== ===================================
+
+7. Results
+==========
+
+The results below were measured in Verilator 5.046, as sign-off builds and
+runs the benches, with the bench at commit b69d790 and the RTL at commit
+ae13420. The nineteen runs took 34.5 s of CPU time together, against the
+40 s that sign-off allows. CPU times vary by about 15% with the load of the
+machine.
+
+======================== ====== ======== =========================================
+Run                      Result CPU (s)  Figures
+======================== ====== ======== =========================================
+lane workload            pass   0.10     lane_symbols_per_word 48,
+                                         lane_samples_per_word 8
+lane pattern             pass   0.10
+lane rate                pass   0.37
+lane rx_reset            pass   0.27
+lane core_reset          FAIL   0.45
+lane axi_reset           pass   0.28
+lane all_resets          pass   0.12
+lane commands            pass   0.05
+lane random_start        pass   0.09     lane_symbols_per_word 48,
+                                         lane_samples_per_word 8
+top workload             pass   2.67     hist_samples_per_word 8,
+                                         lane_symbols_per_word 48
+top hazards              pass   2.53
+top select               pass   4.34
+top refusals             pass   2.52
+top core_reset           FAIL   3.79
+top axi_reset            pass   3.69
+top rx_reset             pass   4.16
+top rate                 pass   2.86
+top run_limits           pass   3.01
+top random_start         pass   3.07
+======================== ====== ======== =========================================
+
+The trigger latency was four word clocks in every run, against a limit of
+five.
+
+The two failures are mismatches of the RTL with the specification.
+
+- lane core_reset: at one step of the sweep, a word that was presented seven
+  words before core_rst_n was asserted leaves the sample bus after the
+  release, followed by a gap. The FIFO is not flushed. Other seeds
+  show the same after rx_rst_n (lane rx_reset with seeds 3, 4, 5, 9 and 10).
+- top core_reset: a window read whose core_rst_n is asserted 2.3 ns before
+  RVALID rises ends with OKAY and the bin's value, where the specification
+  asks for SLVERR and read data 0.
+
+8. Not covered
+==============
+
+The following are not checked by the benches.
+
+- SAT flags and HIST_HIGH other than 0. A copy reaches 0xFFFFFFFF only after
+  2^32 hits, which no legal stimulus reaches in a short run, and the bench
+  does not preload the macros. The flags and HIST_HIGH are checked to stay 0.
+- Scan shift, test_mode and scan_out. No run shifts a chain.
+- Runs longer than 2^32 words and counter widths beyond 32 bits.
+- Pulse widths at the glitch-free mux output, which only the netlist
+  simulation of twenty switches per lane sees. The benches check the word
+  clock through the trigger pulse width.
+- The exact word of a SNAPSHOT or CLEAR, and of the first lock after a reset
+  or switch, which the crossings leave open. Relations and bounds are
+  checked instead.
+
+9. Running the benches
+======================
+
+``scripts/run_benches.sh`` builds both benches in ``build/tb_lane`` and
+``build/tb_top`` with the options that sign-off uses, runs every entry from
+the repository root with ``+period_ns=0.8889`` last, and prints one line per
+run and a closing line ``N passed, N failed``. It exits non-zero on any
+failure. ``scripts/run_benches.sh lane`` or ``top`` runs one bench. The kit's
+cell models come from the platform's Verilog folder, and the SRAM model from
+``sim/fakeregfile_128x64.sv``.
