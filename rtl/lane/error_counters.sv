@@ -88,7 +88,7 @@ module error_counters (
     .snapshot_clocks (snapshot_clocks),
     .increments      (counting),
     .clear           (clear_step),
-    .snapshot        (words_snapshot)
+    .copy            (words_snapshot)
   );
 
   split_accumulator #(.WIDTH(48), .SEGMENTS(SEGMENTS), .INCREMENT_WIDTH(6)) u_symbol (
@@ -97,7 +97,7 @@ module error_counters (
     .snapshot_clocks (snapshot_clocks),
     .increments      (symbol_increment),
     .clear           (clear_step),
-    .snapshot        (symbol_snapshot)
+    .copy            (symbol_snapshot)
   );
 
   split_accumulator #(.WIDTH(48), .SEGMENTS(SEGMENTS), .INCREMENT_WIDTH(6)) u_eye0 (
@@ -106,7 +106,7 @@ module error_counters (
     .snapshot_clocks (snapshot_clocks),
     .increments      (eye0_increment),
     .clear           (clear_step),
-    .snapshot        (eye0_snapshot)
+    .copy            (eye0_snapshot)
   );
 
   split_accumulator #(.WIDTH(48), .SEGMENTS(SEGMENTS), .INCREMENT_WIDTH(6)) u_eye1 (
@@ -115,7 +115,7 @@ module error_counters (
     .snapshot_clocks (snapshot_clocks),
     .increments      (eye1_increment),
     .clear           (clear_step),
-    .snapshot        (eye1_snapshot)
+    .copy            (eye1_snapshot)
   );
 
   split_accumulator #(.WIDTH(48), .SEGMENTS(SEGMENTS), .INCREMENT_WIDTH(6)) u_eye2 (
@@ -124,7 +124,7 @@ module error_counters (
     .snapshot_clocks (snapshot_clocks),
     .increments      (eye2_increment),
     .clear           (clear_step),
-    .snapshot        (eye2_snapshot)
+    .copy            (eye2_snapshot)
   );
 
   split_accumulator #(.WIDTH(48), .SEGMENTS(SEGMENTS), .INCREMENT_WIDTH(7)) u_bits (
@@ -133,7 +133,7 @@ module error_counters (
     .snapshot_clocks (snapshot_clocks),
     .increments      (bit_increment),
     .clear           (clear_step),
-    .snapshot        (bit_snapshot)
+    .copy            (bit_snapshot)
   );
 
   split_accumulator #(.WIDTH(32), .SEGMENTS(SEGMENTS), .INCREMENT_WIDTH(1)) u_relocks (
@@ -142,7 +142,7 @@ module error_counters (
     .snapshot_clocks (snapshot_clocks),
     .increments      (relock_increment),
     .clear           (clear_step),
-    .snapshot        (relocks_snapshot)
+    .copy            (relocks_snapshot)
   );
 
 endmodule

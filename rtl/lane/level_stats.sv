@@ -201,7 +201,7 @@ module level_stats (
       .snapshot_clocks (snapshot_clocks),
       .increments      (count_2[c]),
       .clear           (clear_delay[SEGMENTS:1]),
-      .snapshot        (count_snapshot[c])
+      .copy            (count_snapshot[c])
     );
 
     split_accumulator #(.WIDTH(42), .SEGMENTS(SEGMENTS), .INCREMENT_WIDTH(9)) u_sum (
@@ -210,7 +210,7 @@ module level_stats (
       .snapshot_clocks (snapshot_clocks),
       .increments      (sum_2[c]),
       .clear           (clear_delay[SEGMENTS:1]),
-      .snapshot        (sum_snapshot[c])
+      .copy            (sum_snapshot[c])
     );
 
     split_accumulator #(.WIDTH(48), .SEGMENTS(SEGMENTS), .ROWS(2), .INCREMENT_WIDTH(15)) u_squares (
@@ -219,7 +219,7 @@ module level_stats (
       .snapshot_clocks (snapshot_clocks),
       .increments      ({{squares_high_2[c], 8'd0}, 15'(squares_low_2[c])}),
       .clear           (clear_delay[SEGMENTS:1]),
-      .snapshot        (squares_snapshot[c])
+      .copy            (squares_snapshot[c])
     );
   end
 

@@ -13,10 +13,16 @@ module split_accumulator #(
   input  logic [SEGMENTS-1:0]                   snapshot_clocks,
   input  logic [ROWS-1:0][INCREMENT_WIDTH-1:0]  increments,
   input  logic [SEGMENTS-1:0]                   clear,
-  output logic [WIDTH-1:0]                      snapshot
+  output logic [WIDTH-1:0]                      copy
 );
 
   localparam int SIZE = (WIDTH + SEGMENTS - 1) / SEGMENTS;
+
+  // The copy is stored inverted. The kit's flops have only an inverted
+  // output, so it then needs an inverter at neither end.
+  logic [WIDTH-1:0] snapshot;
+
+  assign copy = ~snapshot;
 
   logic [SIZE:0] fresh_sum;
 
@@ -68,7 +74,7 @@ module split_accumulator #(
     end
 
     always_ff @(posedge snapshot_clocks[k]) begin
-      snapshot[LOW +: BITS] <= total;
+      snapshot[LOW +: BITS] <= ~total;
     end
   end
 
