@@ -121,7 +121,10 @@ set_flatten_separator .
 
 # SLVT only where the path needs it. The default price let SLVT take more
 # than the quarter of the cells that the specification allows.
-set_layout_estimate -figures {leak_price 0.3}
+# Synthesis aims at 92% of each period. At the full period it recovered area
+# down to zero slack by its own estimate, and the lane's statistics paths then
+# read 30 ps short in the timing report; at 92% they read 48 ps over.
+set_layout_estimate -figures {leak_price 0.3 aim 0.92}
 
 # ------------------------------------------------------------------------------
 # Constraints and synthesis
