@@ -35,7 +35,7 @@ otherwise.
      - Forwarding on the row (bin[9:1]) from a 64-bit image of the last row
        written, whole rows written with the mask set. The SRAM model returns X
        for a read of the row being written (specification 7.3).
-     - top bench ``test=samebin``
+     - top bench ``test=hazards``
    * - O2
      - Select and START written back to back while the tree still holds
        words of the old lane, which are then binned into the new run.
@@ -49,7 +49,7 @@ otherwise.
      - moderate
      - Controls are held on the receive side, cleared only by rx_rst_n and
        loaded by handshake (specification 6.7).
-     - lane bench ``test=resets``
+     - lane bench ``test=axi_reset``, top bench ``test=axi_reset``
    * - O4
      - Lane PHY ports without a buffer fail the electrical check when the
        lane is signed off alone.
@@ -64,8 +64,8 @@ otherwise.
      - The applied select changes only after the last switch has completed,
        RATE_BUSY shows a switch, and no reset of one domain alone changes
        the applied select during a switch (specification 6.7).
-     - lane bench ``test=rate``; netlist rate-flip simulation (first full
-       pass)
+     - lane bench ``test=rate`` and ``test=axi_reset``, top bench
+       ``test=axi_reset``; netlist rate-flip simulation (first full pass)
    * - L2
      - A synchronous reset on the mux enables stops the word clock during
        rx_rst_n, so the word domain's resets never act and the FIFO pops
@@ -75,8 +75,8 @@ otherwise.
        Each FIFO side stays in reset until it has seen the other side's
        reset. Each reset's minimum length covers the switch gap
        (specification 3).
-     - lane bench ``test=resets``; four-state check after reset (first full
-       pass)
+     - lane bench ``test=rx_reset``, ``test=core_reset`` and
+       ``test=all_resets``; four-state check after reset (first full pass)
    * - L3
      - In func_53 the top times the lane's Liberty view with rxclk_f arcs
        against rxclk_h's output delay, and all eight triggers fail.
@@ -89,8 +89,8 @@ otherwise.
      - moderate
      - A run bins at most 2^32 - 1 words. The increment still saturates and
        sets a sticky SAT flag per slot (specification 7.1).
-     - top bench ``test=runs``; the saturation itself is not reachable by
-       a legal short stimulus
+     - top bench ``test=run_limits``; the saturation itself is not
+       reachable by a legal short stimulus, so the SAT flag is only seen at 0
    * - B1
      - Measured against the lane's clock pin, the PHY inputs miss hold at the
        top by the clock insertion.
@@ -135,18 +135,18 @@ otherwise.
      - Symbol 0 is the earliest, and sample i measures symbol 6i
        (interface 2.1 and 2.2). The model and the bench drive the PHY from
        that table.
-     - lane bench ``test=workload`` (statistics per class)
+     - every lane and top bench run with statistics or bins
    * - S2
      - axi_rst_n alone during a run returns the lane select to 0, and the
        engine then bins lane 0 words into a lane 5 histogram.
      - moderate
      - The run's lane and length are core_clk copies loaded at START and
        cleared only by core_rst_n.
-     - top bench ``test=resets``
+     - top bench ``test=select`` and ``test=axi_reset``
    * - S3
      - core_rst_n asserted behind an accepted window read leaves the AXI port
        waiting forever.
      - moderate
      - The access ends with SLVERR and any late reply is discarded. Lane
        registers never wait for the receive side.
-     - top bench ``test=resets``
+     - top bench ``test=core_reset``
