@@ -39,3 +39,6 @@ pnr_script = $(PNR_EXE) -exit -no_splash -threads $(THREADS) $(1) > $(2) 2>&1
 
 # Pictures come from OpenROAD, which reads the DEF.
 picture_script = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash $(1) > $(2) 2>&1
+
+# Heat maps need the tool's window, drawn off screen.
+gui_script = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -gui -no_splash $(1) > $(2) 2>&1
