@@ -1,5 +1,5 @@
 # ==============================================================================
-# Makefile : synthesis and placement of the lane and the top
+# Makefile : layout of the lane and the top, synthesis to GDS
 # ==============================================================================
 
 REPO    := $(abspath .)
@@ -13,10 +13,11 @@ endif
 include $(REPO)/tools/tools.mk
 include $(REPO)/flow/common.mk
 
-.PHONY: all synth-lane floorplan-lane place-lane abstract-lane
-.PHONY: synth-top floorplan-top place-top picture-top ci-flow check-lane check-top check-floorplan-case
+.PHONY: all synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane finish-lane
+.PHONY: views-lane abstract-lane picture-lane synth-top floorplan-top place-top repair-top cts-top grt-top
+.PHONY: route-top finish-top picture-top congestion-top ci-flow check-lane check-top check-floorplan-case
 
-all: place-lane place-top
+all: views-lane finish-top
 
 # ------------------------------------------------------------------------------
 # Content keys
@@ -24,20 +25,55 @@ all: place-lane place-top
 
 # A stage runs again only when the content of its inputs, or the key of the
 # stage before it, has changed. Each finished stage leaves a stamp named by
-# its key.
+# its key. A stage's settings are the section of the same title in
+# flow/common.mk and in the level's config.mk, and the floorplan takes every
+# section that no later stage names.
 content_key = $(shell cat $(sort $(1)) /dev/null 2>/dev/null | sha256sum | cut -c1-16)
 chain_key   = $(shell echo $(1) $(call content_key,$(2)) | sha256sum | cut -c1-16)
 list_files  = $(shell sed -e 's://.*::' -e 's:^\s*\#.*::' $(1) 2>/dev/null | tr ' \t' '\n\n' | grep -v '^[-+]' | grep .)
 
+STAGE_TITLES   = Placement|Repair after placement|Clock tree|Global route|Detailed route|Finish|Views
+config_section = $(shell awk -v want='$(2)' -v later='$(STAGE_TITLES)' \
+                 'BEGIN { n = split(want, w, "|"); for (i = 1; i <= n; i++) keep[w[i]] = 1; \
+                          n = split(later, l, "|"); for (i = 1; i <= n; i++) staged[l[i]] = 1 } \
+                  /^\# -+$$/ { rule = 1; next } \
+                  rule && /^\# / { title = substr($$0, 3); rule = 0; next } \
+                  { rule = 0 } \
+                  (title in keep) || (want == "rest" && !(title in staged))' $(1) | sha256sum | cut -c1-16)
+stage_key      = $(shell echo $(1) $(call content_key,$(2)) $(call config_section,$(3),$(4)) | sha256sum | cut -c1-16)
+
 FLOW_COMMON  = flow/common.mk flow/scripts/corner.tcl flow/scripts/scan_cells.tcl \
                flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pin_rows.tcl \
                flow/scripts/floorplan_plan.tcl tools/tools.mk
-FLOW_PLACE   = flow/common.mk flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl flow/scripts/corner.tcl tools/tools.mk
+FLOW_PLACE   = flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl
+FLOW_REPAIR  = flow/scripts/place_repair.tcl
+FLOW_CTS     = flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl flow/scripts/lane_rate_paths.tcl flow/scripts/macro_clocks.tcl
+FLOW_GRT     = flow/scripts/grt_setup.tcl flow/scripts/grt_report.tcl flow/scripts/stage_report.tcl
+FLOW_ROUTE   = flow/scripts/write_def.tcl
+FLOW_FINISH  = flow/scripts/finish_report.tcl flow/scripts/stage_report.tcl
+FLOW_VIEWS   = flow/scripts/block_views.tcl
 
 CELL_LEFS    = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+PICTURE_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
 stage_def    = STAGE_ODB=$(1)/results/asap7/$(2)/base/$(3).odb STAGE_DEF=$(1)/def/$(3).def \
                $(call pnr_script,$(REPO)/flow/scripts/write_def.tcl,$(1)/def/$(3).log)
+
+# Liberty files of one corner (SS, TT or FF) in the three threshold flavours.
+corner_libs  = $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+               INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+               SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz SEQ_$(vt)VT_$(1)_nldm_220123.lib))
+
+# Timing view of a routed block at one corner, and its LEF with the slow
+# view: $(call block_views,WORK,NICKNAME,DESIGN,SDC,CORNER)
+block_views  = VIEW_DB=$(1)/results/asap7/$(2)/base/6_final.odb VIEW_SPEF=$(1)/results/asap7/$(2)/base/6_final.spef \
+               VIEW_LIBS="$(call corner_libs,$(5))" VIEW_SDC=$(4) VIEW_NAME=$(3) VIEW_CORNER=$(5) VIEW_DIR=$(1)/views \
+               $(if $(filter SS,$(5)),VIEW_LEF=$(1)/results/asap7/$(2)/base/$(3).lef) \
+               $(call pnr_script,$(REPO)/flow/scripts/block_views.tcl,$(1)/views/$(5).log)
+
+# $(call picture,DEF,PNG,LEFS,LOG[,EXTRA_VARIABLES])
+picture      = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" $(5) \
+               $(call picture_script,$(REPO)/flow/scripts/picture.tcl,$(4))
 
 # ------------------------------------------------------------------------------
 # Lane
@@ -46,50 +82,115 @@ stage_def    = STAGE_ODB=$(1)/results/asap7/$(2)/base/$(3).odb STAGE_DEF=$(1)/de
 LANE_DIR    := $(BUILD)/flow_lane
 LANE_NET    := $(LANE_DIR)/synth/redshank_lane.v
 LANE_SDC    := constraints/lane/flow.sdc
-LANE_INPUTS := rtl/lane.f $(call list_files,rtl/lane.f) $(wildcard rtl/*/*.svh) $(LANE_SDC) tools/synth.tcl tools/tools.mk
+LANE_SDCS   := $(LANE_SDC) $(addprefix constraints/lane/,clocks.sdc scan_clock.sdc variation.sdc drive.sdc io.sdc crossings.sdc)
+LANE_CONFIG := flow/common.mk flow/lane/config.mk
+LANE_BASE   := $(LANE_DIR)/results/asap7/lane/base
+LANE_INPUTS := rtl/lane.f $(call list_files,rtl/lane.f) $(wildcard rtl/*/*.svh) $(LANE_SDCS) tools/synth.tcl tools/tools.mk
 
-LANE_SYNTH_KEY := $(call content_key,$(LANE_INPUTS))
-LANE_FLOOR_KEY := $(call chain_key,$(LANE_SYNTH_KEY),$(FLOW_COMMON) flow/lane/config.mk \
-                  flow/scripts/lane_floorplan.tcl flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl)
-LANE_PLACE_KEY := $(call chain_key,$(LANE_FLOOR_KEY),$(FLOW_PLACE) flow/lane/config.mk)
+LANE_SYNTH_KEY  := $(call content_key,$(LANE_INPUTS))
+LANE_FLOORPLAN_KEY  := $(call stage_key,$(LANE_SYNTH_KEY),$(FLOW_COMMON) flow/scripts/lane_floorplan.tcl \
+                   flow/scripts/lane_pins.tcl flow/scripts/lane_pdn.tcl,$(LANE_CONFIG),rest)
+LANE_PLACE_KEY  := $(call stage_key,$(LANE_FLOORPLAN_KEY),$(FLOW_PLACE),$(LANE_CONFIG),Placement)
+LANE_REPAIR_KEY := $(call stage_key,$(LANE_PLACE_KEY),$(FLOW_REPAIR),$(LANE_CONFIG),Repair after placement)
+LANE_CTS_KEY    := $(call stage_key,$(LANE_REPAIR_KEY),$(FLOW_CTS),$(LANE_CONFIG),Clock tree)
+LANE_GRT_KEY    := $(call stage_key,$(LANE_CTS_KEY),$(FLOW_GRT),$(LANE_CONFIG),Global route)
+LANE_ROUTE_KEY  := $(call stage_key,$(LANE_GRT_KEY),$(FLOW_ROUTE),$(LANE_CONFIG),Detailed route)
+LANE_FINISH_KEY := $(call stage_key,$(LANE_ROUTE_KEY),$(FLOW_FINISH),$(LANE_CONFIG),Finish)
+LANE_VIEWS_KEY  := $(call stage_key,$(LANE_FINISH_KEY),$(FLOW_VIEWS),$(LANE_CONFIG),Views)
 
 LANE_ORFS_VARS := SYNTH_NETLIST_FILES=$(LANE_NET)
+LANE_STAMP      = $(LANE_DIR)/stamps/$(1).$(LANE_$(shell echo $(1) | tr a-z A-Z)_KEY)
+lane_orfs       = $(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),$(1),$(LANE_ORFS_VARS) $(2))
 
-$(LANE_DIR)/stamps/synth.$(LANE_SYNTH_KEY):
-	rm -rf $(LANE_DIR)/synth $(LANE_DIR)/stamps/synth.*
+# Removes the stamps of a stage and of every stage after it.
+LANE_STAGES     = synth floorplan place repair cts grt route finish views
+lane_reset      = rm -f $(foreach stage,$(wordlist $(1),99,$(LANE_STAGES)),$(LANE_DIR)/stamps/$(stage).*)
+
+$(call LANE_STAMP,synth):
+	$(call lane_reset,1)
+	rm -rf $(LANE_DIR)/synth
 	mkdir -p $(LANE_DIR)/synth $(LANE_DIR)/stamps
 	$(call synthesize,redshank_lane,$(REPO)/rtl/lane.f,$(REPO)/$(LANE_SDC),$(LANE_DIR)/synth)
 	touch $@
 
 # The flow SDC reads its neighbours from its own folder, so the copy that the
 # flow keeps only sources it.
-$(LANE_DIR)/stamps/floorplan.$(LANE_FLOOR_KEY): | $(LANE_DIR)/stamps/synth.$(LANE_SYNTH_KEY)
-	rm -f $(LANE_DIR)/stamps/floorplan.* $(LANE_DIR)/stamps/place.* $(LANE_DIR)/stamps/abstract.*
+$(call LANE_STAMP,floorplan): | $(call LANE_STAMP,synth)
+	$(call lane_reset,2)
 	mkdir -p $(LANE_DIR)/def
-	$(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),do-yosys,$(LANE_ORFS_VARS))
-	echo "source $(REPO)/$(LANE_SDC)" > $(LANE_DIR)/results/asap7/lane/base/1_2_yosys.sdc
-	$(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),do-1_synth do-floorplan,$(LANE_ORFS_VARS))
+	$(call lane_orfs,do-yosys)
+	echo "source $(REPO)/$(LANE_SDC)" > $(LANE_BASE)/1_2_yosys.sdc
+	$(call lane_orfs,do-1_synth do-floorplan)
 	$(call stage_def,$(LANE_DIR),lane,2_floorplan)
 	touch $@
 
-$(LANE_DIR)/stamps/place.$(LANE_PLACE_KEY): | $(LANE_DIR)/stamps/floorplan.$(LANE_FLOOR_KEY)
-	rm -f $(LANE_DIR)/stamps/place.* $(LANE_DIR)/stamps/abstract.*
-	$(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(LANE_ORFS_VARS))
+$(call LANE_STAMP,place): | $(call LANE_STAMP,floorplan)
+	$(call lane_reset,3)
+	$(call lane_orfs,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call stage_def,$(LANE_DIR),lane,3_1_place_gp_skip_io)
 	$(call stage_def,$(LANE_DIR),lane,3_3_place_gp)
 	touch $@
 
-$(LANE_DIR)/stamps/abstract.$(LANE_PLACE_KEY): | $(LANE_DIR)/stamps/place.$(LANE_PLACE_KEY)
-	$(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),do-generate_abstract,$(LANE_ORFS_VARS) ABSTRACT_SOURCE=3_3_place_gp)
+$(call LANE_STAMP,repair): | $(call LANE_STAMP,place)
+	$(call lane_reset,4)
+	$(call lane_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage_def,$(LANE_DIR),lane,3_place)
 	touch $@
 
-synth-lane: $(LANE_DIR)/stamps/synth.$(LANE_SYNTH_KEY)
-floorplan-lane: $(LANE_DIR)/stamps/floorplan.$(LANE_FLOOR_KEY)
-place-lane: $(LANE_DIR)/stamps/place.$(LANE_PLACE_KEY)
-abstract-lane: $(LANE_DIR)/stamps/abstract.$(LANE_PLACE_KEY)
+$(call LANE_STAMP,cts): | $(call LANE_STAMP,repair)
+	$(call lane_reset,5)
+	$(call lane_orfs,do-4_1_cts do-4_cts)
+	$(call stage_def,$(LANE_DIR),lane,4_cts)
+	touch $@
+
+$(call LANE_STAMP,grt): | $(call LANE_STAMP,cts)
+	$(call lane_reset,6)
+	$(call lane_orfs,do-5_1_grt)
+	$(call stage_def,$(LANE_DIR),lane,5_1_grt)
+	touch $@
+
+$(call LANE_STAMP,route): | $(call LANE_STAMP,grt)
+	$(call lane_reset,7)
+	$(call lane_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage_def,$(LANE_DIR),lane,5_route)
+	touch $@
+
+# The final DEF for sign-off keeps the routing obstructions, which the flow's
+# own copy leaves out.
+$(call LANE_STAMP,finish): | $(call LANE_STAMP,route)
+	$(call lane_reset,8)
+	$(call lane_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call stage_def,$(LANE_DIR),lane,6_final)
+	$(call lane_orfs,do-gds)
+	touch $@
+
+# The abstract for the top: LEF, a timing view per corner, each in a session
+# of its own, and the routed netlist.
+$(call LANE_STAMP,views): | $(call LANE_STAMP,finish)
+	$(call lane_reset,9)
+	rm -rf $(LANE_DIR)/views
+	mkdir -p $(LANE_DIR)/views
+	$(foreach corner,SS TT FF,$(call block_views,$(LANE_DIR),lane,redshank_lane,$(REPO)/$(LANE_SDC),$(corner)) &&) true
+	cp $(LANE_BASE)/6_final.v $(LANE_DIR)/views/redshank_lane.v
+	touch $@
+
+synth-lane: $(call LANE_STAMP,synth)
+floorplan-lane: $(call LANE_STAMP,floorplan)
+place-lane: $(call LANE_STAMP,place)
+repair-lane: $(call LANE_STAMP,repair)
+cts-lane: $(call LANE_STAMP,cts)
+grt-lane: $(call LANE_STAMP,grt)
+route-lane: $(call LANE_STAMP,route)
+finish-lane: $(call LANE_STAMP,finish)
+views-lane: $(call LANE_STAMP,views)
+abstract-lane: views-lane
 
 check-lane: place-lane
 	scripts/check_floorplan lane $(LANE_DIR)/def/3_3_place_gp.def --config flow/lane/config.mk $(CELL_LEFS)
+
+picture-lane: finish-lane
+	mkdir -p $(LANE_DIR)/picture
+	$(call picture,$(LANE_DIR)/def/6_final.def,$(REPO)/runs/lane_routed.png,$(PICTURE_CELL_LEFS),$(LANE_DIR)/picture/routed.log)
 
 # ------------------------------------------------------------------------------
 # Top
@@ -98,53 +199,119 @@ check-lane: place-lane
 TOP_DIR    := $(BUILD)/flow_top
 TOP_NET    := $(TOP_DIR)/synth/redshank.v
 TOP_SDC    := constraints/top/flow.sdc
-TOP_INPUTS := rtl/top.f $(call list_files,rtl/top.f) $(wildcard rtl/*/*.svh) $(TOP_SDC) tools/synth.tcl tools/tools.mk
-LANE_VIEWS := $(LANE_DIR)/results/asap7/lane/base
+TOP_SDCS   := $(TOP_SDC) $(addprefix constraints/top/,clocks.sdc scan_clock.sdc variation.sdc drive.sdc io.sdc crossings.sdc)
+TOP_CONFIG := flow/common.mk flow/top/config.mk
+TOP_BASE   := $(TOP_DIR)/results/asap7/top/base
+TOP_INPUTS := rtl/top.f $(call list_files,rtl/top.f) $(wildcard rtl/*/*.svh) $(TOP_SDCS) tools/synth.tcl tools/tools.mk
+LANE_VIEWS := $(LANE_DIR)/views
 
-TOP_SYNTH_KEY := $(call content_key,$(TOP_INPUTS))
-TOP_FLOOR_KEY := $(call chain_key,$(TOP_SYNTH_KEY) $(LANE_PLACE_KEY),$(FLOW_COMMON) flow/top/config.mk \
-                 flow/scripts/top_floorplan.tcl flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl \
-                 flow/scripts/top_pdn.tcl flow/scripts/m7_reserve.tcl)
-TOP_PLACE_KEY := $(call chain_key,$(TOP_FLOOR_KEY),$(FLOW_PLACE) flow/top/config.mk)
+# The top takes the routed lane: its LEF, its timing views and its GDS.
+TOP_SYNTH_KEY  := $(call content_key,$(TOP_INPUTS))
+TOP_FLOORPLAN_KEY  := $(call stage_key,$(TOP_SYNTH_KEY) $(LANE_VIEWS_KEY),$(FLOW_COMMON) flow/scripts/top_floorplan.tcl \
+                  flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl \
+                  flow/scripts/m7_reserve.tcl,$(TOP_CONFIG),rest)
+TOP_PLACE_KEY  := $(call stage_key,$(TOP_FLOORPLAN_KEY),$(FLOW_PLACE),$(TOP_CONFIG),Placement)
+TOP_REPAIR_KEY := $(call stage_key,$(TOP_PLACE_KEY),$(FLOW_REPAIR),$(TOP_CONFIG),Repair after placement)
+TOP_CTS_KEY    := $(call stage_key,$(TOP_REPAIR_KEY),$(FLOW_CTS),$(TOP_CONFIG),Clock tree)
+TOP_GRT_KEY    := $(call stage_key,$(TOP_CTS_KEY),$(FLOW_GRT),$(TOP_CONFIG),Global route)
+TOP_ROUTE_KEY  := $(call stage_key,$(TOP_GRT_KEY),$(FLOW_ROUTE),$(TOP_CONFIG),Detailed route)
+TOP_FINISH_KEY := $(call stage_key,$(TOP_ROUTE_KEY),$(FLOW_FINISH),$(TOP_CONFIG),Finish)
 
-TOP_ORFS_VARS := SYNTH_NETLIST_FILES=$(TOP_NET) \
-                 LANE_LEF=$(LANE_VIEWS)/redshank_lane.lef LANE_LIB=$(LANE_VIEWS)/redshank_lane_typ.lib
+TOP_ORFS_VARS := SYNTH_NETLIST_FILES=$(TOP_NET) LANE_LEF=$(LANE_BASE)/redshank_lane.lef \
+                 LANE_GDS=$(LANE_BASE)/6_final.gds LANE_VIEWS=$(LANE_VIEWS)
+TOP_STAMP      = $(TOP_DIR)/stamps/$(1).$(TOP_$(shell echo $(1) | tr a-z A-Z)_KEY)
+top_orfs       = $(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),$(1),$(TOP_ORFS_VARS) $(2))
 
-$(TOP_DIR)/stamps/synth.$(TOP_SYNTH_KEY):
-	rm -rf $(TOP_DIR)/synth $(TOP_DIR)/stamps/synth.*
+TOP_STAGES     = synth floorplan place repair cts grt route finish
+top_reset      = rm -f $(foreach stage,$(wordlist $(1),99,$(TOP_STAGES)),$(TOP_DIR)/stamps/$(stage).*)
+
+$(call TOP_STAMP,synth):
+	$(call top_reset,1)
+	rm -rf $(TOP_DIR)/synth
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/stamps
 	$(call synthesize,redshank,$(REPO)/rtl/top.f,$(REPO)/$(TOP_SDC),$(TOP_DIR)/synth,blackbox=redshank_lane macro_lib=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
 	touch $@
 
-$(TOP_DIR)/stamps/floorplan.$(TOP_FLOOR_KEY): | $(TOP_DIR)/stamps/synth.$(TOP_SYNTH_KEY) $(LANE_DIR)/stamps/abstract.$(LANE_PLACE_KEY)
-	rm -f $(TOP_DIR)/stamps/floorplan.* $(TOP_DIR)/stamps/place.*
+$(call TOP_STAMP,floorplan): | $(call TOP_STAMP,synth) $(call LANE_STAMP,views)
+	$(call top_reset,2)
 	mkdir -p $(TOP_DIR)/def
-	$(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),do-yosys,$(TOP_ORFS_VARS))
-	echo "source $(REPO)/$(TOP_SDC)" > $(TOP_DIR)/results/asap7/top/base/1_2_yosys.sdc
-	$(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),do-1_synth do-floorplan,$(TOP_ORFS_VARS))
+	$(call top_orfs,do-yosys)
+	echo "source $(REPO)/$(TOP_SDC)" > $(TOP_BASE)/1_2_yosys.sdc
+	$(call top_orfs,do-1_synth do-floorplan)
 	$(call stage_def,$(TOP_DIR),top,2_floorplan)
 	touch $@
 
-$(TOP_DIR)/stamps/place.$(TOP_PLACE_KEY): | $(TOP_DIR)/stamps/floorplan.$(TOP_FLOOR_KEY)
-	rm -f $(TOP_DIR)/stamps/place.*
-	$(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp,$(TOP_ORFS_VARS))
+$(call TOP_STAMP,place): | $(call TOP_STAMP,floorplan)
+	$(call top_reset,3)
+	$(call top_orfs,do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp)
 	$(call stage_def,$(TOP_DIR),top,3_1_place_gp_skip_io)
 	$(call stage_def,$(TOP_DIR),top,3_3_place_gp)
 	touch $@
 
-synth-top: $(TOP_DIR)/stamps/synth.$(TOP_SYNTH_KEY)
-floorplan-top: $(TOP_DIR)/stamps/floorplan.$(TOP_FLOOR_KEY)
-place-top: $(TOP_DIR)/stamps/place.$(TOP_PLACE_KEY)
+$(call TOP_STAMP,repair): | $(call TOP_STAMP,place)
+	$(call top_reset,4)
+	$(call top_orfs,do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
+	$(call stage_def,$(TOP_DIR),top,3_place)
+	touch $@
+
+$(call TOP_STAMP,cts): | $(call TOP_STAMP,repair)
+	$(call top_reset,5)
+	$(call top_orfs,do-4_1_cts do-4_cts)
+	$(call stage_def,$(TOP_DIR),top,4_cts)
+	touch $@
+
+$(call TOP_STAMP,grt): | $(call TOP_STAMP,cts)
+	$(call top_reset,6)
+	$(call top_orfs,do-5_1_grt)
+	$(call stage_def,$(TOP_DIR),top,5_1_grt)
+	touch $@
+
+$(call TOP_STAMP,route): | $(call TOP_STAMP,grt)
+	$(call top_reset,7)
+	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call stage_def,$(TOP_DIR),top,5_route)
+	touch $@
+
+$(call TOP_STAMP,finish): | $(call TOP_STAMP,route)
+	$(call top_reset,8)
+	$(call top_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+	$(call stage_def,$(TOP_DIR),top,6_final)
+	$(call top_orfs,do-gds)
+	touch $@
+
+synth-top: $(call TOP_STAMP,synth)
+floorplan-top: $(call TOP_STAMP,floorplan)
+place-top: $(call TOP_STAMP,place)
+repair-top: $(call TOP_STAMP,repair)
+cts-top: $(call TOP_STAMP,cts)
+grt-top: $(call TOP_STAMP,grt)
+route-top: $(call TOP_STAMP,route)
+finish-top: $(call TOP_STAMP,finish)
+
+TOP_PICTURE_LEFS = $(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_BASE)/redshank_lane.lef
+
+# Global-route congestion of the top, the select band and macro row above all.
+config_value = $(shell sed -n 's/^export $(2) *= *//p' $(1))
+TOP_GRT_ENV  = MIN_ROUTING_LAYER=$(call config_value,flow/common.mk,MIN_ROUTING_LAYER) \
+               MIN_CLK_ROUTING_LAYER=$(call config_value,flow/common.mk,MIN_CLK_ROUTING_LAYER) \
+               MAX_ROUTING_LAYER=$(call config_value,flow/top/config.mk,MAX_ROUTING_LAYER) \
+               GRT_LAYER_ADJUSTMENTS="$(call config_value,flow/top/config.mk,GRT_LAYER_ADJUSTMENTS)"
+
+congestion-top: grt-top
+	mkdir -p $(TOP_DIR)/picture
+	PICTURE_DEF=$(TOP_DIR)/def/5_1_grt.def PICTURE_STEM=$(TOP_DIR)/picture/congestion \
+	PICTURE_LEFS="$(TOP_PICTURE_LEFS)" FLOW_SCRIPTS=$(REPO)/flow/scripts $(TOP_GRT_ENV) \
+	$(call gui_script,$(REPO)/flow/scripts/congestion_picture.tcl,$(TOP_DIR)/picture/congestion.log)
+	python3 flow/scripts/heatmap_png.py $(TOP_DIR)/picture/congestion $(REPO)/runs/top_congestion.png
 
 check-top: place-top
 	scripts/check_floorplan top $(TOP_DIR)/def/3_3_place_gp.def --config flow/top/config.mk $(CELL_LEFS) \
-		--lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(LANE_VIEWS)/redshank_lane.lef
+		--lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(LANE_BASE)/redshank_lane.lef
 
-picture-top: place-top
+picture-top: finish-top
 	mkdir -p $(TOP_DIR)/picture
-	PICTURE_DEF=$(TOP_DIR)/def/3_3_place_gp.def PICTURE_PNG=$(REPO)/runs/top_placed.png \
-	PICTURE_LEFS="$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_VIEWS)/redshank_lane.lef" \
-	$(call picture_script,$(REPO)/flow/scripts/picture.tcl,$(TOP_DIR)/picture/picture.log)
+	$(call picture,$(TOP_DIR)/def/3_3_place_gp.def,$(REPO)/runs/top_placed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/placed.log)
+	$(call picture,$(TOP_DIR)/def/6_final.def,$(REPO)/runs/top_routed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/routed.log)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -14,6 +14,12 @@ export FLOW_SCRIPTS      = $(REPO)/flow/scripts
 export ASAP7_USE_VT      = RVT LVT SLVT
 export CORNER            = WC
 
+# Setup is repaired at the slow corner and hold at both. Views of macros and
+# blocks come from the level's config (BLOCK_SLOW_LIBS, BLOCK_FAST_LIBS).
+export CORNERS           = slow fast
+export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(BLOCK_SLOW_LIBS)
+export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(BLOCK_FAST_LIBS)
+
 # Thin and fractional drives crowd pins. SDF* come only from the scan swap,
 # ICG* only from the RTL. DFFHQx4 and DFFLQx4 have no scan twin.
 export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*
@@ -23,6 +29,10 @@ export FLOW_DONT_USE     = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_
 # ------------------------------------------------------------------------------
 
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/corner.tcl
+
+# The flow keeps its own flattened copy of the SDC, and the hooks read the
+# source again once the tree is built.
+export FLOW_SDC          = $(SDC_FILE)
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -43,3 +53,31 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export MIN_ROUTING_LAYER      = M2
 export MIN_CLK_ROUTING_LAYER  = M4
+
+# ------------------------------------------------------------------------------
+# Repair after placement
+# ------------------------------------------------------------------------------
+
+export POST_RESIZE_TCL   = $(FLOW_SCRIPTS)/place_repair.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# Repair runs in the hook, on constraints read again against the tree.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL      = $(FLOW_SCRIPTS)/cts_repair.tcl
+export TREE_SDC_EXTRA   ?=
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
+
+# ------------------------------------------------------------------------------
+# Finish
+# ------------------------------------------------------------------------------
+
+export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_report.tcl

@@ -13,9 +13,15 @@ export SDC_FILE          = $(REPO)/constraints/top/flow.sdc
 # Views of the lane and of the SRAM macro
 # ------------------------------------------------------------------------------
 
+# The lane comes routed, with a timing view per corner. The SRAM has a
+# typical view only, which stands in at both corners.
+SRAM_LIB                 = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 export ADDITIONAL_LEFS   = $(LANE_LEF) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS   = $(LANE_LIB) $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-export GDS_ALLOW_EMPTY   = fake.*|redshank_lane
+export ADDITIONAL_LIBS   = $(LANE_VIEWS)/redshank_lane_SS.lib $(SRAM_LIB)
+export BLOCK_SLOW_LIBS   = $(LANE_VIEWS)/redshank_lane_SS.lib $(SRAM_LIB)
+export BLOCK_FAST_LIBS   = $(LANE_VIEWS)/redshank_lane_FF.lib $(SRAM_LIB)
+export ADDITIONAL_GDS    = $(LANE_GDS)
+export GDS_ALLOW_EMPTY   = fake.*
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -40,3 +46,37 @@ export PLACE_DENSITY     = 0.62
 # until the constraints time them.
 export PLACE_OPEN_ENDPOINTS = 1
 export MAX_ROUTING_LAYER = M7
+
+# ------------------------------------------------------------------------------
+# Repair after placement
+# ------------------------------------------------------------------------------
+
+export PLACE_SETUP_MARGIN = 10
+export TNS_END_PERCENT    = 100
+
+# ------------------------------------------------------------------------------
+# Clock tree
+# ------------------------------------------------------------------------------
+
+# The tree reaches each lane's core_clk and axi_clk pins early by the lane's
+# own latency, which the lane's view gives. The SRAM clock pins stay off the
+# tree builder, behind their clock gates. SLVT buffers keep the trunk from
+# the north edge to the far lanes within the top's 400 ps share.
+export PRE_CTS_TCL        = $(FLOW_SCRIPTS)/macro_clocks.tcl
+export CTS_DETACH_MASTERS = fakeregfile_128x64
+export CTS_ARGS           = -max_skew 60 -root_buf BUFx24_ASAP7_75t_SL \
+                            -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
+export SETUP_SLACK_MARGIN = 10
+export HOLD_SLACK_MARGIN  = 10
+
+# ------------------------------------------------------------------------------
+# Global route
+# ------------------------------------------------------------------------------
+
+export GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+
+# ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+export OR_SEED            = 1
