@@ -362,3 +362,9 @@ ci-eqcheck-case: netlist-lane
 ci-eqcheck: netlist-lane ci-eqcheck-case
 	$(call eq_job,$(EQ_LANE_JOB),$(EQ_LANE_DIR),$(EQ_PROOF_WALL))
 	$(call eq_prove,$(EQ_LANE_DIR))
+
+# ------------------------------------------------------------------------------
+# Continuous integration steps
+# ------------------------------------------------------------------------------
+
+include $(REPO)/ci.mk

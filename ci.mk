@@ -1,0 +1,39 @@
+# ==============================================================================
+# ci.mk : continuous integration targets
+# ==============================================================================
+
+.PHONY: ci ci-function-lane ci-function-top ci-early-lane ci-early-top
+
+CI_DIR := $(BUILD)/ci
+
+# ------------------------------------------------------------------------------
+# Lock, design files and benches
+# ------------------------------------------------------------------------------
+
+ci-function-lane:
+	signoff run signoff/redshank_lane.toml --only lock,design,bench --out $(CI_DIR)/lane_function -j $(THREADS)
+
+ci-function-top:
+	signoff run signoff/redshank.toml --only lock,design,bench --out $(CI_DIR)/top_function -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# Constraints and taps before routing
+# ------------------------------------------------------------------------------
+
+# The lane is judged on the DEF that CI placed.
+ci-early-lane: place-lane
+	signoff run signoff/redshank_lane.toml --early $(LANE_DIR)/def/3_3_place_gp.def \
+		--out $(CI_DIR)/lane_early -j $(THREADS)
+
+# CI does not place the top, so the top is judged on its synthesized
+# netlist, with the lane as a black box that has no views yet.
+ci-early-top: synth-top
+	signoff run signoff/redshank.toml --early $(TOP_NET) -D lane=$(CI_DIR)/no_lane_views \
+		--out $(CI_DIR)/top_early -j $(THREADS)
+
+# ------------------------------------------------------------------------------
+# All steps, with a tally
+# ------------------------------------------------------------------------------
+
+ci:
+	scripts/ci.sh
