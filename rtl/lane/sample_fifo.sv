@@ -20,7 +20,11 @@ module sample_fifo (
   // ------------------------------------------------------------------------
   // Each side registers its own domain reset as a flag, and the other side
   // stays in reset from its own reset until it has seen that flag rise and
-  // fall again, so neither side runs on the other's stale pointer.
+  // fall again, so neither side runs on the other's stale pointer. Both
+  // resets reach both sides at once, and at the 24 ns minimum each flag
+  // rises inside the reset at either rate, because the word clock stops for
+  // at most 8.13 ns in a rate switch. The exchange therefore only orders the
+  // two releases.
   logic write_flag;
   logic read_flag;
   logic write_flag_seen_n;
@@ -111,6 +115,7 @@ module sample_fifo (
   logic [3:0] read_gray;
   logic [3:0] write_gray_seen;
   logic       empty;
+  logic       word_valid;
 
   for (genvar b = 0; b < 4; b++) begin : g_pointer_sync
     sync_bit u_sync (
@@ -128,9 +133,9 @@ module sample_fifo (
       read_pointer <= '0;
       read_gray    <= '0;
       smp_data     <= '0;
-      smp_valid    <= 1'b0;
+      word_valid   <= 1'b0;
     end else begin
-      smp_valid <= ~empty;
+      word_valid <= ~empty;
       if (!empty) begin
         read_pointer <= read_pointer + 4'd1;
         read_gray    <= (read_pointer + 4'd1) ^ ((read_pointer + 4'd1) >> 1);
@@ -138,5 +143,11 @@ module sample_fifo (
       end
     end
   end
+
+  // The valid register clears only at the first core edge after a reset is
+  // asserted, so for part of a cycle it would still show a word from before
+  // the flush. It is gated by the read side's synchronized reset, which is
+  // asserted at once, to keep smp_valid low from the start of either reset.
+  assign smp_valid = word_valid & read_reset_n;
 
 endmodule
