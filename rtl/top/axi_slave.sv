@@ -34,7 +34,9 @@ module axi_slave (
   input  logic [31:0] top_rdata,
   input  logic        lane_done,
   input  logic        lane_error,
-  input  logic [31:0] lane_rdata
+  input  logic [31:0] lane_rdata,
+  input  logic        core_access,
+  input  logic        core_reset_n
 );
 
   localparam logic [1:0] OKAY   = 2'b00;
@@ -137,30 +139,74 @@ module axi_slave (
   assign access_wdata   = write_data;
 
   // --------------------------------------------------------------------------
+  // Core resets behind an accepted access
+  // --------------------------------------------------------------------------
+  // A core reset asserted after the top registers have taken the core's
+  // answer, or before the access has started, would otherwise not reach the
+  // response. Every assertion seen from the address handshake (for a write,
+  // the later of address and data) to the response edge is kept, and turns
+  // the response of a core access into SLVERR with data 0. Only an assertion
+  // counts, so an access that starts in reset is still answered locally.
+  logic core_reset_before;
+  logic core_reset_rise;
+  logic read_core_reset;
+  logic write_core_reset;
+  logic transfer_core;
+  logic transfer_core_reset;
+
+  assign core_reset_rise = !core_reset_n && !core_reset_before;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_reset_before <= 1'b1;
+      read_core_reset   <= 1'b0;
+      write_core_reset  <= 1'b0;
+    end else begin
+      core_reset_before <= !core_reset_n;
+      if (read_address_take) begin
+        read_core_reset <= 1'b0;
+      end else if (core_reset_rise) begin
+        read_core_reset <= 1'b1;
+      end
+      if (write_address_take || write_data_take) begin
+        write_core_reset <= 1'b0;
+      end else if (core_reset_rise) begin
+        write_core_reset <= 1'b1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
   // Responses
   // --------------------------------------------------------------------------
   logic        target_done;
   logic        target_error;
   logic [31:0] target_rdata;
+  logic        target_refused;
 
-  assign target_done  = top_done || lane_done;
-  assign target_error = top_done ? top_error : lane_error;
-  assign target_rdata = top_done ? top_rdata : lane_rdata;
+  assign target_done    = top_done || lane_done;
+  assign target_refused = transfer_core && (transfer_core_reset || core_reset_rise);
+  assign target_error   = top_done ? (top_error || target_refused) : lane_error;
+  assign target_rdata   = top_done ? top_rdata : lane_rdata;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state          <= IDLE;
-      transfer_write <= 1'b0;
-      s_axi_bvalid   <= 1'b0;
-      s_axi_bresp    <= OKAY;
-      s_axi_rvalid   <= 1'b0;
-      s_axi_rresp    <= OKAY;
-      s_axi_rdata    <= 32'd0;
+      state               <= IDLE;
+      transfer_write      <= 1'b0;
+      transfer_core       <= 1'b0;
+      transfer_core_reset <= 1'b0;
+      s_axi_bvalid        <= 1'b0;
+      s_axi_bresp         <= OKAY;
+      s_axi_rvalid        <= 1'b0;
+      s_axi_rresp         <= OKAY;
+      s_axi_rdata         <= 32'd0;
     end else begin
       case (state)
         IDLE: begin
           if (start_write || start_read) begin
-            transfer_write <= start_write;
+            transfer_write      <= start_write;
+            transfer_core       <= access_top && core_access;
+            transfer_core_reset <= (start_write ? write_core_reset : read_core_reset) || core_reset_rise;
             if (decode_error || strobe_error) begin
               if (start_write) begin
                 state        <= WRITE_RESPONSE;
@@ -178,6 +224,9 @@ module axi_slave (
           end
         end
         WAIT: begin
+          if (core_reset_rise) begin
+            transfer_core_reset <= 1'b1;
+          end
           if (target_done) begin
             if (transfer_write) begin
               state        <= WRITE_RESPONSE;

@@ -348,6 +348,7 @@ module redshank #(
   logic        lane_done;
   logic        lane_error;
   logic [31:0] lane_rdata;
+  logic        top_core;
 
   axi_slave u_axi_slave (
     .clk            (axi_clock),
@@ -379,7 +380,9 @@ module redshank #(
     .top_rdata      (top_rdata),
     .lane_done      (lane_done),
     .lane_error     (lane_error),
-    .lane_rdata     (lane_rdata)
+    .lane_rdata     (lane_rdata),
+    .core_access    (top_core),
+    .core_reset_n   (core_reset_n)
   );
 
   logic [2:0]  hist_lane;
@@ -403,6 +406,7 @@ module redshank #(
     .access_write      (access_write),
     .access_address    (access_address),
     .access_wdata      (access_wdata),
+    .access_core       (top_core),
     .access_done       (top_done),
     .access_error      (top_error),
     .access_rdata      (top_rdata),

@@ -12,6 +12,7 @@ module top_regs #(
   input  logic        access_write,
   input  logic [12:2] access_address,
   input  logic [31:0] access_wdata,
+  output logic        access_core,
   output logic        access_done,
   output logic        access_error,
   output logic [31:0] access_rdata,
@@ -67,6 +68,8 @@ module top_regs #(
       endcase
     end
   end
+
+  assign access_core = to_core;
 
   // Accesses answered here, and core accesses while the core is in reset
   always_comb begin
