@@ -14,7 +14,9 @@ register bus to the lanes, the lane select and the histogram engine. Eight
 copies of the lane partition ``redshank_lane`` are placed along the south edge.
 All resets are active low, asserted asynchronously and released synchronously
 inside the block. Every output is driven by a register of the clock named
-with it.
+with it. The one exception is ``smp_valid``, which is also gated by the lane's
+core_clk reset synchronizer so that it falls in the cycle in which a FIFO
+reset is asserted.
 
 1.1 Top ports
 -------------

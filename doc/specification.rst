@@ -399,7 +399,12 @@ The axi_clk side raises a request for one axi_clk cycle and the core side
 acts on its rising edge. The axi side takes an answer only while the core
 side's ready register is high. If core_rst_n clears that register while an
 access is open, the access ends with SLVERR and read data 0, and a later
-answer is ignored. A lane register access that gets no ``csr_ack`` in cycle
+answer is ignored. The AXI side also reads the core domain's synchronized
+reset on axi_clk and records each new assertion from the address handshake
+(for a write, the later of address and data) to the response edge. A
+recorded assertion turns the response of a core access into SLVERR with data
+0, even where the core had answered before it. A HIST_STATUS read that starts
+while the core is already in reset still returns CORE_RESET with OKAY. A lane register access that gets no ``csr_ack`` in cycle
 n+2 ends with SLVERR. Answers are masked per lane and combined by an OR chain
 from lane 0 to lane 7.
 
