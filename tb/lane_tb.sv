@@ -298,6 +298,10 @@ module lane_tb;
     rx_rst_n = 0;
     lane.in_reset = 1;
     core_reset_edge = core_edges;
+    // The bus monitor samples 50 ps after a core edge. A reset asserted in
+    // that same time step can be seen before or after the sample, so the
+    // flush is taken a step later and such a word counts as sent before it.
+    #0.001;
     model.reset();
     lane.src.set_pattern(0);
     lane.phy_rate = 0;
@@ -372,6 +376,10 @@ module lane_tb;
       core_rst_n = 0;
       core_held = 1;
       core_reset_edge = core_edges;
+      // The bus monitor samples 50 ps after a core edge. A reset asserted in
+      // that same time step can be seen before or after the sample, so the
+      // flush is taken a step later and such a word counts as sent before it.
+      #0.001;
       lane.fifo_restart(0);
       #24;
       core_rst_n = 1;
@@ -475,6 +483,10 @@ module lane_tb;
       rx_rst_n = 0;
       lane.in_reset = 1;
       lane.stop_watch();
+      // The bus monitor samples 50 ps after a core edge. A reset asserted in
+      // that same time step can be seen before or after the sample, so the
+      // flush is taken a step later and such a word counts as sent before it.
+      #0.001;
       model.reset();
       lane.src.set_pattern(0);
       lane.phy_rate = 0;
