@@ -368,3 +368,164 @@ ci-eqcheck: netlist-lane ci-eqcheck-case
 # ------------------------------------------------------------------------------
 
 include $(REPO)/ci.mk
+
+# ------------------------------------------------------------------------------
+# Netlist simulation
+# ------------------------------------------------------------------------------
+
+include $(REPO)/tools/netsim.mk
+
+.PHONY: netsim netsim-scan netsim-reset netsim-rate netsim-latency netsim-cases
+.PHONY: netsim-scan-lane-placed netsim-scan-lane-final netsim-scan-top-placed netsim-scan-top-final
+.PHONY: netsim-reset-lane-rtl netsim-reset-lane-synth netsim-reset-lane-placed netsim-reset-lane-final
+.PHONY: netsim-reset-top-rtl netsim-reset-top-placed netsim-reset-top-final
+.PHONY: netsim-rate-lane-placed netsim-rate-lane-final netsim-latency-lane-placed netsim-latency-lane-final
+.PHONY: netsim-scan-case netsim-reset-case netsim-rate-case netsim-latency-case
+
+# The checks take the netlists that the flow has left and fail where one is
+# missing, so make signoff runs them after the flow and the sign-off command.
+NETSIM_DIR          := $(BUILD)/netsim
+NETSIM_LANE_SYNTH   := $(LANE_NET)
+NETSIM_LANE_PLACED  := $(NETSIM_DIR)/lane_placed.v
+NETSIM_LANE_FINAL   := $(LANE_BASE)/6_final.v
+NETSIM_TOP_PLACED   := $(NETSIM_DIR)/top_placed.v
+NETSIM_TOP_FINAL    := $(TOP_BASE)/6_final.v
+NETSIM_SRAM         := sim/fakeregfile_128x64.sv
+NETSIM_LANE_RTL     := $(call list_files,rtl/lane.f)
+NETSIM_TOP_RTL      := $(call list_files,rtl/top.f) $(NETSIM_SRAM)
+NETSIM_BENCH_MODEL  := model/pam4_pkg.sv model/phy_source_pkg.sv model/lane_model_pkg.sv model/hist_model_pkg.sv \
+                       model/word_clock.sv tb/csr_bus_if.sv tb/axi_lite_if.sv tb/redshank_tb_pkg.sv tb/phy_lane.sv
+
+# The platform has simulation models of the RVT cells only. The LVT and
+# SLVT cells have the same functions, so each gets a renamed copy.
+NETSIM_CELLS := $(foreach vt,R L SL,$(NETSIM_DIR)/cells/cells_$(vt).v)
+
+$(NETSIM_DIR)/cells/cells_%.v:
+	mkdir -p $(@D)
+	for file in $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*.v; do \
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $$file; done > $@
+
+# Placed netlists, written from the database after the chains are stitched.
+# Tap cells have no function and no model.
+netsim_write = mkdir -p $(@D) && STAGE_ODB=$(1) NETLIST_FILE=$@ NETLIST_COPY=$@.copy \
+	NETLIST_REMOVE_CELLS='TAPCELL*' NETLIST_REMOVE_PORTS= \
+	$(call pnr_script,$(REPO)/flow/scripts/write_netlist.tcl,$@.log)
+
+$(NETSIM_LANE_PLACED): $(LANE_BASE)/3_3_place_gp.odb
+	$(call netsim_write,$<)
+
+$(NETSIM_TOP_PLACED): $(TOP_BASE)/3_3_place_gp.odb
+	$(call netsim_write,$<)
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+# The chains are traced in the netlist, through the lanes at the top, and
+# the bench shifts a walking one, its complement and random bits through
+# all eight at once: $(call scan_check,TOP,NETLISTS,NAME,OPTIONS)
+scan_trace = mkdir -p $(NETSIM_DIR) && scripts/scan_chains --top $(1) $(addprefix --netlist ,$(2)) \
+	$(addprefix --cells ,$(NETSIM_CELLS) $(NETSIM_SRAM)) --plusargs $(NETSIM_DIR)/$(3).args \
+	--report $(NETSIM_DIR)/$(3).chains
+scan_check = $(call scan_trace,$(1),$(2),$(3)) && \
+	$(call netsim_run,scan_shift_tb,$(NETSIM_CELLS) $(NETSIM_SRAM) $(2) tests/netsim/scan_shift_tb.sv,$(NETSIM_DIR)/$(3).log,$(call netsim_arguments,$(NETSIM_DIR)/$(3).args) $(4))
+
+netsim-scan-lane-placed: $(NETSIM_CELLS) $(NETSIM_LANE_PLACED)
+	$(call scan_check,redshank_lane,$(NETSIM_LANE_PLACED),scan_lane_placed)
+
+netsim-scan-lane-final: $(NETSIM_CELLS) $(NETSIM_LANE_FINAL)
+	$(call scan_check,redshank_lane,$(NETSIM_LANE_FINAL),scan_lane_final)
+
+netsim-scan-top-placed: $(NETSIM_CELLS) $(NETSIM_TOP_PLACED) $(NETSIM_LANE_FINAL)
+	$(call scan_check,redshank,$(NETSIM_TOP_PLACED) $(NETSIM_LANE_FINAL),scan_top_placed,$(NETSIM_SCAN_TOP))
+
+netsim-scan-top-final: $(NETSIM_CELLS) $(NETSIM_TOP_FINAL) $(NETSIM_LANE_FINAL)
+	$(call scan_check,redshank,$(NETSIM_TOP_FINAL) $(NETSIM_LANE_FINAL),scan_top_final,$(NETSIM_SCAN_TOP))
+
+# The check must fail where one scan flop's SE is cut from scan_en.
+netsim-scan-case: $(NETSIM_CELLS) $(NETSIM_LANE_PLACED)
+	tests/cases/netsim/cut_scan_enable $(NETSIM_LANE_PLACED) $(NETSIM_DIR)/scan_case.v
+	$(call scan_trace,redshank_lane,$(NETSIM_DIR)/scan_case.v,scan_case)
+	$(call netsim_refute,scan_shift_tb,$(NETSIM_CELLS) $(NETSIM_DIR)/scan_case.v tests/netsim/scan_shift_tb.sv,$(NETSIM_DIR)/scan_case.log,$(call netsim_arguments,$(NETSIM_DIR)/scan_case.args))
+
+# ------------------------------------------------------------------------------
+# Outputs known after reset, from an all-X start
+# ------------------------------------------------------------------------------
+
+netsim-reset-lane-rtl: $(NETSIM_CELLS)
+	mkdir -p $(NETSIM_DIR)
+	$(call netsim_run,lane_reset_tb,$(NETSIM_CELLS) $(NETSIM_LANE_RTL) tests/netsim/lane_reset_tb.sv,$(NETSIM_DIR)/reset_lane_rtl.log)
+
+netsim-reset-lane-synth: $(NETSIM_CELLS) $(NETSIM_LANE_SYNTH)
+	mkdir -p $(NETSIM_DIR)
+	$(call netsim_run,lane_reset_tb,$(NETSIM_CELLS) $(NETSIM_LANE_SYNTH) tests/netsim/lane_reset_tb.sv,$(NETSIM_DIR)/reset_lane_synth.log,$(NETSIM_NETLIST))
+
+netsim-reset-lane-placed: $(NETSIM_CELLS) $(NETSIM_LANE_PLACED)
+	$(call netsim_run,lane_reset_tb,$(NETSIM_CELLS) $(NETSIM_LANE_PLACED) tests/netsim/lane_reset_tb.sv,$(NETSIM_DIR)/reset_lane_placed.log,$(NETSIM_NETLIST))
+
+netsim-reset-lane-final: $(NETSIM_CELLS) $(NETSIM_LANE_FINAL)
+	mkdir -p $(NETSIM_DIR)
+	$(call netsim_run,lane_reset_tb,$(NETSIM_CELLS) $(NETSIM_LANE_FINAL) tests/netsim/lane_reset_tb.sv,$(NETSIM_DIR)/reset_lane_final.log,$(NETSIM_NETLIST))
+
+netsim-reset-top-rtl: $(NETSIM_CELLS)
+	mkdir -p $(NETSIM_DIR)
+	$(call netsim_run,top_reset_tb,$(NETSIM_CELLS) $(NETSIM_TOP_RTL) tests/netsim/top_reset_tb.sv,$(NETSIM_DIR)/reset_top_rtl.log)
+
+netsim-reset-top-placed: $(NETSIM_CELLS) $(NETSIM_TOP_PLACED) $(NETSIM_LANE_FINAL)
+	$(call netsim_run,top_reset_tb,$(NETSIM_CELLS) $(NETSIM_SRAM) $(NETSIM_LANE_FINAL) $(NETSIM_TOP_PLACED) tests/netsim/top_reset_tb.sv,$(NETSIM_DIR)/reset_top_placed.log,$(NETSIM_NETLIST))
+
+netsim-reset-top-final: $(NETSIM_CELLS) $(NETSIM_TOP_FINAL) $(NETSIM_LANE_FINAL)
+	mkdir -p $(NETSIM_DIR)
+	$(call netsim_run,top_reset_tb,$(NETSIM_CELLS) $(NETSIM_SRAM) $(NETSIM_LANE_FINAL) $(NETSIM_TOP_FINAL) tests/netsim/top_reset_tb.sv,$(NETSIM_DIR)/reset_top_final.log,$(NETSIM_NETLIST))
+
+# The check must fail on a lane whose read data register has no reset.
+netsim-reset-case: $(NETSIM_CELLS)
+	mkdir -p $(NETSIM_DIR)
+	tests/cases/netsim/hold_read_data rtl/lane/lane_regs.sv $(NETSIM_DIR)/lane_regs_case.sv
+	$(call netsim_refute,lane_reset_tb,$(NETSIM_CELLS) $(subst rtl/lane/lane_regs.sv,$(NETSIM_DIR)/lane_regs_case.sv,$(NETSIM_LANE_RTL)) tests/netsim/lane_reset_tb.sv,$(NETSIM_DIR)/reset_case.log)
+
+# ------------------------------------------------------------------------------
+# Rate switches under traffic, and trigger latency
+# ------------------------------------------------------------------------------
+
+# Every flop starts at a random value: from an all-X start the lane's word
+# clock never leaves X (see netsim-reset-lane-*).
+rate_bench = $(NETSIM_BENCH_MODEL) tests/netsim/lane_rate_tb.sv $(NETSIM_CELLS) $(1)
+rate_check = $(call netsim_run,lane_rate_tb,$(call rate_bench,$(1)),$(NETSIM_DIR)/$(2).log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=$(3))
+
+netsim-rate-lane-placed: $(NETSIM_CELLS) $(NETSIM_LANE_PLACED)
+	$(call rate_check,$(NETSIM_LANE_PLACED),rate_lane_placed,rate)
+
+netsim-rate-lane-final: $(NETSIM_CELLS) $(NETSIM_LANE_FINAL)
+	mkdir -p $(NETSIM_DIR)
+	$(call rate_check,$(NETSIM_LANE_FINAL),rate_lane_final,rate)
+
+netsim-latency-lane-placed: $(NETSIM_CELLS) $(NETSIM_LANE_PLACED)
+	$(call rate_check,$(NETSIM_LANE_PLACED),latency_lane_placed,latency)
+
+netsim-latency-lane-final: $(NETSIM_CELLS) $(NETSIM_LANE_FINAL)
+	mkdir -p $(NETSIM_DIR)
+	$(call rate_check,$(NETSIM_LANE_FINAL),latency_lane_final,latency)
+
+# The pulse check must fail where the mux enables change on the rising edge.
+netsim-rate-case: $(NETSIM_CELLS) $(NETSIM_LANE_PLACED)
+	tests/cases/netsim/rising_enable $(NETSIM_LANE_PLACED) $(NETSIM_DIR)/rate_case.v
+	$(call netsim_refute,lane_rate_tb,$(call rate_bench,$(NETSIM_DIR)/rate_case.v),$(NETSIM_DIR)/rate_case.log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=latency)
+
+# The latency check must fail where err_trigger comes two word clocks late.
+netsim-latency-case: $(NETSIM_CELLS) $(NETSIM_LANE_PLACED)
+	tests/cases/netsim/delay_trigger $(NETSIM_LANE_PLACED) $(NETSIM_DIR)/latency_case.v
+	$(call netsim_refute,lane_rate_tb,$(call rate_bench,$(NETSIM_DIR)/latency_case.v),$(NETSIM_DIR)/latency_case.log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=latency)
+
+# ------------------------------------------------------------------------------
+# All netlist checks
+# ------------------------------------------------------------------------------
+
+netsim-scan: netsim-scan-lane-placed netsim-scan-lane-final netsim-scan-top-placed netsim-scan-top-final
+netsim-reset: netsim-reset-lane-rtl netsim-reset-lane-synth netsim-reset-lane-placed netsim-reset-lane-final \
+              netsim-reset-top-rtl netsim-reset-top-placed netsim-reset-top-final
+netsim-rate: netsim-rate-lane-placed netsim-rate-lane-final
+netsim-latency: netsim-latency-lane-placed netsim-latency-lane-final
+netsim-cases: netsim-scan-case netsim-reset-case netsim-rate-case netsim-latency-case
+
+netsim: netsim-cases netsim-scan netsim-reset netsim-rate netsim-latency
