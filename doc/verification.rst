@@ -262,3 +262,89 @@ run and a closing line ``N passed, N failed``. It exits non-zero on any
 failure. ``scripts/run_benches.sh lane`` or ``top`` runs one bench. The kit's
 cell models come from the platform's Verilog folder, and the SRAM model from
 ``sim/fakeregfile_128x64.sv``.
+
+10. Netlist simulation
+======================
+
+10.1 Checks
+-----------
+
+Four checks run on the netlists after the sign-off command, each as a make
+target, with the benches in ``tests/netsim`` and the kit's cell models
+without delays. They are listed in the following table. ``make netsim`` runs
+them all, with their failing cases, and fails where a netlist is missing.
+
+=============== =========================== ====================================================
+Check           Netlists                    Pass condition
+=============== =========================== ====================================================
+scan shift      lane placed and routed, top every chain traced in the netlist returns 192 bits
+                placed and routed with the  (walking one, complement, random) after exactly its
+                routed lanes                length, with its own polarity
+reset           lane RTL, synthesized,      from all X, with the resets at their minimum
+                placed and routed, top RTL, lengths, no control output and no word clock is
+                placed and routed           unknown after the release, and each lane's mux
+                                            enables are on for rxclk_f and off for rxclk_h
+rate switches   lane placed and routed      twenty applied RATE switches under traffic, with
+                                            second writes, reversals and axi_rst_n in each
+                                            axi_clk cycle of a switch, no phase at the mux's OR
+                                            cell under 451.75 ps, a SNAPSHOT matching the model
+                                            after every relock
+trigger latency lane placed and routed      every trigger of the rule at most five word clocks
+                                            after the word reaches the pins, at both rates
+=============== =========================== ====================================================
+
+The scan chains are traced by ``scripts/scan_chains``, which also fails on a
+scan flop that is on no chain. The rate and latency benches reuse the lane
+bench's model, PHY stimulus and register procedures, and start every flop at
+a random 0 or 1, because from all X the lane netlist's word clock never
+leaves X (section 10.2). Each check has a failing case in
+``tests/cases/netsim``, and the target ``netsim-<check>-case`` passes only
+when the check fails on it.
+
+10.2 Results
+------------
+
+The first results are given in the following table (runs netsim_scan_01,
+netsim_reset_01 and netsim_rate_01). The routed lane is the flow's final
+netlist, and the top netlist is the one after global placement, since the top
+has no routed netlist yet.
+
+=============================== ========== =======================================
+Target                          Result     Figures
+=============================== ========== =======================================
+netsim-scan-lane-placed         pass       8 chains of 931 or 932 flops
+netsim-scan-lane-final          pass       the same
+netsim-scan-top-placed          pass       8 chains of 7,835 to 7,844 flops,
+                                           8 lockup latches each
+netsim-scan-top-final           FAIL       no routed top netlist
+netsim-reset-lane-rtl           pass       446 word clock edges
+netsim-reset-lane-synth         FAIL       word clock, mux enables, err_trigger
+                                           and smp_valid never known
+netsim-reset-lane-placed        FAIL       the same
+netsim-reset-lane-final         FAIL       the same
+netsim-reset-top-rtl            pass
+netsim-reset-top-placed         FAIL       the same in all eight lanes, AXI
+                                           outputs known
+netsim-reset-top-final          FAIL       no routed top netlist
+netsim-rate-lane-placed         pass       20 switches in 24 tries, 26 snapshots,
+                                           shortest phase 451.754 ps
+netsim-rate-lane-final          pass       the same
+netsim-latency-lane-placed      pass       4 word clocks, 120 triggers
+netsim-latency-lane-final       pass       the same
+=============================== ========== =======================================
+
+The reset check fails on every netlist because the select of the rate mux
+is a flop on the word clock, forced only after eight word clock edges in
+rx_rst_n, while the word clock itself needs a known select. The kit's flop
+tables give X on an edge from 0 to X, so the netlist never leaves X. RTL
+flops load on such an edge, which is why the RTL passes. The netlist leaves
+reset correctly from a random start, as the rate and latency runs show. The
+select must become known without the word clock before this check can pass.
+
+10.3 Not covered
+----------------
+
+The cells have no delays, so shift timing, lockup latch timing and pulses
+narrowed by cell delays are left to sign-off's timing. The checks cover
+lane 4's clocks in the rate bench, not the other lanes or the lane inside
+the top netlist, and no capture cycle or fault coverage of the scan chains.
