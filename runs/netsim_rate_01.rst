@@ -20,9 +20,9 @@ every third try writes it a second time and the next reverses it. axi_rst_n
 is then asserted for 24 ns, n axi_clk cycles after the first write, where n
 is the try's number modulo 20, so the reset meets every cycle of a switch.
 The PHY follows the rate that STATUS reports after the reset. In the same
-bench on the RTL, RATE_BUSY lasted 6 to 12 axi_clk cycles for one write and
-up to 21 with a second write, so the offsets reach past the end of every
-switch. The offset counts from the write's answer, one cycle after
+bench on the RTL, RATE_BUSY lasted 12 axi_clk cycles or fewer in 49 of its
+55 busy periods and 21 at most, so the offsets of 0 to 19 cycles reach past
+the end of most switches. The offset counts from the write's answer, one cycle after
 RATE_BUSY rises, because a reset before the answer would cut the write
 itself. After each
 relock the bench sends errors across each eye and 30 words of traffic, and
