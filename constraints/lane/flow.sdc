@@ -55,3 +55,10 @@ set_input_delay  {*}$outside -max [expr {0.30 * $period(scan_clk)}] [get_ports {
 set_input_delay  {*}$outside -min 0.0                               [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.30 * $period(scan_clk)}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0                               [get_ports {scan_out[*]}]
+
+# The shift mode times the data inputs against scan_clk as well. They are
+# added here so that hold repair also pads those paths, which the functional
+# budgets alone leave a few ps short at FF.
+set shift_inputs [get_ports {phy_symbols[*] phy_samples[*] csr_sel csr_write csr_addr[*] csr_wdata[*]}]
+set_input_delay {*}$outside -max [expr {0.30 * $period(scan_clk)}] -add_delay $shift_inputs
+set_input_delay {*}$outside -min 0.0                               -add_delay $shift_inputs

@@ -16,6 +16,10 @@ source $here/variation.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset released while it shifts. The resets are
+# timed, with their removal checks, in both functional modes.
+set_case_analysis 1 [get_ports {rx_rst_n core_rst_n axi_rst_n}]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
@@ -30,7 +34,7 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 source $here/drive.sdc
 set outside [at_mean_arrival scan_clk]
 set inputs  [get_ports {scan_in[*] phy_symbols[*] phy_samples[*] csr_sel csr_write csr_addr[*]
-                        csr_wdata[*] rx_rst_n core_rst_n axi_rst_n}]
+                        csr_wdata[*]}]
 set outputs [get_ports {scan_out[*] err_trigger smp_data[*] smp_valid csr_rdata[*] csr_ack
                         csr_err}]
 set_input_delay  {*}$outside -max [expr {0.30 * $period(scan_clk)}] $inputs

@@ -49,3 +49,11 @@ set_input_delay  {*}$outside -max [expr {0.30 * $period(scan_clk)}] [get_ports {
 set_input_delay  {*}$outside -min 0.0                               [get_ports {scan_en scan_in[*]}]
 set_output_delay {*}$outside -max [expr {0.30 * $period(scan_clk)}] [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0                               [get_ports {scan_out[*]}]
+
+# The shift mode times the data inputs against scan_clk as well. They are
+# added here so that hold repair also pads those paths, which the functional
+# budgets alone leave a few ps short at FF.
+set shift_inputs [get_ports {s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*] s_axi_wvalid
+                          s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready phy_symbols[*] phy_samples[*]}]
+set_input_delay {*}$outside -max [expr {0.30 * $period(scan_clk)}] -add_delay $shift_inputs
+set_input_delay {*}$outside -min 0.0                               -add_delay $shift_inputs

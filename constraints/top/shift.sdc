@@ -15,6 +15,10 @@ source $here/variation.sdc
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# The tester holds every reset released while it shifts. The resets are
+# timed, with their removal checks, in both functional modes.
+set_case_analysis 1 [get_ports {core_rst_n axi_rst_n rx_rst_n_*}]
+
 # The functional clocks stop at the test clock muxes. The lanes' views have no
 # test_mode arcs and take the clock pins as they come, so the functional
 # clock ports are held low to stop them there too.
@@ -35,7 +39,7 @@ source $here/drive.sdc
 set outside [at_mean_arrival scan_clk]
 set inputs  [get_ports {scan_in[*] s_axi_awaddr[*] s_axi_awvalid s_axi_wdata[*] s_axi_wstrb[*]
                         s_axi_wvalid s_axi_bready s_axi_araddr[*] s_axi_arvalid s_axi_rready
-                        phy_symbols[*] phy_samples[*] core_rst_n axi_rst_n rx_rst_n_*}]
+                        phy_symbols[*] phy_samples[*]}]
 set outputs [get_ports {scan_out[*] s_axi_awready s_axi_wready s_axi_bresp[*] s_axi_bvalid
                         s_axi_arready s_axi_rdata[*] s_axi_rresp[*] s_axi_rvalid err_trigger[*]}]
 set_input_delay  {*}$outside -max [expr {0.30 * $period(scan_clk)}] $inputs
