@@ -1,4 +1,5 @@
 rtl/common/reset_sync.sv
+rtl/common/reset_delay.sv
 rtl/common/sync_bit.sv
 rtl/common/clock_gate.sv
 rtl/common/clock_test_mux.sv

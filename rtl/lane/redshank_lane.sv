@@ -49,6 +49,7 @@ module redshank_lane (
     .axi_clk     (axi_clk),
     .scan_clk    (scan_clk),
     .test_mode   (test_mode),
+    .rx_rst_n    (rx_rst_n),
     .rate_select (rate_applied),
     .word_clock  (word_clock),
     .core_clock  (core_clock),

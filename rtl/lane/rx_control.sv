@@ -84,8 +84,9 @@ module rx_control (
   assign rate_done   = settled && rate_applied == rate_control;
 
   // A switch gives this domain at most about five edges, so a reset that has
-  // lasted eight has outlived any switch and may force the select. This also
-  // gives the select a known value from an unknown start.
+  // lasted eight has outlived any switch and may clear the select. The mux
+  // itself is forced to rxclk_f from rxclk_f edges (lane_clock), because from
+  // an unknown start this domain has no clock until the select is known.
   always_ff @(posedge clock) begin
     if (!reset_n) begin
       reset_age <= {reset_age[6:0], 1'b1};
