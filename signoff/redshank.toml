@@ -98,3 +98,13 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and the chains stitched during layout"
+
+# ------------------------------------------------------------------------------
+# Goals beyond the locked limits
+# ------------------------------------------------------------------------------
+
+# The trigger follows the word that it flags within five word clocks, in
+# every bench run that prints the figure.
+[[goal]]
+figure = "bench_max_lane_trigger_latency"
+max    = 5
