@@ -97,9 +97,10 @@ rxclk_f does.
 
 The three resets and their effects are given in the following table. Each is
 asserted asynchronously and released through a reset synchronizer in every
-clock domain that it clears. All other registers, except the mux enables,
-take a synchronous reset from a synchronizer output. The synchronizers are
-held inactive while ``test_mode`` = 1.
+clock domain that it clears. All other registers, except the mux enables and
+the chain that forces the mux select (section 6.7), take a synchronous reset
+from a synchronizer output. The synchronizers are held inactive while
+``test_mode`` = 1.
 
 =========== ============ ====================================================
 Reset       Minimum      Effect when asserted alone
@@ -127,10 +128,12 @@ axi_rst_n   24 ns        The AXI port, the top registers (HIST_LANE,
 Each minimum covers the longest rate-switch gap, a switch back to the reset
 rate, the handshakes that cross to the other domains, and two cycles of the
 slowest clock that the reset clears (rxclk_h, 1.807 ns). The rx_rst_n figure
-is 2 x (3 x 0.9035 + 3 x 1.807) + 4 x 1.807 + margin, rounded up to 40 ns.
-The core_rst_n and axi_rst_n figures cover one switch gap (8.13 ns), three
-word clocks for the synchronizer in the receive domain (5.42 ns), and two
-cycles of rxclk_h (3.61 ns), rounded up to 24 ns.
+is 17 x 0.9035 until the mux select is forced (one edge to take the reset),
+3 x 0.9035 + 3 x 1.807 for the switch back to rxclk_f and 9 x 0.9035 until
+the applied rate is cleared, 31.6 ns in all, rounded up to 40 ns. The
+core_rst_n and axi_rst_n figures cover one switch gap (8.13 ns), three word
+clocks for the synchronizer in the receive domain (5.42 ns), and two cycles
+of rxclk_h (3.61 ns), rounded up to 24 ns.
 
 At power-up all resets are asserted together with the clocks running.
 
@@ -291,8 +294,13 @@ and is known after every reset.
 
 A switch is judged complete from both enables synchronized into the word
 clock domain, and lasts at most four word clock edges. During rx_rst_n the
-applied rate is forced to 0 only after eight word clock edges in reset, by
-which time any switch has completed. A control value in flight to the
+select at the mux is forced to rxclk_f after sixteen rxclk_f edges in reset
+(14.5 ns), counted by a chain of flops on rxclk_f that rx_rst_n clears
+asynchronously while it is released, so the select becomes known without the
+word clock and any switch in progress (at most 8.13 ns) has completed first.
+The applied rate itself is cleared after eight word clock edges in reset,
+before the end of a reset of minimum length, so the select does not change
+when the chain is cleared at the release. A control value in flight to the
 receive side, and the acknowledge synchronizers, are cleared only by
 rx_rst_n, so axi_rst_n alone never changes what the receive side may still
 load. RATE_BUSY is high while a write is pending, a load is in progress, or
