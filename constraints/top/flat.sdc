@@ -1,0 +1,66 @@
+# ==============================================================================
+# flat.sdc : lane constraints added for flat timing at the top
+# ==============================================================================
+
+# Sourced after a top mode SDC, with the lanes read as netlists. The lane's
+# own clocks are named by lane here, so its mode and crossing rules are
+# repeated for each lane with those names.
+
+# ------------------------------------------------------------------------------
+# Rate mux
+# ------------------------------------------------------------------------------
+
+# The applied rate is stated on the inputs of the rate mux AND gates, as the
+# lane's own mode SDCs do. In shift test_mode passes scan_clk after the mux.
+if {[info exists word_clocks] && [llength $word_clocks] == 1} {
+    set other [expr {$word_clocks eq "rxclk_f" ? "rxclk_h" : "rxclk_f"}]
+    set used  [string index $word_clocks end]
+    set idle  [string index $other end]
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set_case_analysis 1 [get_pins u_lane_$lane/u_clock.u_switch.u_gate_$used/B]
+        set_case_analysis 0 [get_pins u_lane_$lane/u_clock.u_switch.u_gate_$idle/B]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Crossings inside each lane
+# ------------------------------------------------------------------------------
+
+# The lane's crossing rule with the lane's clock names: a lane's word clocks
+# are asynchronous to each other and to the core pair, and every path between
+# them ends in a synchronizer, a Gray-coded pointer or handshake-held data.
+if {[llength [get_clocks -quiet {core_clk axi_clk}]] == 2} {
+    for {set lane 0} {$lane < 8} {incr lane} {
+        foreach {from to} {
+            rxclk_f  rxclk_h
+            rxclk_h  rxclk_f
+            rxclk_f  core_clk
+            core_clk rxclk_f
+            rxclk_f  axi_clk
+            axi_clk  rxclk_f
+            rxclk_h  core_clk
+            core_clk rxclk_h
+            rxclk_h  axi_clk
+            axi_clk  rxclk_h
+        } {
+            set bound [expr {min($period($from), $period($to))}]
+            set from_clock [get_clocks [expr {[string match rxclk_* $from] ? "${from}_$lane" : $from}]]
+            set to_clock   [get_clocks [expr {[string match rxclk_* $to] ? "${to}_$lane" : $to}]]
+            set_max_delay $bound -ignore_clock_latency -from $from_clock -to $to_clock
+            set_false_path -hold -from $from_clock -to $to_clock
+        }
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Lane resets
+# ------------------------------------------------------------------------------
+
+# The top bounds each rx_rst_n port only up to its lane's pin, which is no
+# endpoint once the lane is a netlist. The lane's own bound, one core period
+# to its synchronizers and no removal check, is stated from the port.
+if {[llength [get_clocks -quiet core_clk]] == 1} {
+    for {set lane 0} {$lane < 8} {incr lane} {
+        set_max_delay $period(core_clk) -ignore_clock_latency -from [get_ports rx_rst_n_$lane]
+    }
+}
