@@ -1,0 +1,169 @@
+# ==============================================================================
+# signoff.mk : sign-off of both levels and the project's own checks
+# ==============================================================================
+
+.PHONY: signoff signoff-lane signoff-top flat-timing lane-clocks layout-lane layout-top
+.PHONY: signoff-cases flat-timing-case lane-clocks-case clock-slew-case layout-top-case
+
+SIGNOFF_DIR  := $(BUILD)/signoff
+CHECKS_DIR   ?= $(BUILD)/signoff/checks
+SIGNOFF_JOBS ?= $(THREADS)
+STA_EXE      ?= sta
+
+# ------------------------------------------------------------------------------
+# Whole run
+# ------------------------------------------------------------------------------
+
+# Every step runs even when an earlier one fails, so that one run lists all
+# that is left. A level passes only with SIGNOFF PASS, not OPEN. The netlist
+# simulations (scan shift, reset, rate switch, trigger latency) come last.
+SIGNOFF_STEPS = signoff-lane signoff-top flat-timing lane-clocks layout-lane layout-top netsim
+
+signoff: views-lane finish-top
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	echo; \
+	for step in $(SIGNOFF_STEPS); do \
+		case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "PASS  $$step";; esac; \
+	done; \
+	test -z "$$failed"
+
+# ------------------------------------------------------------------------------
+# Sign-off command, lane first
+# ------------------------------------------------------------------------------
+
+signoff_level = signoff run signoff/$(1).toml --out $(SIGNOFF_DIR)/$(1) -j $(SIGNOFF_JOBS) \
+	> $(SIGNOFF_DIR)/$(1).log 2>&1; tail -n 1 $(SIGNOFF_DIR)/$(1).log; \
+	tail -n 1 $(SIGNOFF_DIR)/$(1).log | grep -q "SIGNOFF PASS"
+
+signoff-lane:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_lane)
+
+signoff-top:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank)
+
+# ------------------------------------------------------------------------------
+# Flat timing and the core clock trees
+# ------------------------------------------------------------------------------
+
+# Eight routed lanes under the routed top, each mode at both corners, one
+# timer session each. The SRAM's typical view stands in at both corners.
+FLAT_DIR     = $(CHECKS_DIR)/flat
+FLAT_RUNS    = $(foreach mode,func_106 func_53 shift,$(mode)_SS $(mode)_FF)
+FLAT_TOP     ?= $(TOP_BASE)/6_final.v
+FLAT_TOP_RC  ?= $(TOP_BASE)/6_final.spef
+FLAT_LANE    ?= $(LANE_BASE)/6_final.v
+FLAT_LANE_RC ?= $(LANE_BASE)/6_final.spef
+SRAM_VIEW     = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+CORE_TREES   = {core_clk core_clk 595 100 {}} {axi_clk axi_clk 595 100 {}}
+run_corner   = $(lastword $(subst _, ,$(1)))
+run_mode     = $(patsubst %_$(call run_corner,$(1)),%,$(1))
+
+$(FLAT_DIR)/%.txt:
+	mkdir -p $(FLAT_DIR)
+	FLAT_MODE=$(call run_mode,$*) FLAT_CORNER=$(call run_corner,$*) FLAT_OUT=$(FLAT_DIR) \
+	FLAT_LIBS="$(call corner_libs,$(call run_corner,$*)) $(SRAM_VIEW)" \
+	FLAT_TOP_NETLIST=$(FLAT_TOP) FLAT_TOP_SPEF=$(FLAT_TOP_RC) \
+	FLAT_LANE_NETLIST=$(FLAT_LANE) FLAT_LANE_SPEF=$(FLAT_LANE_RC) \
+	CLOCK_TREES='$(if $(filter shift,$(call run_mode,$*)),,$(CORE_TREES))' \
+	$(STA_EXE) -no_splash -exit scripts/flat_timing.tcl > $(FLAT_DIR)/$*.log 2>&1 || true
+
+flat-timing:
+	rm -rf $(FLAT_DIR)
+	-$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).txt)
+	tclsh scripts/check_table.tcl timing $(FLAT_DIR) $(FLAT_RUNS)
+	tclsh scripts/check_table.tcl clocks $(FLAT_DIR) $(FLAT_RUNS)
+
+# ------------------------------------------------------------------------------
+# Lane word clock trees
+# ------------------------------------------------------------------------------
+
+# Measured on the routed lane from its own pins, through the rate mux. The
+# mux's own flops stand before it and are left out.
+LANE_CLOCK_DIR   = $(CHECKS_DIR)/lane_clocks
+LANE_CLOCK_RUNS  = $(FLAT_RUNS)
+LANE_CLOCK_SDC  ?=
+WORD_TREES_func_106 = {rxclk_f rxclk_f 350 80 u_clock.u_switch.*}
+WORD_TREES_func_53  = {rxclk_h rxclk_h 350 80 u_clock.u_switch.*}
+
+$(LANE_CLOCK_DIR)/%.clocks.txt:
+	mkdir -p $(LANE_CLOCK_DIR)
+	CLOCK_MODE=$(call run_mode,$*) CLOCK_CORNER=$(call run_corner,$*) CLOCK_OUT=$(LANE_CLOCK_DIR) \
+	CLOCK_LIBS="$(call corner_libs,$(call run_corner,$*))" \
+	CLOCK_NETLIST=$(FLAT_LANE) CLOCK_SPEF=$(FLAT_LANE_RC) CLOCK_SDC=$(LANE_CLOCK_SDC) \
+	CLOCK_TREES='$(WORD_TREES_$(call run_mode,$*))' \
+	$(STA_EXE) -no_splash -exit scripts/lane_clocks.tcl > $(LANE_CLOCK_DIR)/$*.log 2>&1 || true
+
+lane-clocks:
+	rm -rf $(LANE_CLOCK_DIR)
+	-$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(LANE_CLOCK_RUNS),$(LANE_CLOCK_DIR)/$(run).clocks.txt)
+	tclsh scripts/check_table.tcl clocks $(LANE_CLOCK_DIR) $(LANE_CLOCK_RUNS)
+
+# ------------------------------------------------------------------------------
+# Routed layouts against the floorplan
+# ------------------------------------------------------------------------------
+
+TECH_LEF     = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+TOP_LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	--lef $(LANE_BASE)/redshank_lane.lef
+LAYOUT_TOP_DEF ?= $(TOP_DIR)/def/6_final.def
+
+layout-lane:
+	scripts/check_floorplan lane $(LANE_DIR)/def/6_final.def --routed --config flow/lane/config.mk $(CELL_LEFS)
+
+layout-top:
+	scripts/check_floorplan top $(LAYOUT_TOP_DEF) --routed --config flow/top/config.mk $(TOP_LAYOUT_LEFS)
+
+# ------------------------------------------------------------------------------
+# Each check must fail on a bad input
+# ------------------------------------------------------------------------------
+
+CASE_DIR    ?= $(BUILD)/signoff/cases
+
+# Lane capacitances read ten times too large, as from a unit slip in the
+# extraction, must give negative slack.
+flat-timing-case:
+	rm -rf $(CASE_DIR)/flat
+	mkdir -p $(CASE_DIR)/flat
+	tests/cases/flat_timing/scale_capacitance $(FLAT_LANE_RC) $(CASE_DIR)/flat/lane.spef
+	-$(MAKE) --no-print-directory FLAT_DIR=$(CASE_DIR)/flat FLAT_LANE_RC=$(CASE_DIR)/flat/lane.spef \
+		$(CASE_DIR)/flat/func_106_SS.txt
+	! tclsh scripts/check_table.tcl timing $(CASE_DIR)/flat func_106_SS > $(CASE_DIR)/flat.log
+	grep -q "^func_106 *SS *setup .*FAIL" $(CASE_DIR)/flat.log
+	@echo "flat timing rejects a lane read with ten times its capacitance"
+
+# A lane tree of RVT buffers misses the insertion limit.
+lane-clocks-case:
+	rm -rf $(CASE_DIR)/lane_clocks
+	mkdir -p $(CASE_DIR)/lane_clocks
+	tests/cases/clock_trees/rvt_clock_buffers $(FLAT_LANE) $(CASE_DIR)/lane_clocks/lane.v
+	-$(MAKE) --no-print-directory LANE_CLOCK_DIR=$(CASE_DIR)/lane_clocks FLAT_LANE=$(CASE_DIR)/lane_clocks/lane.v \
+		$(CASE_DIR)/lane_clocks/func_106_SS.clocks.txt
+	! tclsh scripts/check_table.tcl clocks $(CASE_DIR)/lane_clocks func_106_SS > $(CASE_DIR)/lane_clocks.log
+	grep -q "^func_106 *SS *rxclk_f .*FAIL" $(CASE_DIR)/lane_clocks.log
+	@echo "clock tree check rejects a lane tree of RVT buffers"
+
+# A clock slew limit that no tree meets must be reported at the tree's pins.
+clock-slew-case:
+	rm -rf $(CASE_DIR)/clock_slew
+	-$(MAKE) --no-print-directory LANE_CLOCK_DIR=$(CASE_DIR)/clock_slew \
+		LANE_CLOCK_SDC=tests/cases/clock_trees/clock_slew_limit.sdc $(CASE_DIR)/clock_slew/func_106_SS.clocks.txt
+	! tclsh scripts/check_table.tcl clocks $(CASE_DIR)/clock_slew func_106_SS > $(CASE_DIR)/clock_slew.log
+	grep -q "^func_106 *SS *rxclk_f .*slew.*FAIL" $(CASE_DIR)/clock_slew.log
+	@echo "clock tree check rejects a clock slew over the SDC's limit"
+
+# A signal wire laid into the M7 reservation.
+layout-top-case:
+	mkdir -p $(CASE_DIR)
+	tests/cases/check_floorplan/wire_in_reservation $(LAYOUT_TOP_DEF) $(CASE_DIR)/wire_in_reservation.def
+	! $(MAKE) --no-print-directory layout-top LAYOUT_TOP_DEF=$(CASE_DIR)/wire_in_reservation.def \
+		> $(CASE_DIR)/layout_top.log 2>&1
+	grep -q "^FAIL  no signal wire in the M7 reservation" $(CASE_DIR)/layout_top.log
+	@echo "layout check rejects a signal wire in the M7 reservation"
+
+signoff-cases: flat-timing-case lane-clocks-case clock-slew-case layout-top-case
