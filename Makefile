@@ -529,3 +529,9 @@ netsim-latency: netsim-latency-lane-placed netsim-latency-lane-final
 netsim-cases: netsim-scan-case netsim-reset-case netsim-rate-case netsim-latency-case
 
 netsim: netsim-cases netsim-scan netsim-reset netsim-rate netsim-latency
+
+# ------------------------------------------------------------------------------
+# Sign-off of both levels
+# ------------------------------------------------------------------------------
+
+include $(REPO)/signoff.mk
