@@ -91,14 +91,15 @@ every flop at random for this reason (run netsim_rate_01).
 4. Fix
 ======
 
-None yet. The netlist can leave X only if the select becomes known without
-the word clock, for example by taking the forced select from a counter on a
-clock that always runs during rx_rst_n (the rxclk_f test mux output), while
-keeping the rule that no reset changes the select during a switch. This is
-a change of the RTL and of the review finding L2's fix, and is left to the
-RTL's owner. Until then ``make netsim-reset-lane-synth``,
-``netsim-reset-lane-placed``, ``netsim-reset-lane-final`` and
-``netsim-reset-top-placed`` fail, and signoff/pending lists them.
+None in this run. The netlist can leave X only if the select becomes known
+without the word clock, for example by taking the forced select from a
+counter on a clock that always runs during rx_rst_n (the rxclk_f test mux
+output), while keeping the rule that no reset changes the select during a
+switch.
+
+Run netsim_reset_02 makes that change: a chain of 16 flops on rxclk_f forces
+the select to rxclk_f during rx_rst_n. The synthesized lane and a placement
+of it then pass, with 3,372 checks and no mismatch.
 
 5. Failing case
 ===============

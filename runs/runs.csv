@@ -5,3 +5,4 @@ lane_eqcheck_01,lane,equivalence after global placement,n/a,n/a,n/a,n/a,n/a,5180
 netsim_scan_01,lane and top,scan shift simulation of placed and routed netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 netsim_reset_01,lane and top,four-state reset simulation of RTL and netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 netsim_rate_01,lane,rate switch and trigger latency simulation of placed and routed netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+netsim_reset_02,lane,four-state reset simulation after forcing the mux select from rxclk_f,n/a,n/a,n/a,n/a,n/a,n/a,n/a
