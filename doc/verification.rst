@@ -296,8 +296,8 @@ trigger latency lane placed and routed      every trigger of the rule at most fi
 The scan chains are traced by ``scripts/scan_chains``, which also fails on a
 scan flop that is on no chain. The rate and latency benches reuse the lane
 bench's model, PHY stimulus and register procedures, and start every flop at
-a random 0 or 1, because from all X the lane netlist's word clock never
-leaves X (section 10.2). Each check has a failing case in
+a random 0 or 1, because from all X the lane netlist's word clock did not
+leave X before run netsim_reset_02 (section 10.2). Each check has a failing case in
 ``tests/cases/netsim``, and the target ``netsim-<check>-case`` passes only
 when the check fails on it.
 
@@ -318,10 +318,9 @@ netsim-scan-top-placed          pass       8 chains of 7,835 to 7,844 flops,
                                            8 lockup latches each
 netsim-scan-top-final           FAIL       no routed top netlist
 netsim-reset-lane-rtl           pass       446 word clock edges
-netsim-reset-lane-synth         FAIL       word clock, mux enables, err_trigger
-                                           and smp_valid never known
-netsim-reset-lane-placed        FAIL       the same
-netsim-reset-lane-final         FAIL       the same
+netsim-reset-lane-synth         pass       3,372 checks (netsim_reset_02)
+netsim-reset-lane-placed        pass       the same, on a placement of the fix
+netsim-reset-lane-final         FAIL       routed lane older than the fix
 netsim-reset-top-rtl            pass
 netsim-reset-top-placed         FAIL       the same in all eight lanes, AXI
                                            outputs known
@@ -333,13 +332,15 @@ netsim-latency-lane-placed      pass       4 word clocks, 120 triggers
 netsim-latency-lane-final       pass       the same
 =============================== ========== =======================================
 
-The reset check fails on every netlist because the select of the rate mux
-is a flop on the word clock, forced only after eight word clock edges in
-rx_rst_n, while the word clock itself needs a known select. The kit's flop
-tables give X on an edge from 0 to X, so the netlist never leaves X. RTL
-flops load on such an edge, which is why the RTL passes. The netlist leaves
-reset correctly from a random start, as the rate and latency runs show. The
-select must become known without the word clock before this check can pass.
+In run netsim_reset_01 the reset check failed on every netlist because the
+select of the rate mux was a flop on the word clock, forced only after eight
+word clock edges in rx_rst_n, while the word clock itself needs a known
+select. The kit's flop tables give X on an edge from 0 to X, so the netlist
+never left X, while RTL flops load on such an edge. The select is now forced
+to rxclk_f by a chain of flops on rxclk_f during rx_rst_n (specification
+section 6.7), and the synthesized and placed lanes pass (run
+netsim_reset_02). The routed lane and the top netlists wait for the layout
+to be run again on the new RTL.
 
 10.3 Not covered
 ----------------
