@@ -257,19 +257,19 @@ access to a domain in reset              section 5.3
 The top registers are listed in the following table. Reserved bits read 0
 and ignore writes. A write to a read-only register gets SLVERR.
 
-======= =========== ==== ======= ==================================================
-Address Name        Type Reset   Fields
-======= =========== ==== ======= ==================================================
-0x0000  ID          RO   0x52530100  fixed identifier
-0x0004  HIST_CTRL   WO   0       [0] START, [1] STOP, [2] CLEAR; reads 0
-0x0008  HIST_STATUS RO   0       [0] RUNNING, [1] CLEARING, [2] DONE,
-                                 [3] CORE_RESET, [15:8] SAT (one per slot)
-0x000C  HIST_LANE   RW   0       [2:0] lane to be binned by the next run
-0x0010  HIST_WORDS  RW   0       [31:0] words to be binned by the next run
-0x0014  HIST_COUNT  RO   0       [31:0] words binned by the current or last run
-0x0018  HIST_HIGH   RO   0       [2:0] bits 34:32 of the last window read
-0x001C  HIST_SLOTS  RO   8       [3:0] number of slots
-======= =========== ==== ======= ==================================================
+======= =========== ==== ========== ==================================================
+Address Name        Type Reset      Fields
+======= =========== ==== ========== ==================================================
+0x0000  ID          RO   0x52530100 fixed identifier
+0x0004  HIST_CTRL   WO   0          [0] START, [1] STOP, [2] CLEAR; reads 0
+0x0008  HIST_STATUS RO   0          [0] RUNNING, [1] CLEARING, [2] DONE,
+                                    [3] CORE_RESET, [15:8] SAT (one per slot)
+0x000C  HIST_LANE   RW   0          [2:0] lane to be binned by the next run
+0x0010  HIST_WORDS  RW   0          [31:0] words to be binned by the next run
+0x0014  HIST_COUNT  RO   0          [31:0] words binned by the current or last run
+0x0018  HIST_HIGH   RO   0          [2:0] bits 34:32 of the last window read
+0x001C  HIST_SLOTS  RO   8          [3:0] number of slots
+======= =========== ==== ========== ==================================================
 
 HIST_LANE and HIST_WORDS are axi_clk registers, cleared by axi_rst_n. START
 copies them into the engine, whose copies are cleared only by core_rst_n.

@@ -420,15 +420,15 @@ The latencies at the AXI port, counted in axi_clk edges from the later of the
 AW and W handshakes (or from AR) to the edge that raises BVALID or RVALID,
 are given in the following table.
 
-======================================================== ======
-Access                                                   Cycles
-======================================================== ======
-DECERR, or SLVERR for a write strobe that is not all ones 1
-top register, or core access while the core is in reset  2
-HIST_CTRL, HIST_STATUS, HIST_COUNT, HIST_HIGH            3
-lane register                                            5
-window read (3 when refused)                             6
-======================================================== ======
+========================================================== ======
+Access                                                     Cycles
+========================================================== ======
+DECERR, or SLVERR for a write strobe that is not all ones  1
+top register, or core access while the core is in reset    2
+HIST_CTRL, HIST_STATUS, HIST_COUNT, HIST_HIGH              3
+lane register                                              5
+window read (3 when refused)                               6
+========================================================== ======
 
 DECERR takes priority over the write strobe SLVERR. HIST_CTRL reads 0.
 

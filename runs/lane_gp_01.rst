@@ -2,9 +2,9 @@
 .. lane_gp_01.rst : first synthesis and placement of the lane
 .. ============================================================================
 
-==========================
+===========================
 Run lane_gp_01: lane placed
-==========================
+===========================
 
 1. Synthesis
 ============
