@@ -62,12 +62,13 @@ output_pct = [0.0, 30.0]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The rate mux request ANDs the applied rate with the other side's enable.
-# The two change one at a time, a whole switch apart, so the first stage sees
-# one change at a time. The RATE netlist simulation checks every switch.
+# The rate mux request ANDs the applied rate, forced low by the reset delay
+# chain during rx_rst_n, with the other side's enable. They change one at a
+# time, a whole switch apart, so the first stage sees one change at a time.
+# The RATE netlist simulation checks every switch.
 [[crossing]]
 scheme = "other"
-from   = ["u_control.rate_applied", "u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h"]
+from   = ["u_control.rate_applied", "u_clock.u_rate_reset.stage", "u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h"]
 to     = ["u_clock.u_switch.sync_f", "u_clock.u_switch.sync_h"]
 reason = "rate mux requests, whose two inputs change one at a time a switch apart"
 
