@@ -488,8 +488,8 @@ netsim-reset-case: $(NETSIM_CELLS)
 # Rate switches under traffic, and trigger latency
 # ------------------------------------------------------------------------------
 
-# Every flop starts at a random value: from an all-X start the lane's word
-# clock never leaves X (see netsim-reset-lane-*).
+# Every flop starts at a random value, so these runs also cover a random
+# power-up state. The all-X start is the reset check's (netsim-reset-lane-*).
 rate_bench = $(NETSIM_BENCH_MODEL) tests/netsim/lane_rate_tb.sv $(NETSIM_CELLS) $(1)
 rate_check = $(call netsim_run,lane_rate_tb,$(call rate_bench,$(1)),$(NETSIM_DIR)/$(2).log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=$(3))
 
