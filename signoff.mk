@@ -76,8 +76,10 @@ $(FLAT_DIR)/%.txt:
 flat-timing:
 	rm -rf $(FLAT_DIR)
 	-$(MAKE) --no-print-directory -j $(THREADS) $(foreach run,$(FLAT_RUNS),$(FLAT_DIR)/$(run).txt)
-	tclsh scripts/check_table.tcl timing $(FLAT_DIR) $(FLAT_RUNS)
-	tclsh scripts/check_table.tcl clocks $(FLAT_DIR) $(FLAT_RUNS)
+	status=0; \
+	tclsh scripts/check_table.tcl timing $(FLAT_DIR) $(FLAT_RUNS) || status=1; \
+	tclsh scripts/check_table.tcl clocks $(FLAT_DIR) $(FLAT_RUNS) || status=1; \
+	exit $$status
 
 # ------------------------------------------------------------------------------
 # Lane word clock trees
