@@ -189,7 +189,18 @@ set_max_delay, set_false_path -hold        lane, top    asynchronous assertion, 
 from each reset port                       func, flow   the reset synchronizers
 set_max_delay, set_false_path -hold        func         no flop loads its scan input with scan_en at 0
 on scan_in and scan_out
+case analysis on each lane's rate mux      top flat     the lanes are read as netlists, so the applied
+enables                                                 rate is stated as in the lane's mode files
+set_max_delay, set_false_path -hold        top flat     the lane's crossing rule under the top's clock
+between each lane's clocks and the core                 names
+pair
+set_max_delay from rx_rst_n_0 ..           top flat     the lane's reset pin is no endpoint in a flat
+rx_rst_n_7                                              netlist, so the lane's bound starts at the port
 ========================================== ============ ================================================
+
+The mode files of the top cut arcs of the lane view on the lane instances.
+Flat timing (``constraints/top/flat.sdc``, sourced after a mode file) reads
+the lanes as netlists, drops those cuts and states the lanes' own rules.
 
 The crossing bounds are given in the following table. Each is the shorter
 period of its two clocks, so that the bits of a Gray pointer or of data held
@@ -257,4 +268,5 @@ drive.sdc       drivers and loads
 io.sdc          functional port budgets by interface
 crossings.sdc   crossing bounds and reset ports
 scan_idle.sdc   scan ports in the functional modes
+flat.sdc        top only: the lanes' rules for flat timing, after a mode file
 =============== ===============================================================
