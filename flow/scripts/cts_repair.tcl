@@ -2,18 +2,14 @@
 # cts_repair.tcl : constraints on the built tree, then repair
 # ==============================================================================
 
-# SRAM clock pins that the tree builder did not see go back on their nets.
-if {[info exists ::detached_clock_pins]} {
-    foreach pair $::detached_clock_pins {
-        lassign $pair iterm net
-        $iterm connect $net
-    }
-    puts "cts_repair: [llength $::detached_clock_pins] SRAM clock pins put back"
-}
-
 # The port budgets count from the registers' mean clock arrival, and the rate
 # mux clocks exist only once the tree stands, so the constraints are read
-# again before repair.
+# again before repair. The port delays from before the tree go first: those
+# read again add to them and would leave the ideal edge timed as well.
+foreach clock [all_clocks] {
+    unset_input_delay -clock $clock [all_inputs]
+    unset_output_delay -clock $clock [all_outputs]
+}
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
 foreach script $::env(TREE_SDC_EXTRA) {

@@ -59,21 +59,26 @@ export TNS_END_PERCENT    = 100
 # ------------------------------------------------------------------------------
 
 # The tree reaches each lane's core_clk and axi_clk pins early by the lane's
-# own latency, which the lane's view gives. The SRAM clock pins stay off the
-# tree builder, behind their clock gates. SLVT buffers keep the trunk from
-# the north edge to the far lanes within the top's 400 ps share.
-export PRE_CTS_TCL        = $(FLOW_SCRIPTS)/macro_clocks.tcl
-export CTS_DETACH_MASTERS = fakeregfile_128x64
+# own latency, which the lane's view gives. Each SRAM clock pin stays on its
+# clock gate's net, so no macro tree forms: taken off the tree builder and
+# put back, they came 195 ps late behind an unbuffered gate (run top_cts_01).
+# SLVT buffers keep the trunk from the north edge to the far lanes within the
+# top's 400 ps share.
 export CTS_ARGS           = -max_skew 60 -root_buf BUFx24_ASAP7_75t_SL \
                             -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
+export TREE_SDC_EXTRA     = $(FLOW_SCRIPTS)/top_rate_paths.tcl
 
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------
 
-export GRT_LAYER_ADJUSTMENTS = M2 0.3 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25
+# The select band carries the lanes' buses and each slot's read data from
+# its far pair of SRAMs, east to west on M2, M4 and M6. With a quarter of
+# every layer held back it overflowed by 2,553 tracks (run top_grt_01); the
+# detailed router needs far less, since the lane routed clean from 29% use.
+export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.05 M7 0.1
 
 # ------------------------------------------------------------------------------
 # Detailed route
