@@ -1,0 +1,178 @@
+.. ==========================================================================
+.. signoff.rst : sign-off run and the project's own checks
+.. ==========================================================================
+
+==============================
+Redshank-ED Sign-off Checks
+==============================
+
+1. Design
+=========
+
+Redshank-ED is signed off at two levels, the lane partition
+``redshank_lane`` and the top ``redshank``, which holds eight copies of the
+routed lane. ``make signoff`` builds both levels from their sources to GDS
+through the stage targets, lane first, then runs the sign-off command on each
+level and the checks of this document. Every step runs even when an earlier
+one fails, and a summary lists each step as PASS or FAIL. The design is signed
+off when both levels give SIGNOFF PASS and every step passes. Open items stand
+in ``signoff/pending``.
+
+The steps are listed in the following table, in the order in which they run.
+
+=============== ============================================================= ==================
+Step            Content                                                       Output folder
+=============== ============================================================= ==================
+signoff-lane    sign-off command on the lane, whole                           signoff/redshank_lane
+signoff-top     sign-off command on the top, whole, after the lane            signoff/redshank
+flat-timing     eight routed lanes under the routed top, setup and hold,      signoff/checks/flat
+                core_clk and axi_clk trees
+lane-clocks     lane word clock trees from the lane's pins                    signoff/checks/lane_clocks
+layout-lane     routed lane DEF against the floorplan                         (printed)
+layout-top      routed top DEF against the floorplan                          (printed)
+netsim          scan shift, reset, rate switch and trigger latency netlist    netsim
+                simulations (*Redshank-ED Verification Plan*, section 10)
+=============== ============================================================= ==================
+
+The folders lie under ``build/``. The sign-off command runs with ``-j 4``,
+because a whole run of a large ASAP7 block can take 36 GB, and the lane runs
+first since the top's check of levels needs the lane's whole run. Each timer
+session of the own checks takes about 4 GB and 5 minutes flat, or 1 GB and
+half a minute for the lane alone, and four run at a time.
+
+2. Flat timing
+==============
+
+The routed top netlist is linked with eight copies of the routed lane netlist,
+and each copy takes the lane's extracted parasitics under its instance path
+(``read_spef -path u_lane_k``). Each mode (func_106, func_53, shift) is timed
+at the slow corner (SS) and the fast corner (FF) in a session of its own. The
+SRAM's typical view stands in at both corners, with the doubled derate of the
+top's constraints.
+
+Each session reads the top's mode SDC, with its clocks, uncertainty, derates
+and port budgets, and then ``constraints/top/flat.sdc``, which restates the
+lane's own rules under the top's clock names. The mode SDCs cut arcs of the
+lane's timing view on the lane instances, which are hierarchical in a flat
+netlist. Those cuts are dropped, and the case analysis on each lane's rate
+mux enables (``u_lane_k/u_clock.u_switch.u_gate_f/B`` and ``u_gate_h/B``)
+selects the rate in their place, as in the lane's own mode SDCs.
+
+The check fails on negative setup or hold slack (recovery and removal
+included) in any session, and on a session that left no complete result. Its
+table gives the worst slack, the total negative slack and the number of
+failing endpoints of each mode, corner and check. The worst paths of each
+group are kept beside it.
+
+3. Clock trees
+==============
+
+Latency is measured at each register clock pin as the late arrival of the
+rising transition, less the arrival at the clock's source pin, with the
+derates of the mode SDC. Skew is the spread of these latencies over the
+registers of one clock. SRAM macros and clock gates are not counted as
+registers. The limits are those of *Redshank-ED Design Specification*,
+section 9.4, and are given in the following table.
+
+============== ========= ====== ===================== ====================================
+Clock          Latency   Skew   Source                Registers
+============== ========= ====== ===================== ====================================
+rxclk_f        350 ps    80 ps  lane pin ``rxclk_f``  lane registers behind the rate mux,
+                                                      func_106
+rxclk_h        350 ps    80 ps  lane pin ``rxclk_h``  the same, func_53
+core_clk       595 ps    100 ps block port            every register in top and lanes
+axi_clk        595 ps    100 ps block port            every register in top and lanes
+============== ========= ====== ===================== ====================================
+
+The word clocks are measured on the routed lane alone with its parasitics and
+the lane's mode SDCs. The rate mux's own flops are clocked ahead of the mux
+and are left out. The core clocks are measured in the flat timing sessions.
+Each mode is measured at SS and FF.
+
+Where an SDC sets ``set_max_transition -clock_path``, the slew at every pin of
+that clock's tree (buffers, gates, muxes and register clock pins) is held to
+it at each corner and mode. No SDC of the project sets such a limit at
+present, so this part reports nothing.
+
+4. Routed layouts
+=================
+
+``scripts/check_floorplan --routed`` reads a final DEF with the kit's
+technology and cell LEFs, the SRAM LEF and the lane LEF. It keeps the checks
+of the placed layout (utilization, lanes, macro pairs, strip taps, pin sides,
+routing layers) and adds the routed ones. The chain trace is left to the
+scan shift simulation. The checks are given in the following table.
+
+=============================== ======================================= ==================
+Check                           Limit                                   Specification
+=============================== ======================================= ==================
+lane utilization                cells over core, 55% to 68%             section 10.2
+top utilization                 cells and SRAMs over the core less the  section 10.2
+                                lane outlines, 48% to 62%
+SLVT cells                      25% at most of each level's cells       section 9.5
+channels between SRAMs and      10 um at most, nothing between          section 10.1
+lane outlines
+cells on a lane or an SRAM      none                                    section 10.1
+pin sides and lane order        as placed by the pin scripts            section 10.3
+M7 reservation                  a third of the die width in even,       section 10.3
+                                full-height bands, no signal or supply
+                                wire in them
+=============================== ======================================= ==================
+
+5. Other targets
+================
+
+The trigger latency (five word clocks) is checked by the benches on the RTL
+and, through the sign-off command's gate simulation, on the final netlists.
+The sign-off configurations hold the figure ``bench_max_lane_trigger_latency``
+to at most 5 as a goal. The netlist simulation of section 10 of the
+verification plan checks it again on the placed and routed lane at both
+rates. The IR drop limit of 3% is shared as 1.0% for the lane and 2.0% for
+the top, which the sign-off command judges at each level.
+
+6. Bad inputs
+=============
+
+Each check is seen to fail on a bad input. The cases lie in ``tests/cases``,
+and each make target passes only when the check fails on its case. They are
+listed in the following table. ``make signoff-cases`` runs them all.
+
+===================== ============================================ ====================
+Check                 Bad input                                    Target
+===================== ============================================ ====================
+flat timing           lane parasitics read with ten times their    flat-timing-case
+                      capacitance (``flat_timing/scale_capacitance``)
+word clock tree       lane tree built of RVT buffers               lane-clocks-case
+                      (``clock_trees/rvt_clock_buffers``)
+clock slew            a 5 ps clock slew limit on rxclk_f           clock-slew-case
+                      (``clock_trees/clock_slew_limit.sdc``)
+routed top layout     a signal wire on a reserved M7 band          layout-top-case
+                      (``check_floorplan/wire_in_reservation``)
+===================== ============================================ ====================
+
+7. Results
+==========
+
+The checks were last run on what existed before the top was routed: the
+routed lane, and the top after global routing, whose netlist has its clock
+tree and repair but no extracted parasitics. The results are given in the
+following table. Figures from the top are estimates until it is routed.
+
+=================== ================================================= ===================
+Check               Result                                            Run
+=================== ================================================= ===================
+flat timing         setup met in every mode at both corners (7.5 ps   signoff_flat_01
+                    at SS), hold missed in every mode (-1.5 ps at SS,
+                    -16.0 ps at FF in func_106, -34.2 ps at FF in
+                    shift)
+core_clk, axi_clk   core_clk skew 104.8 ps at SS (limit 100), the     signoff_flat_01
+                    rest met (latency 275.3 ps at most)
+lane word clocks    met at both rates and corners: 308.0 ps and 16.3  signoff_clocks_01
+                    ps at SS
+routed lane layout  10 checks passed, 4.7% SLVT                       signoff_layout_01
+top layout          select band 10.01 um (limit 10), 11 supply straps signoff_layout_01
+(global route)      on reserved M7 bands; 18.6% SLVT
+bad inputs          each check failed on its case                     the runs above
+=================== ================================================= ===================
+
+The sign-off command was not run whole on either level for these results.
