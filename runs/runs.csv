@@ -13,6 +13,3 @@ lane_cts_01,lane,clock tree,-43.1,-55.2,-228.9,n/a,n/a,n/a,n/a
 lane_cts_02,lane,global route,-335.2,-45605.6,10.0,n/a,n/a,n/a,n/a
 top_cts_01,top,global route,-171.7,-36503.3,-42.1,2706,n/a,n/a,n/a
 top_grt_01,top,global route,-39.5,-28389.1,10.1,4602,n/a,n/a,n/a
-signoff_flat_01,lanes under top,flat timing of the routed lanes under the top after global route,7.5,0.0,-34.2,n/a,n/a,n/a,n/a
-signoff_clocks_01,lane,word clock trees of the routed lane,n/a,n/a,n/a,n/a,n/a,n/a,30778
-signoff_layout_01,lane and top,routed lane and top after global route against the floorplan,n/a,n/a,n/a,n/a,n/a,n/a,n/a
