@@ -42,7 +42,7 @@ config_section = $(shell awk -v want='$(2)' -v later='$(STAGE_TITLES)' \
                   (title in keep) || (want == "rest" && !(title in staged))' $(1) | sha256sum | cut -c1-16)
 stage_key      = $(shell echo $(1) $(call content_key,$(2)) $(call config_section,$(3),$(4)) | sha256sum | cut -c1-16)
 
-FLOW_COMMON  = flow/common.mk flow/scripts/corner.tcl flow/scripts/scan_cells.tcl \
+FLOW_COMMON  = flow/scripts/corner.tcl flow/scripts/scan_cells.tcl \
                flow/scripts/scan_swap.tcl flow/scripts/tapcell.tcl flow/scripts/pin_rows.tcl \
                flow/scripts/floorplan_plan.tcl tools/tools.mk
 FLOW_PLACE   = flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl

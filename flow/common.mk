@@ -69,6 +69,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/cts_repair.tcl
 export TREE_SDC_EXTRA   ?=
 
+# Hold repair after the tree buffers with SLVT cells alone.
+export HOLD_DONT_USE     = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
+
 # ------------------------------------------------------------------------------
 # Global route
 # ------------------------------------------------------------------------------

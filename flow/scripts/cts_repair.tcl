@@ -25,7 +25,12 @@ source $::env(FLOW_SCRIPTS)/stage_report.tcl
 # ------------------------------------------------------------------------------
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns $::env(TNS_END_PERCENT)
+# Hold delay has to track the SLVT tree from FF to SS. RVT buffers slow down
+# 2.5 times from FF to SS against 1.4 times for the tree, so the 220 ps that
+# the PHY inputs need at FF became 560 ps at SS and broke setup.
+set_dont_use $::env(HOLD_DONT_USE)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+unset_dont_use $::env(HOLD_DONT_USE)
 detailed_placement
 check_placement -verbose
 
