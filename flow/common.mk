@@ -76,8 +76,10 @@ export HOLD_DONT_USE     = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L
 # Global route
 # ------------------------------------------------------------------------------
 
+# Repair on the global routes runs in the hook.
 export PRE_GLOBAL_ROUTE_TCL  = $(FLOW_SCRIPTS)/grt_setup.tcl
-export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_report.tcl
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------------------
 # Finish

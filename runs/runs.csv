@@ -13,3 +13,5 @@ lane_cts_01,lane,clock tree,-43.1,-55.2,-228.9,n/a,n/a,n/a,n/a
 lane_cts_02,lane,global route,-335.2,-45605.6,10.0,n/a,n/a,n/a,n/a
 top_cts_01,top,global route,-171.7,-36503.3,-42.1,2706,n/a,n/a,n/a
 top_grt_01,top,global route,-39.5,-28389.1,10.1,4602,n/a,n/a,n/a
+top_grt_02,top,global route,-58.9,-3504.7,10.1,97,n/a,n/a,n/a
+top_route_01,top,detailed route,-10.6,-20.8,9.2,98,5375,n/a,n/a

@@ -67,17 +67,20 @@ def main():
     for left, bottom, right, top, value in cells:
         paint(left, bottom, right, top, colour(value))
 
-    # Block and macro outlines in white
+    # Blocks and macros in grey with white outlines: the map's own figure
+    # there only counts the layers that they block.
     for kind, (left, bottom, right, top) in boxes:
         if kind != "block":
             continue
+        paint(left, bottom, right, top, (70, 70, 70))
         paint(left, bottom, right, bottom, (255, 255, 255))
         paint(left, top, right, top, (255, 255, 255))
         paint(left, bottom, left, top, (255, 255, 255))
         paint(right, bottom, right, top, (255, 255, 255))
 
     write_png(args.png, width, height, pixels)
-    worst = max(value for *_, value in cells)
+    inside = lambda x, y: any(kind == "block" and box[0] <= x < box[2] and box[1] <= y < box[3] for kind, box in boxes)
+    worst = max(value for x0_, y0_, x1_, y1_, value in cells if not inside((x0_ + x1_) / 2, (y0_ + y1_) / 2))
     print("%s: %d x %d pixels, worst gcell %.1f%%" % (args.png, width, height, worst))
 
 

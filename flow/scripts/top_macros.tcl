@@ -12,9 +12,82 @@ set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_width [expr {double([$core dx]) / $dbu}]
 
+# Centre of the first signal pin with a shape on a layer, in the master's
+# own coordinates turned to the orientation.
+proc pin_centre {master layer orientation} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                if {[[$box getTechLayer] getName] ne $layer} {
+                    continue
+                }
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2}]
+                if {$orientation eq "MY"} {
+                    set x [expr {[$master getWidth] - $x}]
+                }
+                return [list $x $y]
+            }
+        }
+    }
+    return {}
+}
+
+# Shift, under half a pitch, that puts a coordinate on a layer's tracks, and
+# the pitch, for the case that the shift would leave the core.
+proc track_shift {coordinate layer axis} {
+    set block [ord::get_db_block]
+    set grid [$block findTrackGrid [[[ord::get_db] getTech] findLayer $layer]]
+    set tracks [expr {$axis eq "x" ? [$grid getGridX] : [$grid getGridY]}]
+    set origin [lindex $tracks 0]
+    set pitch [expr {[lindex $tracks 1] - $origin}]
+    set shift [expr {($origin - $coordinate) % $pitch}]
+    return [list [expr {$shift > $pitch / 2 ? $shift - $pitch : $shift}] $pitch]
+}
+
+# Moves a start coordinate by the shift, or by the shift and a pitch where
+# the shift alone would leave the span from low to high.
+proc shifted {start size shift pitch low high} {
+    set moved [expr {$start + $shift}]
+    if {$moved < $low} {
+        incr moved $pitch
+    } elseif {$moved + $size > $high} {
+        incr moved [expr {-$pitch}]
+    }
+    return $moved
+}
+
+# Pins of the SRAM and the lane sit at their edges, one track wide. A pin
+# off the tracks can only be reached from inside the macro, where the wire
+# breaks spacing to its obstruction and supply bars, so each macro moves by
+# under half a pitch until its M4 pins lie on the M4 tracks and their
+# centres, or its M5 pins, on the M5 tracks.
 proc fix_macro {name location orientation} {
-    place_macro -macro_name $name -location $location -orientation $orientation
-    [[ord::get_db_block] findInst $name] setPlacementStatus LOCKED
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set master [[$block findInst $name] getMaster]
+    set x [expr {round([lindex $location 0] * $dbu)}]
+    set y [expr {round([lindex $location 1] * $dbu)}]
+    set vertical [pin_centre $master M5 $orientation]
+    if {$vertical eq ""} {
+        set vertical [pin_centre $master M4 $orientation]
+    }
+    set horizontal [pin_centre $master M4 $orientation]
+    set core [$block getCoreArea]
+    if {$vertical ne ""} {
+        lassign [track_shift [expr {$x + [lindex $vertical 0]}] M5 x] shift pitch
+        set x [shifted $x [$master getWidth] $shift $pitch [$core xMin] [$core xMax]]
+    }
+    if {$horizontal ne ""} {
+        lassign [track_shift [expr {$y + [lindex $horizontal 1]}] M4 y] shift pitch
+        set y [shifted $y [$master getHeight] $shift $pitch [$core yMin] [$core yMax]]
+    }
+    place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -orientation $orientation
+    [$block findInst $name] setPlacementStatus LOCKED
 }
 
 # ------------------------------------------------------------------------------
