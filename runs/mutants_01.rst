@@ -10,9 +10,8 @@ Run mutants_01: first mutant runs
 =======
 
 The mutant check of sign-off was run on each level once every bench run
-passed, with ``--only mutants`` and four cores. The lane run used the RTL of
-commit 7d54d5a and the top run that of commit 3342648, with the benches of
-the same commits. The results are given in the following table.
+passed, with ``--only mutants`` and four cores. Both runs used the RTL and benches
+of commit 7d54d5a. The results are given in the following table.
 
 =======  ==============  ==============  =========  =======
 Level    General draw    Control draw    Bars met   Time
@@ -32,10 +31,10 @@ accumulators' carries and restarts, and the FIFO's reset exchange. One needs
 more than 2^18 words and cannot be reached by a short run.
 
 The top's draw covers the lane RTL too, because the lanes are simulated as
-RTL under the top. Of its eighteen survivors, thirteen lie inside the lanes
+RTL under the top. Of its eighteen survivors, fifteen lie inside the lanes
 (reference seeding, trigger threshold, register read mux, statistics, FIFO
 pointer synchronizer and resets, control loads), which the top bench sees
-only through the AXI port. The other five lie in the slot increment's carry
+only through the AXI port. The other three lie in the slot increment's carry
 chain, the slot's nibble flags and the readout sum, whose upper bits no short
 run sets.
 
