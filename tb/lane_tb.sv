@@ -83,9 +83,11 @@ module lane_tb;
   real    core_period = 0.8889;
   longint core_edges = 0;
   longint axi_edges = 0;
+  bit     clocks_held = 0;
 
   // axi_clk rises with every other core_clk edge in the same step, so
-  // that paths between the two domains see no race.
+  // that paths between the two domains see no race. While clocks_held is
+  // set the grid runs on and both pins are left to the test.
   initial begin
     real origin;
     core_clk = 0;
@@ -93,13 +95,15 @@ module lane_tb;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 0.8889;
     origin = $realtime;
     forever begin
-      core_clk = 1;
-      axi_clk = !core_edges[0];
+      if (!clocks_held) begin
+        core_clk = 1;
+        axi_clk = !core_edges[0];
+      end
       core_edges++;
-      if (axi_clk) axi_edges++;
+      if (axi_clk && !clocks_held) axi_edges++;
       bus.edges = axi_edges;
       #(origin + (core_edges - 0.5) * core_period - $realtime);
-      core_clk = 0;
+      if (!clocks_held) core_clk = 0;
       #(origin + core_edges * core_period - $realtime);
     end
   end
@@ -604,7 +608,121 @@ module lane_tb;
       agent.read_totals(T_COUNT, again);
       expect_true(again == agent.last_seen, "snapshot registers hold between commands");
     end
+
+    // Every snapshot word refused while CMD_BUSY, one SNAPSHOT each
+    for (int t = 0; t < TOTALS; t++)
+      for (int half = 0; half < (width_of(t) > 32 ? 2 : 1); half++) begin
+        int addr = address_of(t) + half;
+        agent.write(CMD, 1);
+        agent.port.access(0, addr, 0, 4'hF, rdata, resp);
+        agent.read(STATUS, value);
+        if (value[ST_CMD_BUSY]) begin
+          expect_equal(resp, SLVERR, $sformatf("read of 0x%02h while CMD_BUSY", addr));
+          expect_equal(rdata, 0, $sformatf("read data of 0x%02h while CMD_BUSY", addr));
+        end else
+          fail($sformatf("CMD_BUSY fell within two accesses of a command (0x%02h)", addr));
+        agent.wait_status(ST_CMD_BUSY, 0, 400, "CMD_BUSY falls");
+      end
+    agent.snapshot(0, TOTALS, "after the refused snapshot reads");
     figures();
+    capture_mode();
+  endtask
+
+  // ------------------------------------------------------------------------
+  // Capture mode: every clock root on scan_clk
+  // ------------------------------------------------------------------------
+
+  bit scan_running = 0;
+
+  always begin
+    wait (scan_running);
+    #5 scan_clk = 1;
+    #5 scan_clk = 0;
+  end
+
+  // A register bus request on scan_clk, answered in cycle n+2 with every
+  // output at 0 in the cycles either side
+  task automatic scan_access(input bit write, input int addr, input bit [31:0] data,
+                             output bit [31:0] rdata, output int resp);
+    @(posedge scan_clk);
+    #1;
+    bus.csr_sel = 1;
+    bus.csr_write = write;
+    bus.csr_addr = addr;
+    bus.csr_wdata = data;
+    @(posedge scan_clk);
+    #1;
+    bus.csr_sel = 0;
+    bus.csr_write = 0;
+    bus.csr_addr = 0;
+    bus.csr_wdata = 0;
+    expect_true(bus.csr_ack === 0 && bus.csr_err === 0 && bus.csr_rdata === 0,
+                "register bus quiet in cycle n+1 on scan_clk");
+    @(posedge scan_clk);
+    #1;
+    rdata = bus.csr_rdata;
+    if (bus.csr_ack !== 1) resp = NONE;
+    else resp = (bus.csr_err === 1) ? SLVERR : OKAY;
+    @(posedge scan_clk);
+    #1;
+    expect_true(bus.csr_ack === 0 && bus.csr_err === 0 && bus.csr_rdata === 0,
+                "register bus quiet in cycle n+3 on scan_clk");
+  endtask
+
+  // A rate switch on scan_clk alone, which needs both rate roots and the
+  // word clock root to pass it
+  task automatic scan_rate(input bit rate, input string what);
+    bit [31:0] value;
+    int resp;
+    int polls = 0;
+    scan_access(1, CTRL, {31'd0, rate}, value, resp);
+    expect_equal(resp, OKAY, {what, ": CTRL write on scan_clk"});
+    do begin
+      scan_access(0, STATUS, 0, value, resp);
+      polls++;
+    end while (resp == OKAY && value[ST_RATE_BUSY] && polls < 20);
+    expect_equal(resp, OKAY, {what, ": STATUS read on scan_clk"});
+    expect_equal(value[ST_RATE_BUSY], 0, {what, ": RATE_BUSY falls on scan_clk"});
+    expect_equal(value[ST_RATE_APPLIED], rate, {what, ": RATE_APPLIED on scan_clk"});
+  endtask
+
+  // Functional clocks are stopped low, then parked low and high in turn.
+  // The reset synchronizers are held inactive in test mode, so the lane
+  // keeps the state that it had and only fixed answers are checked.
+  task automatic capture_mode();
+    bit [31:0] value;
+    int resp;
+    lane.stop_watch();
+    fifo_watch = 0;
+    csr_watch = 0;
+    u_phy.hold = 1;
+    @(negedge axi_clk);
+    @(negedge core_clk);
+    clocks_held = 1;
+    #4;
+    test_mode = 1;
+    scan_en = 0;
+    scan_running = 1;
+    for (int park = 0; park < 2; park++) begin
+      string what = park ? "clocks parked high" : "clocks parked low";
+      core_clk = park;
+      axi_clk = park;
+      u_phy.park = park;
+      scan_access(0, LANE_ID, 0, value, resp);
+      expect_equal(resp, OKAY, {what, ": LANE_ID answer on scan_clk"});
+      expect_equal(value, 32'h4C4E0100, {what, ": LANE_ID on scan_clk"});
+      scan_access(0, 8'h04, 0, value, resp);
+      expect_equal(resp, SLVERR, {what, ": unmapped read on scan_clk"});
+      scan_rate(1, what);
+      scan_rate(0, what);
+    end
+    scan_running = 0;
+    #12;
+    core_clk = 0;
+    axi_clk = 0;
+    u_phy.park = 0;
+    #4;
+    test_mode = 0;
   endtask
 
   // ------------------------------------------------------------------------

@@ -17,6 +17,12 @@ module phy_lane #(parameter int INDEX = 0) (
   real period_f;
   real period_h;
   real rise_time;
+  bit  clock_f;
+  bit  clock_h;
+  bit  hold = 0;
+  bit  park = 0;
+  bit  held_f = 0;
+  bit  held_h = 0;
 
   // Each lane gets its own phase and a small frequency offset, so that
   // the crossings see every alignment with the core clock.
@@ -30,8 +36,16 @@ module phy_lane #(parameter int INDEX = 0) (
     phy_samples = '0;
   end
 
-  word_clock u_clock_f (.run(run), .period_ns(period_f), .phase_ns(phase_f), .clk(rxclk_f));
-  word_clock u_clock_h (.run(run), .period_ns(period_h), .phase_ns(phase_h), .clk(rxclk_h));
+  word_clock u_clock_f (.run(run), .period_ns(period_f), .phase_ns(phase_f), .clk(clock_f));
+  word_clock u_clock_h (.run(run), .period_ns(period_h), .phase_ns(phase_h), .clk(clock_h));
+
+  // Stopped clocks: hold is taken at a falling edge, so no pulse is cut
+  // short, and the pins then stay at park until hold is dropped
+  always @(negedge clock_f) held_f <= hold;
+  always @(negedge clock_h) held_h <= hold;
+
+  assign rxclk_f = held_f ? park : clock_f;
+  assign rxclk_h = held_h ? park : clock_h;
 
   // Trigger is read just after the edge, the word changes 100 ps after it
   task automatic word_edge();
