@@ -83,6 +83,8 @@ module lane_tb;
   real    core_period = 0.8889;
   longint core_edges = 0;
   longint axi_edges = 0;
+  real    axi_rise[256];
+  real    rxclk_f_rise[$];
   bit     clocks_held = 0;
 
   // axi_clk rises with every other core_clk edge in the same step, so
@@ -100,12 +102,20 @@ module lane_tb;
         axi_clk = !core_edges[0];
       end
       core_edges++;
-      if (axi_clk && !clocks_held) axi_edges++;
+      if (axi_clk && !clocks_held) begin
+        axi_edges++;
+        axi_rise[axi_edges % 256] = $realtime;
+      end
       bus.edges = axi_edges;
       #(origin + (core_edges - 0.5) * core_period - $realtime);
       if (!clocks_held) core_clk = 0;
       #(origin + core_edges * core_period - $realtime);
     end
+  end
+
+  always @(posedge rxclk_f) begin
+    rxclk_f_rise.push_back($realtime);
+    if (rxclk_f_rise.size() > 256) void'(rxclk_f_rise.pop_front());
   end
 
   // ------------------------------------------------------------------------
@@ -293,15 +303,11 @@ module lane_tb;
     figures();
   endtask
 
-  // rx_rst_n at its minimum length
-  task automatic rx_reset_pulse(input real length_ns);
-    bit [31:0] value;
-    bit [31:0] rdata;
-    int resp;
-    lane.stop_watch();
+  task automatic assert_rx_reset(output real asserted);
     rx_rst_n = 0;
     lane.in_reset = 1;
     core_reset_edge = core_edges;
+    asserted = $realtime;
     // The bus monitor samples 50 ps after a core edge. A reset asserted in
     // that same time step can be seen before or after the sample, so the
     // flush is taken a step later and such a word counts as sent before it.
@@ -310,34 +316,151 @@ module lane_tb;
     lane.src.set_pattern(0);
     lane.phy_rate = 0;
     lane.fifo_restart(0);
-    #(length_ns);
+  endtask
+
+  // rx_rst_n at its minimum length
+  task automatic rx_reset_pulse(input real length_ns, input real lead = 1.0, input int lag = 0,
+                                input bit poll_ctrl = 0, input bit all_totals = 0);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    real asserted;
+    real released;
+    int resp;
+    lane.stop_watch();
+
+    // With a lead, the reset is asserted that many ns before the edge that
+    // takes a request, which must already see RX_RESET. Without one it is
+    // asserted at once.
+    if (lead > 0) begin
+      fork
+        agent.port.access(poll_ctrl, poll_ctrl ? CTRL : STATUS, 32'h4, 4'hF, rdata, resp);
+        begin
+          @(posedge axi_clk);
+          #(2 * core_period - lead);
+          assert_rx_reset(asserted);
+        end
+      join
+      if (poll_ctrl) expect_equal(resp, SLVERR, $sformatf("CTRL write taken %.1f ns after rx_rst_n", lead));
+      else expect_true(resp == OKAY && rdata[ST_RX_RESET], $sformatf("RX_RESET taken %.1f ns after rx_rst_n", lead));
+    end else
+      assert_rx_reset(asserted);
+    agent.refused(1, CTRL, 32'h4, "CTRL in rx_rst_n");
+    agent.refused(1, CMD, 32'h1, "CMD in rx_rst_n");
+    agent.read(STATUS, value);
+    expect_equal(value[ST_RX_RESET], 1, "RX_RESET in rx_rst_n");
+    #(asserted + length_ns - $realtime);
     rx_rst_n = 1;
     lane.in_reset = 0;
+    released = $realtime;
 
-    // First cycle after the reset: a CTRL write is refused or performed
-    agent.port.access(1, CTRL, 32'h4, 4'hF, rdata, resp);
-    expect_true(resp == OKAY || resp == SLVERR, "CTRL write in the first cycle after rx_rst_n answered");
+    repeat (lag) @(posedge axi_clk);
+    rx_reset_fall(released, poll_ctrl);
     agent.read(CTRL, value);
-    expect_equal(value, resp == OKAY ? 4 : 0, "CTRL after a first-cycle write");
-    if (resp == OKAY) model.trig_en = 1;
-    agent.wait_status(ST_RX_RESET, 0, 200, "RX_RESET falls");
+    if (poll_ctrl) begin
+      expect_equal(value, 4, "CTRL after the first write taken after rx_rst_n");
+      model.trig_en = 1;
+    end else
+      expect_equal(value, 0, "CTRL after rx_rst_n");
     agent.wait_status(ST_RATE_BUSY, 0, 300, "RATE_BUSY after rx_rst_n");
     agent.read(STATUS, value);
     expect_equal(value[ST_RATE_APPLIED], 0, "RATE_APPLIED after rx_rst_n");
-    agent.read(8'h08, value);
-    expect_equal(value, 0, "WORDS after rx_rst_n");
+    if (all_totals) begin
+      totals_t seen;
+      agent.read_totals(TOTALS, seen);
+      for (int t = 0; t < TOTALS; t++)
+        expect_equal(seen[t], 0, $sformatf("%s after rx_rst_n", name_of(t)));
+    end else begin
+      agent.read(8'h08, value);
+      expect_equal(value, 0, "WORDS after rx_rst_n");
+    end
     agent.set_ctrl(0, 0, 1, 0);
     agent.wait_status(ST_RATE_BUSY, 0, 300, "load after rx_rst_n");
     agent.wait_status(ST_LOCKED, 1, 400, "lock after rx_rst_n");
     lane.start_watch();
   endtask
 
+  // RX_RESET falls only once the receive side's own reset flag has fallen
+  // and crossed two flops on axi_clk. That flag falls no earlier than the
+  // second rxclk_f edge after the release, so no answer may show the lane
+  // out of reset for a request taken before the second axi_clk edge after
+  // that. Polled with STATUS reads or with CTRL writes, which are refused
+  // exactly as long as RX_RESET is high.
+  task automatic rx_reset_fall(input real released, input bit poll_ctrl);
+    bit [31:0] rdata;
+    int resp;
+    bit out_of_reset = 0;
+    real deadline = $realtime + 200;
+    real request_time;
+    real earliest;
+    int seen;
+    do begin
+      agent.port.access(poll_ctrl, poll_ctrl ? CTRL : STATUS, 32'h4, 4'hF, rdata, resp);
+      request_time = axi_rise[(bus.answer_edge - 1) % 256];
+      if (resp == NONE) fail("no answer while RX_RESET falls");
+      else if (poll_ctrl) out_of_reset = (resp == OKAY);
+      else out_of_reset = (resp == OKAY) && !rdata[ST_RX_RESET];
+    end while (!out_of_reset && $realtime < deadline);
+    if (!out_of_reset) begin
+      fail("RX_RESET still high 200 ns after rx_rst_n");
+      return;
+    end
+    seen = 0;
+    earliest = 0;
+    foreach (rxclk_f_rise[n])
+      if (rxclk_f_rise[n] > released && seen < 2) begin
+        seen++;
+        earliest = rxclk_f_rise[n];
+      end
+    seen = 0;
+    for (longint k = bus.answer_edge - 255; k <= bus.answer_edge && seen < 2; k++)
+      if (axi_rise[k % 256] > earliest) begin
+        seen++;
+        if (seen == 2) earliest = axi_rise[k % 256];
+      end
+    expect_true(request_time >= earliest - 0.001,
+                $sformatf("RX_RESET low for a request at %.3f ns after rx_rst_n, before %.3f ns",
+                          request_time - released, earliest - released));
+    agent.read(STATUS, rdata);
+    expect_equal(rdata[ST_RX_RESET], 0, "RX_RESET stays low");
+  endtask
+
+  // Codes near the top of the range carry SUM and SQUARES of every class
+  // into their second 16-bit segment within 3,000 words
+  task automatic high_codes(input bit on);
+    for (int l = 0; l < 4; l++)
+      lane.src.mean[l] = on ? 56 + 2 * l : 8 + 16 * l + lane.lane - 4;
+  endtask
+
+  function automatic void past_segment(input string what);
+    for (int c = 0; c < 16; c++) begin
+      expect_true(agent.last_seen[T_SUM + c] >= 65536, $sformatf("%s: SUM[%0d] past 2^16", what, c));
+      expect_true(agent.last_seen[T_SQUARES + c] >= 65536, $sformatf("%s: SQUARES[%0d] past 2^16", what, c));
+    end
+  endfunction
+
   task automatic test_rx_reset();
     power_up();
     agent.set_ctrl(0, 0, 1, 0);
     agent.relock("start", 0);
+
+    // Statistics past their first segment, from 0 again after CLEAR and
+    // after rx_rst_n
+    high_codes(1);
+    agent.traffic(3000);
+    agent.snapshot(0, TOTALS, "statistics past 2^16");
+    past_segment("statistics past 2^16");
+    agent.snapshot(1, TOTALS, "SNAPSHOT and CLEAR past 2^16");
+    agent.traffic(3000);
+    agent.snapshot(0, TOTALS, "statistics past 2^16 after CLEAR");
+    past_segment("statistics past 2^16 after CLEAR");
+    rx_reset_pulse(40, 1.0, 0, 0, 1);
+    agent.traffic(3000);
+    agent.snapshot(0, TOTALS, "statistics past 2^16 after rx_rst_n");
+    past_segment("statistics past 2^16 after rx_rst_n");
+    high_codes(0);
+
     agent.traffic(100);
-    rx_reset_pulse(40);
+    rx_reset_pulse(40, 0.3, 1, 1);
     agent.traffic(100);
     agent.snapshot(0, TOTALS, "rx_rst_n at rate 0");
 
@@ -352,7 +475,7 @@ module lane_tb;
     for (int step = 0; step < 36; step++) begin
       agent.set_ctrl(1, 0, 1, 0);
       #(step * 0.9035);
-      rx_reset_pulse(40);
+      rx_reset_pulse(40, 0.2 + 0.2 * (step % 7), step % 3, step / 3 % 2);
       agent.traffic(20);
       agent.snapshot(0, T_COUNT, $sformatf("rx_rst_n %.1f ns into a switch", step * 0.9035));
     end
@@ -361,7 +484,7 @@ module lane_tb;
     for (int step = 0; step < 12; step++) begin
       agent.words(1);
       #(step * 0.45);
-      rx_reset_pulse(40);
+      rx_reset_pulse(40, 0, step % 3, step / 3 % 2);
       agent.traffic(20);
       agent.snapshot(0, T_COUNT, $sformatf("rx_rst_n %.2f ns after a word", step * 0.45));
     end
