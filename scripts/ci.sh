@@ -6,43 +6,70 @@ set -uo pipefail
 
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
-passed=0
-failed=0
+failed_tools=0
 
 # Tools the steps need
 for tool in signoff verilator openroad yosys; do
   if ! command -v "$tool" > /dev/null; then
     echo "CI FAIL tools: $tool is not installed"
-    failed=$((failed + 1))
+    failed_tools=1
   fi
 done
 
+# One step: its log, and a result line in the group's tally file
 step() {
-  local name="$1"
-  shift
+  local tally="$1"
+  local name="$2"
+  shift 2
   local log="build/ci/$name.log"
   local start=$SECONDS
   if "$@" > "$log" 2>&1; then
-    echo "CI PASS $name ($((SECONDS - start)) s)"
-    passed=$((passed + 1))
+    echo "PASS $name $((SECONDS - start))" >> "$tally"
   else
-    echo "CI FAIL $name ($((SECONDS - start)) s), last lines of $log:"
-    tail -n 25 "$log" | sed 's/^/    /'
-    failed=$((failed + 1))
+    echo "FAIL $name $((SECONDS - start))" >> "$tally"
   fi
 }
 
-# Function and lock
-step lane_function make ci-function-lane
-step top_function  make ci-function-top
+# Function checks of both levels
+function_group() {
+  step build/ci/function.tally lane_function make ci-function-lane THREADS=8
+  step build/ci/function.tally top_function  make ci-function-top THREADS=8
+}
 
-# Flow, floorplan check and equivalence
-step lane_flow     make ci-flow
-step lane_eqcheck  make ci-eqcheck
+# Flow, equivalence and constraints
+layout_group() {
+  step build/ci/layout.tally lane_flow    make ci-flow
+  step build/ci/layout.tally lane_eqcheck make ci-eqcheck
+  step build/ci/layout.tally lane_early   make ci-early-lane
+  step build/ci/layout.tally top_early    make ci-early-top
+}
 
-# Constraints and taps before routing
-step lane_early    make ci-early-lane
-step top_early     make ci-early-top
+# The two groups share no build folder, so they run side by side.
+rm -f build/ci/*.tally
+function_group &
+layout_group &
+wait
+
+passed=0
+failed=$failed_tools
+for tally in build/ci/function.tally build/ci/layout.tally; do
+  while read -r verdict name seconds; do
+    echo "CI $verdict $name ($seconds s)"
+    if [ "$verdict" = PASS ]; then
+      passed=$((passed + 1))
+    else
+      failed=$((failed + 1))
+      tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+  done < "$tally"
+done
+
+for group in function layout; do
+  if [ ! -s "build/ci/$group.tally" ]; then
+    echo "CI FAIL $group: the group left no result"
+    failed=$((failed + 1))
+  fi
+done
 
 echo "ci: $passed passed, $failed failed"
 [ "$failed" -eq 0 ]
