@@ -330,9 +330,9 @@ ci-flow: check-floorplan-case check-lane
 # Equivalence of the placed lane
 # ------------------------------------------------------------------------------
 
-include $(REPO)/tools/eqcheck.mk
+include $(REPO)/tools/equivalence.mk
 
-.PHONY: netlist-lane ci-eqcheck ci-eqcheck-case
+.PHONY: netlist-lane ci-equivalence ci-equivalence-case
 
 # The prover takes no path through a symbolic link, so the build folder is
 # resolved. Its inputs lie one folder below its own.
@@ -351,7 +351,7 @@ netlist-lane: place-lane
 	cp -r $(LANE_DIR)/synth/stages $(EQ_INPUTS)/stages
 
 # The check must find the gate that the case inverts.
-ci-eqcheck-case: netlist-lane
+ci-equivalence-case: netlist-lane
 	rm -rf $(EQ_CASE_DIR)
 	mkdir -p $(EQ_CASE_DIR)
 	cp -r $(EQ_INPUTS) $(EQ_CASE_DIR)/inputs
@@ -359,7 +359,7 @@ ci-eqcheck-case: netlist-lane
 	$(call eq_job,$(EQ_LANE_JOB),$(EQ_CASE_DIR),$(EQ_CASE_WALL))
 	$(call eq_refute,$(EQ_CASE_DIR))
 
-ci-eqcheck: netlist-lane ci-eqcheck-case
+ci-equivalence: netlist-lane ci-equivalence-case
 	$(call eq_job,$(EQ_LANE_JOB),$(EQ_LANE_DIR),$(EQ_PROOF_WALL))
 	$(call eq_prove,$(EQ_LANE_DIR))
 

@@ -1,7 +1,7 @@
 run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
 lane_gp_01,lane,global placement,-25.4,-85.4,15.3,0.0998,n/a,5180.9,31864
 top_gp_01,top,global placement,14.9,0.0,39.9,0.0995,n/a,2913.3,20890
-lane_eqcheck_01,lane,equivalence after global placement,n/a,n/a,n/a,n/a,n/a,5180.9,31864
+lane_equivalence_01,lane,equivalence after global placement,n/a,n/a,n/a,n/a,n/a,5180.9,31864
 netsim_scan_01,lane and top,scan shift simulation of placed and routed netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 netsim_reset_01,lane and top,four-state reset simulation of RTL and netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 netsim_rate_01,lane,rate switch and trigger latency simulation of placed and routed netlists,n/a,n/a,n/a,n/a,n/a,n/a,n/a

@@ -39,7 +39,7 @@ function_group() {
 # Flow, equivalence and constraints
 layout_group() {
   step build/ci/layout.tally lane_flow    make ci-flow
-  step build/ci/layout.tally lane_eqcheck make ci-eqcheck
+  step build/ci/layout.tally lane_equivalence make ci-equivalence
   step build/ci/layout.tally lane_early   make ci-early-lane
   step build/ci/layout.tally top_early    make ci-early-top
 }

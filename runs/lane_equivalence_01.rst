@@ -1,9 +1,9 @@
 .. ============================================================================
-.. lane_eqcheck_01.rst : first equivalence proof of the placed lane
+.. lane_equivalence_01.rst : first equivalence proof of the placed lane
 .. ============================================================================
 
 =================================================
-Run lane_eqcheck_01: placed lane equal to the RTL
+Run lane_equivalence_01: placed lane equal to the RTL
 =================================================
 
 1. Design
@@ -58,7 +58,7 @@ Settings above              equal         14 s        0
 3. Results
 ==========
 
-``make ci-eqcheck`` passed. It first runs the failing case, a copy of the
+``make ci-equivalence`` passed. It first runs the failing case, a copy of the
 netlist in which one XOR2 gate (``_32713_``) is an XNOR2, and the case must
 end with a difference. The results are given in the following table.
 
@@ -79,7 +79,7 @@ The difference of the case was shown by a trace of 8 frames. The whole
 step took 78 s with the placement already built, and 111 s from an empty
 build folder, synthesis and placement included. With a wall budget of 1 s the
 proof ended with no answer and make failed, as it must. The checker's own
-lines are kept in ``tools/excerpts/lane_eqcheck_01.txt``.
+lines are kept in ``tools/excerpts/lane_equivalence_01.txt``.
 
 4. Not covered
 ==============
