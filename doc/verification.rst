@@ -76,8 +76,12 @@ core_clk    0.8889 ns    ``+period_ns``, edges on an absolute grid
 axi_clk     1.7778 ns    every other core_clk edge, in the same time step
 rxclk_f     0.9035 ns    per lane, random phase, offset (k - 3.5) x 20 ppm
 rxclk_h     1.8070 ns    per lane, random phase, offset (k - 3.5) x -15 ppm
-scan_clk    held low     no run shifts scan
+scan_clk    10 ns        lane commands run only, in capture mode
 =========== ============ ================================================
+
+In capture mode (``test_mode`` = 1, ``scan_en`` = 0) core_clk, axi_clk and
+both word clocks are stopped at a falling edge and then parked low and high
+in turn, while the register bus is driven on scan_clk.
 
 The PHY presents a word 100 ps after the rising edge of the clock of the
 rate that it sends. ``err_trigger`` is sampled 50 ps after each word clock
@@ -103,10 +107,13 @@ rate           twenty RATE switches under traffic, a second write of the same
                value and a reversal during a switch (L1), counters and
                statistics after every relock, trigger pulse width against
                the word clock of the applied rate
-rx_reset       rx_rst_n alone at each rate, CTRL write in the first cycle
-               after the release, start swept over 36 steps of 0.9 ns through
-               a rate switch (L2) and 48 steps of 0.15 ns after a word (FIFO
-               transfer)
+rx_reset       SUM and SQUARES of every class past 2^16 three times: before
+               and after SNAPSHOT with CLEAR, and after rx_rst_n, with every
+               snapshot word read as 0 after the reset; rx_rst_n alone at each
+               rate, start swept over 36 steps of 0.9 ns through a rate switch
+               (L2) and 12 steps of 0.45 ns after a word (FIFO transfer);
+               RX_RESET and CTRL writes from the first request after the
+               assertion and after the release (section 4.1)
 core_reset     core_rst_n alone, start swept over 120 steps of 0.1 ns after a
                word (FIFO transfer), smp_valid low during the reset, order and
                flush of the sample bus, counters unchanged
@@ -117,7 +124,10 @@ all_resets     all three resets together, eight times, a switch in progress,
                core and axi released at 24 ns or with rx_rst_n at 40 ns
 commands       CTRL and CMD refused while RX_RESET, unlisted and read-only
                addresses, spare class words, CTRL read back and reserved bits,
-               CMD and snapshot reads while CMD_BUSY, SNAPSHOT with CLEAR
+               CMD while CMD_BUSY, SNAPSHOT with CLEAR, each of the 111
+               snapshot words refused while CMD_BUSY, then LANE_ID, an
+               unlisted word and two rate switches on scan_clk alone in
+               capture mode
 random_start   the workload after a random start state (seed 11)
 ============== ================================================================
 
@@ -125,6 +135,21 @@ Every lane run checks the register bus answer in cycle n+2 and all three
 outputs at 0 outside it, the trigger of every locked word against the rule
 at a latency of at most five word clocks, and every word on the sample bus
 against the model.
+
+4.1 RX_RESET edges
+------------------
+
+In the rx_reset run the reset is asserted 0.2 to 1.4 ns before the axi_clk
+edge that takes a request. That request, a STATUS read or a CTRL write,
+must already see RX_RESET = 1. From the release, STATUS reads or CTRL writes
+follow back to back, starting 0 to 2 cycles late, until one shows the lane
+out of reset. The receive side's reset flag falls no earlier than the second
+rxclk_f edge after the release, and it reaches the register file through
+two flops on axi_clk. No answer may therefore show RX_RESET = 0, or accept a
+CTRL write, for a request taken before the second axi_clk edge after that
+rxclk_f edge. The first CTRL write that is accepted must read back and be
+loaded. The bench takes each reset synchronizer and flag synchronizer to be
+at least two flops.
 
 5. Top bench runs
 =================
@@ -190,52 +215,99 @@ reset behind an accepted access             top core_reset
 ==========
 
 The results below were measured in Verilator 5.046, as sign-off builds and
-runs the benches, with the bench at commit b69d790 and the RTL at commit
-ae13420. The nineteen runs took 34.5 s of CPU time together, against the
-40 s that sign-off allows. CPU times vary by about 15% with the load of the
-machine.
+runs the benches, with the lane bench at commit a84daba and the RTL at
+commit bf6785a. The nineteen runs took 40.1 s of CPU time together, 0.1 s
+over the 40 s planned for both benches. The lane bench took 2.4 s and the
+top bench 37.7 s, each within the 40 s that sign-off allows a bench. CPU
+times vary by about 15% with the load of the machine, which had a load
+average of about 5 during this measurement. The previous measurement gave
+32.6 s for the top bench.
 
 ======================== ====== ======== =========================================
 Run                      Result CPU (s)  Figures
 ======================== ====== ======== =========================================
-lane workload            pass   0.10     lane_symbols_per_word 48,
+lane workload            pass   0.17     lane_symbols_per_word 48,
                                          lane_samples_per_word 8
-lane pattern             pass   0.10
+lane pattern             pass   0.09
 lane rate                pass   0.37
-lane rx_reset            pass   0.27
-lane core_reset          FAIL   0.45
-lane axi_reset           pass   0.28
-lane all_resets          pass   0.12
-lane commands            pass   0.05
-lane random_start        pass   0.09     lane_symbols_per_word 48,
+lane rx_reset            pass   0.63
+lane core_reset          pass   0.44
+lane axi_reset           pass   0.27
+lane all_resets          pass   0.17
+lane commands            pass   0.15
+lane random_start        pass   0.10     lane_symbols_per_word 48,
                                          lane_samples_per_word 8
-top workload             pass   2.67     hist_samples_per_word 8,
+top workload             pass   3.64     hist_samples_per_word 8,
                                          lane_symbols_per_word 48
-top hazards              pass   2.53
-top select               pass   4.34
-top refusals             pass   2.52
-top core_reset           FAIL   3.79
-top axi_reset            pass   3.69
-top rx_reset             pass   4.16
-top rate                 pass   2.86
-top run_limits           pass   3.01
-top random_start         pass   3.07
+top hazards              pass   3.84
+top select               pass   4.87
+top refusals             pass   3.07
+top core_reset           pass   4.87
+top axi_reset            pass   4.55
+top rx_reset             pass   4.32
+top rate                 pass   2.80
+top run_limits           pass   2.80
+top random_start         pass   2.90
 ======================== ====== ======== =========================================
 
 The trigger latency was four word clocks in every run, against a limit of
 five.
 
-The two failures are mismatches of the RTL with the specification.
+8. Mutants
+==========
 
-- lane core_reset: at one step of the sweep, a word that was presented seven
-  words before core_rst_n was asserted leaves the sample bus after the
-  release, followed by a gap. The FIFO is not flushed. Other seeds
-  show the same after rx_rst_n (lane rx_reset with seeds 3, 4, 5, 9 and 10).
-- top core_reset: a window read whose core_rst_n is asserted 2.3 ns before
-  RVALID rises ends with OKAY and the bin's value, where the specification
-  asks for SLVERR and read data 0.
+The lane's mutant draw was run with ``--only mutants`` on the RTL of commit
+bf6785a. With the bench of commit 973704c it caught 26 of 30 general and 15
+of 20 control mutants, and with that of commit a84daba it catches 28 of 30
+and 15 of 20, against bars of 85% and 70%. The survivors of the first run
+and the tests written for them are listed in the following table.
 
-8. Not covered
+======== ======================================= ========================= ==========
+Mutant   Change                                  Test                      Result
+======== ======================================= ========================= ==========
+2        snapshot decode, ``request_address      commands, snapshot words  caught
+         [2:1] != 2'b11`` stuck at 0             while CMD_BUSY
+8        test_mode stuck at 0 at the rxclk_h     commands, rate switches   caught
+         test clock mux                          on scan_clk with clocks
+                                                 parked high
+17       rate reset delay chain, stage 13        none                      survives
+         stuck at 0
+25, 105  ``~rx_reset_n`` stuck at 0 in the set   rx_reset, RX_RESET edges  survive
+         term of rx_waiting                      (section 4.1)
+96       FIFO read side, write_flag_seen_n       rx_reset, core_reset      survives
+         stuck at 1                              sweeps
+98, 102  restart of segment 2 of COUNT[4] and    rx_reset, statistics      survive
+         SUM[9], stuck and inverted              past 2^16
+106      WORDS segment 1, bit 2 stuck at 0       none                      survives
+======== ======================================= ========================= ==========
+
+The remaining survivors have the following causes.
+
+- 98, 102 and 106 lie in counter bits that no short run reaches. Segment 2
+  holds bits 32 and up, which COUNT reaches after 2^32 samples of one class
+  and SUM after about 68 million. Bit 18 of WORDS needs 2^18 locked words
+  (237 us at 53.125 GBd, about 6 s of CPU time in the lane bench). The
+  same holds for mutant 29 of the draw on the RTL before commit bf6785a, the
+  carry of segment 1 of SQUARES[8]. Run against that draw's netlist, the
+  rx_reset run, which takes every SQUARES past 2^16, still passes. The
+  carry therefore shows only at bit 32, which SQUARES[8] reaches after
+  about 1.1 million samples of the class.
+- 25 and 105 answer exactly as the RTL does in the rx_reset run, and also in
+  trial runs with rx_rst_n pulses of 0.5 to 14.5 ns and with axi_rst_n
+  asserted inside rx_rst_n. No stimulus was found in which the term changes
+  RX_RESET or the answer to a CTRL write at the ports.
+- 96 passes every reset of one side alone at its minimum length in the
+  rx_reset and core_reset sweeps, and in a trial run of core_rst_n started
+  at 24 phases through rate switches. A reset of legal length leaves the
+  other side time to enter reset, and no legal stimulus was found that
+  shows the exchange.
+- 17 lies in the chain that forces the rate mux select during rx_rst_n. In
+  RTL the applied rate also returns to 0 within a reset of minimum length,
+  so the select reaches rxclk_f either way. The chain matters from an
+  unknown start, which the reset check of the netlist simulation covers
+  (section 11).
+
+9. Not covered
 ==============
 
 The following are not checked by the benches.
@@ -243,8 +315,11 @@ The following are not checked by the benches.
 - SAT flags and HIST_HIGH other than 0. A copy reaches 0xFFFFFFFF only after
   2^32 hits, which no legal stimulus reaches in a short run, and the bench
   does not preload the macros. The flags and HIST_HIGH are checked to stay 0.
-- Scan shift, test_mode and scan_out. No run shifts a chain.
-- Runs longer than 2^32 words and counter widths beyond 32 bits.
+- Scan shift and scan_out. No run shifts a chain. Capture mode is checked
+  only through the register bus and the rate switch, so the core_clk test
+  clock mux is not seen by the lane bench.
+- Runs longer than 2^32 words and counter widths beyond 32 bits. COUNT
+  stays below 2^16 in every run, and WORDS below 2^18.
 - Pulse widths at the glitch-free mux output, which only the netlist
   simulation of twenty switches per lane sees. The benches check the word
   clock through the trigger pulse width.
@@ -252,8 +327,8 @@ The following are not checked by the benches.
   or switch, which the crossings leave open. Relations and bounds are
   checked instead.
 
-9. Running the benches
-======================
+10. Running the benches
+=======================
 
 ``scripts/run_benches.sh`` builds both benches in ``build/tb_lane`` and
 ``build/tb_top`` with the options that sign-off uses, runs every entry from
@@ -263,10 +338,10 @@ failure. ``scripts/run_benches.sh lane`` or ``top`` runs one bench. The kit's
 cell models come from the platform's Verilog folder, and the SRAM model from
 ``sim/fakeregfile_128x64.sv``.
 
-10. Netlist simulation
+11. Netlist simulation
 ======================
 
-10.1 Checks
+11.1 Checks
 -----------
 
 Four checks run on the netlists after the sign-off command, each as a make
@@ -297,11 +372,11 @@ The scan chains are traced by ``scripts/scan_chains``, which also fails on a
 scan flop that is on no chain. The rate and latency benches reuse the lane
 bench's model, PHY stimulus and register procedures, and start every flop at
 a random 0 or 1, because from all X the lane netlist's word clock did not
-leave X before run netsim_reset_02 (section 10.2). Each check has a failing case in
+leave X before run netsim_reset_02 (section 11.2). Each check has a failing case in
 ``tests/cases/netsim``, and the target ``netsim-<check>-case`` passes only
 when the check fails on it.
 
-10.2 Results
+11.2 Results
 ------------
 
 The first results are given in the following table (runs netsim_scan_01,
@@ -342,7 +417,7 @@ section 6.7), and the synthesized and placed lanes pass (run
 netsim_reset_02). The routed lane and the top netlists wait for the layout
 to be run again on the new RTL.
 
-10.3 Not covered
+11.3 Not covered
 ----------------
 
 The cells have no delays, so shift timing, lockup latch timing and pulses
