@@ -174,9 +174,11 @@ module top_tb;
     test_mode = 0;
     scan_in = 0;
     axi.idle();
+    // Three codes per level in the workload, one elsewhere to keep the
+    // window reads few
     foreach (lanes[k]) begin
       lanes[k].in_reset = 1;
-      lanes[k].src.spread = 1;
+      lanes[k].src.spread = (test == "workload" || test == "random_start") ? 1 : 0;
     end
     run = 1;
     axi_held = 1;
@@ -190,9 +192,10 @@ module top_tb;
     foreach (lanes[k]) lanes[k].in_reset = 0;
   endtask
 
-  // Every lane locked at its rate, with the PHY's own errors
-  task automatic start_lanes(input bit [7:0] rates, input int percent);
-    foreach (agents[k]) agents[k].set_ctrl(rates[k], k % 3 == 2, 1, k % 4);
+  // Every lane locked at its rate and pattern, with the PHY's own errors
+  task automatic start_lanes(input bit [7:0] rates, input int percent, input bit [7:0] patterns = 8'b0010_0100,
+                             input int level_base = 0);
+    foreach (agents[k]) agents[k].set_ctrl(rates[k], patterns[k], 1, level_base + k % 4);
     foreach (agents[k]) begin
       agents[k].relock($sformatf("lane %0d start", k), rates[k]);
       lanes[k].error_percent = percent;
@@ -226,8 +229,8 @@ module top_tb;
     expect_equal(value, 8, "HIST_SLOTS");
     start_lanes(8'b1100_0000, 6);
     hist.clear("start");
-    hist.start(3, 1200, first);
-    hist.finish(3, 1200, first, "workload run");
+    hist.start(3, 800, first);
+    hist.finish(3, 800, first, "workload run");
     foreach (agents[k]) agents[k].snapshot(0, k == 3 ? TOTALS : T_COUNT, $sformatf("lane %0d workload", k));
     lane_figures(3);
   endtask
@@ -241,13 +244,13 @@ module top_tb;
     lanes[2].src.hazard = 1;
     lanes[5].src.hazard = 1;
     hist.clear("start");
-    hist.start(2, 400, first);
-    hist.finish(2, 400, first, "hazards at rate 0");
+    hist.start(2, 300, first);
+    hist.finish(2, 300, first, "hazards at rate 0");
     hist.clear("before a run");
     hist.start(5, 200, first);
     hist.finish(5, 200, first, "hazards at rate 1");
-    hist.start(2, 300, first);
-    hist.finish(2, 300, first, "hazards at rate 0 on the old contents");
+    hist.start(2, 200, first);
+    hist.finish(2, 200, first, "hazards at rate 0 on the old contents");
     agents[2].snapshot(0, TOTALS, "lane 2");
     lane_figures(2);
   endtask
@@ -391,18 +394,19 @@ module top_tb;
     lane_figures(2);
   endtask
 
-  // core_rst_n alone, then behind accepted window reads
+  // core_rst_n alone, then behind accepted window reads; lane 2 at rate 1
+  // is binned after every one of them
   task automatic test_core_reset();
     int first;
     bit [31:0] value;
     int resp;
     power_up();
-    start_lanes(8'b0000_1000, 5);
+    start_lanes(8'b0000_0100, 5);
     hist.clear("start");
-    hist.start(1, 300, first);
-    hist.finish(1, 300, first, "before core_rst_n");
-    agents[1].snapshot(0, T_COUNT, "lane 1 before core_rst_n");
-    hist.start(1, 100000, first);
+    hist.start(2, 200, first);
+    hist.finish(2, 200, first, "before core_rst_n");
+    agents[2].snapshot(0, T_COUNT, "lane 2 before core_rst_n");
+    hist.start(2, 100000, first);
     #30;
 
     // Core domain in reset: its registers refuse, the others answer
@@ -416,7 +420,7 @@ module top_tb;
     hist.refused(0, WINDOW, 0, SLVERR, "window read while the core is in reset");
     hist.write(HIST_WORDS, 300);
     hist.read(HIST_LANE, value);
-    expect_equal(value, 1, "HIST_LANE while the core is in reset");
+    expect_equal(value, 2, "HIST_LANE while the core is in reset");
     #(24 - ($realtime % 1.0));
     core_rst_n = 1;
     hist.model.reset();
@@ -429,13 +433,13 @@ module top_tb;
     hist.wait_idle("after core_rst_n");
     hist.read(HIST_COUNT, value);
     expect_equal(value, 0, "HIST_COUNT after core_rst_n");
-    hist.check(1, first, 0, "contents kept through core_rst_n, with the cut run", 1);
-    agents[1].snapshot(0, T_COUNT, "lane 1 through core_rst_n");
+    hist.check(2, first, 0, "contents kept through core_rst_n, with the cut run", 1);
+    agents[2].snapshot(0, T_COUNT, "lane 2 through core_rst_n");
 
     // Window read accepted, then core_rst_n: SLVERR and data 0, or the
     // answer if it came first
     for (int step = 0; step < 16; step++) begin
-      bit [31:0] bin = (1 << 8) | (1 << 6) | lanes[1].src.mean[1];
+      bit [31:0] bin = (1 << 8) | (1 << 6) | lanes[2].src.mean[1];
       longint unsigned wanted = hist.model.sum(bin);
       real reset_time;
       rvalid_time = 0;
@@ -462,10 +466,10 @@ module top_tb;
       end
       hist.wait_idle("after core_rst_n behind a read");
     end
-    hist.start(1, 200, first);
-    hist.finish(1, 200, first, "after core_rst_n");
-    agents[1].snapshot(0, TOTALS, "lane 1 after core_rst_n");
-    lane_figures(1);
+    hist.start(2, 150, first);
+    hist.finish(2, 150, first, "after core_rst_n");
+    agents[2].snapshot(0, TOTALS, "lane 2 after core_rst_n");
+    lane_figures(2);
   endtask
 
   // axi_rst_n alone at each rate, then in each cycle of a switch
@@ -473,7 +477,7 @@ module top_tb;
     int first;
     bit [31:0] value;
     power_up();
-    start_lanes(8'b1010_1010, 6);
+    start_lanes(8'b1010_1010, 6, 8'hFF, 4);
     hist.clear("start");
     hist.start(6, 500, first);
     #60;
@@ -506,14 +510,16 @@ module top_tb;
       agents[4].write(CTRL, {29'd0, 1'b1, 1'b0, lanes[4].phy_rate});
       agents[4].relock($sformatf("axi_rst_n %.1f ns into a switch", step * 2.9), lanes[4].phy_rate);
       lanes[4].error_percent = 10;
-      agents[4].words(30);
+      wait_words(4, 30);
       agents[4].snapshot(0, T_COUNT, $sformatf("lane 4 after axi_rst_n %.1f ns into a switch", step * 2.9));
     end
     agents[6].snapshot(0, TOTALS, "lane 6");
     lane_figures(6);
   endtask
 
-  // rx_rst_n of one lane alone; the others keep counting
+  // rx_rst_n of each lane alone, at its minimum length and behind a SNAPSHOT
+  // still in flight; the others keep counting. The lane then loads PRBS31Q
+  // and a trigger level of 4 to 7.
   task automatic test_rx_reset();
     int first;
     bit [31:0] value;
@@ -522,86 +528,112 @@ module top_tb;
     power_up();
     start_lanes(8'b0100_0001, 6);
     hist.clear("start");
-    foreach (agents[k]) agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d before", k));
-    for (int k = 0; k < 8; k += 5) begin
+    for (int k = 0; k < 8; k++) begin
       lanes[k].stop_watch();
       lanes[k].error_percent = 0;
-      rx_rst_n[k] = 0;
-      lanes[k].in_reset = 1;
+      agents[k].write(CMD, 1);
       agents[k].model.reset();
       lanes[k].src.set_pattern(0);
       lanes[k].phy_rate = 0;
-      agents[(k + 1) % 8].read(STATUS, value);
-      expect_equal(value[ST_LOCKED], 1, "neighbour locked during rx_rst_n");
-      #40;
-      rx_rst_n[k] = 1;
-      lanes[k].in_reset = 0;
-      agents[k].port.access(1, CTRL, 32'h4, 4'hF, rdata, resp);
-      agents[k].read(CTRL, value);
-      expect_equal(value, resp == OKAY ? 4 : 0, $sformatf("lane %0d CTRL after a write in the first cycle after rx_rst_n", k));
+      fork
+        begin
+          rx_rst_n[k] = 0;
+          lanes[k].in_reset = 1;
+          #40;
+          rx_rst_n[k] = 1;
+          lanes[k].in_reset = 0;
+        end
+        begin
+          #8;
+          agents[k].read(CTRL, value);
+          expect_equal(value, 0, $sformatf("lane %0d CTRL during rx_rst_n", k));
+          agents[k].read(STATUS, value);
+          expect_equal(value[ST_RX_RESET], 1, $sformatf("lane %0d RX_RESET during rx_rst_n", k));
+        end
+      join
+
+      // Even lanes take a CTRL write in the first cycle after the release
+      if (k % 2 == 0) begin
+        agents[k].port.access(1, CTRL, 32'h4, 4'hF, rdata, resp);
+        agents[k].read(CTRL, value);
+        expect_equal(value, resp == OKAY ? 4 : 0, $sformatf("lane %0d CTRL after a write in the first cycle after rx_rst_n", k));
+      end
       agents[k].wait_status(ST_RX_RESET, 0, 300, "RX_RESET falls");
+      agents[k].read(STATUS, value);
+      expect_equal(value[ST_CMD_BUSY], 0, $sformatf("lane %0d CMD_BUSY after rx_rst_n cut a SNAPSHOT", k));
+      if (k % 2 == 1) begin
+        agents[k].read(CTRL, value);
+        expect_equal(value, 0, $sformatf("lane %0d CTRL after rx_rst_n", k));
+      end
       agents[k].read(8'h08, value);
       expect_equal(value, 0, $sformatf("lane %0d WORDS after rx_rst_n", k));
-      agents[k].set_ctrl(0, 0, 1, 0);
-      agents[k].wait_status(ST_LOCKED, 1, 400, "lock after rx_rst_n");
-      lanes[k].start_watch();
-      agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d after rx_rst_n", k));
+      agents[(k + 1) % 8].read(STATUS, value);
+      expect_equal(value[ST_LOCKED], 1, $sformatf("lane %0d locked after the rx_rst_n of lane %0d", (k + 1) % 8, k));
+      agents[k].set_ctrl(0, 1, 1, 4 + k % 4);
+      agents[k].relock($sformatf("lane %0d PRBS31Q after rx_rst_n", k), 0);
       lanes[k].error_percent = 6;
     end
-    hist.start(3, 150, first);
-    hist.finish(3, 150, first, "lane 3 after its rx_rst_n");
+    hist.start(0, 150, first);
+    hist.finish(0, 150, first, "lane 0 after its rx_rst_n");
     foreach (agents[k]) agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d after", k));
     agents[3].snapshot(0, TOTALS, "lane 3");
-    lane_figures(3);
+    lane_figures(0);
   endtask
 
-  // Rate flips under traffic on two lanes, counts checked after each relock
+  // Rate flips under traffic on two lanes, counts checked after each relock;
+  // lane 2 is then binned at rate 1
   task automatic test_rate();
     int first;
     power_up();
-    start_lanes(8'b0000_0000, 6);
+    start_lanes(8'b0000_0000, 6, 8'hFF, 4);
     hist.clear("start");
     for (int flip = 0; flip < 3; flip++) begin
-      for (int k = 1; k < 8; k += 5) begin
+      for (int k = 2; k < 8; k += 4) begin
         lanes[k].error_percent = 0;
-        agents[k].set_ctrl(!lanes[k].phy_rate, 0, 1, 0);
-        if (flip % 3 == 1) agents[k].set_ctrl(!lanes[k].phy_rate, 0, 1, 0);
+        agents[k].set_ctrl(!lanes[k].phy_rate, 1, 1, 4 + k % 4);
+        if (flip % 3 == 1) agents[k].set_ctrl(!lanes[k].phy_rate, 1, 1, 4 + k % 4);
       end
-      for (int k = 1; k < 8; k += 5) begin
+      for (int k = 2; k < 8; k += 4) begin
         agents[k].relock($sformatf("lane %0d switch %0d", k, flip), lanes[k].phy_rate);
         lanes[k].error_percent = 10;
       end
-      agents[1].words(40);
-      for (int k = 1; k < 8; k += 5)
+      wait_words(2, 40);
+      for (int k = 2; k < 8; k += 4)
         agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d after switch %0d", k, flip));
     end
-    hist.start(6, 300, first);
-    hist.finish(6, 300, first, "lane 6 after switches");
-    agents[6].snapshot(0, TOTALS, "lane 6");
-    lane_figures(6);
+    hist.start(2, 300, first);
+    hist.finish(2, 300, first, "lane 2 at rate 1 after switches");
+    agents[1].snapshot(0, TOTALS, "lane 1");
+    lane_figures(2);
   endtask
 
-  // Run length limits and the sticky SAT flags
+  // Run length limits and the sticky SAT flags. Lane 0 sends an all-zero
+  // stream, a PRBS of zero state, so every sample of its words falls in one
+  // bin: the long run rolls each slot copy over 15, 255 and 4,095 and takes
+  // the window sum past 2^16. Lane 4 meanwhile counts PRBS31Q words until
+  // every class passes 2^12 samples.
   task automatic test_run_limits();
     int first;
     bit [31:0] value;
     power_up();
-    start_lanes(8'b0000_0000, 4);
+    lanes[0].src.stream = new(0, 31'h0);
+    start_lanes(8'b0000_0000, 4, 8'b0011_0100, 4);
+    lanes[0].error_percent = 0;
     hist.clear("start");
     hist.start(0, 0, first);
     hist.read(HIST_STATUS, value);
     expect_equal(value[7:0], 3'b100, "a run of length 0 ends at once");
     hist.read(HIST_COUNT, value);
     expect_equal(value, 0, "HIST_COUNT of a run of length 0");
-    hist.start(7, 32'hFFFF_FFFF, first);
-    agents[7].words(400);
+    hist.start(0, 32'hFFFF_FFFF, first);
+    wait_words(0, 9000);
     hist.read(HIST_STATUS, value);
     expect_equal(value[2:0], 3'b001, "RUNNING on a run of 2^32 - 1 words");
     expect_equal(value[15:8], 0, "SAT flags during a long run");
     hist.write(HIST_CTRL, 2);
     hist.read(HIST_COUNT, value);
-    expect_true(value > 300, $sformatf("HIST_COUNT %0d after 400 words", value));
-    hist.check(7, first, value, "run of 2^32 - 1 words, stopped");
+    expect_true(value > 8900, $sformatf("HIST_COUNT %0d after 9,000 words", value));
+    hist.check(0, first, value, "run of 2^32 - 1 words, stopped");
     hist.write(HIST_CTRL, 2);
     hist.read(HIST_STATUS, value);
     expect_equal(value[15:0], 3'b100, "STOP with no run changes nothing");
@@ -611,8 +643,16 @@ module top_tb;
     hist.check(7, agents[7].model.stream.size(), 0, "after CLEAR");
     hist.read(HIST_STATUS, value);
     expect_equal(value[15:8], 0, "SAT flags after CLEAR");
+    agents[0].snapshot(0, TOTALS, "lane 0 on an all-zero stream");
+    agents[4].snapshot(0, TOTALS, "lane 4 past 2^12 samples per class");
     agents[7].snapshot(0, TOTALS, "lane 7");
     lane_figures(7);
+  endtask
+
+  // Coarse wait on a lane's words, without a wake-up in every 50 ps step
+  task automatic wait_words(input int k, input int count);
+    int target = lanes[k].edge_count + count;
+    while (lanes[k].edge_count < target) #1;
   endtask
 
   // ------------------------------------------------------------------------
