@@ -16,17 +16,18 @@ severity, the fix now in the specification, and the test or run that covers
 it. A run named "lane bench" or "top bench" is a run of the self-checking
 testbench of that level, named by its plusargs. The status column says
 whether that run has been made and passed, and names the open item
-otherwise.
+otherwise. Bench runs are those of the current RTL.
 
 .. list-table::
    :header-rows: 1
-   :widths: 6 30 8 30 26
+   :widths: 5 27 8 27 20 13
 
    * - No.
      - Failing case
      - Severity
      - Fix
      - Covered by
+     - Status
    * - O1
      - Slot 3 hits bin 0x19A and, one word later, bin 0x19B. Both lie in row
        77 of bank 1, so the second read meets the first write and a
@@ -36,6 +37,7 @@ otherwise.
        written, whole rows written with the mask set. The SRAM model returns X
        for a read of the row being written (specification 7.3).
      - top bench ``test=hazards``
+     - passes
    * - O2
      - Select and START written back to back while the tree still holds
        words of the old lane, which are then binned into the new run.
@@ -43,6 +45,7 @@ otherwise.
      - Each tree word carries a 3-bit lane tag, and slots bin only words of
        the run's lane (specification 7.2).
      - top bench ``test=select``
+     - passes
    * - O3
      - axi_rst_n alone returns RATE to 0 under a running 26.5625 GBd lane, so
        the lane samples each word twice and fires the trigger.
@@ -50,6 +53,7 @@ otherwise.
      - Controls are held on the receive side, cleared only by rx_rst_n and
        loaded by handshake (specification 6.7).
      - lane bench ``test=axi_reset``, top bench ``test=axi_reset``
+     - passes
    * - O4
      - Lane PHY ports without a buffer fail the electrical check when the
        lane is signed off alone.
@@ -57,6 +61,7 @@ otherwise.
      - Every lane signal port gets a buffer, and the capture and trigger
        flops stand near the south edge.
      - lane sign-off ``electrical`` and ``clocks`` (first full pass)
+     - lane electrical passed (run lane_route_01)
    * - L1
      - RATE written back to 0 one cycle after a write of 1, or axi_rst_n in
        that window, turns both mux enables on and makes runt pulses.
@@ -66,6 +71,7 @@ otherwise.
        the applied select during a switch (specification 6.7).
      - lane bench ``test=rate`` and ``test=axi_reset``, top bench
        ``test=axi_reset``; netlist rate-flip simulation (first full pass)
+     - passes (runs netsim_rate_01, netsim_reset_02)
    * - L2
      - A synchronous reset on the mux enables stops the word clock during
        rx_rst_n, so the word domain's resets never act and the FIFO pops
@@ -77,12 +83,14 @@ otherwise.
        (specification 3).
      - lane bench ``test=rx_reset``, ``test=core_reset`` and
        ``test=all_resets``; four-state check after reset (first full pass)
+     - passes (run netsim_reset_02)
    * - L3
      - In func_53 the top times the lane's Liberty view with rxclk_f arcs
        against rxclk_h's output delay, and all eight triggers fail.
      - moderate
      - Each top mode disables the view's arcs of the rate not in use.
      - top sign-off timing in func_53 and flat timing (first full pass)
+     - open: top sign-off not yet run
    * - L4
      - The peak bin of a clean eye reaches 2^32 in 62 s at 53.125 GBd and
        wraps silently.
@@ -91,6 +99,7 @@ otherwise.
        sets a sticky SAT flag per slot (specification 7.1).
      - top bench ``test=run_limits``; the saturation itself is not
        reachable by a legal short stimulus, so the SAT flag is only seen at 0
+     - passes; SAT set is not reached
    * - B1
      - Measured against the lane's clock pin, the PHY inputs miss hold at the
        top by the clock insertion.
@@ -99,6 +108,7 @@ otherwise.
        inputs by hold cells and keeps the word clock insertion near 250 ps.
      - lane sign-off hold on phy_* at FF in both functional modes (first
        full pass)
+     - lane hold passed in both functional modes (run lane_route_01)
    * - B2
      - Ungated macro clocks draw about 6 mW per macro before sign-off's
        3 mW, about 290 mW in the macro row.
@@ -107,6 +117,7 @@ otherwise.
        registered enable.
      - top RTL (clock_gate in sram_128x64); top power and ir checks (first
        full pass)
+     - gates in place; power and ir open
    * - B3
      - East-west buses planned on M7, which is vertical, overflow a 5 um
        select band.
@@ -115,18 +126,21 @@ otherwise.
        is combined by an OR chain (34 wires). Half of M6 over the macro row
        stays free of straps.
      - top global-route congestion map (first full pass)
+     - open: congestion map of the routed top
    * - B4
      - Rows of the 8 um logic strips are shorter than 14 um and get no tap
        cells from the kit's step.
      - moderate
      - The floorplan script places a tap at the end of every strip row.
      - ``signoff run --early`` tap rule at the top; floorplan check
+     - passes (run top_gp_01)
    * - B5
      - The cell ceiling is twice the estimate, so the size check does not
        protect the lane outline.
      - moderate
      - The lane outline is derived from the synthesized area at 58%.
      - first synthesis record in runs/
+     - done (run lane_gp_01)
    * - S1
      - The plan does not say which symbol each ADC sample measures, nor the
        time order of the symbols, so RTL, model and bench could share a wrong
@@ -136,6 +150,7 @@ otherwise.
        (interface 2.1 and 2.2). The model and the bench drive the PHY from
        that table.
      - every lane and top bench run with statistics or bins
+     - passes
    * - S2
      - axi_rst_n alone during a run returns the lane select to 0, and the
        engine then bins lane 0 words into a lane 5 histogram.
@@ -143,6 +158,7 @@ otherwise.
      - The run's lane and length are core_clk copies loaded at START and
        cleared only by core_rst_n.
      - top bench ``test=select`` and ``test=axi_reset``
+     - passes
    * - S3
      - core_rst_n asserted behind an accepted window read leaves the AXI port
        waiting forever.
@@ -150,3 +166,4 @@ otherwise.
      - The access ends with SLVERR and any late reply is discarded. Lane
        registers never wait for the receive side.
      - top bench ``test=core_reset``
+     - passes since the fix of the AXI response
