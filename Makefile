@@ -15,7 +15,7 @@ include $(REPO)/flow/common.mk
 
 .PHONY: all synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane finish-lane
 .PHONY: views-lane abstract-lane picture-lane synth-top floorplan-top place-top repair-top cts-top grt-top
-.PHONY: route-top finish-top picture-top congestion-top ci-flow check-lane check-top check-floorplan-case
+.PHONY: route-top finish-top picture-top picture-top-placed congestion-top ci-flow check-lane check-top check-floorplan-case
 
 all: views-lane finish-top
 
@@ -49,7 +49,7 @@ FLOW_PLACE   = flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl
 FLOW_REPAIR  = flow/scripts/place_repair.tcl
 FLOW_CTS     = flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl flow/scripts/lane_rate_paths.tcl flow/scripts/top_rate_paths.tcl
 FLOW_GRT     = flow/scripts/grt_setup.tcl flow/scripts/grt_repair.tcl flow/scripts/stage_report.tcl
-FLOW_ROUTE   = flow/scripts/write_def.tcl
+FLOW_ROUTE   = flow/scripts/write_def.tcl flow/scripts/route_finish.tcl flow/scripts/route_setup.tcl
 FLOW_FINISH  = flow/scripts/finish_report.tcl flow/scripts/stage_report.tcl
 FLOW_VIEWS   = flow/scripts/block_views.tcl
 
@@ -308,9 +308,12 @@ check-top: place-top
 	scripts/check_floorplan top $(TOP_DIR)/def/3_3_place_gp.def --config flow/top/config.mk $(CELL_LEFS) \
 		--lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef --lef $(LANE_BASE)/redshank_lane.lef
 
-picture-top: finish-top
+picture-top-placed: place-top
 	mkdir -p $(TOP_DIR)/picture
 	$(call picture,$(TOP_DIR)/def/3_3_place_gp.def,$(REPO)/runs/top_placed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/placed.log)
+
+picture-top: finish-top
+	mkdir -p $(TOP_DIR)/picture
 	$(call picture,$(TOP_DIR)/def/6_final.def,$(REPO)/runs/top_routed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/routed.log)
 
 # ------------------------------------------------------------------------------

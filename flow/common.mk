@@ -82,6 +82,15 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_repair.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # ------------------------------------------------------------------------------
+# Detailed route
+# ------------------------------------------------------------------------------
+
+export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_setup.tcl
+export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_finish.tcl
+export ROUTE_BAND_ADJUSTMENTS ?=
+export MACRO_PIN_MASTERS     ?=
+
+# ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------
 

@@ -15,3 +15,9 @@ top_cts_01,top,global route,-171.7,-36503.3,-42.1,2706,n/a,n/a,n/a
 top_grt_01,top,global route,-39.5,-28389.1,10.1,4602,n/a,n/a,n/a
 top_grt_02,top,global route,-58.9,-3504.7,10.1,97,n/a,n/a,n/a
 top_route_01,top,detailed route,-10.6,-20.8,9.2,98,5375,n/a,n/a
+lane_route_01,lane,final,38.5,0.0,7.1,0,0,5193,n/a
+lane_route_02,lane,final,48.7,0.0,8.2,0,0,5204,30778
+lane_hold_01,lane,final,58.6,0.0,-42.1,0,0,n/a,n/a
+lane_route_03,lane,final,66.4,0.0,6.9,1,0,5378,32347
+lane_route_04,lane,final,83.4,0.0,6.9,1,0,5375,32485
+top_route_02,top,detailed route,26.9,0.0,13.1,484,12797,n/a,n/a

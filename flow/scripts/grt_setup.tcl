@@ -9,3 +9,4 @@ set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER
 foreach {layer share} $::env(GRT_LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layer $share
 }
+

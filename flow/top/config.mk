@@ -85,3 +85,12 @@ export GRT_LAYER_ADJUSTMENTS = M2 0.15 M3 0.1 M4 0.1 M5 0.1 M6 0.05 M7 0.1
 # ------------------------------------------------------------------------------
 
 export OR_SEED            = 1
+
+# The guides are routed again with more held back in the select band, and
+# the SRAM pins are reached on M4 from outside the macro (run top_route_02).
+export ROUTE_BAND_ADJUSTMENTS = M2 0.4 M4 0.4 M6 0.3
+export ROUTE_BAND_BELOW   = redshank_lane
+export ROUTE_BAND_ABOVE   = fakeregfile_128x64
+export MACRO_PIN_MASTERS  = fakeregfile_128x64
+export MACRO_PIN_LAYER    = M5
+export MACRO_PIN_DEPTH    = 0.1
