@@ -255,6 +255,20 @@ module top_tb;
     lane_figures(2);
   endtask
 
+  // Four bad words in a row, then clean words until the lane has sent the
+  // given number after them. The writes between two pauses of the stream
+  // are one more than a multiple of four, so that successive pauses leave
+  // the FIFO pointers at every phase of their Gray code.
+  task automatic lose_lock(input int k, input int clean);
+    int sent = lanes[k].model.stream.size();
+    repeat (4) begin
+      int edge_now = lanes[k].edge_count;
+      lanes[k].src.corrupt(12);
+      while (lanes[k].edge_count == edge_now) #0.1;
+    end
+    while (lanes[k].model.stream.size() < sent + 4 + clean) #1;
+  endtask
+
   // Lane select and START back to back, with the old lane's words still in
   // the tree; then a run through axi_rst_n keeps its lane
   task automatic test_select();
@@ -581,7 +595,7 @@ module top_tb;
   endtask
 
   // Rate flips under traffic on two lanes, counts checked after each relock;
-  // lane 2 is then binned at rate 1
+  // lane 2 is then binned at rate 1 through five losses of lock
   task automatic test_rate();
     int first;
     power_up();
@@ -602,7 +616,10 @@ module top_tb;
         agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d after switch %0d", k, flip));
     end
     hist.start(2, 300, first);
-    hist.finish(2, 300, first, "lane 2 at rate 1 after switches");
+    lanes[2].error_percent = 0;
+    for (int loss = 0; loss < 5; loss++) lose_lock(2, 9);
+    lanes[2].error_percent = 10;
+    hist.finish(2, 300, first, "lane 2 at rate 1 after switches, with five losses of lock");
     agents[1].snapshot(0, TOTALS, "lane 1");
     lane_figures(2);
   endtask
