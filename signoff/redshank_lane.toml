@@ -62,15 +62,25 @@ output_pct = [0.0, 30.0]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The rate mux request ANDs the applied rate, forced low by the reset delay
-# chain during rx_rst_n, with the other side's enable. They change one at a
-# time, a whole switch apart, so the first stage sees one change at a time.
-# The RATE netlist simulation checks every switch.
+# The rxclk_h request ANDs the applied rate, forced low by the reset delay
+# chain during rx_rst_n, with the rxclk_f enable. They change one at a time,
+# a whole switch apart, so the first stage sees one change at a time. The
+# RATE netlist simulation checks every switch. The rxclk_f request has no
+# crossing left under either mode's case analysis.
 [[crossing]]
 scheme = "other"
-from   = ["u_control.rate_applied", "u_clock.u_rate_reset.stage", "u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h"]
-to     = ["u_clock.u_switch.sync_f", "u_clock.u_switch.sync_h"]
-reason = "rate mux requests, whose two inputs change one at a time a switch apart"
+from   = ["u_control.rate_applied", "u_clock.u_rate_reset.stage", "u_clock.u_switch.enable_f"]
+to     = ["u_clock.u_switch.sync_h"]
+reason = "rate mux request, whose inputs change one at a time a switch apart"
+
+# At 26.5625 GBd the word clock is rxclk_h, and the rxclk_f enable is seen
+# back on it to end a switch.
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_clock.u_switch.enable_f"]
+to     = ["u_control.u_enable_f_sync.first"]
+modes  = ["func_53"]
+reason = "rxclk_f mux enable, synchronized to the word clock to end a switch"
 
 [[crossing]]
 scheme = "reset"
@@ -112,6 +122,19 @@ reason = "control and command words, held from the request until its busy level 
 scheme = "qualified"
 from   = ["u_counters.*.snapshot", "u_stats.g_class[*].*.snapshot"]
 reason = "snapshot registers, read only while no command is in progress"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# CTRL keeps bits 13:8 and 2:0 and CMD bits 1:0. The other write data bits of
+# the register bus are reserved, read as 0 and are not stored.
+[[allow]]
+what   = "unread_input"
+names  = ["csr_wdata[3]", "csr_wdata[4]", "csr_wdata[5]", "csr_wdata[6]", "csr_wdata[7]", "csr_wdata[14]", "csr_wdata[15]", "csr_wdata[16]",
+          "csr_wdata[17]", "csr_wdata[18]", "csr_wdata[19]", "csr_wdata[20]", "csr_wdata[21]", "csr_wdata[22]", "csr_wdata[23]", "csr_wdata[24]",
+          "csr_wdata[25]", "csr_wdata[26]", "csr_wdata[27]", "csr_wdata[28]", "csr_wdata[29]", "csr_wdata[30]", "csr_wdata[31]"]
+reason = "reserved bits of the register bus write data, which no lane register stores"
 
 # ------------------------------------------------------------------------------
 # Scan
