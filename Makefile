@@ -50,7 +50,7 @@ FLOW_REPAIR  = flow/scripts/place_repair.tcl
 FLOW_CTS     = flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl flow/scripts/lane_rate_paths.tcl flow/scripts/top_rate_paths.tcl
 FLOW_GRT     = flow/scripts/grt_setup.tcl flow/scripts/grt_repair.tcl flow/scripts/stage_report.tcl
 FLOW_ROUTE   = flow/scripts/write_def.tcl flow/scripts/route_finish.tcl flow/scripts/route_setup.tcl
-FLOW_FINISH  = flow/scripts/finish_report.tcl flow/scripts/stage_report.tcl
+FLOW_FINISH  = flow/scripts/final_setup.tcl flow/scripts/finish_report.tcl flow/scripts/stage_report.tcl
 FLOW_VIEWS   = flow/scripts/block_views.tcl
 
 CELL_LEFS    = $(foreach vt,R L SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -314,7 +314,7 @@ picture-top-placed: place-top
 
 picture-top: finish-top
 	mkdir -p $(TOP_DIR)/picture
-	$(call picture,$(TOP_DIR)/def/6_final.def,$(REPO)/runs/top_routed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/routed.log)
+	$(call picture,$(TOP_DIR)/def/6_final.def,$(REPO)/runs/top_routed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/routed.log,PICTURE_RESOLUTION=0.5)
 
 # ------------------------------------------------------------------------------
 # Continuous integration

@@ -87,6 +87,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_setup.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_finish.tcl
+export ROUTED_HOLD_MARGIN    = 5
 export ROUTE_BAND_ADJUSTMENTS ?=
 export MACRO_PIN_MASTERS     ?=
 
@@ -94,4 +95,5 @@ export MACRO_PIN_MASTERS     ?=
 # Finish
 # ------------------------------------------------------------------------------
 
+export PRE_FINAL_REPORT_TCL  = $(FLOW_SCRIPTS)/final_setup.tcl
 export POST_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/finish_report.tcl

@@ -21,3 +21,6 @@ lane_hold_01,lane,final,58.6,0.0,-42.1,0,0,n/a,n/a
 lane_route_03,lane,final,66.4,0.0,6.9,1,0,5378,32347
 lane_route_04,lane,final,83.4,0.0,6.9,1,0,5375,32485
 top_route_02,top,detailed route,26.9,0.0,13.1,484,12797,n/a,n/a
+top_route_03,top,detailed route,26.9,0.0,9.9,484,0,n/a,n/a
+top_route_04,top,final,17.2,0.0,-72.6,n/a,0,3817,30003
+top_route_05,top,final,12.1,0.0,-12.9,0,0,3856,30529

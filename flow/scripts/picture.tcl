@@ -8,4 +8,8 @@ foreach lef $::env(PICTURE_LEFS) {
 read_def $::env(PICTURE_DEF)
 gui::set_display_controls "Instances/StdCells/*" visible true
 gui::set_display_controls "Misc/Instances/*" visible true
-save_image -resolution 0.25 $::env(PICTURE_PNG)
+set resolution 0.25
+if {[info exists ::env(PICTURE_RESOLUTION)]} {
+    set resolution $::env(PICTURE_RESOLUTION)
+}
+save_image -resolution $resolution $::env(PICTURE_PNG)

@@ -42,12 +42,15 @@ add_pdn_connect -grid top -layers {M7 M8}
 # ------------------------------------------------------------------------------
 
 # The macros' supply pins are M4 bars across their width. M5 straps over each
-# macro join them to the core grid's M6 and M7.
+# macro join them to M6 straps of the macro's own, which reach the M7 straps
+# above. The core grid's straps stop at the macro's halo, and M5 runs
+# parallel to M7, so without M6 here 26 of the 32 macros were cut off.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
-add_pdn_connect -grid sram -layers {M5 M7}
+add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 # ------------------------------------------------------------------------------
 # Lanes
