@@ -59,11 +59,32 @@ The top holds 30,529 standard cells in 3,856 um2 beside 32 SRAMs and 8
 lanes, 88% of the die's area by the flow's count, with 1,138 hold buffers
 on the global routes.
 
-3. Open
+3. Sign-off and pictures
+========================
+
+``signoff run signoff/redshank.toml --only slack,electrical`` on the final
+DEF, with the lane's views of run lane_route_04, passed every electrical
+item and every setup check in all modes and corners (worst +27.4 ps). It
+failed hold in the shift mode only:
+
+::
+
+  output_hold/shift/FF: -0.029839 ns, u_lane_2/err_trigger to err_trigger[2]; 4 of 57 endpoints
+  hold/shift/FF:        -0.01804 ns, u_lane_1/smp_data[30] to u_lane_select.leaf_data[1][30]; 24 of 10266
+
+``runs/top_routed.png`` shows the routed top. ``runs/top_congestion.png``
+is the congestion map of this run's placement, from the picture tool's own
+global route with the flow's shares of the global route stage: the select
+band is the only crowded region, and the macro row carries the rest of the
+east to west traffic on M6. Blocks are grey, since the map counts their
+blocked layers as full.
+
+4. Open
 =======
 
 The scan_clk tree is not balanced between the lanes' pins and the top's
-test clock muxes, which leaves the shift hold miss above. The flow-only cuts
+test clock muxes, which leaves the shift hold misses above: the lanes see
+scan_clk about 230 ps before the top's registers at FF. The flow-only cuts
 of the cross-rate bounds (``flow/scripts/lane_rate_paths.tcl`` and
 ``flow/scripts/top_rate_paths.tcl``) stand until the flow SDCs drop them.
 The increment path crosses a macro in every slot (run top_grt_01), which
