@@ -32,6 +32,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(1) WORK_HOME=$(2) REPO=$(REPO) \
 	OPENROAD_EXE=$(PNR_EXE) NUM_CORES=$(THREADS) \
 	DONT_USE_CELLS='$(FLOW_DONT_USE)' \
+	POST_DETAIL_ROUTE_TCL=$(REPO)/tools/route_finish.tcl \
 	$(4) $(3)
 
 # One script in the place-and-route tool: $(call pnr_script,SCRIPT,LOG)
