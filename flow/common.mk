@@ -85,8 +85,9 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed route
 # ------------------------------------------------------------------------------
 
+# The router's own mending and repair on extracted wires follow detailed
+# routing as a hook of the tools (tools/tools.mk).
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_setup.tcl
-export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/route_finish.tcl
 export ROUTED_HOLD_MARGIN    = 5
 export ROUTE_BAND_ADJUSTMENTS ?=
 export MACRO_PIN_MASTERS     ?=

@@ -13,15 +13,15 @@ With the SRAM clock pins left on their gates (run top_cts_01), the top's
 tree and repair closed: +1.3 ps of setup on core_clk at SS, hold met at both
 corners with 1,266 hold buffers. Global routing then failed. After 30 rounds
 2,553 tracks still overflowed, and 4,602 after the repair on the global
-routes, when the router stopped (GRT-0232).
+routes, when the router stopped on the congestion.
 
 The overflow was east to west (2,714 of 2,967 tracks) and lay in the select
 band, y = 174 to 184 um, over the far end of each slot:
 
 ::
 
-  GRT-9012 1% of the die asks for more than detailed routing can fill,
-           up to 152% near (222.3, 175.6) um
+  1% of the die asks for more than detailed routing can fill,
+  up to 152% near (222.3, 175.6) um
   capacity:25 usage:36  (136.2, 183.5) srcs: g_slot[2] ... rdata_out
   net _04121_: g_slot[2].u_slot.g_bank[3].u_ram.u_macro/rdata_out[38] at x 146
                to _16098_/C1 at x 117

@@ -44,7 +44,7 @@ x = 135 to 137 um and 222 to 224 um, y = 177 to 181 um, the two spots that
 global routing had named tightest. Holding back 40% of M2 and M4 and 30% of
 M6 in the band, against 15%, 10% and 5% elsewhere, spreads the through
 traffic onto the macro row, and detailed routing then ended clean. The
-router's own mending (``finish_route``) runs after every detailed route.
+router's own mending of its markers runs after every detailed route.
 
 3. Open
 =======

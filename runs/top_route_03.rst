@@ -20,15 +20,15 @@ the 32 SRAMs cut off from VDD:
 
 ::
 
-  PSM-9098 Cut off from the main part of net VDD: 26 part(s) with 0 cell
-           and 26 block pins ... g_slot[0].u_slot.g_bank[1].u_ram.u_macro/VDD
-  PSM-0069 Check connectivity failed on VDD.
+  Cut off from the main part of net VDD: 26 parts with 0 cells
+  and 26 block pins, the first g_slot[0].u_slot.g_bank[1].u_ram.u_macro/VDD
+  Check connectivity failed on VDD.
 
 The macro grid joined each SRAM's M4 bars to M5 straps only. The core
 grid's M6 and M7 straps stop at the macro's halo, and M5 runs parallel to
 M7, so an SRAM reached the grid only where an M7 strap happened to lie on
 one of its M5 straps (6 of 32). Once that was mended, the analysis stopped
-on the M8 straps, which the platform gives no resistance (PSM-0021).
+on the M8 straps, which the platform gives no resistance.
 
 2. Fix
 ======
