@@ -65,7 +65,9 @@ proc shifted {start size shift pitch low high} {
 # breaks spacing to its obstruction and supply bars, so each macro moves by
 # under half a pitch until its M4 pins lie on the M4 tracks and their
 # centres, or its M5 pins, on the M5 tracks.
-proc fix_macro {name location orientation} {
+# A positive side moves up only and a negative one down only, so that the
+# select band between the rows never grows past its plan.
+proc fix_macro {name location orientation {side 0}} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[$block findInst $name] getMaster]
@@ -83,6 +85,11 @@ proc fix_macro {name location orientation} {
     }
     if {$horizontal ne ""} {
         lassign [track_shift [expr {$y + [lindex $horizontal 1]}] M4 y] shift pitch
+        if {$side > 0 && $shift < 0} {
+            incr shift $pitch
+        } elseif {$side < 0 && $shift > 0} {
+            incr shift [expr {-$pitch}]
+        }
         set y [shifted $y [$master getHeight] $shift $pitch [$core yMin] [$core yMax]]
     }
     place_macro -macro_name $name -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
@@ -108,7 +115,7 @@ foreach inst [$block getInsts] {
         error "top_macros: unexpected lane instance [$inst getName]"
     }
     set x [expr {$core_left + $index * ($lane_width + [plan lane_gap])}]
-    fix_macro [$inst getName] [list $x $lane_bottom] R0
+    fix_macro [$inst getName] [list $x $lane_bottom] R0 1
     incr lanes
 }
 
@@ -137,9 +144,9 @@ foreach inst [$block getInsts] {
     set pair [expr {2 * $slot + $bank / 2}]
     set pair_left [expr {$row_left + $pair * ($pair_width + [plan pair_gap])}]
     if {$bank % 2 == 0} {
-        fix_macro [$inst getName] [list $pair_left $row_bottom] MY
+        fix_macro [$inst getName] [list $pair_left $row_bottom] MY -1
     } else {
-        fix_macro [$inst getName] [list [expr {$pair_left + $macro_width + [plan strip_width]}] $row_bottom] R0
+        fix_macro [$inst getName] [list [expr {$pair_left + $macro_width + [plan strip_width]}] $row_bottom] R0 -1
     }
     incr srams
 }
