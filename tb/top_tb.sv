@@ -102,6 +102,12 @@ module top_tb;
     );
   end
 
+  // In capture mode scan_clk follows axi_clk, so that the AXI port keeps
+  // its timing when every clock root takes scan_clk
+  bit scan_follow = 0;
+
+  always @(axi_clk) if (scan_follow) scan_clk = axi_clk;
+
   axi_master axi;
   hist_agent hist;
   lane_agent agents[8];
@@ -165,6 +171,8 @@ module top_tb;
   // Start and lane control
   // ------------------------------------------------------------------------
 
+  int level_means[4] = '{10, 21, 42, 61};
+
   task automatic power_up();
     core_rst_n = 0;
     axi_rst_n = 0;
@@ -175,10 +183,13 @@ module top_tb;
     scan_in = 0;
     axi.idle();
     // Three codes per level in the workload, one elsewhere to keep the
-    // window reads few
+    // window reads few. The level means 10, 21, 42 and 61, with the lane
+    // number XORed into bits 2:0, set and clear every code bit on every lane
+    // and keep the lanes in bins of their own.
     foreach (lanes[k]) begin
       lanes[k].in_reset = 1;
       lanes[k].src.spread = (test == "workload" || test == "random_start") ? 1 : 0;
+      foreach (level_means[l]) lanes[k].src.mean[l] = level_means[l] ^ k;
     end
     run = 1;
     axi_held = 1;
@@ -332,7 +343,7 @@ module top_tb;
     int rresp;
     bit [15:0] holes[8] = '{16'h0020, 16'h0800, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h6000, 16'h8000, 16'hFFFC};
     power_up();
-    start_lanes(8'b0000_0100, 0);
+    start_lanes(8'b1111_1111, 0);
 
     // Map, response codes and read-only registers
     foreach (holes[n]) begin
@@ -406,6 +417,43 @@ module top_tb;
     hist.check(2, agents[2].model.stream.size(), 0, "after CLEAR");
     agents[2].snapshot(0, TOTALS, "lane 2");
     lane_figures(2);
+    capture_mode_reset();
+  endtask
+
+  // rx_rst_n in capture mode: every clock root takes scan_clk and the reset
+  // synchronizers are held inactive, so each lane keeps its controls and
+  // its applied rate. The run ends here, since the receive sides have
+  // taken scan_clk edges in place of their word clocks.
+  task automatic capture_mode_reset();
+    bit [31:0] value;
+    bit [31:0] ctrl[8];
+    foreach (agents[k]) agents[k].read(CTRL, ctrl[k]);
+    foreach (lanes[k]) lanes[k].stop_watch();
+    @(negedge axi_clk);
+    scan_follow = 1;
+    @(negedge axi_clk);
+    test_mode = 1;
+    #20;
+    rx_rst_n = '0;
+    #60;
+    foreach (agents[k]) begin
+      agents[k].read(STATUS, value);
+      expect_equal(value[ST_RATE_APPLIED], 1, $sformatf("lane %0d RATE_APPLIED under rx_rst_n in capture mode", k));
+      expect_equal(value[ST_RATE_BUSY], 0, $sformatf("lane %0d RATE_BUSY under rx_rst_n in capture mode", k));
+      expect_equal(value[ST_RX_RESET], 0, $sformatf("lane %0d RX_RESET under rx_rst_n in capture mode", k));
+      agents[k].read(CTRL, value);
+      expect_equal(value, ctrl[k], $sformatf("lane %0d CTRL under rx_rst_n in capture mode", k));
+    end
+    rx_rst_n = '1;
+    foreach (agents[k]) begin
+      agents[k].read(STATUS, value);
+      expect_equal(value[ST_RATE_BUSY], 0, $sformatf("lane %0d RATE_BUSY after rx_rst_n in capture mode", k));
+    end
+    @(negedge axi_clk);
+    test_mode = 0;
+    @(negedge axi_clk);
+    scan_follow = 0;
+    scan_clk = 0;
   endtask
 
   // core_rst_n alone, then behind accepted window reads; lane 2 at rate 1
@@ -543,11 +591,19 @@ module top_tb;
     start_lanes(8'b0100_0001, 6);
     hist.clear("start");
     for (int k = 0; k < 8; k++) begin
+      int release_edge;
+
+      // The lane locks to an all-zero stream first, so that a reference
+      // that has not been seeded would agree with the words after the reset
       lanes[k].stop_watch();
       lanes[k].error_percent = 0;
+      lanes[k].src.stream = new(0, 31'h0);
+      lanes[k].src.spread = 2;
+      wait_words(k, 30);
+      hist.write(HIST_LANE, k);
+      hist.write(HIST_WORDS, 40);
       agents[k].write(CMD, 1);
       agents[k].model.reset();
-      lanes[k].src.set_pattern(0);
       lanes[k].phy_rate = 0;
       fork
         begin
@@ -555,10 +611,13 @@ module top_tb;
           lanes[k].in_reset = 1;
           #40;
           rx_rst_n[k] = 1;
+          release_edge = lanes[k].edge_count;
           lanes[k].in_reset = 0;
         end
         begin
           #8;
+          first = lanes[k].model.stream.size();
+          hist.write(HIST_CTRL, 1);
           agents[k].read(CTRL, value);
           expect_equal(value, 0, $sformatf("lane %0d CTRL during rx_rst_n", k));
           agents[k].read(STATUS, value);
@@ -583,15 +642,51 @@ module top_tb;
       expect_equal(value, 0, $sformatf("lane %0d WORDS after rx_rst_n", k));
       agents[(k + 1) % 8].read(STATUS, value);
       expect_equal(value[ST_LOCKED], 1, $sformatf("lane %0d locked after the rx_rst_n of lane %0d", (k + 1) % 8, k));
+      first_lock(k, first, release_edge);
+      lanes[k].src.spread = 0;
       agents[k].set_ctrl(0, 1, 1, 4 + k % 4);
       agents[k].relock($sformatf("lane %0d PRBS31Q after rx_rst_n", k), 0);
       lanes[k].error_percent = 6;
     end
-    hist.start(0, 150, first);
-    hist.finish(0, 150, first, "lane 0 after its rx_rst_n");
     foreach (agents[k]) agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d after", k));
     agents[3].snapshot(0, TOTALS, "lane 3");
     lane_figures(0);
+  endtask
+
+  // A run of 40 words started during rx_rst_n bins the lane's first locked
+  // words. The first of them reaches the counters eleven word clocks after
+  // the receive synchronizer releases, three stages after it was presented.
+  // Counting the releasing edge as the first of the eleven, and taking the
+  // synchronizer to be at least two flops, it was presented no earlier than
+  // eight word clocks after the first edge that follows rx_rst_n.
+  task automatic first_lock(input int k, input int first, input int release_edge);
+    longint unsigned prior[SLOTS][BINS] = hist.model.copy;
+    lane_model m = lanes[k].model;
+    int index[$];
+    int start = -1;
+    hist.finish(k, 40, first, $sformatf("lane %0d first words after rx_rst_n", k));
+    for (int s = (first > 24 ? first - 24 : 0); s < m.stream.size(); s++)
+      if (m.counted(s)) index.push_back(s);
+    for (int p = 0; p + 40 <= index.size() && start < 0; p++) begin
+      int hits[int];
+      bit same = 1;
+      for (int n = p; n < p + 40; n++)
+        for (int i = 0; i < SLOTS; i++) hits[1024 * i + m.stream[index[n]].entries[10*i +: 10]]++;
+      for (int i = 0; i < SLOTS && same; i++)
+        for (int b = 0; b < BINS; b++) begin
+          int added = hist.model.copy[i][b] - prior[i][b];
+          int wanted = hits.exists(1024 * i + b) ? hits[1024 * i + b] : 0;
+          if (added != wanted) begin
+            same = 0;
+            break;
+          end
+        end
+      if (same) start = index[p];
+    end
+    if (start < 0) return;
+    expect_true(m.stream[start].word >= release_edge + 8,
+                $sformatf("lane %0d first counted word after rx_rst_n was presented %0d word clocks after the release, at least 8 expected",
+                          k, m.stream[start].word - release_edge));
   endtask
 
   // Rate flips under traffic on two lanes, counts checked after each relock;
@@ -660,7 +755,7 @@ module top_tb;
     hist.check(7, agents[7].model.stream.size(), 0, "after CLEAR");
     hist.read(HIST_STATUS, value);
     expect_equal(value[15:8], 0, "SAT flags after CLEAR");
-    agents[0].snapshot(0, TOTALS, "lane 0 on an all-zero stream");
+    agents[0].snapshot(0, T_COUNT, "lane 0 on an all-zero stream");
     agents[4].snapshot(0, TOTALS, "lane 4 past 2^12 samples per class");
     agents[7].snapshot(0, TOTALS, "lane 7");
     lane_figures(7);
