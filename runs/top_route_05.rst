@@ -72,12 +72,8 @@ failed hold in the shift mode only:
   output_hold/shift/FF: -0.029839 ns, u_lane_2/err_trigger to err_trigger[2]; 4 of 57 endpoints
   hold/shift/FF:        -0.01804 ns, u_lane_1/smp_data[30] to u_lane_select.leaf_data[1][30]; 24 of 10266
 
-``runs/top_routed.png`` shows the routed top. ``runs/top_congestion.png``
-is the congestion map of this run's placement, from the picture tool's own
-global route with the flow's shares of the global route stage: the select
-band is the only crowded region, and the macro row carries the rest of the
-east to west traffic on M6. Blocks are grey, since the map counts their
-blocked layers as full.
+The routed picture and the congestion map of this layout were replaced by
+those of run top_route_06.
 
 4. Open
 =======
