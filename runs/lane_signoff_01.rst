@@ -62,3 +62,14 @@ now names just its sources.
 The deck ran on 36 of the die's 90 windows, as sign-off draws them. Flat
 timing under the top, the netlist simulations and the clock checks of the
 project's own scripts are recorded in their own runs.
+
+4. Second run
+=============
+
+With those entries in place and the stale pending rows removed, a second
+whole run with ``--record`` (lane_whole_02) ended in SIGNOFF PASS, with 27
+checks passed and the same figures as above. It wrote the lane's row of
+``runs/signoff.csv``. The lane's layout was rebuilt by the flow while this run
+read it, from the same inputs, and the figures of both runs agree to the
+last digit (for example a wire length of 171,170 um and 25,161 synthesized
+cells).

@@ -1,0 +1,17 @@
+name,figure,value
+redshank_lane,bench_lane_samples_per_word,8
+redshank_lane,bench_lane_symbols_per_word,48
+redshank_lane,bench_lane_trigger_latency,4
+redshank_lane,cell_area_um2,5329.15
+redshank_lane,core_area_um2,8000.77
+redshank_lane,die_area_um2,8472.35
+redshank_lane,excepted_endpoints,1608
+redshank_lane,exceptions,19
+redshank_lane,hold_slack_ns,0.004921
+redshank_lane,max_delays_ns,3.5702
+redshank_lane,period_ns,0.8889
+redshank_lane,power_mw,15.6747
+redshank_lane,setup_slack_ns,0.065216
+redshank_lane,synth_cells,25161
+redshank_lane,timed_endpoints,45249
+redshank_lane,wire_length_um,171165
