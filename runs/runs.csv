@@ -25,3 +25,5 @@ top_route_03,top,detailed route,26.9,0.0,9.9,484,0,n/a,n/a
 top_route_04,top,final,17.2,0.0,-72.6,n/a,0,3817,30003
 top_route_05,top,final,12.1,0.0,-12.9,0,0,3856,30529
 top_route_06,top,final,13.2,0.0,5.7,3,0,3904,30886
+top_route_07,top,final,-110.1,-391.4,11.0,3,0,3915,30788
+top_route_08,top,final,25.8,0.0,10.9,3,0,3915,30788

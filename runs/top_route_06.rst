@@ -56,15 +56,16 @@ hold +7.2 ps. Its only failures are the pending rows of these two checks,
 which now have nothing left to cover. Paths through the SRAMs rest on their
 typical view and are estimates.
 
-``runs/top_routed.png`` shows this layout and ``runs/top_congestion.png``
-the congestion map of its placement, from the picture tool's own global
-route with the flow's shares of the global route stage. The select band is
-the only crowded region, and the macro row carries the rest of the east to
-west traffic on M6. Blocks are grey, since the map counts their blocked
-layers as full.
+The routed picture and the congestion map of this layout were replaced by
+those of run top_route_08.
 
 4. Open
 =======
+
+The routed layout check then found 12 M7 supply straps inside the M7
+reservation, over the macro row. The grid builder had added them to join
+SRAM grids that no M7 strap crossed, since the reservation was created only
+after the grid. Run top_route_07 creates it first.
 
 The flow-only cuts of the cross-rate bounds (``flow/scripts/lane_rate_paths.tcl``
 and ``flow/scripts/top_rate_paths.tcl``) stand until the flow SDCs drop

@@ -33,6 +33,11 @@ if {$::env(ROUTE_BAND_ADJUSTMENTS) ne ""} {
     foreach {layer share} $::env(ROUTE_BAND_ADJUSTMENTS) {
         set_global_routing_region_adjustment $region -layer $layer -adjustment $share
     }
+
+    # Without slacks the router sent a late net of the lane select round the
+    # band (-110.1 ps on core_clk, run top_route_07), so it routes with the
+    # timing of the routes that repair closed on.
+    estimate_parasitics -global_routing
     global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_route_guides.rpt
 }
 

@@ -33,7 +33,9 @@ export PRE_FLOORPLAN_TCL   = $(FLOW_SCRIPTS)/top_floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_SCRIPTS)/top_pins.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/top_macros.tcl
 export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
-export POST_PDN_TCL        = $(FLOW_SCRIPTS)/m7_reserve.tcl
+# The M7 reservation stands before the grid is built, so that the straps
+# that join the SRAM grids to M7 keep out of it (12 did, run top_route_06).
+export PRE_PDN_TCL         = $(FLOW_SCRIPTS)/m7_reserve.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
