@@ -210,7 +210,7 @@ TOP_SYNTH_KEY  := $(call content_key,$(TOP_INPUTS))
 TOP_FLOORPLAN_KEY  := $(call stage_key,$(TOP_SYNTH_KEY) $(LANE_VIEWS_KEY),$(FLOW_COMMON) flow/scripts/top_floorplan.tcl \
                   flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl \
                   flow/scripts/m7_reserve.tcl,$(TOP_CONFIG),rest)
-TOP_PLACE_KEY  := $(call stage_key,$(TOP_FLOORPLAN_KEY),$(FLOW_PLACE),$(TOP_CONFIG),Placement)
+TOP_PLACE_KEY  := $(call stage_key,$(TOP_FLOORPLAN_KEY),$(FLOW_PLACE) flow/scripts/top_place_names.tcl,$(TOP_CONFIG),Placement)
 TOP_REPAIR_KEY := $(call stage_key,$(TOP_PLACE_KEY),$(FLOW_REPAIR),$(TOP_CONFIG),Repair after placement)
 TOP_CTS_KEY    := $(call stage_key,$(TOP_REPAIR_KEY),$(FLOW_CTS),$(TOP_CONFIG),Clock tree)
 TOP_GRT_KEY    := $(call stage_key,$(TOP_CTS_KEY),$(FLOW_GRT),$(TOP_CONFIG),Global route)

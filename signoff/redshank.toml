@@ -81,13 +81,25 @@ to     = ["u_lane_*.rx_rst_n", "u_lane_*.core_rst_n", "u_lane_*.axi_rst_n"]
 modes  = ["func_106", "func_53"]
 reason = "reset ports into the lanes, whose own reset synchronizers release them"
 
-# The lane's view shows its chain outputs with no clock, although scan_clk
-# launches them inside the lane in shift.
+# In the functional modes scan_en is 0, so the scan inputs of the first
+# flops of each chain, in lane 0, are read by no register that captures.
 [[crossing]]
-scheme = "other"
-from   = ["u_lane_*.scan_out"]
-modes  = ["shift"]
-reason = "lane scan chain outputs, launched by scan_clk inside the lane"
+scheme = "static"
+from   = ["scan_in"]
+to     = ["u_lane_0.scan_in"]
+modes  = ["func_106", "func_53"]
+reason = "scan chain inputs, idle while scan_en holds every scan flop on its data input"
+
+# ------------------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------------------
+
+# Each chain passes a lockup latch behind each lane, so that the next lane's
+# first flop, whose scan clock may come earlier, still takes the old bit.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches between the lanes' chain segments"
 
 # ------------------------------------------------------------------------------
 # Scan
@@ -95,9 +107,9 @@ reason = "lane scan chain outputs, launched by scan_clk inside the lane"
 
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
+ports  = ["scan_in*", "scan_out*", "u_lane_*/scan_in*"]
 stage  = "layout"
-reason = "scan flops are swapped in and the chains stitched during layout"
+reason = "scan flops are swapped in, and the chains stitched through the lanes with lockup latches, during layout"
 
 # ------------------------------------------------------------------------------
 # Goals beyond the locked limits

@@ -49,6 +49,10 @@ export PLACE_DENSITY     = 0.62
 export PLACE_OPEN_ENDPOINTS = 1
 export MAX_ROUTING_LAYER = M7
 
+# The scan_out ports are stitched to the chain ends, and the nets that took
+# their names in synthesis are renamed before the placement report.
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/top_place_names.tcl
+
 # ------------------------------------------------------------------------------
 # Repair after placement
 # ------------------------------------------------------------------------------
