@@ -173,7 +173,7 @@ module top_tb;
 
   int level_means[4] = '{10, 21, 42, 61};
 
-  task automatic power_up();
+  task automatic power_up(input bit [7:0] binned = 8'h00);
     core_rst_n = 0;
     axi_rst_n = 0;
     rx_rst_n = 0;
@@ -182,13 +182,15 @@ module top_tb;
     test_mode = 0;
     scan_in = 0;
     axi.idle();
-    // Three codes per level in the workload, one elsewhere to keep the
-    // window reads few. The level means 10, 21, 42 and 61, with the lane
-    // number XORed into bits 2:0, set and clear every code bit on every lane
-    // and keep the lanes in bins of their own.
+    // Three codes per level in the workload. Elsewhere a lane that the run
+    // bins takes one code per level, to keep the window reads few, and the
+    // others nine, so that every code bit is set and cleared within each
+    // class. The level means 10, 21, 42 and 61, with the lane number XORed
+    // into bits 2:0, keep the lanes in bins of their own.
     foreach (lanes[k]) begin
       lanes[k].in_reset = 1;
-      lanes[k].src.spread = (test == "workload" || test == "random_start") ? 1 : 0;
+      if (test == "workload" || test == "random_start") lanes[k].src.spread = 1;
+      else lanes[k].src.spread = binned[k] ? 0 : 4;
       foreach (level_means[l]) lanes[k].src.mean[l] = level_means[l] ^ k;
     end
     run = 1;
@@ -250,7 +252,7 @@ module top_tb;
   // (words in consecutive core cycles) and at rate 1 (two cycles apart)
   task automatic test_hazards();
     int first;
-    power_up();
+    power_up(8'b0010_0100);
     start_lanes(8'b0010_0000, 0);
     lanes[2].src.hazard = 1;
     lanes[5].src.hazard = 1;
@@ -286,7 +288,7 @@ module top_tb;
     int first;
     bit [31:0] value;
     int order[3] = '{2, 5, 6};
-    power_up();
+    power_up(8'b0111_0100);
     start_lanes(8'b0000_0000, 4);
     hist.clear("start");
     // Each run starts from clear copies, so that few bins are read
@@ -342,7 +344,7 @@ module top_tb;
     int wresp;
     int rresp;
     bit [15:0] holes[8] = '{16'h0020, 16'h0800, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h6000, 16'h8000, 16'hFFFC};
-    power_up();
+    power_up(8'b0000_0100);
     start_lanes(8'b1111_1111, 0);
 
     // Map, response codes and read-only registers
@@ -462,7 +464,7 @@ module top_tb;
     int first;
     bit [31:0] value;
     int resp;
-    power_up();
+    power_up(8'b0000_0100);
     start_lanes(8'b0000_0100, 5);
     hist.clear("start");
     hist.start(2, 200, first);
@@ -538,7 +540,7 @@ module top_tb;
   task automatic test_axi_reset();
     int first;
     bit [31:0] value;
-    power_up();
+    power_up(8'b0100_0000);
     start_lanes(8'b1010_1010, 6, 8'hFF, 4);
     hist.clear("start");
     hist.start(6, 500, first);
@@ -643,7 +645,7 @@ module top_tb;
       agents[(k + 1) % 8].read(STATUS, value);
       expect_equal(value[ST_LOCKED], 1, $sformatf("lane %0d locked after the rx_rst_n of lane %0d", (k + 1) % 8, k));
       first_lock(k, first, release_edge);
-      lanes[k].src.spread = 0;
+      lanes[k].src.spread = 4;
       agents[k].set_ctrl(0, 1, 1, 4 + k % 4);
       agents[k].relock($sformatf("lane %0d PRBS31Q after rx_rst_n", k), 0);
       lanes[k].error_percent = 6;
@@ -693,7 +695,7 @@ module top_tb;
   // lane 2 is then binned at rate 1 through five losses of lock
   task automatic test_rate();
     int first;
-    power_up();
+    power_up(8'b0000_0100);
     start_lanes(8'b0000_0000, 6, 8'hFF, 4);
     hist.clear("start");
     for (int flip = 0; flip < 3; flip++) begin
@@ -727,7 +729,7 @@ module top_tb;
   task automatic test_run_limits();
     int first;
     bit [31:0] value;
-    power_up();
+    power_up(8'b0000_0001);
     lanes[0].src.stream = new(0, 31'h0);
     start_lanes(8'b0000_0000, 4, 8'b0011_0100, 4);
     lanes[0].error_percent = 0;
@@ -738,6 +740,7 @@ module top_tb;
     hist.read(HIST_COUNT, value);
     expect_equal(value, 0, "HIST_COUNT of a run of length 0");
     hist.start(0, 32'hFFFF_FFFF, first);
+    lanes[7].src.spread = 0;
     wait_words(0, 9000);
     hist.read(HIST_STATUS, value);
     expect_equal(value[2:0], 3'b001, "RUNNING on a run of 2^32 - 1 words");
