@@ -155,13 +155,22 @@ at least two flops.
 =================
 
 The top bench runs are listed in the following table. Every run streams all
-eight lanes, and all eight triggers are checked.
+eight lanes, and all eight triggers are checked. Lanes 1 to 7 each take a
+full snapshot of every counter and class in at least one run, which reads
+every snapshot register. Lane 0 is checked on its counters and COUNT words.
+Outside the workload the PHY draws one ADC code per level on a lane that
+the run bins, so that a histogram check reads 16 bins per lane rather than
+48, and nine codes per level on the other lanes, so that every code bit is
+set and cleared within each class. The level means are 10, 21, 42 and 61
+with the lane number XORed into bits 2:0, so that each lane still has bins
+of its own.
 
 ============== ================================================================
 Run            Coverage
 ============== ================================================================
-workload       lanes 6 and 7 at rate 1, PHY errors on every lane, a run of
-               1,200 words of lane 3, snapshots of all lanes, figures
+workload       lanes 6 and 7 at rate 1, PHY errors on every lane, three codes
+               per level, a run of 800 words of lane 3, snapshots of all
+               lanes, figures
 hazards        codes restricted to two per level on lanes 2 and 5, so one
                slot hits one bin or both halves of one row in consecutive
                cycles (rate 0) and two cycles apart (rate 1) (O1)
@@ -172,22 +181,49 @@ refusals       DECERR for unmapped and unaligned addresses, SLVERR for
                read-only registers, window writes, unlisted lane registers,
                strobes other than 1111 and HIST_CTRL with two commands, write
                and read in one cycle, split address and data, window read,
-               START and CLEAR while running and while clearing, STOP
-core_reset     core_rst_n during a run: refusals, CORE_RESET, contents kept,
-               lane counts unchanged, access in the first cycle after; then a
-               window read cut by core_rst_n 3.1 to 10.6 ns after its address
-               (case 3)
+               START and CLEAR while running and while clearing, STOP; then
+               rx_rst_n of every lane in capture mode (test_mode 1, scan_clk
+               following axi_clk), with STATUS and CTRL unchanged
+core_reset     core_rst_n during a run of lane 2 at rate 1: refusals,
+               CORE_RESET, contents kept, lane counts unchanged, access in the
+               first cycle after; then a window read cut by core_rst_n 3.1 to
+               10.6 ns after its address (case 3), and a run of lane 2 after
+               these sixteen resets
 axi_reset      axi_rst_n alone during a run of lane 6 with lanes at both rates
-               (O3), CTRL reads 0, lock and rate kept, then swept over a
-               switch of lane 4 (L1)
-rx_reset       rx_rst_n of lanes 0 and 5 alone, the neighbours keep counting,
-               CTRL write in the first cycle after the release
-rate           three RATE switches on lanes 1 and 6 under traffic, with a
-               repeated write, counts after each relock
-run_limits     a run of length 0, a run of 2^32 - 1 words stopped by STOP, STOP
-               with no run, SAT flags, clear (L4)
+               (O3), PRBS31Q and TRIG_LEVEL 4 to 7 on every lane, CTRL reads 0,
+               lock and rate kept, then swept over a switch of lane 4 (L1)
+rx_reset       rx_rst_n of every lane in turn, alone and at 40 ns, with a
+               SNAPSHOT in flight: CTRL reads 0 during and after the reset,
+               RX_RESET during it, CMD_BUSY 0 after it, a CTRL write in the
+               first cycle after the release on even lanes, the neighbour keeps
+               its lock; a run started during the reset bins the lane's first
+               40 locked words; then PRBS31Q and TRIG_LEVEL 4 to 7 are loaded
+rate           three RATE switches on lanes 2 and 6 under traffic with
+               PRBS31Q, with a repeated write, counts after each relock; then
+               a run of lane 2 at rate 1 through five losses of lock, spaced
+               so that the stream pauses at every phase of the FIFO's Gray
+               pointers
+run_limits     a run of length 0, a run of 2^32 - 1 words stopped by STOP
+               after 9,000 words of an all-zero stream on lane 0, STOP with no
+               run, SAT flags, clear (L4); lane 4 counts PRBS31Q words
+               meanwhile
 random_start   the workload after a random start state (seed 5)
 ============== ================================================================
+
+In the rx_reset run each lane is first locked to an all-zero stream with
+five ADC codes, which a reference that has not been seeded would also
+predict. The run started during the reset must begin with a word presented
+at least eight word clocks after the first word clock edge that follows the
+release. This reads the first lock of section 6.2 of the specification with
+the synchronizer's releasing edge as the first of the eleven word clocks,
+and with a synchronizer of at least two flops.
+
+An all-zero stream is a PRBS13Q of state zero, so the lane locks to it with
+no errors and every sample of a word falls in one bin (class 0, one code).
+Every slot copy of that bin then rolls over 15, 255 and 4,095 hits in
+consecutive cycles, and the window sum reaches 72,000, past 2^16. Lane 4
+counts for about 9,500 words in the same run, so that the COUNT of every
+class passes 4,096 before its full snapshot.
 
 6. Review findings and settled cases
 ====================================
@@ -237,24 +273,35 @@ lane all_resets          pass   0.17
 lane commands            pass   0.15
 lane random_start        pass   0.10     lane_symbols_per_word 48,
                                          lane_samples_per_word 8
-top workload             pass   3.64     hist_samples_per_word 8,
+top workload             pass   2.58     hist_samples_per_word 8,
                                          lane_symbols_per_word 48
-top hazards              pass   3.84
-top select               pass   4.87
-top refusals             pass   3.07
-top core_reset           pass   4.87
-top axi_reset            pass   4.55
-top rx_reset             pass   4.32
-top rate                 pass   2.80
-top run_limits           pass   2.80
-top random_start         pass   2.90
+top hazards              pass   3.95
+top select               pass   2.91
+top refusals             pass   1.55
+top core_reset           pass   2.87
+top axi_reset            pass   3.94
+top rx_reset             pass   4.41
+top rate                 pass   2.32
+top run_limits           pass   6.38
+top random_start         pass   2.59
 ======================== ====== ======== =========================================
+
+The top rows were measured again with the bench of commit 513239b, back to
+back with the bench of commit a84daba on the same build options and at a
+load average of about 11. The older bench took 33.5 s and the newer 33.5 s.
+The shorter runs and fewer window reads pay for the added checks, mainly
+the 9,000-word phase of run_limits (3.4 s more) and the rx_rst_n of every
+lane. In simulated time the ten runs take 69 us, against 67 us before, of
+which run_limits takes 14 us.
 
 The trigger latency was four word clocks in every run, against a limit of
 five.
 
 8. Mutants
 ==========
+
+8.1 Lane draw
+-------------
 
 The lane's mutant draw was run with ``--only mutants`` on the RTL of commit
 bf6785a. With the bench of commit 973704c it caught 26 of 30 general and 15
@@ -307,6 +354,111 @@ The remaining survivors have the following causes.
   unknown start, which the reset check of the netlist simulation covers
   (section 11).
 
+8.2 Top draw
+------------
+
+The top's draw covers the lane RTL as well, because the eight lanes are
+simulated as RTL under the top, and the top bench sees them only through
+the AXI port. The results of ``--only mutants`` are given in the following
+table. The first run drew its mutants from the RTL before commit bf6785a,
+so some of its numbers name other mutants. The second run used the RTL of
+commit bf6785a and the bench of commit 7080020.
+
+============================= ============== ============== ================
+Bench                         General draw   Control draw   Run folder
+============================= ============== ============== ================
+commit b69d790                18 of 30 (60%) 14 of 20 (70%) lead_top_mutants
+commit 7080020                24 of 30 (80%) 16 of 20 (80%) vtop_mutants
+commit 513239b (see below)    25 of 30 (83%) 16 of 20 (80%)
+============================= ============== ============== ================
+
+The bars are 85% of the general draw and 70% of the control draw, so the
+general draw is still one mutant short. The last row was not a full run.
+Commit 513239b gives the lanes that a run does not bin nine codes per
+level, after mutant 4 (a code bit of lane 7's SUM logic) had survived the
+second run because each class then saw one code only. On the simulator
+build of the second run's draw, its bench catches mutant 4 and every one of
+the 40 mutants that the second run caught, each with the run that caught
+it there.
+
+The survivors of the earlier runs and the tests written for them are listed
+in the following table, by their numbers in the current draw.
+
+====== =================================== ======================== ===========
+Mutant Change                              Test                     Result
+====== =================================== ======================== ===========
+1      ``test_mode`` of lane 3's rate      refusals, rx_rst_n in    caught
+       reset chain stuck at 0              capture mode
+3      CTRL clear of lane 3 on rx_rst_n    rx_reset, CTRL during    caught
+                                           and after rx_rst_n
+4      lane 7 SUM pair logic, code bit 3   run_limits, nine codes   caught
+                                           per level
+6      increment carry into bit 22,        none                     survives
+       slot 4
+7      reset value of lane 6's seed tag    rx_reset, first lock     caught
+                                           after rx_rst_n
+8      lane 2 FIFO, read side wait term    rx_reset, core_reset     survives
+9      readout carry-save row, carry into  run_limits, sum past     survives
+       bit 16 from slots 0, 1 and 2        2^16
+11     lane 2 FIFO, bit 0 of the write     rate, five losses of     caught
+       pointer synchronizer                lock at rate 1
+13     lane 4 COUNT[4], restart of its     run_limits, every class  caught
+       second segment                      past 4,096
+16     lane select, bit 12 of the lane 6   select, axi_reset,       caught
+       and 7 pair                          run_limits
+20     lane 1 FIFO read side, rx_rst_n     rx_reset, a run after    caught
+       term                                each rx_rst_n
+23     lane 3 trigger threshold, bit 2     rate, rx_reset,          caught
+                                           TRIG_LEVEL 4 to 7
+30     lane 0 rate reset chain, stage 8    none                     survives
+       stuck at 1
+31     lane 6 decode of EYE2_ERR HI        axi_reset, full          survives
+                                           snapshot of lane 6
+33     lane 4 PRBS31Q next state, bit 39   rate, axi_reset, PRBS31Q caught
+                                           on every lane
+95     lane 4 command busy flag, reset     rx_reset, CMD_BUSY after survives
+                                           rx_rst_n
+97     lane 0 FIFO read flag synchronizer  rx_reset, a run of lane  caught
+                                           0 after its reset
+98     lane 0 PATTERN load                 rate, rx_reset, PRBS31Q  caught
+                                           loads
+99     lane 1 lock word count, reset value none                     survives
+103    lane 2 FIFO write side, core_rst_n  core_reset, runs of lane caught
+       term                                2 after core_rst_n
+104    SQUARES[1] of lane 2, bit 28        none                     survives
+109    SUM[7] of lane 6, bit 18 inverted   run_limits               survives
+====== =================================== ======================== ===========
+
+The survivors have the following causes.
+
+- 6 and 9 need counts that no short run reaches. The carry into bit 22 of
+  a copy needs bits 21:0 all ones, 2^22 - 1 hits in one bin of one slot.
+  The readout carry needs bit 15 set in one bin of two of the slots 0, 1
+  and 2, so at least 32,768 hits in each. The all-zero stream of run_limits
+  gives one hit per slot and word, so this would take 32,768 words of one
+  lane (30 us at 53.125 GBd), about 13 s of CPU time, which the 40 s of the
+  ten runs does not allow.
+- 31 only moves the decode of word 0x13 to word 0x11, so that 0x11 reads
+  EYE1_ERR HI OR EYE2_ERR HI and 0x13 reads SUM[2] HI, with no error in
+  either case. All three values stay 0 below 2^32 errors or a code sum of
+  2^32.
+- 104 and 109 lie in the upper bits of a statistics segment. Bit 28 of
+  SQUARES[1] needs about 67,600 samples of code 63 in class 1. SUM[7] of
+  lane 6 was taken past 2^18 in a trial run_limits of 10,000 words, and the
+  mutant still passed it.
+- 8 and 30 change the order of the FIFO's reset release and the time at
+  which the rate mux select is forced during rx_rst_n. Both resets reach
+  both sides of the FIFO at once, and at the minimum lengths the other side
+  is already in reset when the wait term would act. An early forced select
+  still leaves the mux glitch-free in RTL, and the applied rate returns to
+  0 within a reset of minimum length either way.
+- 95 leaves the receive side's command busy flag set through rx_rst_n, but
+  with no command request seen the flag clears one word clock after the
+  release. It can only delay a command written in that word clock, and
+  the word at which a command acts is left open by the crossing.
+- 99 sets the lock word count to 2 at reset, but every path out of SEARCH
+  loads it with 0 first, so no input reaches it.
+
 9. Not covered
 ==============
 
@@ -319,7 +471,9 @@ The following are not checked by the benches.
   only through the register bus and the rate switch, so the core_clk test
   clock mux is not seen by the lane bench.
 - Runs longer than 2^32 words and counter widths beyond 32 bits. COUNT
-  stays below 2^16 in every run, and WORDS below 2^18.
+  stays below 2^16 in every lane run, and WORDS below 2^18. In the top's
+  run_limits COUNT of class 0 on lane 0 reaches about 72,000, and a slot
+  copy reaches 9,000 hits, so no copy passes 2^14.
 - Pulse widths at the glitch-free mux output, which only the netlist
   simulation of twenty switches per lane sees. The benches check the word
   clock through the trigger pulse width.
