@@ -124,7 +124,7 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": null,
+      "period_ns": 1.7778,
       "target_ns": 10.0
     }
   ],
