@@ -585,11 +585,19 @@ chip's PHY control routes, as vertical routing blockages of 3.6 um on a
 ---------------
 
 The lane grid uses M1 and M2 rails, M5 straps and M6 straps with pins on M6.
-The top grid adds M5 straps over its own cells and macros, sparse M6 straps,
-and M7 and M8 straps over the whole die, with supply pins on M8. The static
-IR drop limit of 3% is shared out as 1.0% in a lane and 2.0% at the top,
-against sign-off's power figure, which adds 3 mW per macro to the macro
-view's own power.
+The top grid adds M5 straps over its own rows, M6 straps every 21.6 um, and
+M7 and M8 straps over the whole die, with supply pins on M8. M7 holds three
+VSS and VDD pairs of 0.544 um straps in the free two thirds of every 10.8 um
+period of the reservation, and M8 a pair of 1.6 um straps every 10.8 um,
+three of them over the macro row. Each SRAM has a grid of its own: M5 straps
+every 2.16 um over its M4 supply bars, and M6 straps every 7.2 um that run
+to the edge of its 1 um halo, so that M7 straps of both nets cross them
+wherever the macro stands against the reservation.
+
+The static IR drop limit of 3% is shared out as 1.0% in a lane and 2.0% at
+the top, against sign-off's power figure, which adds 3 mW per macro to the
+macro view's own power. The top drops 1.25% on VDD and 1.28% on VSS at
+246.8 mW (run top_pdn_01).
 
 10.5 Scan
 ---------

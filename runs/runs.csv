@@ -27,3 +27,4 @@ top_route_05,top,final,12.1,0.0,-12.9,0,0,3856,30529
 top_route_06,top,final,13.2,0.0,5.7,3,0,3904,30886
 top_route_07,top,final,-110.1,-391.4,11.0,3,0,3915,30788
 top_route_08,top,final,25.8,0.0,10.9,3,0,3915,30788
+top_pdn_01,top,final,33.0,0.0,13.2,5,0,3844,30266

@@ -26,8 +26,17 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.456 -pitch [plan m7_period] -offset [plan m7_strap_offset]
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
+
+# Three VSS and VDD pairs stand in every free two thirds of the M7 period,
+# 1.9 um apart. A single pair left 7 SRAMs without an M7 strap across their
+# own M6 straps (run top_pdn_01).
+foreach shift {-1.9 0.0 1.9} {
+    add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.456 -pitch [plan m7_period] \
+        -offset [expr {[plan m7_strap_offset] + $shift}]
+}
+
+# Three M8 pairs over the macro row keep the M7 runs down to the SRAMs short.
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 2.0 -pitch 10.8 -offset 4.0
 
 # The vias between M6 and M7 would stand 34 nm apart by default, under the
 # 45 nm that the rule deck asks for.
@@ -45,9 +54,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 # macro join them to M6 straps of the macro's own, which reach the M7 straps
 # above. The core grid's straps stop at the macro's halo, and M5 runs
 # parallel to M7, so without M6 here 26 of the 32 macros were cut off.
+# The M6 straps run out to the halo's edge, so that every macro has an M7
+# strap of each net across them wherever it stands against the reservation.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 1.0 1.0 1.0}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
-add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 7.2 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 add_pdn_connect -grid sram -layers {M6 M7} -cut_pitch {0.34 0.08}
