@@ -194,8 +194,11 @@ enables                                                 rate is stated as in the
 set_max_delay, set_false_path -hold        top flat     the lane's crossing rule under the top's clock
 between each lane's clocks and the core                 names
 pair
-set_max_delay from rx_rst_n_0 ..           top flat     the lane's reset pin is no endpoint in a flat
-rx_rst_n_7                                              netlist, so the lane's bound starts at the port
+set_max_delay of two core periods from     top flat     the lane's reset pin is no endpoint in a flat
+each reset port into each lane                          netlist, so the top's bound to the pin and the
+                                                        lane's bound from it are summed from the port
+set_disable_timing on the scan lockup      top flat     the functional modes cut the lanes' scan_out
+latches in the functional modes                         pins, which are no leaf pins in a flat netlist
 ========================================== ============ ================================================
 
 The mode files of the top cut arcs of the lane view on the lane instances.

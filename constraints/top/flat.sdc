@@ -56,11 +56,24 @@ if {[llength [get_clocks -quiet {core_clk axi_clk}]] == 2} {
 # Lane resets
 # ------------------------------------------------------------------------------
 
-# The top bounds each rx_rst_n port only up to its lane's pin, which is no
-# endpoint once the lane is a netlist. The lane's own bound, one core period
-# to its synchronizers and no removal check, is stated from the port.
+# The top bounds each reset port up to the lane's pin by one core period,
+# and the lane bounds its pin to its synchronizers by another, with no
+# removal check. The lane's pin is no endpoint once the lane is a netlist,
+# so the flat bound from the port to the lane is the sum of the two.
 if {[llength [get_clocks -quiet core_clk]] == 1} {
     for {set lane 0} {$lane < 8} {incr lane} {
-        set_max_delay $period(core_clk) -ignore_clock_latency -from [get_ports rx_rst_n_$lane]
+        set_max_delay [expr {2 * $period(core_clk)}] -ignore_clock_latency \
+            -from [get_ports [list core_rst_n axi_rst_n rx_rst_n_$lane]] -to [get_cells u_lane_$lane/*]
     }
+}
+
+# ------------------------------------------------------------------------------
+# Scan chain links
+# ------------------------------------------------------------------------------
+
+# The top's functional modes cut each lane's scan_out pins, which are no leaf
+# pins once the lanes are netlists. The same links are cut here at the lockup
+# latches behind the lanes, which only the shift mode uses.
+if {[llength [get_clocks -quiet core_clk]] == 1} {
+    set_disable_timing [get_cells scan_lockup_*]
 }
