@@ -16,38 +16,43 @@ in three modes: func_106 (53.125 GBd), func_53 (26.5625 GBd) and shift.
 ## Status
 
 The lane partition is signed off: its whole `signoff run` ended in
-SIGNOFF PASS (run lane_signoff_01). The top is **not signed off**.
-`signoff/pending` lists every open item of the top with its figure, and the
-closing section below says what is open.
+SIGNOFF PASS (run lane_signoff_01). The top is **not signed off**. Its first
+whole run (run top_signoff_01) failed on the static IR drop, on scan names
+and on configuration entries. Those were fixed (runs top_pdn_01 and
+top_signoff_01), and the checks that failed pass again in a partial run on
+the final layout, but no whole top run has been made since. The top's mutant
+check catches 80% of its general draw against a bar of 85% (run
+mutants_02). `signoff/pending` lists every open item with its figure.
 
 The table gives each target of the specification against the latest
-measured result and the run that gave it. Runs are recorded in `runs/`, and
-the commit of each is in the git history of its record.
+measured result and the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rxclk_f, lane | 0.9035 ns at SS, 5% OCV | setup +65.2 ps, hold +4.9 ps, all modes and corners | lane_signoff_01 |
-| core_clk, top | 0.8889 ns at SS, 5% OCV | setup +21.5 ps, hold +7.2 ps (sign-off timing checks only) | top_route_06 |
-| lane word clock | 350 ps insertion, 80 ps skew, both rates | 302.6 ps at SS, skew 27.3 ps | lane_signoff_01 |
-| core_clk, axi_clk | 595 ps insertion, 100 ps skew | lane pins from 121.9 ps, top registers by 321.0 ps at SS | top_route_06 |
-| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed lane netlist | lane bench, netsim_rate_01 |
-| no pulse under half of rxclk_f | 451.75 ps | shortest phase 451.754 ps over 20 rate switches | netsim_rate_01 (routed lane) |
+| rxclk_f, rxclk_h, lane | 0.9035 and 1.8070 ns at SS, 5% OCV | setup +65.2 ps, hold +4.9 ps, all modes and corners | lane_signoff_01 |
+| core_clk, axi_clk, top | 0.8889 and 1.7778 ns at SS, 5% OCV | setup +34.7 ps, hold +12.2 ps (sign-off timing checks) | top_pdn_01 |
+| flat timing, both levels | every mode at SS and FF | setup +32.9 ps, hold +0.9 ps | signoff_checks_02 |
+| lane word clock | 350 ps insertion, 80 ps skew, both rates | 337.4 ps (rxclk_f), 340.7 ps (rxclk_h) at SS, skew 15.0 ps | signoff_checks_02 |
+| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 308.1 ps, skew 31.9 ps; 299.6 ps, skew 15.9 ps | signoff_checks_02 |
+| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed lane | lane bench, signoff_checks_02 |
+| no pulse under half of rxclk_f | 451.75 ps | shortest phase 451.754 ps over 20 rate switches | netsim_rate_01, signoff_checks_02 |
 | lane symbols per word | 48 | 48 | lane_signoff_01 (bench) |
 | lane samples per word | 8 | 8 | lane_signoff_01 (bench) |
 | histogram samples per word | 8 | 8 | top bench `test=workload` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.48% | lane_signoff_01 |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.48%, top 1.25% (VDD) and 1.28% (VSS) | lane_signoff_01, top_pdn_01 |
 | SLVT share | 25% of cells at most | lane 4.7%, top 18.6% | signoff_layout_01 |
 | lane utilization | 58% at the start | 58% of synthesized area | lane_gp_01 |
 | top utilization | 52% at the start | 46.1% | top_gp_01 |
 | channels | 10 um at most | select band 9.954 um | top_route_06 |
-| M7 reservation | one third of M7 | 33.5% of the die width | top_gp_01 |
+| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | top_gp_01, signoff_checks_02 |
 | cells | about 190,000 | 8 x 25,161 + 12,602 = 213,890 (synthesis) | slot_count_01 |
 
 The design is 12.6% over the cell estimate, because the lane has 25,161
 cells against its estimate of 22,000. The slot count stays at 8, since fewer
-slots would bin fewer than eight samples per cycle (run slot_count_01).
-Figures that rest on the SRAM macro's typical-only timing view are
-estimates.
+slots would bin fewer than eight samples per cycle (run slot_count_01). The
+top starts at 46.1% rather than 52%, because the macro row sets the die's
+width and the taller lanes its height. Figures that rest on the SRAM
+macro's typical-only timing view are estimates.
 
 ## RTL freeze
 
