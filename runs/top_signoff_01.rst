@@ -59,8 +59,33 @@ scan inputs are listed among the inserted ports, and the design file gives
 scan_clk the period of the capture-mode runs. The IR drop is a fault of the
 top grid over the macro row and is being mended in the grid script.
 
-4. Not checked here
-===================
+The run's DRC found 24 markers of one rule that stock blocks do not break,
+in the grid's via arrays, and its mutant check caught 25 of 30 of the
+general draw (83%, bar 85%) and 80% of the control draw:
 
-The checks above were not run again on the layout with the renamed nets.
-The DRC and mutant checks of this run are in the run's own report.
+::
+
+  fail rule/V6.S.1-2-3: 24 of 'Min. spacing between V6 : 45nm' at (170.25, 197.76) in redshank ...
+  fail all: 83.333 % (at least 85), 25 of 30 caught (4 others proved equivalent)
+
+4. Checks again on the final layout
+===================================
+
+The final top layout (run top_pdn_01, with the renamed scan nets) was copied
+aside and checked again with ``--only``. Structure, crossings, IR drop,
+levels, equivalence and the RTL comparison passed; the lanes' rewired scan
+inputs are held at 0 in the comparison, as the RTL ties them. The figures
+are given in the following table.
+
+============  ==========================================  =============
+Check         Result on the final layout                  Before
+============  ==========================================  =============
+structure     pass, lockup latches listed                  2 failures
+crossings     pass                                         3 failures
+ir            pass, 1.25% on VDD, 1.28% on VSS             7.95%, 7.83%
+levels        pass, with the lane's passing whole run      n/a
+equiv, rtl    pass                                         56 inputs
+============  ==========================================  =============
+
+No second whole run of the top was made, so DRC on the rebuilt grid, the
+mutant check with the last bench and the record are open.

@@ -106,8 +106,8 @@ reason = "scan lockup latches between the lanes' chain segments"
 # ------------------------------------------------------------------------------
 
 [[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*", "u_lane_*/scan_in*"]
+hold   = { scan_en = 0, test_mode = 0, "u_lane_*/scan_in*" = 0 }
+ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in, and the chains stitched through the lanes with lockup latches, during layout"
 
