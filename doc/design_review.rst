@@ -61,7 +61,7 @@ otherwise. Bench runs are those of the current RTL.
      - Every lane signal port gets a buffer, and the capture and trigger
        flops stand near the south edge.
      - lane sign-off ``electrical`` and ``clocks`` (first full pass)
-     - lane electrical passed (run lane_route_01)
+     - passes (run lane_signoff_01)
    * - L1
      - RATE written back to 0 one cycle after a write of 1, or axi_rst_n in
        that window, turns both mux enables on and makes runt pulses.
@@ -90,7 +90,7 @@ otherwise. Bench runs are those of the current RTL.
      - moderate
      - Each top mode disables the view's arcs of the rate not in use.
      - top sign-off timing in func_53 and flat timing (first full pass)
-     - open: top sign-off not yet run
+     - top func_53 timing passed (run top_signoff_01); flat timing passes (run signoff_checks_02)
    * - L4
      - The peak bin of a clean eye reaches 2^32 in 62 s at 53.125 GBd and
        wraps silently.
@@ -108,7 +108,7 @@ otherwise. Bench runs are those of the current RTL.
        inputs by hold cells and keeps the word clock insertion near 250 ps.
      - lane sign-off hold on phy_* at FF in both functional modes (first
        full pass)
-     - lane hold passed in both functional modes (run lane_route_01)
+     - passes (runs lane_signoff_01, signoff_checks_02)
    * - B2
      - Ungated macro clocks draw about 6 mW per macro before sign-off's
        3 mW, about 290 mW in the macro row.
@@ -117,7 +117,7 @@ otherwise. Bench runs are those of the current RTL.
        registered enable.
      - top RTL (clock_gate in sram_128x64); top power and ir checks (first
        full pass)
-     - gates in place; power and ir open
+     - power passes; IR drop 1.25% after the grid fix (runs top_signoff_01, top_pdn_01)
    * - B3
      - East-west buses planned on M7, which is vertical, overflow a 5 um
        select band.
@@ -126,7 +126,7 @@ otherwise. Bench runs are those of the current RTL.
        is combined by an OR chain (34 wires). Half of M6 over the macro row
        stays free of straps.
      - top global-route congestion map (first full pass)
-     - open: congestion map of the routed top
+     - map committed, select band the only crowded region (run top_route_06)
    * - B4
      - Rows of the 8 um logic strips are shorter than 14 um and get no tap
        cells from the kit's step.
