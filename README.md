@@ -16,13 +16,15 @@ in three modes: func_106 (53.125 GBd), func_53 (26.5625 GBd) and shift.
 ## Status
 
 The lane partition is signed off: its whole `signoff run` ended in
-SIGNOFF PASS (run lane_signoff_01). The top is **not signed off**. Its first
-whole run (run top_signoff_01) failed on the static IR drop, on scan names
-and on configuration entries. Those were fixed (runs top_pdn_01 and
-top_signoff_01), and the checks that failed pass again in a partial run on
-the final layout, but no whole top run has been made since. The top's mutant
-check catches 80% of its general draw against a bar of 85% (run
-mutants_02). `signoff/pending` lists every open item with its figure.
+SIGNOFF PASS with 28 checks (run lane_signoff_01). The top is **not signed
+off**. Its whole run (run top_signoff_01) failed on the static IR drop, scan
+net names, configuration entries and 24 DRC markers of one via spacing rule
+in the power grid. The grid was rebuilt (run top_pdn_01), the names and
+entries were fixed, and structure, crossings, IR drop, levels and both
+equivalence checks pass again in partial runs on the final layout. No second
+whole run of the top was made, so DRC on the rebuilt grid is unchecked. The
+top's mutant check catches 83% of its general draw against a bar of 85%.
+`signoff/pending` lists every open item with its figure.
 
 The table gives each target of the specification against the latest
 measured result and the run that gave it. Runs are recorded in `runs/`.
