@@ -153,26 +153,26 @@ routed top layout     a signal wire on a reserved M7 band          layout-top-ca
 7. Results
 ==========
 
-The checks were last run on what existed before the top was routed: the
-routed lane, and the top after global routing, whose netlist has its clock
-tree and repair but no extracted parasitics. The results are given in the
-following table. Figures from the top are estimates until it is routed.
+The checks were last run on the final layouts: the routed lane of run
+lane_route_04 and the routed top of run top_pdn_01. The results are given in
+the following table. The first results, on the top after global routing,
+are in runs signoff_flat_01, signoff_clocks_01 and signoff_layout_01.
 
 =================== ================================================= ===================
 Check               Result                                            Run
 =================== ================================================= ===================
-flat timing         setup met in every mode at both corners (7.5 ps   signoff_flat_01
-                    at SS), hold missed in every mode (-1.5 ps at SS,
-                    -16.0 ps at FF in func_106, -34.2 ps at FF in
-                    shift)
-core_clk, axi_clk   core_clk skew 104.8 ps at SS (limit 100), the     signoff_flat_01
-                    rest met (latency 275.3 ps at most)
-lane word clocks    met at both rates and corners: 308.0 ps and 16.3  signoff_clocks_01
-                    ps at SS
-routed lane layout  10 checks passed, 4.7% SLVT                       signoff_layout_01
-top layout          select band 10.01 um (limit 10), 11 supply straps signoff_layout_01
-(global route)      on reserved M7 bands; 18.6% SLVT
-bad inputs          each check failed on its case                     the runs above
+flat timing         setup and hold met in every mode at SS and FF     signoff_checks_02
+                    (worst setup +32.9 ps, worst hold +0.9 ps)
+core_clk, axi_clk   308.1 ps and 299.6 ps at SS, skew 31.9 ps and     signoff_checks_02
+                    15.9 ps (limits 595 ps and 100 ps)
+lane word clocks    337.4 ps (rxclk_f) and 340.7 ps (rxclk_h) at SS,  signoff_checks_02
+                    skew 15.0 ps (limits 350 ps and 80 ps)
+routed lane layout  10 of 10 items passed                             signoff_checks_02
+routed top layout   24 of 24 items passed, M7 reservation kept        signoff_checks_02
+bad inputs          each check failed on its case                     the runs that added
+                                                                      them
 =================== ================================================= ===================
 
-The sign-off command was not run whole on either level for these results.
+The sign-off command ran whole on both levels: the lane passed (run
+lane_signoff_01), and the top's open items are listed in its run record
+(run top_signoff_01).
