@@ -137,18 +137,18 @@ Each check is seen to fail on a bad input. The cases lie in ``tests/cases``,
 and each make target passes only when the check fails on its case. They are
 listed in the following table. ``make signoff-cases`` runs them all.
 
-===================== ============================================ ====================
-Check                 Bad input                                    Target
-===================== ============================================ ====================
-flat timing           lane parasitics read with ten times their    flat-timing-case
+===================== ================================================== ====================
+Check                 Bad input                                          Target
+===================== ================================================== ====================
+flat timing           lane parasitics read with ten times their          flat-timing-case
                       capacitance (``flat_timing/scale_capacitance``)
-word clock tree       lane tree built of RVT buffers               lane-clocks-case
+word clock tree       lane tree built of RVT buffers                     lane-clocks-case
                       (``clock_trees/rvt_clock_buffers``)
-clock slew            a 5 ps clock slew limit on rxclk_f           clock-slew-case
+clock slew            a 5 ps clock slew limit on rxclk_f                 clock-slew-case
                       (``clock_trees/clock_slew_limit.sdc``)
-routed top layout     a signal wire on a reserved M7 band          layout-top-case
+routed top layout     a signal wire on a reserved M7 band                layout-top-case
                       (``check_floorplan/wire_in_reservation``)
-===================== ============================================ ====================
+===================== ================================================== ====================
 
 7. Results
 ==========

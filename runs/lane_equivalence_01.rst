@@ -2,9 +2,9 @@
 .. lane_equivalence_01.rst : first equivalence proof of the placed lane
 .. ============================================================================
 
-=================================================
+=====================================================
 Run lane_equivalence_01: placed lane equal to the RTL
-=================================================
+=====================================================
 
 1. Design
 =========

@@ -2,9 +2,9 @@
 .. lane_hold_01.rst : lane hold delay that did not track the tree
 .. ============================================================================
 
-================================================
+==================================================
 Run lane_hold_01: RVT hold delay against SLVT tree
-================================================
+==================================================
 
 1. Cause
 ========

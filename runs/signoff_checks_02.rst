@@ -2,9 +2,9 @@
 .. signoff_checks_02.rst : own checks on the final layouts
 .. ============================================================================
 
-==============================================
+===============================================
 Run signoff_checks_02: own checks, final layout
-==============================================
+===============================================
 
 1. Runs
 =======

@@ -86,12 +86,12 @@ The lane parasitics were copied with their capacitance unit set to 10 pF
 (``make flat-timing-case``), and func_106 at SS was timed again. The results
 are compared in the following table.
 
-================ ============== ============== ================ =========
+================ ============== ============== ================= =========
 Lane parasitics  Setup WNS (ps) Hold WNS (ps)  Failing endpoints Verdict
-================ ============== ============== ================ =========
-as extracted     7.5            -1.5           0 and 3          FAIL
-ten times C      -3,590.2       -295.5         40,458 and 8,248 FAIL
-================ ============== ============== ================ =========
+================ ============== ============== ================= =========
+as extracted     7.5            -1.5           0 and 3           FAIL
+ten times C      -3,590.2       -295.5         40,458 and 8,248  FAIL
+================ ============== ============== ================= =========
 
 The case target looks for the setup row, which only the bad input fails, and
 passed. The core_clk tree of the same session grew to 552.6 ps and 382.1 ps

@@ -2,9 +2,9 @@
 .. signoff_layout_01.rst : first check of the routed layouts
 .. ============================================================================
 
-==============================================
+===============================================
 Run signoff_layout_01: layouts against the plan
-==============================================
+===============================================
 
 1. Inputs
 =========

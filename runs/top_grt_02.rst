@@ -2,9 +2,9 @@
 .. top_grt_02.rst : top hold repair on the global routes
 .. ============================================================================
 
-==================================================
+===================================================
 Run top_grt_02: hold repair took the increment path
-==================================================
+===================================================
 
 1. Cause
 ========

@@ -2,9 +2,9 @@
 .. top_pdn_01.rst : top power grid rebuilt for the static drop
 .. ============================================================================
 
-==========================================
+===========================================
 Run top_pdn_01: top power grid for the drop
-==========================================
+===========================================
 
 1. Cause
 ========

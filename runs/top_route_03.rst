@@ -2,9 +2,9 @@
 .. top_route_03.rst : top routed clean, SRAM supply cut off
 .. ============================================================================
 
-================================================
+==================================================
 Run top_route_03: clean routes, SRAMs off the grid
-================================================
+==================================================
 
 1. Cause
 ========

@@ -2,9 +2,9 @@
 .. top_route_08.rst : final top layout for sign-off
 .. ============================================================================
 
-=======================================
+========================================
 Run top_route_08: final top for sign-off
-=======================================
+========================================
 
 1. Flow
 =======
