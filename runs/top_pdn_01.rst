@@ -115,11 +115,23 @@ repair to mend. The tightest gcell of the global route is at 119% near
 no supply wire in the M7 reservation. Both timing runs fail only on their
 pending rows, which have nothing left to cover.
 
+Sign-off's grid, routing and DRC checks on the new layout
+(``signoff run --only grid,routing,drc``, ``build/pdn_drc_1``) fail only on
+their pending rows. The DRC deck ran on 194 of the die's 966 windows and
+found no V6 spacing marker. The whole sign-off had found 24 on the old grid
+(``rule/V6.S.1-2-3``), where 32 pairs of M6 to M7 via arrays overlapped at
+SRAM M6 straps lying 24 nm off a core M6 strap. The new grid has no two
+such arrays within 0.1 um. The markers in the 16 rules that stock blocks
+also break, which are not judged, rose from 125,046 to 257,350, most of the
+rise in the auxiliary rules of the added M7 to M8 and M5 to M6 vias
+(V7.M8.AUX.2 and V5.M6.AUX.2).
+
 4. Open
 =======
 
 The worst point is now in the logic strip of slot 6, where the rows hang
 on M5 straps from the sparse M6 straps of 21.6 um. The SRAMs drop 5.2 mV.
-DRC and LVS were not run on this layout in this run, and the SRAM power
-rests on sign-off's 3 mW a macro over the typical view, so the drop is an
-estimate.
+LVS was not run on this layout, the DRC deck saw a fifth of the windows,
+and the SRAM power rests on sign-off's 3 mW a macro over the typical view,
+so the drop is an estimate. The pending rows of power, ir, grid, routing
+and drc now cover nothing.
