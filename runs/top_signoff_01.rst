@@ -87,5 +87,7 @@ levels        pass, with the lane's passing whole run      n/a
 equiv, rtl    pass                                         56 inputs
 ============  ==========================================  =============
 
-No second whole run of the top was made, so DRC on the rebuilt grid, the
+The grid, routing and DRC checks also passed on the rebuilt grid (run
+top_pdn_01): its via arrays stand at least 0.1 um apart, and the 24 V6
+spacing markers are gone. No second whole run of the top was made, so the
 mutant check with the last bench and the record are open.

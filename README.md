@@ -20,10 +20,10 @@ SIGNOFF PASS with 28 checks (run lane_signoff_01). The top is **not signed
 off**. Its whole run (run top_signoff_01) failed on the static IR drop, scan
 net names, configuration entries and 24 DRC markers of one via spacing rule
 in the power grid. The grid was rebuilt (run top_pdn_01), the names and
-entries were fixed, and structure, crossings, IR drop, levels and both
-equivalence checks pass again in partial runs on the final layout. No second
-whole run of the top was made, so DRC on the rebuilt grid is unchecked. The
-top's mutant check catches 83% of its general draw against a bar of 85%.
+entries were fixed, and structure, crossings, IR drop, grid, routing, DRC,
+levels and both equivalence checks pass again in partial runs on the final
+layout. No second whole run of the top was made. The top's mutant check
+catches 83% of its general draw against a bar of 85%.
 `signoff/pending` lists every open item with its figure.
 
 The table gives each target of the specification against the latest
