@@ -28,3 +28,9 @@ top_route_06,top,final,13.2,0.0,5.7,3,0,3904,30886
 top_route_07,top,final,-110.1,-391.4,11.0,3,0,3915,30788
 top_route_08,top,final,25.8,0.0,10.9,3,0,3915,30788
 top_pdn_01,top,final,33.0,0.0,13.2,5,0,3844,30266
+slot_count_01,top,synthesis at four and eight slots,n/a,n/a,n/a,n/a,n/a,n/a,12602
+mutants_01,lane and top,mutant check of both benches,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+mutants_02,lane and top,mutant check after the better tests,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+lane_signoff_01,lane,whole sign-off,65.2,0.0,4.9,n/a,0,5329.2,25161
+top_signoff_01,top,whole sign-off,25.9,0.0,10.4,n/a,24,3773.6,12562
+signoff_checks_02,lanes under top,own checks on the final layouts,32.9,0.0,0.9,n/a,n/a,n/a,n/a
