@@ -106,7 +106,7 @@ every arc.
 The top budgets are given in the following table. A delay counted against
 the pin is taken from the ideal clock edge at the lane's clock pin. A delay
 counted against the mean is taken from the mean clock arrival at the
-registers of that clock, by the sign-off helper ``at_mean_arrival``.
+registers of that clock, by the sign-off procedure ``at_mean_arrival``.
 
 =================================== ========= ============== ========= =========
 Ports                               Clock     Outside max    Min       Against
