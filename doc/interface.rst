@@ -211,7 +211,9 @@ reaches the lane as ``csr_addr`` = r.
 
 While axi_rst_n is asserted, the port accepts no transfer: every ready and
 valid output is low. A transfer in progress when axi_rst_n is asserted is
-lost.
+lost. Counting the first axi_clk edge after axi_rst_n rises as the first,
+AWREADY, WREADY and ARREADY rise at the third edge, so the first address
+and data are taken at the fourth.
 
 The histogram registers and the window are served by the core_clk domain. An
 access to them while that domain is in reset (HIST_STATUS.CORE_RESET = 1)

@@ -318,8 +318,16 @@ word in every core_clk cycle in which the FIFO is not empty and presents it
 on the sample bus. core_clk is faster than rxclk_f, so the FIFO never fills and has no full
 flag. Each side stays in reset until it has seen the other side's reset flag
 rise and fall through a synchronizer. The lane register file sees RX_RESET
-in the same way, and answers register bus requests from the second axi_clk
-edge after axi_rst_n rises.
+in the same way.
+
+The lane register file takes register bus requests from the third axi_clk
+edge after axi_rst_n rises, counting the first edge after the rise as the
+first. Its reset synchronizer has two flops and releases at the second edge,
+and the request stage is cleared at that edge too, so a request presented at
+the first or second edge is dropped and never answered. The top's AXI port
+takes its first address at its own fourth edge (interface section 5.3), so
+no forwarded request reaches a lane before the lane takes requests, even
+when the two synchronizers resolve the release one edge apart.
 
 7. Histogram engine
 ===================
