@@ -47,7 +47,7 @@ FLOW_COMMON  = flow/scripts/corner.tcl flow/scripts/scan_cells.tcl \
                flow/scripts/floorplan_plan.tcl tools/tools.mk
 FLOW_PLACE   = flow/scripts/scan_stitch.tcl flow/scripts/place_report.tcl
 FLOW_REPAIR  = flow/scripts/place_repair.tcl
-FLOW_CTS     = flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl flow/scripts/lane_rate_paths.tcl flow/scripts/top_rate_paths.tcl
+FLOW_CTS     = flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl
 FLOW_GRT     = flow/scripts/grt_setup.tcl flow/scripts/grt_repair.tcl flow/scripts/stage_report.tcl
 FLOW_ROUTE   = flow/scripts/write_def.tcl flow/scripts/route_setup.tcl tools/route_finish.tcl
 FLOW_FINISH  = flow/scripts/final_setup.tcl flow/scripts/finish_report.tcl flow/scripts/stage_report.tcl

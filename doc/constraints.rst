@@ -199,6 +199,14 @@ each reset port into each lane                          netlist, so the top's bo
                                                         lane's bound from it are summed from the port
 set_disable_timing on the scan lockup      top flat     the functional modes cut the lanes' scan_out
 latches in the functional modes                         pins, which are no leaf pins in a flat netlist
+set_max_delay of the rxclk_f period,      top flow     the PHY sends at one rate at a time, and the
+set_false_path -hold between the two                    bound keeps the lane's pins timed at both rates
+rates of each lane
+set_false_path -setup from rxclk_h         lane flow    the PHY sends at one rate at a time, and the
+through the PHY inputs to rxclk_f, once    top flow     bound left 250 ps for PHY inputs that need
+the tree is built                                       380 ps of hold delay, and no time for the
+                                                        lane's 415 ps to the trigger (not in the
+                                                        lane's timing views)
 ========================================== ============ ================================================
 
 The mode files of the top cut arcs of the lane view on the lane instances.

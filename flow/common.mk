@@ -67,7 +67,6 @@ export POST_RESIZE_TCL   = $(FLOW_SCRIPTS)/place_repair.tcl
 # Repair runs in the hook, on constraints read again against the tree.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL      = $(FLOW_SCRIPTS)/cts_repair.tcl
-export TREE_SDC_EXTRA   ?=
 
 # Hold repair after the tree buffers with SLVT cells alone.
 export HOLD_DONT_USE     = BUF*_ASAP7_75t_R BUF*_ASAP7_75t_L

@@ -62,3 +62,18 @@ set_output_delay {*}$outside -min 0.0                               [get_ports {
 set shift_inputs [get_ports {phy_symbols[*] phy_samples[*] csr_sel csr_write csr_addr[*] csr_wdata[*]}]
 set_input_delay {*}$outside -max [expr {0.30 * $period(scan_clk)}] -add_delay $shift_inputs
 set_input_delay {*}$outside -min 0.0                               -add_delay $shift_inputs
+
+# ------------------------------------------------------------------------------
+# Cross-rate PHY inputs
+# ------------------------------------------------------------------------------
+
+# The crossing bound times a PHY input launched by rxclk_h (632.5 ps of
+# delay) against rxclk_f (903.5 ps), which leaves 250 ps for a path that
+# needs about 380 ps of hold delay. The PHY sends at one rate at a time and
+# the mode constraints time each rate alone, so repair after the tree skips
+# that setup check. The lane's timing views are written without it.
+if {[info exists ::clock_tree_built] && $::clock_tree_built
+    && !([info exists ::lane_view] && $::lane_view)} {
+    set_false_path -setup -from [get_clocks rxclk_h] -through [get_ports {phy_symbols[*] phy_samples[*]}] \
+        -to [get_clocks rxclk_f*]
+}

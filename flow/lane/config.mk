@@ -46,7 +46,6 @@ export CTS_ARGS           = -max_skew 60 -root_buf BUFx24_ASAP7_75t_SL \
                             -buf_list "BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL"
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 10
-export TREE_SDC_EXTRA     = $(FLOW_SCRIPTS)/lane_rate_paths.tcl
 
 # ------------------------------------------------------------------------------
 # Global route

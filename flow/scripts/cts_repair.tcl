@@ -12,9 +12,6 @@ foreach clock [all_clocks] {
 }
 set ::clock_tree_built 1
 source $::env(FLOW_SDC)
-foreach script $::env(TREE_SDC_EXTRA) {
-    source $script
-}
 
 estimate_parasitics -placement
 set report_stage 4_tree
