@@ -230,11 +230,14 @@ The checker works on words. Its states are SEARCH, VERIFY and LOCKED.
 A change of the applied pattern or the applied rate, and rx_rst_n, return
 the checker to SEARCH without a RELOCKS increment. The checker judges each
 word two stages after capture. After a failed verify word or a loss of lock
-at word m, the new seed is word m+3. After rx_rst_n the first seed is the
-word in the capture stage at the fourth word clock after the receive reset
-synchronizer releases, and the first LOCKED word reaches the counters eleven
-word clocks after that release. No seed is taken while a rate switch is in
-progress. Only LOCKED words are
+at word m, the new seed is word m+3. After rx_rst_n the applied rate is 0,
+so the word clock runs from rxclk_f. Counting the first word clock edge after
+rx_rst_n rises as the first, the receive reset synchronizer releases at the
+second edge. The first seed is the word that the PHY presents just after the
+fourth edge, which the capture stage takes at the fifth. The first LOCKED
+word is the word that the PHY presents just after the ninth edge, the fifth
+word after the seed, and it is counted at the thirteenth edge. No seed is
+taken while a rate switch is in progress. Only LOCKED words are
 counted, accumulated, sent to the FIFO and able to fire the trigger. The
 four bad words that end a lock are counted.
 

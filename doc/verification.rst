@@ -214,9 +214,9 @@ In the rx_reset run each lane is first locked to an all-zero stream with
 five ADC codes, which a reference that has not been seeded would also
 predict. The run started during the reset must begin with a word presented
 at least eight word clocks after the first word clock edge that follows the
-release. This reads the first lock of section 6.2 of the specification with
-the synchronizer's releasing edge as the first of the eleven word clocks,
-and with a synchronizer of at least two flops.
+release. This is the first lock of section 6.2 of the specification, whose
+first counted word is the one that the PHY presents just after the ninth word
+clock edge, counting the first edge after rx_rst_n rises as the first.
 
 An all-zero stream is a PRBS13Q of state zero, so the lane locks to it with
 no errors and every sample of a word falls in one bin (class 0, one code).
