@@ -520,32 +520,109 @@ module lane_tb;
     figures();
   endtask
 
-  task automatic axi_reset_pulse(input bit rate);
-    bit [31:0] value;
-    bit [31:0] rdata;
-    int resp;
+  // axi_rst_n at its minimum length, with errors and triggers going on,
+  // then released phase ns after an axi_clk edge. Returns that edge's
+  // count, so that edge n after the release is release_edge + n.
+  task automatic axi_reset_hold(input real phase, output longint release_edge);
     real deadline = $realtime + 24;
-    csr_watch = 0;
+    bus.answer_edge = -1;
     axi_rst_n = 0;
-
-    // Traffic with errors goes on through the reset
     for (int n = 0; $realtime < deadline; n++) begin
       if (n % 3 == 0) lane.src.cross_eye(n % 9 / 3, 1);
       agent.words(1);
     end
+    @(posedge axi_clk);
+    #(phase);
     axi_rst_n = 1;
+    release_edge = axi_edges;
+  endtask
 
-    // First cycle after the reset; the lane answers once its own
-    // synchronizer has released, as the top holds its port that long
-    agent.port.access(0, LANE_ID, 0, 4'hF, rdata, resp);
-    if (resp != NONE) expect_equal(rdata, 32'h4C4E0100, "LANE_ID in the first cycle after axi_rst_n");
+  // One request seen by the lane at edge k after the release, the first
+  // edge after the rise counting as 1. From k = 3 on it is answered two
+  // cycles later, and before that never. The bus monitor fails any answer
+  // outside that cycle.
+  task automatic request_at(input longint release_edge, input int k, input bit write, input int addr,
+                            input bit [31:0] data, output bit [31:0] rdata, output int resp);
+    while (axi_edges < release_edge + k - 1) @(posedge axi_clk);
+    #0.1;
+    bus.answer_edge = (k >= 3) ? release_edge + k + 1 : -1;
+    bus.csr_sel = 1;
+    bus.csr_write = write;
+    bus.csr_addr = addr;
+    bus.csr_wdata = data;
+    @(posedge axi_clk);
+    expect_equal(axi_edges, release_edge + k, "edge of a request after axi_rst_n");
+    #0.1;
+    bus.csr_sel = 0;
+    bus.csr_write = 0;
+    bus.csr_addr = 0;
+    bus.csr_wdata = 0;
+    @(posedge axi_clk);
+    #0.05;
+    rdata = bus.csr_rdata;
+    if (bus.csr_ack !== 1) resp = NONE;
+    else resp = (bus.csr_err === 1) ? SLVERR : OKAY;
     repeat (4) @(posedge axi_clk);
-    csr_watch = 1;
-    agent.read(CTRL, value);
-    expect_equal(value, 0, "CTRL after axi_rst_n");
-    agent.read(STATUS, value);
-    expect_equal(value[ST_LOCKED], 1, "LOCKED through axi_rst_n");
-    expect_equal(value[ST_RATE_APPLIED], rate, "RATE_APPLIED through axi_rst_n");
+  endtask
+
+  // axi_rst_n five times with a LANE_ID read at edge 1 to 5, and five
+  // times with a CTRL write. Requests at edges 1 and 2 are dropped, from
+  // edge 3 on they are served. Dropped writes carry TRIG_EN 0, so that
+  // a write taken by mistake also stops the trigger.
+  task automatic axi_reset_edges(input bit rate);
+    bit [31:0] value;
+    bit [31:0] rdata;
+    int resp;
+    int level = model.trig_level;
+    int served_level[6] = '{0, 0, 0, 5, 3, 6};
+    longint release_edge;
+
+    for (int k = 1; k <= 5; k++) begin
+      string what = $sformatf("LANE_ID read at edge %0d after axi_rst_n at rate %0d", k, rate);
+      axi_reset_hold(k % 2 ? 0.3 : 1.3, release_edge);
+      request_at(release_edge, k, 0, LANE_ID, 0, rdata, resp);
+      if (k < 3) begin
+        expect_true(resp == NONE, {what, ": answered, where it must be dropped"});
+      end else begin
+        expect_true(resp == OKAY, $sformatf("%s: response %0d, expected OKAY (-1 for none)", what, resp));
+        expect_equal(rdata, 32'h4C4E0100, what);
+      end
+      agent.read(STATUS, value);
+      expect_equal(value[ST_LOCKED], 1, {what, ": LOCKED through axi_rst_n"});
+      expect_equal(value[ST_RATE_APPLIED], rate, {what, ": RATE_APPLIED through axi_rst_n"});
+    end
+
+    for (int k = 1; k <= 5; k++) begin
+      string what = $sformatf("CTRL write at edge %0d after axi_rst_n at rate %0d", k, rate);
+      bit [31:0] written = (k < 3) ? {18'd0, 6'd7, 5'd0, 1'b0, lane.src.long_pattern, rate}
+                                   : {18'd0, 6'(served_level[k]), 5'd0, 1'b1, lane.src.long_pattern, rate};
+      axi_reset_hold(k % 2 ? 1.3 : 0.3, release_edge);
+      lane.stop_watch();
+      request_at(release_edge, k, 1, CTRL, written, rdata, resp);
+      if (k < 3) begin
+        expect_true(resp == NONE, {what, ": answered, where it must be dropped"});
+      end else begin
+        expect_true(resp == OKAY, $sformatf("%s: response %0d, expected OKAY (-1 for none)", what, resp));
+        expect_equal(rdata, 0, {what, ": read data"});
+        level = served_level[k];
+      end
+      agent.read(CTRL, value);
+      expect_equal(value, (k < 3) ? 0 : written, {what, ": CTRL read back"});
+      agent.wait_status(ST_RATE_BUSY, 0, 300, {what, ": load"});
+      agent.read(STATUS, value);
+      expect_equal(value[ST_LOCKED], 1, {what, ": LOCKED through axi_rst_n"});
+      expect_equal(value[ST_RATE_APPLIED], rate, {what, ": RATE_APPLIED through axi_rst_n"});
+
+      // Words of 1 to 7 symbol errors tell the applied TRIG_EN and level
+      model.trig_en = 1;
+      model.trig_level = level;
+      lane.start_watch();
+      for (int errors = 1; errors <= 7; errors++) begin
+        lane.src.corrupt(errors);
+        agent.words(2);
+      end
+      agent.words(8);
+    end
   endtask
 
   task automatic test_axi_reset();
@@ -554,14 +631,14 @@ module lane_tb;
     agent.relock("start", 0);
     agent.traffic(100);
     agent.snapshot(0, TOTALS, "before axi_rst_n");
-    axi_reset_pulse(0);
+    axi_reset_edges(0);
     agent.traffic(100);
     agent.snapshot(0, TOTALS, "axi_rst_n at rate 0");
 
     agent.set_ctrl(1, 1, 1, 2);
     agent.relock("rate 1", 1);
     agent.traffic(60);
-    axi_reset_pulse(1);
+    axi_reset_edges(1);
     agent.traffic(100);
     agent.snapshot(0, TOTALS, "axi_rst_n at rate 1");
 
