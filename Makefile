@@ -538,3 +538,4 @@ netsim: netsim-cases netsim-scan netsim-reset netsim-rate netsim-latency
 # ------------------------------------------------------------------------------
 
 include $(REPO)/signoff.mk
+include $(REPO)/handoff.mk
