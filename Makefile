@@ -13,9 +13,9 @@ endif
 include $(REPO)/tools/tools.mk
 include $(REPO)/flow/common.mk
 
-.PHONY: all synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane finish-lane
+.PHONY: all synth-lane floorplan-lane place-lane repair-lane cts-lane grt-lane route-lane eco-lane finish-lane
 .PHONY: views-lane abstract-lane picture-lane synth-top floorplan-top place-top repair-top cts-top grt-top
-.PHONY: route-top finish-top picture-top picture-top-placed congestion-top ci-flow check-lane check-top check-floorplan-case
+.PHONY: route-top eco-top finish-top picture-top picture-top-placed congestion-top ci-flow check-lane check-top check-floorplan-case
 
 all: views-lane finish-top
 
@@ -32,7 +32,7 @@ content_key = $(shell cat $(sort $(1)) /dev/null 2>/dev/null | sha256sum | cut -
 chain_key   = $(shell echo $(1) $(call content_key,$(2)) | sha256sum | cut -c1-16)
 list_files  = $(shell sed -e 's://.*::' -e 's:^\s*\#.*::' $(1) 2>/dev/null | tr ' \t' '\n\n' | grep -v '^[-+]' | grep .)
 
-STAGE_TITLES   = Placement|Repair after placement|Clock tree|Global route|Detailed route|Finish|Views
+STAGE_TITLES   = Placement|Repair after placement|Clock tree|Global route|Detailed route|ECO|Finish|Views
 config_section = $(shell awk -v want='$(2)' -v later='$(STAGE_TITLES)' \
                  'BEGIN { n = split(want, w, "|"); for (i = 1; i <= n; i++) keep[w[i]] = 1; \
                           n = split(later, l, "|"); for (i = 1; i <= n; i++) staged[l[i]] = 1 } \
@@ -50,6 +50,7 @@ FLOW_REPAIR  = flow/scripts/place_repair.tcl
 FLOW_CTS     = flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl
 FLOW_GRT     = flow/scripts/grt_setup.tcl flow/scripts/grt_repair.tcl flow/scripts/stage_report.tcl
 FLOW_ROUTE   = flow/scripts/write_def.tcl flow/scripts/route_setup.tcl tools/route_finish.tcl
+FLOW_ECO     = flow/scripts/eco.tcl flow/scripts/grt_setup.tcl tools/eco_route.tcl
 FLOW_FINISH  = flow/scripts/final_setup.tcl flow/scripts/finish_report.tcl flow/scripts/stage_report.tcl
 FLOW_VIEWS   = flow/scripts/block_views.tcl
 
@@ -58,6 +59,9 @@ PICTURE_CELL_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R 
 
 stage_def    = STAGE_ODB=$(1)/results/asap7/$(2)/base/$(3).odb STAGE_DEF=$(1)/def/$(3).def \
                $(call pnr_script,$(REPO)/flow/scripts/write_def.tcl,$(1)/def/$(3).log)
+
+# The ECO stage runs its script in the flow's setting, with the tools' hook.
+ECO_VARS     = ECO_TOOL_TCL=$(REPO)/tools/eco_route.tcl
 
 # Liberty files of one corner (SS, TT or FF) in the three threshold flavours.
 corner_libs  = $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_,AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
@@ -95,7 +99,8 @@ LANE_REPAIR_KEY := $(call stage_key,$(LANE_PLACE_KEY),$(FLOW_REPAIR),$(LANE_CONF
 LANE_CTS_KEY    := $(call stage_key,$(LANE_REPAIR_KEY),$(FLOW_CTS),$(LANE_CONFIG),Clock tree)
 LANE_GRT_KEY    := $(call stage_key,$(LANE_CTS_KEY),$(FLOW_GRT),$(LANE_CONFIG),Global route)
 LANE_ROUTE_KEY  := $(call stage_key,$(LANE_GRT_KEY),$(FLOW_ROUTE),$(LANE_CONFIG),Detailed route)
-LANE_FINISH_KEY := $(call stage_key,$(LANE_ROUTE_KEY),$(FLOW_FINISH),$(LANE_CONFIG),Finish)
+LANE_ECO_KEY    := $(call stage_key,$(LANE_ROUTE_KEY),$(FLOW_ECO) $(wildcard flow/lane/eco_waivers.txt),$(LANE_CONFIG),ECO)
+LANE_FINISH_KEY := $(call stage_key,$(LANE_ECO_KEY),$(FLOW_FINISH),$(LANE_CONFIG),Finish)
 LANE_VIEWS_KEY  := $(call stage_key,$(LANE_FINISH_KEY),$(FLOW_VIEWS),$(LANE_CONFIG),Views)
 
 LANE_ORFS_VARS := SYNTH_NETLIST_FILES=$(LANE_NET)
@@ -103,7 +108,7 @@ LANE_STAMP      = $(LANE_DIR)/stamps/$(1).$(LANE_$(shell echo $(1) | tr a-z A-Z)
 lane_orfs       = $(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),$(1),$(LANE_ORFS_VARS) $(2))
 
 # Removes the stamps of a stage and of every stage after it.
-LANE_STAGES     = synth floorplan place repair cts grt route finish views
+LANE_STAGES     = synth floorplan place repair cts grt route eco finish views
 lane_reset      = rm -f $(foreach stage,$(wordlist $(1),99,$(LANE_STAGES)),$(LANE_DIR)/stamps/$(stage).*)
 
 $(call LANE_STAMP,synth):
@@ -151,14 +156,22 @@ $(call LANE_STAMP,grt): | $(call LANE_STAMP,cts)
 
 $(call LANE_STAMP,route): | $(call LANE_STAMP,grt)
 	$(call lane_reset,7)
-	$(call lane_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call lane_orfs,do-5_2_route do-5_3_fillcell do-5_route.sdc)
+	$(call stage_def,$(LANE_DIR),lane,5_3_fillcell)
+	touch $@
+
+# The router's database (5_3_fillcell) stays beside the ECO's (5_route),
+# which the finish stage takes.
+$(call LANE_STAMP,eco): | $(call LANE_STAMP,route)
+	$(call lane_reset,8)
+	$(call lane_orfs,run,RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS))
 	$(call stage_def,$(LANE_DIR),lane,5_route)
 	touch $@
 
 # The final DEF for sign-off keeps the routing obstructions, which the flow's
 # own copy leaves out.
-$(call LANE_STAMP,finish): | $(call LANE_STAMP,route)
-	$(call lane_reset,8)
+$(call LANE_STAMP,finish): | $(call LANE_STAMP,eco)
+	$(call lane_reset,9)
 	$(call lane_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call stage_def,$(LANE_DIR),lane,6_final)
 	$(call lane_orfs,do-gds)
@@ -167,7 +180,7 @@ $(call LANE_STAMP,finish): | $(call LANE_STAMP,route)
 # The abstract for the top: LEF, a timing view per corner, each in a session
 # of its own, and the routed netlist.
 $(call LANE_STAMP,views): | $(call LANE_STAMP,finish)
-	$(call lane_reset,9)
+	$(call lane_reset,10)
 	rm -rf $(LANE_DIR)/views
 	mkdir -p $(LANE_DIR)/views
 	$(foreach corner,SS TT FF,$(call block_views,$(LANE_DIR),lane,redshank_lane,$(REPO)/$(LANE_SDC),$(corner)) &&) true
@@ -181,6 +194,7 @@ repair-lane: $(call LANE_STAMP,repair)
 cts-lane: $(call LANE_STAMP,cts)
 grt-lane: $(call LANE_STAMP,grt)
 route-lane: $(call LANE_STAMP,route)
+eco-lane: $(call LANE_STAMP,eco)
 finish-lane: $(call LANE_STAMP,finish)
 views-lane: $(call LANE_STAMP,views)
 abstract-lane: views-lane
@@ -215,14 +229,15 @@ TOP_REPAIR_KEY := $(call stage_key,$(TOP_PLACE_KEY),$(FLOW_REPAIR),$(TOP_CONFIG)
 TOP_CTS_KEY    := $(call stage_key,$(TOP_REPAIR_KEY),$(FLOW_CTS),$(TOP_CONFIG),Clock tree)
 TOP_GRT_KEY    := $(call stage_key,$(TOP_CTS_KEY),$(FLOW_GRT),$(TOP_CONFIG),Global route)
 TOP_ROUTE_KEY  := $(call stage_key,$(TOP_GRT_KEY),$(FLOW_ROUTE),$(TOP_CONFIG),Detailed route)
-TOP_FINISH_KEY := $(call stage_key,$(TOP_ROUTE_KEY),$(FLOW_FINISH),$(TOP_CONFIG),Finish)
+TOP_ECO_KEY    := $(call stage_key,$(TOP_ROUTE_KEY),$(FLOW_ECO) $(wildcard flow/top/eco_waivers.txt),$(TOP_CONFIG),ECO)
+TOP_FINISH_KEY := $(call stage_key,$(TOP_ECO_KEY),$(FLOW_FINISH),$(TOP_CONFIG),Finish)
 
 TOP_ORFS_VARS := SYNTH_NETLIST_FILES=$(TOP_NET) LANE_LEF=$(LANE_BASE)/redshank_lane.lef \
                  LANE_GDS=$(LANE_BASE)/6_final.gds LANE_VIEWS=$(LANE_VIEWS)
 TOP_STAMP      = $(TOP_DIR)/stamps/$(1).$(TOP_$(shell echo $(1) | tr a-z A-Z)_KEY)
 top_orfs       = $(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),$(1),$(TOP_ORFS_VARS) $(2))
 
-TOP_STAGES     = synth floorplan place repair cts grt route finish
+TOP_STAGES     = synth floorplan place repair cts grt route eco finish
 top_reset      = rm -f $(foreach stage,$(wordlist $(1),99,$(TOP_STAGES)),$(TOP_DIR)/stamps/$(stage).*)
 
 $(call TOP_STAMP,synth):
@@ -268,12 +283,18 @@ $(call TOP_STAMP,grt): | $(call TOP_STAMP,cts)
 
 $(call TOP_STAMP,route): | $(call TOP_STAMP,grt)
 	$(call top_reset,7)
-	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+	$(call top_orfs,do-5_2_route do-5_3_fillcell do-5_route.sdc)
+	$(call stage_def,$(TOP_DIR),top,5_3_fillcell)
+	touch $@
+
+$(call TOP_STAMP,eco): | $(call TOP_STAMP,route)
+	$(call top_reset,8)
+	$(call top_orfs,run,RUN_SCRIPT=$(REPO)/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco $(ECO_VARS))
 	$(call stage_def,$(TOP_DIR),top,5_route)
 	touch $@
 
-$(call TOP_STAMP,finish): | $(call TOP_STAMP,route)
-	$(call top_reset,8)
+$(call TOP_STAMP,finish): | $(call TOP_STAMP,eco)
+	$(call top_reset,9)
 	$(call top_orfs,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
 	$(call stage_def,$(TOP_DIR),top,6_final)
 	$(call top_orfs,do-gds)
@@ -286,6 +307,7 @@ repair-top: $(call TOP_STAMP,repair)
 cts-top: $(call TOP_STAMP,cts)
 grt-top: $(call TOP_STAMP,grt)
 route-top: $(call TOP_STAMP,route)
+eco-top: $(call TOP_STAMP,eco)
 finish-top: $(call TOP_STAMP,finish)
 
 TOP_PICTURE_LEFS = $(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(LANE_BASE)/redshank_lane.lef

@@ -84,12 +84,22 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # Detailed route
 # ------------------------------------------------------------------------------
 
-# The router's own mending and repair on extracted wires follow detailed
-# routing as a hook of the tools (tools/tools.mk).
+# The router's own mending follows detailed routing as a hook of the tools
+# (tools/tools.mk).
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_setup.tcl
-export ROUTED_HOLD_MARGIN    = 5
 export ROUTE_BAND_ADJUSTMENTS ?=
 export MACRO_PIN_MASTERS     ?=
+
+# ------------------------------------------------------------------------------
+# ECO
+# ------------------------------------------------------------------------------
+
+# Rerouted guides and detailed wires move the clock trees, and the top's
+# shift paths lost their hold on the way (-72.6 ps at FF in run
+# top_route_04). The ECO repairs with the margins and hold cells of the
+# clock tree stage. Violations that it leaves fail the stage unless this
+# file lists them with a reason.
+export ECO_WAIVERS           = $(REPO)/flow/$(DESIGN_NICKNAME)/eco_waivers.txt
 
 # ------------------------------------------------------------------------------
 # Finish
