@@ -124,6 +124,8 @@ module lane_tb;
 
   bit     csr_watch = 0;
   bit     fifo_watch = 0;
+  int     first_word = -1;
+  string  first_word_what;
   bit     core_held = 0;
   longint core_reset_edge = 0;
 
@@ -143,6 +145,7 @@ module lane_tb;
         expect_true(smp_valid === 0, "smp_valid low while core_rst_n is asserted");
       if (lane.in_reset && core_edges > core_reset_edge + 12)
         expect_true(smp_valid === 0, "smp_valid low while rx_rst_n is asserted");
+      if (smp_valid === 1 && first_word >= 0) check_first_word(smp_data);
       if (smp_valid === 1) lane.sample_word(smp_data);
       else if (smp_valid !== 0) fail("smp_valid unknown");
     end
@@ -424,6 +427,90 @@ module lane_tb;
     expect_equal(rdata[ST_RX_RESET], 0, "RX_RESET stays low");
   endtask
 
+  // ------------------------------------------------------------------------
+  // First lock after rx_rst_n
+  // ------------------------------------------------------------------------
+
+  // The first word on the sample bus after the reset must be the model's
+  // first counted word
+  function automatic void check_first_word(entries_t entries);
+    int s = lane.find_word(first_word, entries);
+    if (s < 0)
+      fail($sformatf("%s: first sample bus word %h comes before the first counted word or is none",
+                     first_word_what, entries));
+    else if (s != first_word)
+      fail($sformatf("%s: first sample bus word comes %0d words after the first counted word",
+                     first_word_what, s - first_word));
+    else
+      checks++;
+    first_word = -1;
+  endfunction
+
+  task automatic until_word(input int index);
+    while (lane.edge_count < index) #0.05;
+  endtask
+
+  // Wrong levels in symbols 0 to count - 1 of the next word, which lie
+  // outside the seed state of either pattern
+  function automatic void seed_errors(int count);
+    word_t ahead = lane.src.peek();
+    for (int j = 0; j < count; j++) begin
+      lane.src.error_symbols.push_back(j);
+      lane.src.error_levels.push_back(symbol(ahead, j) ^ 2'd1);
+    end
+  endfunction
+
+  // rx_rst_n released phase ns after an rxclk_f edge. Counting the first
+  // rxclk_f edge after the release as edge 1, the seed is the word that
+  // the PHY presents after edge 4 and the first counted word the one after
+  // edge 9. The seed word and the word before it carry errors, and so do
+  // the first three counted words, so that a seed one word earlier fails
+  // its first verify word and one word later fails at edge 9's word; a
+  // lock one word off either way then counts none of those errors.
+  task automatic rx_reset_first_lock(input real phase, input string what);
+    real asserted;
+    int first;
+    bit [31:0] value;
+    lane.stop_watch();
+    assert_rx_reset(asserted);
+    #(asserted + 40 - $realtime);
+    @(posedge rxclk_f);
+    #(phase);
+    rx_rst_n = 1;
+    lane.in_reset = 0;
+    model.restart();
+    model.holdoff = 3;
+    model.acquisition_open = 0;
+    first = lane.edge_count;
+    first_word = model.stream.size();
+    first_word_what = what;
+
+    fork
+      begin
+        until_word(first + 2);
+        lane.src.corrupt(5);
+        until_word(first + 3);
+        seed_errors(3);
+        until_word(first + 8);
+        lane.src.cross_eye(2, 3);
+        until_word(first + 9);
+        lane.src.cross_eye(0, 1);
+        until_word(first + 10);
+        lane.src.corrupt(2);
+      end
+      agent.wait_status(ST_RX_RESET, 0, 200, {what, ": RX_RESET falls"});
+    join
+    agent.read(CTRL, value);
+    expect_equal(value, 0, {what, ": CTRL"});
+    agent.words(40);
+    agent.snapshot(0, TOTALS, what);
+    expect_true(first_word < 0, {what, ": no word on the sample bus"});
+    first_word = -1;
+    agent.set_ctrl(0, 0, 1, 0);
+    agent.wait_status(ST_RATE_BUSY, 0, 300, {what, ": load"});
+    lane.start_watch();
+  endtask
+
   // Codes near the top of the range carry SUM and SQUARES of every class
   // into their second 16-bit segment within 3,000 words
   task automatic high_codes(input bit on);
@@ -470,6 +557,20 @@ module lane_tb;
     rx_reset_pulse(40);
     agent.traffic(100);
     agent.snapshot(0, T_COUNT, "rx_rst_n at rate 1");
+
+    // First lock after rx_rst_n, which always leaves on rxclk_f, from a
+    // lane at rate 0 and at rate 1
+    for (int n = 0; n < 4; n++) begin
+      bit rate = n / 2;
+      string what = $sformatf("first lock after rx_rst_n at rate %0d, released %.2f ns after an rxclk_f edge",
+                              rate, 0.2 + 0.2 * n);
+      if (rate) begin
+        agent.set_ctrl(1, 1, 1, 0);
+        agent.relock("rate 1 before rx_rst_n", 1);
+      end
+      agent.traffic(30);
+      rx_reset_first_lock(0.2 + 0.2 * n, what);
+    end
 
     // Reset start swept over the cycles of a rate switch
     for (int step = 0; step < 36; step++) begin
