@@ -4,6 +4,7 @@
 
 .PHONY: signoff signoff-lane signoff-top flat-timing lane-clocks layout-lane layout-top
 .PHONY: signoff-cases flat-timing-case lane-clocks-case clock-slew-case layout-top-case
+.PHONY: netsim-rate-top netsim-rate-top-case
 
 SIGNOFF_DIR  := $(BUILD)/signoff
 CHECKS_DIR   ?= $(BUILD)/signoff/checks
@@ -17,7 +18,8 @@ STA_EXE      ?= sta
 # Every step runs even when an earlier one fails, so that one run lists all
 # that is left. A level passes only with SIGNOFF PASS, not OPEN. The netlist
 # simulations (scan shift, reset, rate switch, trigger latency) come last.
-SIGNOFF_STEPS = signoff-lane signoff-top flat-timing lane-clocks layout-lane layout-top netsim
+SIGNOFF_STEPS = signoff-lane signoff-top flat-timing lane-clocks layout-lane layout-top netsim \
+                netsim-rate-top
 
 signoff: views-lane finish-top
 	@failed=""; \
@@ -122,6 +124,24 @@ layout-top:
 	scripts/check_floorplan top $(LAYOUT_TOP_DEF) --routed --config flow/top/config.mk $(TOP_LAYOUT_LEFS)
 
 # ------------------------------------------------------------------------------
+# Rate switches in all eight lanes of the top netlist
+# ------------------------------------------------------------------------------
+
+# The routed lane netlist under the routed top, each lane with its own
+# clocks, traffic and switch schedule, counts read through the AXI port.
+# The lane run (netsim-rate-lane-final) stays the quick one.
+RATE_TOP_NETLIST  ?= $(NETSIM_TOP_FINAL)
+RATE_LANE_NETLIST ?= $(NETSIM_LANE_FINAL)
+RATE_TOP_SWITCHES ?= 20
+RATE_TOP_LANES    ?= ff
+RATE_TOP_BENCH     = $(NETSIM_BENCH_MODEL) tests/netsim/top_rate_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAM)
+rate_top_options   = $(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +switches=$(1) +switch_lanes=$(2)
+
+netsim-rate-top: $(NETSIM_CELLS) $(RATE_TOP_NETLIST) $(RATE_LANE_NETLIST)
+	mkdir -p $(NETSIM_DIR)
+	$(call netsim_run,top_rate_tb,$(RATE_TOP_BENCH) $(RATE_LANE_NETLIST) $(RATE_TOP_NETLIST),$(NETSIM_DIR)/rate_top_final.log,$(call rate_top_options,$(RATE_TOP_SWITCHES),$(RATE_TOP_LANES)))
+
+# ------------------------------------------------------------------------------
 # Each check must fail on a bad input
 # ------------------------------------------------------------------------------
 
@@ -168,4 +188,18 @@ layout-top-case:
 	grep -q "^FAIL  no signal wire in the M7 reservation" $(CASE_DIR)/layout_top.log
 	@echo "layout check rejects a signal wire in the M7 reservation"
 
-signoff-cases: flat-timing-case lane-clocks-case clock-slew-case layout-top-case
+# Each half of the top rate run must fail on its own: the mux enables of
+# every lane on the rising edge, then lane 5's SYM_ERR read one too high.
+# One switch per lane is enough for both.
+RATE_TOP_CASE_LANE = $(NETSIM_DIR)/rate_top_case_lane.v
+
+netsim-rate-top-case: $(NETSIM_CELLS) $(RATE_TOP_NETLIST) $(RATE_LANE_NETLIST)
+	mkdir -p $(NETSIM_DIR)
+	tests/cases/netsim/rising_enable $(RATE_LANE_NETLIST) $(RATE_TOP_CASE_LANE)
+	$(call netsim_refute,top_rate_tb,$(RATE_TOP_BENCH) $(RATE_TOP_CASE_LANE) $(RATE_TOP_NETLIST),$(NETSIM_DIR)/rate_top_pulse_case.log,$(call rate_top_options,1,ff))
+	grep -q "^MISMATCH.* phase of .* at the rate mux output" $(NETSIM_DIR)/rate_top_pulse_case.log
+	$(call netsim_refute,top_rate_tb,$(RATE_TOP_BENCH) $(RATE_LANE_NETLIST) $(RATE_TOP_NETLIST),$(NETSIM_DIR)/rate_top_count_case.log,$(call rate_top_options,1,ff) +bad_count_lane=5)
+	grep -q "^MISMATCH.*lane 5 .*snapshot matches no word boundary" $(NETSIM_DIR)/rate_top_count_case.log
+	@echo "top rate run rejects rising-edge mux enables and a miscounted SYM_ERR"
+
+signoff-cases: flat-timing-case lane-clocks-case clock-slew-case layout-top-case netsim-rate-top-case
