@@ -176,3 +176,56 @@ bad inputs          each check failed on its case                     the runs t
 The sign-off command ran whole on both levels: the lane passed (run
 lane_signoff_01), and the top's open items are listed in its run record
 (run top_signoff_01).
+
+8. ECO stage
+============
+
+Every fix after detailed routing is made by the stage ``eco``, which runs at
+both levels between ``route`` and ``finish`` (``make eco-lane``, ``make
+eco-top``). The route stage ends with the router's database,
+``5_3_fillcell.odb``, and the ECO stage writes ``5_route.odb``, which the
+finish stage reads. Both are kept, with their DEFs in ``def/``, so that they
+can be compared. The stage's key covers ``flow/scripts/eco.tcl``, the
+routing layer setup, the tools' ECO hook, the level's waiver file and the
+ECO section of the flow settings, so a change there reruns eco, finish and
+(for the lane) views.
+
+The stage extracts the routed wires with the flow's rules, reads them at
+both corners, reads the flow constraints again on the built tree and checks
+the items in the following table. The log (``logs/5_4_eco.log``) and
+``reports/5_4_eco.txt`` give the figures before and, after a repair, after
+the ECO.
+
+======================= ================================================ ========================
+Item                    Violation                                        Repair
+======================= ================================================ ========================
+setup, per corner       an endpoint with negative slack at SS or FF      cell sizing
+hold, per corner        an endpoint with negative slack at SS or FF      SLVT hold buffers, sizing
+max slew                a pin over the Liberty or SDC limit              none
+max capacitance         a pin over the Liberty or SDC limit              none
+max fanout              a pin over the Liberty or SDC limit              none
+======================= ================================================ ========================
+
+A database without violations is copied unchanged, and the log says "eco: no
+violation, database unchanged". Otherwise only the failing side is repaired,
+with the margins and hold cells of the clock tree stage (10 ps), and setup is
+repaired again where hold buffers broke it. The fillers are removed, the
+cells that the repair left unchanged are locked through detailed placement,
+and every net whose pins or cells changed loses its wires. Incremental global
+routing and detailed routing then route those nets again, at the top with
+the SRAM pin edges blocked as in the route stage. The fillers are placed
+again and the items are checked once more.
+
+The stage fails while any violation is left, unless
+``flow/<level>/eco_waivers.txt`` lists it. Each line of that file gives the
+check (setup, hold, slew, capacitance or fanout), the corner (slow, fast or
+``-``), a glob pattern of the pin and the reason. A line without a reason
+fails the stage. No level has a waiver file.
+
+Run eco_01 gives the results on the routed lane and top, and on three test
+databases with setup and hold violations. Both routed databases passed
+unchanged. Two test databases were repaired in full, and one ended with one
+setup endpoint at -3.2 ps, on which the stage failed as it must. Slew,
+capacitance and fanout violations are reported but not repaired, and no
+test database had one. The test databases were made by a script in the
+build folder, so the failing case has no target under section 6.
