@@ -11,6 +11,7 @@ load_design 5_3_fillcell.odb 5_route.sdc
 
 set routed_db $::env(RESULTS_DIR)/5_3_fillcell.odb
 set eco_db    $::env(RESULTS_DIR)/5_route.odb
+set failed_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
 set spef      $::env(RESULTS_DIR)/5_4_eco.spef
 set table     $::env(REPORTS_DIR)/5_4_eco.txt
 set start     [clock seconds]
@@ -104,7 +105,7 @@ proc check_violations {label table} {
     return $violations
 }
 
-file delete -force $table $eco_db
+file delete -force $table $eco_db $failed_db
 extract_corners $spef
 set violations [check_violations "before ECO" $table]
 
@@ -307,7 +308,7 @@ foreach violation $violations {
 
 puts "eco: [expr {[clock seconds] - $start}] s"
 if {[llength $unwaived] > 0} {
-    orfs_write_db $::env(RESULTS_DIR)/5_4_eco_failed.odb
+    orfs_write_db $failed_db
     foreach violation [lrange $unwaived 0 19] {
         puts "eco: left: $violation"
     }
