@@ -329,7 +329,7 @@ module top_rate_tb;
     end
 
     // Lanes that do not switch carry traffic until the others are done
-    if (wanted == 0)
+    if (!switch_lanes[k])
       while (switching_done < $countones(switch_lanes)) begin
         agent.traffic(100);
         checked_snapshot(k, T_COUNT, $sformatf("lane %0d traffic", k));
