@@ -33,6 +33,12 @@ source $here/drive.sdc
 source $here/io.sdc
 source $here/crossings.sdc
 
+# A zero input delay against the clock that each reset port clears makes the
+# lanes' reset pins timed endpoints in the flow. The crossing bounds above
+# still decide those paths.
+set_input_delay 0 -clock core_clk [get_ports {core_rst_n rx_rst_n_*}]
+set_input_delay 0 -clock axi_clk  [get_ports axi_rst_n]
+
 # A lane's PHY pins and trigger now carry both rates, while the PHY sends at
 # one rate at a time. Paths from one rate of a lane to the other are bounded
 # to the rxclk_f period, without clock latency, and not checked for hold.

@@ -14,10 +14,9 @@ set ::plan [dict create \
     pair_count        16 \
     lane_count        8 \
     lane_gap          2.0 \
-    port_strip        2.7 \
-    select_band       10.0 \
+    port_strip        2.24 \
+    select_band       9.08 \
     macro_halo        1.0 \
-    north_strip_min   5.0 \
 ]
 
 proc plan {key} {
@@ -26,6 +25,10 @@ proc plan {key} {
 
 proc snap_up {value step} {
     return [expr {ceil($value / $step - 1e-6) * $step}]
+}
+
+proc snap_near {value step} {
+    return [expr {round($value / $step) * $step}]
 }
 
 proc snap_down {value step} {

@@ -34,16 +34,37 @@ close $handle
 # Checks that stop the flow
 # ------------------------------------------------------------------------------
 
-# Every endpoint is timed. The other gaps of the constraints are listed.
+# Every endpoint is timed, but for those that the level's settings name in
+# PLACE_OPEN_ENDPOINTS with their reason. The other gaps of the constraints
+# are listed.
 check_setup -verbose -no_input_delay -no_output_delay -no_clock -generated_clocks \
     > $report_dir/place_check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $report_dir/place_unconstrained.rpt
-if {[file size $report_dir/place_unconstrained.rpt] > 0} {
-    if {[info exists ::env(PLACE_OPEN_ENDPOINTS)] && $::env(PLACE_OPEN_ENDPOINTS)} {
-        puts "place_report: unconstrained endpoints listed in $report_dir/place_unconstrained.rpt"
-    } else {
-        error "place_report: unconstrained endpoints, see $report_dir/place_unconstrained.rpt"
+set open_patterns [expr {[info exists ::env(PLACE_OPEN_ENDPOINTS)] ? $::env(PLACE_OPEN_ENDPOINTS) : {}}]
+set open_count 0
+set untimed {}
+set handle [open $report_dir/place_unconstrained.rpt]
+foreach line [split [read $handle] \n] {
+    set endpoint [string trim $line]
+    if {$endpoint eq "" || [string match "Warning:*" $endpoint]} {
+        continue
     }
+    set listed 0
+    foreach pattern $open_patterns {
+        if {[string match $pattern $endpoint]} {
+            set listed 1
+        }
+    }
+    if {$listed} {
+        incr open_count
+    } else {
+        lappend untimed $endpoint
+    }
+}
+close $handle
+puts "place_report: $open_count unconstrained endpoints named in PLACE_OPEN_ENDPOINTS"
+if {[llength $untimed] > 0} {
+    error "place_report: [llength $untimed] unconstrained endpoints, such as [lrange $untimed 0 4], see $report_dir/place_unconstrained.rpt"
 }
 
 # Every macro is locked inside the core.

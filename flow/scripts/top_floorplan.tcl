@@ -41,18 +41,19 @@ set lane_row [expr {[plan lane_count] * $lane_width + ([plan lane_count] - 1) * 
 set core_width [snap_up [expr {max($lane_row, [macro_row_width])}] [plan site_width]]
 
 # ------------------------------------------------------------------------------
-# Height: port strip, lanes, select band, macro row, north strip
+# Height: port strip, lanes, select band, macro row
 # ------------------------------------------------------------------------------
 
-# The north strip takes what the utilization leaves: cells and SRAMs over the
-# core less the lane outlines at CORE_UTILIZATION.
+# The core is as tall as cells and SRAMs at CORE_UTILIZATION of the core less
+# the lane outlines, to the nearest row. The top's own logic has no strip of
+# its own above the macros: it stands in the select band and the macro
+# strips. Rows above the macros open only where the fixed heights leave less.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set macro_row [expr {$sram_height + [plan macro_halo]}]
 set fixed_height [expr {[plan port_strip] + $lane_height + [plan select_band] + $macro_row}]
 set lane_area [expr {[plan lane_count] * $lane_width * $lane_height}]
 set needed_height [expr {(($cell_area + $sram_area) / $utilization + $lane_area) / $core_width}]
-set north_strip [expr {max([plan north_strip_min], $needed_height - $fixed_height)}]
-set core_height [snap_up [expr {$fixed_height + $north_strip}] [plan row_height]]
+set core_height [expr {max([snap_up $fixed_height [plan row_height]], [snap_near $needed_height [plan row_height]])}]
 
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
@@ -60,7 +61,7 @@ set free_area [expr {$core_width * $core_height - $lane_area}]
 
 puts [format "Top outline: cells %.1f um2 with scan flops, %d SRAMs %.1f um2, lanes %.3f x %.3f um" \
     $cell_area $sram_count $sram_area $lane_width $lane_height]
-puts [format "Top outline: core %.3f x %.3f um, north strip %.2f um, utilization %.1f%% of the core less the lanes" \
+puts [format "Top outline: core %.3f x %.3f um, %.2f um above the macro row, utilization %.1f%% of the core less the lanes" \
     $core_width $core_height [expr {$core_height - $fixed_height}] [expr {100.0 * ($cell_area + $sram_area) / $free_area}]]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

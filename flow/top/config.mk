@@ -36,6 +36,10 @@ export PDN_TCL             = $(FLOW_SCRIPTS)/top_pdn.tcl
 # The M7 reservation stands before the grid is built, so that the straps
 # that join the SRAM grids to M7 keep out of it (12 did, run top_route_06).
 export PRE_PDN_TCL         = $(FLOW_SCRIPTS)/m7_reserve.tcl
+# Rows stop two rows short of a lane or SRAM edge above or below, where no
+# pin needs the room, so that the port strip and the select band keep their
+# rows with less height.
+export MACRO_ROWS_HALO_Y   = 0.54
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -43,10 +47,11 @@ export PRE_PDN_TCL         = $(FLOW_SCRIPTS)/m7_reserve.tcl
 
 export PLACE_DENSITY     = 0.62
 
-# The lane view has no checks on its reset and test_mode pins, and the top
-# SDC gives those ports no delay, so their endpoints are listed, not fatal,
-# until the constraints time them.
-export PLACE_OPEN_ENDPOINTS = 1
+# test_mode is held by case analysis in every mode and left free in the flow,
+# so that repair pads the shift paths. The lane view checks only hold on its
+# test_mode pin, which is therefore never a timed endpoint.
+export PLACE_OPEN_ENDPOINTS = u_lane_*/test_mode
+
 export MAX_ROUTING_LAYER = M7
 
 # The scan_out ports are stitched to the chain ends, and the nets that took
