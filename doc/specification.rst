@@ -536,22 +536,23 @@ At most 25% of the cells are SLVT.
 ------------
 
 The die is a wide rectangle. From south to north it holds a port strip, the
-lane row, the select band, the macro row and the north strip. The regions are
-given in the following table, with sizes from run top_gp_01.
+lane row, the select band and the macro row. The regions are given in the
+following table, with sizes from run floorplan_01.
 
 ============== ====================== =============================================
 Region         Size                   Contents
 ============== ====================== =============================================
-die            412.776 x 239.760 um
-port strip     2.7 um                 PHY and trigger port buffers under each lane
-lane row       8 x 49.572 x 185.220   lane k at the k-th position from the west,
+die            412.776 x 219.240 um
+port strip     2.24 um                PHY and trigger port buffers under each lane
+lane row       8 x 49.572 x 170.910   lane k at the k-th position from the west,
                um, 2 um apart         in PHY lane order
-select band    10 um                  lane_select, lane_bus, sample and register
-                                      bus repeaters
-macro row      33.6 um plus halos     16 macro pairs, pin edges facing an 8 um
-                                      logic strip
-north strip    5 um                   AXI slave, top registers, readout tree,
-                                      clock entry
+select band    9.08 um                lane_select, lane_bus, sample and register
+                                      bus repeaters, and the top's logic that
+                                      serves the lanes
+macro row      33.6 um plus a 1 um    16 macro pairs, pin edges facing an 8 um
+               halo above             logic strip; the AXI slave, top registers
+                                      and readout tree stand in the strips of the
+                                      middle pairs, under the AXI pins
 ============== ====================== =============================================
 
 A macro pair is a mirrored macro (MY, pins east), its logic strip and a macro
@@ -561,22 +562,29 @@ rows, so no channel is wider than 10 um. Rows shorter than 14 um get no taps
 from the kit's step, so a tap cell stands at the end of every strip row, and
 each strip keeps at least 6 um of row.
 
+Rows stop 1 um from a lane or SRAM edge to the east or west, where the SRAM
+pins need room, and 0.54 um (two rows) from an edge to the north or south,
+where no pin needs it. The port strip and the select band therefore keep
+1.70 um and 8.00 um of rows.
+
 10.2 Derived sizes
 ------------------
 
 The macro row sets the width: 16 pairs of 2 x 8.36 + 8 um and 15 gaps of 1 um
 make 410.5 um. Each lane takes an eighth of that width less the seven 2 um
-gaps, 49.572 um on whole sites. The first lane synthesis (run lane_gp_01) gave
-4,493.5 um2 of cells, 5,028.4 um2 with scan flops. At 58% utilization that
-sets the lane height to 185.22 um. The plan's estimate was 22,000 cells and
-107 um, and the lane came out at 30,052 cells, so the die is taller than the
-plan's 160 um.
+gaps, 49.572 um on whole sites. At the frozen RTL the lane synthesizes to
+25,161 cells and 4,633.5 um2 with scan flops (run floorplan_01), which sets
+the lane height to 170.91 um at 58% utilization of a core 1.08 um inside the
+die. The lane outline is 8,472.4 um2.
 
 Utilization is standard-cell area over core area in a lane, and standard-cell
 plus macro area over the core less the lane outlines at the top. The top's
-height above the lanes is set by the select band, the macro row and the north
-strip at its minimum, so the top comes out at 46.1% (run top_gp_01) rather
-than the starting 52%.
+cells (2,142.6 um2 with scan flops) and 32 SRAMs (8,988.7 um2) at 52% of the
+core less the lanes set the core height to 217.08 um to the nearest row, so
+the top starts at 52.1% and its die is 90,497 um2 (run floorplan_01). The top
+has no strip of its own above the macro row. Its rows (7,160 um2 in the port
+strip, the select band, the strips and above the macros) are half filled
+after repair and the clock trees (3,490 um2 of cells, run top_route_09).
 
 10.3 Pins and layers
 --------------------
