@@ -35,3 +35,4 @@ lane_signoff_01,lane,whole sign-off,65.2,0.0,4.9,n/a,0,5329.2,25161
 top_signoff_01,top,whole sign-off,25.9,0.0,10.4,n/a,24,3773.6,12562
 signoff_checks_02,lanes under top,own checks on the final layouts,32.9,0.0,0.9,n/a,n/a,n/a,n/a
 eco_01,lane and top,ECO stage on routed and test databases,n/a,n/a,n/a,n/a,0,n/a,n/a
+netsim_rate_02,top,rate switch simulation of the routed top with eight routed lanes,n/a,n/a,n/a,n/a,n/a,n/a,n/a
