@@ -530,6 +530,21 @@ leave X before run netsim_reset_02 (section 11.2). Each check has a failing case
 ``tests/cases/netsim``, and the target ``netsim-<check>-case`` passes only
 when the check fails on it.
 
+The rate switches also run on the routed top netlist with the eight routed
+lane netlists (``make netsim-rate-top``, a sign-off step), while the lane
+run stays the quick check. Each lane has its own clock pair, traffic and
+switch schedule, so loads and switches of several lanes are in progress at
+once, and its registers are read through the AXI port. Every lane must make
+twenty applied switches with second writes and reversals, and its error
+counts must match the model after every relock. axi_rst_n stays released,
+because it is shared by the lanes. The phases at each lane's OR cell are held
+to half of that lane's own rxclk_f period, which the PHY model's offsets put
+between 451.718 ps and 451.782 ps. In run netsim_rate_02 every lane passed
+with its shortest phase equal to its source's, in about one minute, and
+``netsim-rate-top-case`` failed on rising-edge mux enables and on a SYM_ERR
+read one too high. ``RATE_TOP_NETLIST`` and ``RATE_LANE_NETLIST`` name other
+netlists than the current flow's.
+
 11.2 Results
 ------------
 
