@@ -54,7 +54,8 @@ possible, all of them are kept until a later snapshot decides. The first
 locked word after a reset, a rate switch or a pattern change is open in the
 same way. The lane bench takes it from the first word on the sample bus,
 and the top bench from the next snapshot. Errors are injected only once
-STATUS shows the lane locked.
+STATUS shows the lane locked. The lane rx_reset run also checks the first
+lock after rx_rst_n exactly, with errors placed around it (section 4.2).
 
 The histogram check reads every bin that the model can have filled and
 compares the copies with the old contents plus a run of consecutive locked
@@ -113,13 +114,16 @@ rx_reset       SUM and SQUARES of every class past 2^16 three times: before
                rate, start swept over 36 steps of 0.9 ns through a rate switch
                (L2) and 12 steps of 0.45 ns after a word (FIFO transfer);
                RX_RESET and CTRL writes from the first request after the
-               assertion and after the release (section 4.1)
+               assertion and after the release (section 4.1); the first
+               lock after rx_rst_n from rate 0 and rate 1 (section 4.2)
 core_reset     core_rst_n alone, start swept over 120 steps of 0.1 ns after a
                word (FIFO transfer), smp_valid low during the reset, order and
                flush of the sample bus, counters unchanged
 axi_reset      axi_rst_n alone at each rate with errors and triggers going on
-               (O3), CTRL reads 0, lock and applied rate kept, start swept over
-               36 steps of 0.9 ns through a switch (L1)
+               (O3), a LANE_ID read and a CTRL write at each of the first
+               five axi_clk edges after the release (section 4.3), CTRL reads
+               0, lock and applied rate kept, start swept over 36 steps of
+               0.9 ns through a switch (L1)
 all_resets     all three resets together, eight times, a switch in progress,
                core and axi released at 24 ns or with rx_rst_n at 40 ns
 commands       CTRL and CMD refused while RX_RESET, unlisted and read-only
@@ -150,6 +154,80 @@ CTRL write, for a request taken before the second axi_clk edge after that
 rxclk_f edge. The first CTRL write that is accepted must read back and be
 loaded. The bench takes each reset synchronizer and flag synchronizer to be
 at least two flops.
+
+4.2 First lock after rx_rst_n
+-----------------------------
+
+Word n below is the word that the PHY presents just after the n-th rxclk_f
+edge after rx_rst_n rises. Section 6.2 of the specification makes word 4 the
+first seed and word 9 the first counted word. The lane always leaves
+rx_rst_n at rate 0, so this bound exists on rxclk_f alone. The rx_reset run
+reaches rxclk_h as the rate at which the reset is asserted. It checks the
+bound four times, twice from a lane locked at rate 0 with PRBS13Q and twice
+from a lane locked at rate 1 with PRBS31Q, with the release 0.2, 0.4, 0.6
+and 0.8 ns after an rxclk_f edge. The first lock after a switch to rxclk_h
+is not given exactly by the specification, and is taken as in section 2.
+
+The PHY places errors in the words listed in the following table.
+
+======= ================================== =================================
+Word    Errors                             Role at the stated lock
+======= ================================== =================================
+3       five symbols at any level          before the seed, not compared
+4       symbols 0 to 2, one level off      seed, outside the seed state
+5 to 8  none                               verify words
+9       three symbols across eye 2         first counted word
+10      one symbol across eye 0            counted
+11      two symbols at any level           counted
+======= ================================== =================================
+
+A seed one word earlier fails its first verify word (word 4), and a seed one
+word later fails at word 9. Either way the lane seeds again three words
+later and counts none of the errors of words 9 to 11. The first word on the
+sample bus must be word 9, and a snapshot of every counter and class about
+40 words later must match the model with no word left open.
+
+The check was seen to fail on bad inputs. With the model's seed moved one
+word earlier or one word later in the bench, and with the receive reset
+synchronizer of a copy of the RTL given one flop more or one flop less
+(build folder h_lane_bench), all four cases failed on the first sample bus
+word and on the snapshot. With one flop more or less the first word on the
+sample bus came 8 words after word 9.
+
+4.3 Requests after axi_rst_n
+----------------------------
+
+Section 6.8 of the specification has the lane take register bus requests
+from the third axi_clk edge after axi_rst_n rises, counting the first edge
+after the rise as the first. In the axi_reset run axi_rst_n is asserted for
+24 ns ten times at each rate, with errors and triggers going on, and
+released 0.3 or 1.3 ns after an axi_clk edge. Each time one request is
+presented so that the lane samples it at edge 1, 2, 3, 4 or 5, a LANE_ID
+read in five of the resets and a CTRL write in the other five. The required
+outcomes are given in the following table.
+
+======== ================================ ======================================
+Edge     LANE_ID read                     CTRL write
+======== ================================ ======================================
+1, 2     no answer in any cycle           no answer, CTRL reads 0 and the
+                                          receive side keeps TRIG_EN and
+                                          TRIG_LEVEL
+3, 4, 5  OKAY with 0x4C4E0100 two cycles  OKAY two cycles later, CTRL reads the
+         later                            value written and the receive side
+                                          applies it
+======== ================================ ======================================
+
+The dropped writes carry TRIG_EN 0 and TRIG_LEVEL 7, and the served ones
+TRIG_LEVEL 5, 3 and 6. After each write the PHY sends words with 1 to 7
+symbol errors, so that the trigger shows which controls the receive side
+holds. The register bus monitor fails any answer outside the expected
+cycle, during the reset as well.
+
+The check was seen to fail on bad inputs. With the bench expecting an answer
+from edge 2 on, the run failed with 11 mismatches. With the axi_clk reset
+synchronizer of a copy of the RTL given one flop more, the requests at edge
+3 were not answered (23 mismatches), and with one flop less the requests at
+edge 2 were answered (32 mismatches).
 
 5. Top bench runs
 =================
@@ -262,16 +340,16 @@ average of about 5 during this measurement. The previous measurement gave
 ======================== ====== ======== =========================================
 Run                      Result CPU (s)  Figures
 ======================== ====== ======== =========================================
-lane workload            pass   0.17     lane_symbols_per_word 48,
+lane workload            pass   0.09     lane_symbols_per_word 48,
                                          lane_samples_per_word 8
 lane pattern             pass   0.09
-lane rate                pass   0.37
-lane rx_reset            pass   0.63
-lane core_reset          pass   0.44
-lane axi_reset           pass   0.27
-lane all_resets          pass   0.17
-lane commands            pass   0.15
-lane random_start        pass   0.10     lane_symbols_per_word 48,
+lane rate                pass   0.30
+lane rx_reset            pass   0.70
+lane core_reset          pass   0.43
+lane axi_reset           pass   0.28
+lane all_resets          pass   0.13
+lane commands            pass   0.10
+lane random_start        pass   0.09     lane_symbols_per_word 48,
                                          lane_samples_per_word 8
 top workload             pass   2.58     hist_samples_per_word 8,
                                          lane_symbols_per_word 48
@@ -294,6 +372,15 @@ the 9,000-word phase of run_limits (3.4 s more) and the rx_rst_n of every
 lane. In simulated time the ten runs take 69 us, against 67 us before, of
 which run_limits takes 14 us.
 
+The lane rows were measured again with the lane bench of commit 3f8e508 on
+the same RTL (build folder h_lane_bench), each the median of three runs made
+back to back with the lane bench of commit 869b430 at a load average of
+about 10. The nine lane runs took 2.21 s together, against 2.05 s for the
+older bench. The exact checks of sections 4.2 and 4.3 add 0.08 s to rx_reset
+and 0.04 s to axi_reset, and 3 us and 1 us of simulated time. The sign-off
+bench and coverage checks of the lane passed on that commit (run folder
+h_lane_bench/signoff), with 99.3% of lines and 99.4% of branches covered.
+
 The trigger latency was four word clocks in every run, against a limit of
 five.
 
@@ -306,8 +393,11 @@ five.
 The lane's mutant draw was run with ``--only mutants`` on the RTL of commit
 bf6785a. With the bench of commit 973704c it caught 26 of 30 general and 15
 of 20 control mutants, and with that of commit a84daba it catches 28 of 30
-and 15 of 20, against bars of 85% and 70%. The survivors of the first run
-and the tests written for them are listed in the following table.
+and 15 of 20, against bars of 85% and 70%. The bench of commit 3f8e508,
+with the exact reset checks of sections 4.2 and 4.3, catches the same 28 and
+15, with the same survivors (run folder h_lane_bench/signoff). The survivors
+of the first run and the tests written for them are listed in the following
+table.
 
 ======== ======================================= ========================= ==========
 Mutant   Change                                  Test                      Result
@@ -477,9 +567,10 @@ The following are not checked by the benches.
 - Pulse widths at the glitch-free mux output, which only the netlist
   simulation of twenty switches per lane sees. The benches check the word
   clock through the trigger pulse width.
-- The exact word of a SNAPSHOT or CLEAR, and of the first lock after a reset
-  or switch, which the crossings leave open. Relations and bounds are
-  checked instead.
+- The exact word of a SNAPSHOT or CLEAR, and of the first lock after a rate
+  switch or a pattern change, which the crossings leave open. Relations and
+  bounds are checked instead. The first lock after rx_rst_n is checked
+  exactly in the lane rx_reset run (section 4.2).
 
 10. Running the benches
 =======================
