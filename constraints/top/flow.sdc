@@ -33,9 +33,9 @@ source $here/drive.sdc
 source $here/io.sdc
 source $here/crossings.sdc
 
-# A zero input delay against the clock that each reset port clears makes the
-# lanes' reset pins timed endpoints in the flow. The crossing bounds above
-# still decide those paths.
+# A zero input delay makes the lanes' reset pins timed endpoints in the flow.
+# Each port takes the core clock domain whose period bounds it above, and the
+# crossing bounds still decide those paths, with no hold check.
 set_input_delay 0 -clock core_clk [get_ports {core_rst_n rx_rst_n_*}]
 set_input_delay 0 -clock axi_clk  [get_ports axi_rst_n]
 
