@@ -74,8 +74,9 @@ supply_netlist = SUPPLY_DB=$(handoff_base_$(1))/6_final.odb SUPPLY_NETLIST=$(HAN
                  $(call pnr_script,$(REPO)/flow/scripts/supply_netlist.tcl,$(HANDOFF_WORK)/$(1)_supply.log)
 
 handoff-layout:
-	$(foreach level,$(HANDOFF_LEVELS),$(call supply_netlist,$(level)) &&) true
-	ABSTRACT_DB=$(handoff_base_top)/6_final.odb ABSTRACT_LEF=$(HANDOFF_DIR)/redshank.lef \
+	@echo "hand-off: netlists with supply pins, abstract of the top"
+	@$(foreach level,$(HANDOFF_LEVELS),$(call supply_netlist,$(level)) &&) true
+	@ABSTRACT_DB=$(handoff_base_top)/6_final.odb ABSTRACT_LEF=$(HANDOFF_DIR)/redshank.lef \
 	$(call pnr_script,$(REPO)/flow/scripts/top_abstract.tcl,$(HANDOFF_WORK)/top_abstract.log)
 
 # ------------------------------------------------------------------------------
@@ -89,8 +90,9 @@ top_view = VIEW_DB=$(handoff_base_top)/6_final.odb VIEW_SPEF=$(handoff_base_top)
            $(call pnr_script,$(REPO)/flow/scripts/top_views.tcl,$(HANDOFF_WORK)/views/$(1).log)
 
 handoff-liberty:
-	mkdir -p $(HANDOFF_WORK)/views
-	$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner)) &&) true
+	@echo "hand-off: timing views of the top at $(HANDOFF_CORNERS)"
+	@mkdir -p $(HANDOFF_WORK)/views
+	@$(foreach corner,$(HANDOFF_CORNERS),$(call top_view,$(corner)) &&) true
 	cp $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/views/redshank_$(corner).lib) $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------------------
@@ -105,7 +107,8 @@ mode_sdc = MODE_DB=$(handoff_base_$(1))/6_final.odb MODE_SPEF=$(handoff_base_$(1
            $(call pnr_script,$(REPO)/flow/scripts/mode_sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_sdc.log)
 
 handoff-sdc:
-	$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(level),$(mode)) &&)) true
+	@echo "hand-off: SDC of $(HANDOFF_MODES) at both levels"
+	@$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(call mode_sdc,$(level),$(mode)) &&)) true
 
 # ------------------------------------------------------------------------------
 # SDC check
