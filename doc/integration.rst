@@ -11,78 +11,346 @@ Redshank-ED Integration Notes
 
 Redshank-ED is delivered as one hard block, ``redshank``, with the lane
 partition ``redshank_lane`` hardened inside it eight times. The error
-detector ASIC carries two copies, one per port. Each copy is independent and
-shares no signal with the other.
+detector ASIC carries two instances, one per port. The instances share no
+signal, and each takes its own clocks, resets, PHY lanes, AXI4-Lite port and
+scan chains. Every figure in these notes names the run or the file that it
+comes from. Figures that rest on the typical-only timing view of the
+``fakeregfile_128x64`` macro are marked as estimates.
 
-2. Hand-off views
-=================
+The top is not signed off (section 10). The views of section 9 are built
+from its best routed layout, run top_pdn_01, with the routed lane of run
+lane_route_04.
 
-The views are built by ``make signoff`` from the repository and are listed in
-the following table. Figures that rest on the fakeregfile macro's typical-only
-timing view are estimates.
+2. Outline and pins
+===================
 
-=================== ===============================================================
-View                Content
-=================== ===============================================================
-GDS                 top and lane merged, streamed with the platform's layer map
-LEF                 the top's abstract, with the M7 routing blockages that keep a
-                    third of M7 free, and the lane's abstract
-Liberty             the lane's timing view per corner (SS, TT, FF), each written
-                    in a session with one corner loaded and without port drivers
-Netlist             the routed netlist of each level, with scan chains
-SPEF                the extracted parasitics of each level and corner
-SDC                 the constraints of each mode (func_106, func_53, shift) at both
-                    levels, in ps and fF
-=================== ===============================================================
+2.1 Outline
+-----------
 
-3. Clocks and resets
-====================
+The outline is derived by the floorplan scripts from the lane and macro
+views, as *Redshank-ED Design Specification*, section 10.2, describes. The
+width is set by the macro row: 16 pairs of 2 x 8.36 + 8 um with 15 gaps of
+1 um make 410.5 um, and the lane row of 8 x 49.572 um with 7 gaps of 2 um
+makes 410.576 um. The wider of the two, snapped up to the 0.054 um site,
+gives a core of 410.616 um, and a margin of 1.08 um on each side gives the
+die width of 412.776 um. The lane width is an eighth of the macro row less
+the gaps, on whole sites, and the lane height holds its cells, scan flops
+included, at 58% utilization.
+
+From south to north the core holds the port strip, the lane row, the select
+band and the macro row (33.6 um macros and a 1 um halo). Its height is the
+larger of these heights together and of the height that holds the top's
+cells and SRAMs at 52% of the core less the lane outlines, each to a row of
+0.27 um. The floorplan is being changed: the north strip above the macros
+was dropped, and the port strip and select band were narrowed to 2.24 um and
+9.08 um. Run top_pdn_01 still had a port strip of 2.7 um, a select band of
+10 um and a north strip of 5.08 um. The die height, and with it the height
+of every north-edge pin, therefore changes with the next run, and the
+west-edge scan pins move down by the 0.46 um taken from the port strip.
+
+The sizes of the delivered layouts are given in the following table. This
+is the only place where the die size is stated.
+
+=============== ===================== ============================
+Item            Size                  Run
+=============== ===================== ============================
+top die         412.776 x 225.450 um  top_pdn_01
+top core        410.616 x 223.290 um  top_pdn_01
+lane die        49.572 x 170.910 um   lane_route_04
+=============== ===================== ============================
+
+2.2 Pins by edge
+----------------
+
+The pins stand on three edges, as the following table shows. The east edge
+has no pin. Positions are pin centres in um from the die's south-west
+corner, read from the top's abstract LEF of the hand-off.
+
+=========== ============================================ ====== ===========================
+Edge        Pins                                         Layer  Position
+=========== ============================================ ====== ===========================
+south       ``phy_symbols``, ``phy_samples``,            M5     under lane k, see the next
+            ``rxclk_f_k``, ``rxclk_h_k``,                       table
+            ``rx_rst_n_k``, ``err_trigger[k]``
+north       ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``    M5     x 190.524 to 205.260
+north       ``core_rst_n``, ``core_clk``, ``axi_clk``,   M5     x 205.644 to 207.132, in
+            ``axi_rst_n``                                       this order from the west
+north       ``s_axi_ar*``, ``s_axi_r*``                  M5     x 207.516 to 220.764
+west        ``scan_in[7:0]``                             M4     y 14.460 to 164.028, level
+                                                                with lane 0's own scan pins
+west        ``scan_clk``, ``scan_en``, ``test_mode``     M4     y 90.156 to 91.356
+west        ``scan_out[7:0]``                            M4     y 176.172 to 183.180, beside
+                                                                the select band
+=========== ============================================ ====== ===========================
+
+The lanes stand in a row along the south edge in PHY lane order, lane 0 at
+the west. Each lane's 148 PHY-side pins stand straight under the lane's own
+pins, so they move only with the lane's pin plan. Lane k takes
+``phy_symbols[96k +: 96]``, ``phy_samples[48k +: 48]`` and
+``err_trigger[k]``. The span of each lane's pins is given in the following
+table.
+
+====== ===================== ======
+Lane   x of its pins (um)    Pins
+====== ===================== ======
+0      2.268 to 49.500       148
+1      53.820 to 101.052     148
+2      105.372 to 152.604    148
+3      156.972 to 204.204    148
+4      208.524 to 255.756    148
+5      260.124 to 307.356    148
+6      311.676 to 358.908    148
+7      363.228 to 410.460    148
+====== ===================== ======
+
+3. Supplies and IR drop
+=======================
+
+The block has one supply, VDD, and one ground, VSS, at 0.63 V at the slow
+corner. Both are pinned on M8 straps of 1.6 um across the whole core width
+(x 1.08 to 411.696 um), a VDD and a VSS strap in every 10.8 um of height, 20
+of each in run top_pdn_01. The chip's grid joins them from M9. M8 carries no
+signal in the block.
+
+The static IR drop limit of 3% per rail is shared out between the levels,
+whose drops add. The shares and the measured drops are given in the
+following table. Each level's drop is measured from its own supply pins,
+fed along their whole length, so the chip's drop down to the M8 straps comes
+on top of these figures.
+
+====== ====== ========================== ===================== ===============
+Level  Share  Measured                   Power counted         Run
+====== ====== ========================== ===================== ===============
+lane   1.0%   0.48%                      15.7 mW               lane_signoff_01
+top    2.0%   1.25% VDD, 1.28% VSS       246.8 mW, lanes in    top_pdn_01
+====== ====== ========================== ===================== ===============
+
+The top's power counts 3 mW for each of the 32 SRAMs on top of the macro
+view's own power, so the top's drop and power are estimates. Two instances
+draw about 494 mW by that figure.
+
+4. M7 tracks kept free
+======================
+
+One third of M7 over the block belongs to the chip, for its PHY control
+routes. The block keeps 39 vertical columns free over the whole die height,
+3.6 um wide on a 10.8 um pitch from the core's west edge: column i spans
+x = 1.08 + 10.8 i to 4.68 + 10.8 i um (i = 0 to 38), and the last is cut
+at the die edge, from 411.48 to 412.776 um. Together they take 138.1 um of
+the 412.776 um width (33.5%). The top's M7 straps, three VDD and VSS pairs
+of 0.544 um in each period, and its M7 signal wires stand in the other two
+thirds. The routed top layout check finds no signal or supply wire in the
+columns (run top_pdn_01).
+
+The top's abstract LEF covers M7 only between the columns, and covers M1 to
+M6 and M8 over the whole die, so a chip router sees the columns as free M7
+tracks.
+
+5. Clocks
+=========
+
+The clocks, their sources and the insertion measured from each block port
+are given in the following table. Insertion is the latest arrival at the
+registers at the slow corner. The word clocks are given in two parts: the
+top's wire from the block port to the lane pin, the most over the eight
+lanes in the clock report of the top's SS timing view, and the lane's tree
+from its pin through the rate mux, from flat timing.
+
+============ ============== ========= ======================= ========== ======================
+Clock        Source         Period    Insertion at SS         Skew       Run
+============ ============== ========= ======================= ========== ======================
+core_clk     chip PLL       888.9 ps  308.1 ps                31.9 ps    signoff_checks_02
+axi_clk      chip PLL, 2:1  1777.8 ps 299.6 ps                15.9 ps    signoff_checks_02
+rxclk_f_k    PHY lane k     903.5 ps  18.6 ps to the lane pin 15.0 ps    top_pdn_01 (top view),
+             word clock               and 337.4 ps in the                signoff_checks_02
+                                      lane
+rxclk_h_k    PHY lane k     1807.0 ps 18.6 ps to the lane pin 15.0 ps    top_pdn_01 (top view),
+             word clock               and 340.7 ps in the                signoff_checks_02
+                                      lane
+scan_clk     tester         10.0 ns   no target               n/a        n/a
+============ ============== ========= ======================= ========== ======================
+
+The limits are 595 ps of insertion and 100 ps of skew for core_clk and
+axi_clk, from the block port to every register in the top and the lanes,
+and 350 ps and 80 ps for a lane's word clock, from the lane pin through the
+mux. At the fast corner the word clocks take 13.2 ps from the block port to
+the lane pin.
 
 core_clk and axi_clk must come from one PLL at 2:1 with their rising edges
-aligned. The block times paths between them as synchronous paths. The block's
-trees meet 595 ps of insertion from the block port to every register,
-including the lanes, so the chip's tree should balance the two ports to each
-other.
+aligned, since the block times paths between them as single-cycle paths.
+Each lane's rxclk_f_k and rxclk_h_k are asynchronous to the core clocks and
+to every other lane, and must both keep running while the lane's rate
+changes. scan_clk is used only in shift, and the lockup latches between the
+lanes take up its skew.
 
-Each lane's rxclk_f_k and rxclk_h_k come from the PHY and must keep running
-while RATE changes. They are asynchronous to the core clocks and to every
-other lane. The PHY budgets (input delay 35% of the lane period on
-``phy_symbols`` and ``phy_samples``, output delay 35% on ``err_trigger``) refer
-to the lane's clock pin, which is the block's ``rxclk_f_k`` or ``rxclk_h_k``
-port, so the PHY may launch data at the same edge that it drives into the
-block.
+6. Port budgets
+===============
 
-All resets are asserted asynchronously and released inside the block. Each
-must be held for its minimum length with the clocks running: rx_rst_n_k 40 ns,
-core_rst_n 24 ns and axi_rst_n 24 ns. At power-up, assert all three together.
+The budgets of the top's ports in each mode are given in the following
+table, from *Redshank-ED Timing Constraints*, section 5.2. "Mean" counts
+from the mean arrival of the clock at the block's registers, which the
+hand-off SDC states as a reference pin. "Pin" counts from the ideal edge at
+the block port.
 
-4. Floorplan and routing
-========================
+=================================== ============ ========= ============ ======= ========
+Ports                               Modes        Clock     Outside max  Min     Against
+=================================== ============ ========= ============ ======= ========
+``s_axi_*`` inputs and outputs      func_106,    axi_clk   890.0 ps     0.0 ps  mean
+                                    func_53
+``phy_symbols``, ``phy_samples``    func_106     rxclk_f_k 316.2 ps     0.0 ps  pin
+and ``err_trigger`` of lane k       func_53      rxclk_h_k 632.5 ps     0.0 ps  pin
+``core_rst_n``, ``rx_rst_n_k``      func_106,    core_clk  888.9 ps     n/a     bound
+                                    func_53
+``axi_rst_n``                       func_106,    axi_clk   1777.8 ps    n/a     bound
+                                    func_53
+``scan_in``, ``scan_out``           func_106,    core_clk  888.9 ps     n/a     bound
+                                    func_53
+every data port                     shift        scan_clk  3000.0 ps    0.0 ps  mean
+=================================== ============ ========= ============ ======= ========
 
-The block is a wide rectangle. The PHY-side pins of lane k stand on the south
-edge under lane k, in PHY lane order from the west. The AXI4-Lite port and the
-core clocks and resets enter at the centre of the north edge, and scan on the
-west edge. The top routes signals up to M7 and the lanes up to M6. One third
-of the M7 tracks over the block is kept free for the chip's PHY control
-routes, as vertical routing blockages of 3.6 um on a 10.8 um pitch from the
-core's west edge. Supply pins are on M8.
+A bound is a maximum delay without clock latency and without a hold or
+removal check. The AXI4-Lite port is registered at the block edge and
+leaves 834.5 ps inside in each direction. The PHY may launch its data at the
+edge that it drives into the block, and the lane meets hold with its own
+delay cells. The trigger must reach its pin within 560.2 ps of the
+rxclk_f_k edge at the block port. ``test_mode`` and ``scan_en`` are held at 0 in the
+functional modes and at 1 in shift. In shift the resets are held released.
 
-5. Power
-========
+7. Resets
+=========
 
-The block's static IR drop limit of 3% of the supply is shared out as 1.0% in
-a lane and 2.0% at the top. Sign-off adds 3 mW to each of the 32 macros on top
-of the macro view's own power. Each macro's read and write clocks are gated by
-the bank's registered enable, so one bank in four per slot is clocked in each
-cycle.
+The three resets are active low, asserted asynchronously and released
+through a reset synchronizer in each clock domain that they clear. Their
+minimum lengths, with the clocks running, are given in the following table,
+from *Redshank-ED Design Specification*, section 3.1.
 
-6. Test
+============== ======= ==================================================
+Reset          Minimum Clears
+============== ======= ==================================================
+``rx_rst_n_k`` 40 ns   the receive side of lane k, its lane FIFO, and the
+                       applied rate back to rxclk_f
+``core_rst_n`` 24 ns   the histogram engine, the lane select tree and
+                       every lane FIFO
+``axi_rst_n``  24 ns   the AXI port, the top registers, the register bus
+                       and each lane's axi_clk registers
+============== ======= ==================================================
+
+At power-up all resets are asserted together, with every clock running,
+and held for at least their minimum lengths. Each may later be asserted
+alone, with the effects that the specification gives. After axi_rst_n rises, the port takes the first address and data
+at the fourth axi_clk edge (*Redshank-ED Ports and Registers*, section 5.3).
+While ``test_mode`` is 1 the
+synchronizers are held inactive, and the tester holds every reset released
+while it shifts.
+
+8. Scan
 =======
 
-``test_mode`` = 1 selects scan_clk at every clock root and holds the reset
-synchronizers inactive, and ``scan_en`` = 1 shifts. Eight scan chains run from
-``scan_in[k]`` through the lanes from west to east, with a lockup latch behind
-each lane, and through the top's own flops to ``scan_out[k]``. The chains
-invert, because the kit's scan flops have only an inverted output. scan_clk
-runs at 100 MHz. The glitch-free clock mux's enable flops and the reset
-synchronizers are not on the chains.
+The scan chains are given in the following table, traced in the hand-off
+netlists of runs top_pdn_01 and lane_route_04 by the project's chain
+trace.
+
+========================= =====================================================
+Item                      Value
+========================= =====================================================
+chains                    8, ``scan_in[k]`` to ``scan_out[k]``
+flops                     62,715: 8 lanes of 7,451 and 3,107 of the top's own
+chain length              7,836 flops (chains 0, 1, 3, 4, 6) or 7,845 (2, 5, 7)
+lane chain length         931 or 932 flops
+order                     lane 0 to lane 7 from west to east, then the top's
+                          own flops
+lockup latches            64 ``DLLx1_ASAP7_75t_R``, one behind each lane on
+                          every chain, clocked by scan_clk
+polarity                  chains 2, 5 and 7 leave inverted, the others true
+shift clock               scan_clk, 100 MHz
+========================= =====================================================
+
+``test_mode`` = 1 selects scan_clk at every clock root, the lanes' included,
+and holds the reset synchronizers inactive. ``scan_en`` = 1 shifts. The
+glitch-free clock mux's enable flops, their synchronizers and the reset
+synchronizers are not on the chains. The kit's scan flop has only an
+inverted output, so a chain's polarity follows the parity of its inversions.
+
+9. Hand-off views
+=================
+
+``make handoff`` builds the views of both levels into ``build/handoff``,
+running the flow first where its results are missing. The views are given
+in the following table.
+
+============================== ================== ================================================
+File                           Corner             Rests on
+============================== ================== ================================================
+``redshank.gds``               n/a                the top's GDS with the lane's merged. The 32
+                                                  ``fakeregfile_128x64`` cells are empty, as the
+                                                  kit ships them, with no layout.
+``redshank_lane.gds``          n/a                the lane's GDS
+``redshank.lef``               n/a                abstract of the routed top: pins on M4, M5 and
+                                                  M8, M1 to M6 and M8 covered, M7 covered
+                                                  between the reserved columns only
+``redshank_lane.lef``          n/a                abstract of the routed lane, M1 to M6 covered
+``redshank_SS.lib``,           SS, TT, FF         the routed top and SPEF, the lane's view of the
+``redshank_TT.lib``,                              same corner and the SRAM's typical view. Each
+``redshank_FF.lib``                               corner is written in a session of its own, from
+                                                  the flow constraints without port drivers and
+                                                  without OCV derates, but for 5% on the SRAM.
+                                                  Estimates on every arc through an SRAM.
+``redshank_lane_SS.lib``,      SS, TT, FF         the routed lane and its SPEF, one session a
+``redshank_lane_TT.lib``,                         corner, without port drivers or derates
+``redshank_lane_FF.lib``
+``redshank.v``,                n/a                routed netlists without supply pins and without
+``redshank_lane.v``                               physical-only cells
+``redshank.pg.v``,             n/a                routed netlists with VDD and VSS on every cell,
+``redshank_lane.pg.v``                            taps, fill and decap cells included
+``redshank.spef``,             SS and FF          extraction of the routed layout with the kit's
+``redshank_lane.spef``                            rules
+``redshank_MODE.sdc``,         SS and FF          each mode's constraints (func_106, func_53,
+``redshank_lane_MODE.sdc``                        shift), read on the final database with the
+                                                  tree built and written out flat
+``SHA256SUMS``                 n/a                checksums of the files above
+============================== ================== ================================================
+
+The kit has a single extraction corner: its rules file holds one set of
+resistance and capacitance, so each level has one SPEF, which stands for
+both the slow and the fast corner. No second extraction corner was made.
+
+Each SDC stands alone. It sources no file and names no path, port budgets
+that count from the mean clock arrival name the register that the writer
+chose at the slow corner as their reference pin, and times are in ps and
+loads in fF. Each SDC was read alone into a timer session on the hand-off
+netlist and SPEF, and its worst setup and hold slack, its negative slack
+totals and its clock count were compared with those of the mode SDC that it
+came from, in every mode at SS and FF. The largest difference was 0.56 ps
+(lane, shift, hold at FF), within the check's 1.0 ps, where the written
+reference pin differs from the one that a fast-corner session picks. The
+same check failed on the lane's func_106 SDC with rxclk_f removed, by
+56.8 ps of setup slack and one clock.
+
+The timing views leave out the exceptions of the flow constraints that name
+``-through`` or ``-to`` points, so they may be pessimistic on the cross-rate
+setup paths of the PHY pins and triggers. The SRAM's typical view stands in
+at every corner, so every slack and view figure on an SRAM path is an
+estimate.
+
+10. Not checked
+===============
+
+The following were not checked, or not passed, on the delivered layouts.
+
+* The top is not signed off. No whole sign-off run was made after run
+  top_pdn_01, and the top's mutant check caught 83% of its general draw
+  against the specification's 85% (run top_signoff_01).
+* LVS was not run on the top layout of run top_pdn_01, and the DRC deck saw
+  194 of its 966 windows (run top_pdn_01).
+* No SDC sets a slew limit on clock paths, so clock slew was not judged
+  against one (run signoff_checks_02).
+* Timing through the SRAMs, the top's timing views, its power and its IR
+  drop rest on the SRAM's typical view and the 3 mW added for each macro.
+  They are estimates.
+* The scan capture mode and fault coverage were not simulated, and the
+  shift simulation has no cell delays (run netsim_scan_01).
+* The abstracts and the timing views were not tried in a chip-level
+  placement or timing run.
+* The views were built from copies of the routed databases of runs
+  top_pdn_01 and lane_route_04, not by ``make handoff`` from a clean
+  checkout, while the flow folders were being rebuilt.
