@@ -36,8 +36,54 @@ module phy_lane #(parameter int INDEX = 0) (
     phy_samples = '0;
   end
 
-  word_clock u_clock_f (.run(run), .period_ns(period_f), .phase_ns(phase_f), .clk(clock_f));
-  word_clock u_clock_h (.run(run), .period_ns(period_h), .phase_ns(phase_h), .clk(clock_h));
+  // Word clocks on an absolute grid, so rounding to the time precision
+  // never accumulates into a frequency error. A stop ends a clock after a
+  // whole low phase, and the clock starts again with a rising edge and a
+  // new grid, as a PHY does that stops the clocks of an idle lane.
+  bit stop_f = 0;
+  bit stop_h = 0;
+
+  initial begin
+    real    origin;
+    longint cycle;
+    clock_f = 0;
+    wait (run);
+    #(phase_f);
+    forever begin
+      origin = $realtime;
+      cycle = 0;
+      while (!stop_f) begin
+        clock_f = 1;
+        #(origin + (cycle + 0.5) * period_f - $realtime);
+        clock_f = 0;
+        cycle++;
+        #(origin + cycle * period_f - $realtime);
+      end
+      rise_time = 0;
+      wait (!stop_f);
+    end
+  end
+
+  initial begin
+    real    origin;
+    longint cycle;
+    clock_h = 0;
+    wait (run);
+    #(phase_h);
+    forever begin
+      origin = $realtime;
+      cycle = 0;
+      while (!stop_h) begin
+        clock_h = 1;
+        #(origin + (cycle + 0.5) * period_h - $realtime);
+        clock_h = 0;
+        cycle++;
+        #(origin + cycle * period_h - $realtime);
+      end
+      rise_time = 0;
+      wait (!stop_h);
+    end
+  end
 
   // Stopped clocks: hold is taken at a falling edge, so no pulse is cut
   // short, and the pins then stay at park until hold is dropped
@@ -65,7 +111,8 @@ module phy_lane #(parameter int INDEX = 0) (
     if (lanes[INDEX] != null)
       if (lanes[INDEX].phy_rate) word_edge();
 
-  // A trigger pulse lasts a whole number of word clocks of the applied rate
+  // A trigger pulse lasts a whole number of word clocks of the applied rate,
+  // unless a clock stopped during it
   always @(posedge err_trigger) rise_time = $realtime;
 
   always @(negedge err_trigger)

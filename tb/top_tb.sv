@@ -90,6 +90,8 @@ module top_tb;
   );
 
   bit run = 0;
+  bit [7:0] stopped_f = '0;
+  bit [7:0] stopped_h = '0;
 
   for (genvar k = 0; k < 8; k++) begin : g_phy
     phy_lane #(k) u_phy (
@@ -100,6 +102,11 @@ module top_tb;
       .phy_samples (phy_samples[48*k +: 48]),
       .err_trigger (err_trigger[k])
     );
+
+    always @(stopped_f[k] or stopped_h[k]) begin
+      u_phy.stop_f = stopped_f[k];
+      u_phy.stop_h = stopped_h[k];
+    end
   end
 
   // In capture mode scan_clk follows axi_clk, so that the AXI port keeps
@@ -205,14 +212,32 @@ module top_tb;
     foreach (lanes[k]) lanes[k].in_reset = 0;
   endtask
 
-  // Every lane locked at its rate and pattern, with the PHY's own errors
+  // Idle word clocks. The specification wants both word clocks of a lane
+  // running through every reset and rate switch. Between them a run stops
+  // both clocks of a lane that it leaves idle, and the clock of the other
+  // rate on a lane that it uses, which saves most of the simulation time.
+  task automatic quiet(input bit [7:0] used);
+    foreach (lanes[k]) begin
+      stopped_f[k] = !used[k] || lanes[k].phy_rate;
+      stopped_h[k] = !used[k] || !lanes[k].phy_rate;
+    end
+  endtask
+
+  task automatic wake(input bit [7:0] lanes_on = 8'hFF);
+    stopped_f &= ~lanes_on;
+    stopped_h &= ~lanes_on;
+  endtask
+
+  // The used lanes locked at their rate and pattern, with the PHY's own
+  // errors; the other lanes stay idle at their reset controls
   task automatic start_lanes(input bit [7:0] rates, input int percent, input bit [7:0] patterns = 8'b0010_0100,
-                             input int level_base = 0);
-    foreach (agents[k]) agents[k].set_ctrl(rates[k], patterns[k], 1, level_base + k % 4);
-    foreach (agents[k]) begin
+                             input int level_base = 0, input bit [7:0] used = 8'hFF);
+    foreach (agents[k]) if (used[k]) agents[k].set_ctrl(rates[k], patterns[k], 1, level_base + k % 4);
+    foreach (agents[k]) if (used[k]) begin
       agents[k].relock($sformatf("lane %0d start", k), rates[k]);
       lanes[k].error_percent = percent;
     end
+    quiet(used);
   endtask
 
   task automatic lane_figures(input int k);
@@ -253,7 +278,7 @@ module top_tb;
   task automatic test_hazards();
     int first;
     power_up(8'b0010_0100);
-    start_lanes(8'b0010_0000, 0);
+    start_lanes(8'b0010_0000, 0, 8'b0010_0100, 0, 8'b0010_0100);
     lanes[2].src.hazard = 1;
     lanes[5].src.hazard = 1;
     hist.clear("start");
@@ -289,7 +314,7 @@ module top_tb;
     bit [31:0] value;
     int order[3] = '{2, 5, 6};
     power_up(8'b0111_0100);
-    start_lanes(8'b0000_0000, 4);
+    start_lanes(8'b0000_0000, 4, 8'b0010_0100, 0, 8'b0111_0100);
     hist.clear("start");
     // Each run starts from clear copies, so that few bins are read
     foreach (order[n]) begin
@@ -321,20 +346,13 @@ module top_tb;
     lane_figures(5);
   endtask
 
+  // axi_rst_n with every clock running, and an ID read presented at once
   task automatic axi_reset(input real length_ns);
-    bit [31:0] value;
-    int resp;
-    axi_held = 1;
-    axi_reset_time = $realtime;
-    axi_rst_n = 0;
-    #(length_ns);
-    axi_rst_n = 1;
-    axi_held = 0;
-
-    // First cycle after the reset: valid is held until the port takes it
-    axi.read(ID, value, resp);
-    expect_equal(resp, OKAY, "ID read in the first cycle after axi_rst_n");
-    expect_equal(value, 32'h52530100, "ID in the first cycle after axi_rst_n");
+    bit [7:0] old_f = stopped_f;
+    bit [7:0] old_h = stopped_h;
+    release_access(0, 1, 0.4, length_ns);
+    stopped_f = old_f;
+    stopped_h = old_h;
   endtask
 
   task automatic test_refusals();
@@ -346,6 +364,7 @@ module top_tb;
     bit [15:0] holes[8] = '{16'h0020, 16'h0800, 16'h0FFC, 16'h2000, 16'h3FFC, 16'h6000, 16'h8000, 16'hFFFC};
     power_up(8'b0000_0100);
     start_lanes(8'b1111_1111, 0);
+    quiet(8'b0000_0100);
 
     // Map, response codes and read-only registers
     foreach (holes[n]) begin
@@ -465,7 +484,7 @@ module top_tb;
     bit [31:0] value;
     int resp;
     power_up(8'b0000_0100);
-    start_lanes(8'b0000_0100, 5);
+    start_lanes(8'b0000_0100, 5, 8'b0010_0100, 0, 8'b0000_0100);
     hist.clear("start");
     hist.start(2, 200, first);
     hist.finish(2, 200, first, "before core_rst_n");
@@ -474,6 +493,7 @@ module top_tb;
     #30;
 
     // Core domain in reset: its registers refuse, the others answer
+    wake();
     core_rst_n = 0;
     #3;
     hist.read(HIST_STATUS, value);
@@ -488,6 +508,7 @@ module top_tb;
     #(24 - ($realtime % 1.0));
     core_rst_n = 1;
     hist.model.reset();
+    quiet(8'b0000_0100);
 
     // First cycle after the reset, then the engine has stopped with its
     // contents kept
@@ -500,12 +521,14 @@ module top_tb;
     hist.check(2, first, 0, "contents kept through core_rst_n, with the cut run", 1);
     agents[2].snapshot(0, T_COUNT, "lane 2 through core_rst_n");
 
-    // Window read accepted, then core_rst_n: SLVERR and data 0, or the
-    // answer if it came first
+    // Window read accepted, then core_rst_n before the answer is due six
+    // edges after the address: every step ends with SLVERR and data 0, even
+    // where the core side had answered
+    wake();
     for (int step = 0; step < 16; step++) begin
       bit [31:0] bin = (1 << 8) | (1 << 6) | lanes[2].src.mean[1];
-      longint unsigned wanted = hist.model.sum(bin);
       real reset_time;
+      real address_time;
       rvalid_time = 0;
       ar_edge = -1;
       fork
@@ -513,6 +536,7 @@ module top_tb;
         begin
           wait (ar_edge >= 0);
           @(posedge axi_clk);
+          address_time = $realtime;
           #(3.1 + step * 0.5);
           reset_time = $realtime;
           core_rst_n = 0;
@@ -520,20 +544,126 @@ module top_tb;
           core_rst_n = 1;
         end
       join
-      if (rvalid_time > 0 && rvalid_time < reset_time) begin
-        expect_equal(resp, OKAY, $sformatf("window read answered before core_rst_n (step %0d)", step));
-        expect_equal(value, wanted, $sformatf("window read answered before core_rst_n (step %0d)", step));
-      end else begin
-        expect_equal(resp, SLVERR, $sformatf("window read with core_rst_n %.2f ns after its address, %.2f ns before RVALID",
-                                             3.1 + step * 0.5, rvalid_time - reset_time));
-        expect_equal(value, 0, $sformatf("window read data with core_rst_n %.2f ns after its address", 3.1 + step * 0.5));
-      end
+      expect_true(reset_time < address_time + 6 * 2 * core_period,
+                  $sformatf("core_rst_n of step %0d comes before the answer is due", step));
+      expect_equal(resp, SLVERR, $sformatf("window read with core_rst_n %.2f ns after its address, %.2f ns before RVALID",
+                                           3.1 + step * 0.5, rvalid_time - reset_time));
+      expect_equal(value, 0, $sformatf("window read data with core_rst_n %.2f ns after its address", 3.1 + step * 0.5));
       hist.wait_idle("after core_rst_n behind a read");
     end
+    quiet(8'b0000_0100);
     hist.start(2, 150, first);
     hist.finish(2, 150, first, "after core_rst_n");
     agents[2].snapshot(0, TOTALS, "lane 2 after core_rst_n");
     lane_figures(2);
+  endtask
+
+  // The port after axi_rst_n. Counting the first axi_clk edge after the
+  // release as edge 1, AWREADY, WREADY and ARREADY rise at edge 3 and the
+  // first transfer is taken at edge 4. An access presented before edge lead
+  // is taken at the later of edges 4 and lead, and answered after the
+  // latency of its kind: an ID read, a LANE_ID read, a HIST_WORDS write or
+  // a lane CTRL write, the writes read back afterwards.
+  task automatic release_access(input int kind, input int lead, input real offset, input real length_ns = 24);
+    string     names[4] = '{"ID read", "LANE_ID read", "HIST_WORDS write", "CTRL write"};
+    int        lane = (lead + kind) % 8;
+    bit        write = kind >= 2;
+    bit [15:0] addr;
+    bit [31:0] data = 0;
+    bit [31:0] wanted;
+    bit [31:0] value;
+    int        latency;
+    int        taken = 0;
+    int        answered = 0;
+    int        resp = NONE;
+    bit        ready_seen = 0;
+    string     what;
+    case (kind)
+      0: begin
+        addr = ID;
+        wanted = 32'h52530100;
+        latency = 2;
+      end
+      1: begin
+        addr = 16'h4000 + 16'h400 * lane + 4 * LANE_ID;
+        wanted = 32'h4C4E0100;
+        latency = 5;
+      end
+      2: begin
+        addr = HIST_WORDS;
+        data = 32'hA500_0000 + 16 * lead + int'(offset * 10);
+        wanted = 0;
+        latency = 2;
+      end
+      default: begin
+        addr = 16'h4000 + 16'h400 * lane + 4 * CTRL;
+        data = {18'd0, 6'(agents[lane].model.trig_level), 5'd0, agents[lane].model.trig_en,
+                lanes[lane].src.long_pattern, lanes[lane].phy_rate};
+        wanted = 0;
+        latency = 5;
+      end
+    endcase
+    what = $sformatf("%s presented before edge %0d after axi_rst_n (release %.1f ns after an edge)", names[kind], lead, offset);
+
+    wake();
+    axi_held = 1;
+    axi_reset_time = $realtime;
+    axi_rst_n = 0;
+    #(length_ns);
+    @(posedge axi_clk);
+    #(offset);
+    axi_rst_n = 1;
+    axi_held = 0;
+    if (lead == 1) present_access(write, addr, data);
+
+    for (int e = 1; answered == 0 && e <= 16; e++) begin
+      bit ready_now;
+      @(posedge axi_clk);
+      if (taken == 0 && (bus.awvalid || bus.arvalid) && ready_seen) taken = e;
+      #0.05;
+      ready_now = write ? (bus.awready === 1 && bus.wready === 1) : bus.arready === 1;
+      if (e < 3)
+        expect_equal({bus.awready, bus.wready, bus.arready}, 3'b000, $sformatf("%s: ready outputs after edge %0d", what, e));
+      else if (taken == 0)
+        expect_equal({bus.awready, bus.wready, bus.arready}, 3'b111, $sformatf("%s: ready outputs after edge %0d", what, e));
+      ready_seen = ready_now;
+      if (taken > 0 && (write ? bus.bvalid : bus.rvalid) === 1) begin
+        answered = e;
+        resp = write ? bus.bresp : bus.rresp;
+        value = write ? 0 : bus.rdata;
+      end
+      #0.05;
+      if (taken == e) axi.idle();
+      if (e + 1 == lead) present_access(write, addr, data);
+    end
+    axi.idle();
+    expect_equal(taken, lead > 4 ? lead : 4, {what, ": edge that takes the access"});
+    expect_equal(answered, taken + latency, {what, ": edge that raises the response"});
+    expect_equal(resp, OKAY, {what, ": response"});
+    if (!write) expect_equal(value, wanted, {what, ": read data"});
+
+    // The writes are read back; CTRL keeps the lane's controls
+    if (kind == 2) begin
+      hist.read(HIST_WORDS, value);
+      expect_equal(value, data, {what, ": HIST_WORDS read back"});
+    end
+    if (kind == 3) begin
+      agents[lane].read(CTRL, value);
+      expect_equal(value, data, {what, ": CTRL read back"});
+    end
+  endtask
+
+  task automatic present_access(input bit write, input bit [15:0] addr, input bit [31:0] data);
+    if (write) begin
+      bus.awaddr = addr;
+      bus.awvalid = 1;
+      bus.wdata = data;
+      bus.wstrb = 4'hF;
+      bus.wvalid = 1;
+    end else begin
+      bus.araddr = addr;
+      bus.arvalid = 1;
+    end
   endtask
 
   // axi_rst_n alone at each rate, then in each cycle of a switch
@@ -558,6 +688,7 @@ module top_tb;
 
     // axi_rst_n swept over a switch of lane 4; the load may have been
     // taken or cancelled, so the applied rate is read back
+    wake();
     for (int step = 0; step < 6; step++) begin
       bit [31:0] status;
       bit old_rate = lanes[4].phy_rate;
@@ -577,6 +708,11 @@ module top_tb;
       wait_words(4, 30);
       agents[4].snapshot(0, T_COUNT, $sformatf("lane 4 after axi_rst_n %.1f ns into a switch", step * 2.9));
     end
+
+    // An access presented in each of the first five cycles after axi_rst_n
+    for (int lead = 1; lead <= 5; lead++)
+      for (int kind = 0; kind < 4; kind++) release_access(kind, lead, (lead + kind) % 2 ? 1.6 : 0.4);
+    quiet(8'hFF);
     agents[6].snapshot(0, TOTALS, "lane 6");
     lane_figures(6);
   endtask
@@ -594,6 +730,10 @@ module top_tb;
     hist.clear("start");
     for (int k = 0; k < 8; k++) begin
       int release_edge;
+
+      // Only the lane under test runs
+      stopped_f = ~(8'd1 << k);
+      stopped_h = ~(8'd1 << k);
 
       // The lane locks to an all-zero stream first, so that a reference
       // that has not been seeded would agree with the words after the reset
@@ -650,17 +790,15 @@ module top_tb;
       agents[k].relock($sformatf("lane %0d PRBS31Q after rx_rst_n", k), 0);
       lanes[k].error_percent = 6;
     end
+    quiet(8'hFF);
     foreach (agents[k]) agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d after", k));
     agents[3].snapshot(0, TOTALS, "lane 3");
     lane_figures(0);
   endtask
 
   // A run of 40 words started during rx_rst_n bins the lane's first locked
-  // words. The first of them reaches the counters eleven word clocks after
-  // the receive synchronizer releases, three stages after it was presented.
-  // Counting the releasing edge as the first of the eleven, and taking the
-  // synchronizer to be at least two flops, it was presented no earlier than
-  // eight word clocks after the first edge that follows rx_rst_n.
+  // words. Counting the first word clock edge after the release as the
+  // first, the first of them is the word presented just after the ninth.
   task automatic first_lock(input int k, input int first, input int release_edge);
     longint unsigned prior[SLOTS][BINS] = hist.model.copy;
     lane_model m = lanes[k].model;
@@ -686,9 +824,8 @@ module top_tb;
       if (same) start = index[p];
     end
     if (start < 0) return;
-    expect_true(m.stream[start].word >= release_edge + 8,
-                $sformatf("lane %0d first counted word after rx_rst_n was presented %0d word clocks after the release, at least 8 expected",
-                          k, m.stream[start].word - release_edge));
+    expect_equal(m.stream[start].word - release_edge, 8,
+                 $sformatf("lane %0d word clocks from the release of rx_rst_n to the word of the first lock", k));
   endtask
 
   // Rate flips under traffic on two lanes, counts checked after each relock;
@@ -696,7 +833,8 @@ module top_tb;
   task automatic test_rate();
     int first;
     power_up(8'b0000_0100);
-    start_lanes(8'b0000_0000, 6, 8'hFF, 4);
+    start_lanes(8'b0000_0000, 6, 8'hFF, 4, 8'b0100_0110);
+    wake(8'b0100_0100);
     hist.clear("start");
     for (int flip = 0; flip < 3; flip++) begin
       for (int k = 2; k < 8; k += 4) begin
@@ -712,6 +850,7 @@ module top_tb;
       for (int k = 2; k < 8; k += 4)
         agents[k].snapshot(0, T_COUNT, $sformatf("lane %0d after switch %0d", k, flip));
     end
+    quiet(8'b0000_0110);
     hist.start(2, 300, first);
     lanes[2].error_percent = 0;
     for (int loss = 0; loss < 5; loss++) lose_lock(2, 9);
@@ -723,15 +862,15 @@ module top_tb;
 
   // Run length limits and the sticky SAT flags. Lane 0 sends an all-zero
   // stream, a PRBS of zero state, so every sample of its words falls in one
-  // bin: the long run rolls each slot copy over 15, 255 and 4,095 and takes
-  // the window sum past 2^16. Lane 4 meanwhile counts PRBS31Q words until
-  // every class passes 2^12 samples.
+  // bin, and the long run takes that bin of every slot copy past 2^15 and
+  // the window sum past 2^18. Lane 4 meanwhile counts PRBS31Q words until
+  // every class passes 2^12 samples, and then stops with lane 7.
   task automatic test_run_limits();
     int first;
     bit [31:0] value;
     power_up(8'b0000_0001);
     lanes[0].src.stream = new(0, 31'h0);
-    start_lanes(8'b0000_0000, 4, 8'b0011_0100, 4);
+    start_lanes(8'b0000_0000, 4, 8'b0011_0100, 4, 8'b1001_0001);
     lanes[0].error_percent = 0;
     hist.clear("start");
     hist.start(0, 0, first);
@@ -741,14 +880,17 @@ module top_tb;
     expect_equal(value, 0, "HIST_COUNT of a run of length 0");
     hist.start(0, 32'hFFFF_FFFF, first);
     lanes[7].src.spread = 0;
-    wait_words(0, 9000);
+    wait_words(0, 9500);
+    quiet(8'b0000_0001);
+    wait_words(0, 23500);
     hist.read(HIST_STATUS, value);
     expect_equal(value[2:0], 3'b001, "RUNNING on a run of 2^32 - 1 words");
     expect_equal(value[15:8], 0, "SAT flags during a long run");
     hist.write(HIST_CTRL, 2);
     hist.read(HIST_COUNT, value);
-    expect_true(value > 8900, $sformatf("HIST_COUNT %0d after 9,000 words", value));
+    expect_true(value > 32800 && value < 33100, $sformatf("HIST_COUNT %0d after 33,000 words", value));
     hist.check(0, first, value, "run of 2^32 - 1 words, stopped");
+    quiet(8'b1001_0001);
     hist.write(HIST_CTRL, 2);
     hist.read(HIST_STATUS, value);
     expect_equal(value[15:0], 3'b100, "STOP with no run changes nothing");
