@@ -14,8 +14,8 @@ set ::plan [dict create \
     pair_count        16 \
     lane_count        8 \
     lane_gap          2.0 \
-    port_strip        2.24 \
-    select_band       9.08 \
+    port_strip        2.16 \
+    select_band       9.18 \
     macro_halo        1.0 \
 ]
 

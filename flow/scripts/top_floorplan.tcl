@@ -45,9 +45,10 @@ set core_width [snap_up [expr {max($lane_row, [macro_row_width])}] [plan site_wi
 # ------------------------------------------------------------------------------
 
 # The core is as tall as cells and SRAMs at CORE_UTILIZATION of the core less
-# the lane outlines, to the nearest row. The top's own logic has no strip of
-# its own above the macros: it stands in the select band and the macro
-# strips. Rows above the macros open only where the fixed heights leave less.
+# the lane outlines, to the nearest row, and never shorter than the regions
+# below. The top's own logic has no strip of its own above the macros: it
+# stands in the select band, the macro strips and the rows under the north
+# edge.
 set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
 set macro_row [expr {$sram_height + [plan macro_halo]}]
 set fixed_height [expr {[plan port_strip] + $lane_height + [plan select_band] + $macro_row}]
@@ -61,7 +62,7 @@ set free_area [expr {$core_width * $core_height - $lane_area}]
 
 puts [format "Top outline: cells %.1f um2 with scan flops, %d SRAMs %.1f um2, lanes %.3f x %.3f um" \
     $cell_area $sram_count $sram_area $lane_width $lane_height]
-puts [format "Top outline: core %.3f x %.3f um, %.2f um above the macro row, utilization %.1f%% of the core less the lanes" \
+puts [format "Top outline: core %.3f x %.3f um, %.2f um over the regions, utilization %.1f%% of the core less the lanes" \
     $core_width $core_height [expr {$core_height - $fixed_height}] [expr {100.0 * ($cell_area + $sram_area) / $free_area}]]
 
 set ::env(DIE_AREA) [list 0 0 $die_width $die_height]

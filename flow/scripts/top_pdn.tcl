@@ -56,9 +56,9 @@ add_pdn_connect -grid top -layers {M7 M8}
 # parallel to M7, so without M6 here 26 of the 32 macros were cut off.
 # The M6 straps run out to the halo's edge, so that every macro has an M7
 # strap of each net across them wherever it stands against the reservation.
-# The halo below the macro is that of the rows, since the select band's rows
-# come up to it.
-define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 0.54 1.0 1.0}
+# Above and below the macro the halo is that of the rows, which come up to
+# it in the select band and in the two rows under the north edge.
+define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeregfile_128x64 -halo {1.0 0.54 1.0 0.54}
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.5
 add_pdn_stripe -grid sram -layer M6 -width 0.288 -spacing 0.096 -pitch 7.2 -offset 2.0 -extend_to_boundary
 add_pdn_connect -grid sram -layers {M4 M5}

@@ -98,7 +98,10 @@ export OR_SEED            = 1
 
 # The guides are routed again with more held back in the select band, and
 # the SRAM pins are reached on M4 from outside the macro (run top_route_02).
-export ROUTE_BAND_ADJUSTMENTS = M2 0.4 M4 0.4 M6 0.3
+# With the top's logic in the band and the strips, the shares of 0.4, 0.4
+# and 0.3 pushed the through traffic onto M5 and M6 over the middle SRAMs,
+# where 169 markers stayed against their grid (run top_route_09).
+export ROUTE_BAND_ADJUSTMENTS = M2 0.25 M4 0.25 M6 0.15
 export ROUTE_BAND_BELOW   = redshank_lane
 export ROUTE_BAND_ABOVE   = fakeregfile_128x64
 export MACRO_PIN_MASTERS  = fakeregfile_128x64
