@@ -4,7 +4,9 @@
 
 REPO    := $(abspath .)
 BUILD   := $(REPO)/build
-THREADS ?= 4
+# The layouts of record are made with 8 threads, since the router's result
+# can change with the thread count.
+THREADS ?= 8
 
 ifeq ($(filter $(THREADS),4 8),)
 $(error THREADS must be 4 or 8)
