@@ -84,6 +84,15 @@ In capture mode (``test_mode`` = 1, ``scan_en`` = 0) core_clk, axi_clk and
 both word clocks are stopped at a falling edge and then parked low and high
 in turn, while the register bus is driven on scan_clk.
 
+The specification wants both word clocks of a lane running while RATE
+changes and while any reset is asserted, and says nothing more of them. The
+top bench therefore stops word clocks between resets and rate switches:
+both clocks of a lane that the run leaves idle, and the clock of the other
+rate on a lane that the run uses. A clock stops after a whole low phase and
+starts again with a rising edge, with a new phase. A lane that a run leaves
+idle keeps its reset controls and is not checked. Every clock runs again
+before each reset and each rate switch.
+
 The PHY presents a word 100 ps after the rising edge of the clock of the
 rate that it sends. ``err_trigger`` is sampled 50 ps after each word clock
 edge. Resets are asserted at their minimum lengths: rx_rst_n 40 ns,
@@ -232,9 +241,9 @@ edge 2 were answered (32 mismatches).
 5. Top bench runs
 =================
 
-The top bench runs are listed in the following table. Every run streams all
-eight lanes, and all eight triggers are checked. Lanes 1 to 7 each take a
-full snapshot of every counter and class in at least one run, which reads
+The top bench runs are listed in the following table, with the lanes that
+each run uses. The triggers of every used lane are checked. Lanes 1 to 7
+each take a full snapshot of every counter and class in at least one run, which reads
 every snapshot register. Lane 0 is checked on its counters and COUNT words.
 Outside the workload the PHY draws one ADC code per level on a lane that
 the run bins, so that a histogram check reads 16 bins per lane rather than
@@ -265,11 +274,13 @@ refusals       DECERR for unmapped and unaligned addresses, SLVERR for
 core_reset     core_rst_n during a run of lane 2 at rate 1: refusals,
                CORE_RESET, contents kept, lane counts unchanged, access in the
                first cycle after; then a window read cut by core_rst_n 3.1 to
-               10.6 ns after its address (case 3), and a run of lane 2 after
-               these sixteen resets
+               10.6 ns after its address, always SLVERR (case 3), and a run of
+               lane 2 after these sixteen resets
 axi_reset      axi_rst_n alone during a run of lane 6 with lanes at both rates
                (O3), PRBS31Q and TRIG_LEVEL 4 to 7 on every lane, CTRL reads 0,
-               lock and rate kept, then swept over a switch of lane 4 (L1)
+               lock and rate kept, then swept over a switch of lane 4 (L1);
+               an access in each of the first five cycles after axi_rst_n
+               (section 5.1)
 rx_reset       rx_rst_n of every lane in turn, alone and at 40 ns, with a
                SNAPSHOT in flight: CTRL reads 0 during and after the reset,
                RX_RESET during it, CMD_BUSY 0 after it, a CTRL write in the
@@ -282,26 +293,85 @@ rate           three RATE switches on lanes 2 and 6 under traffic with
                so that the stream pauses at every phase of the FIFO's Gray
                pointers
 run_limits     a run of length 0, a run of 2^32 - 1 words stopped by STOP
-               after 9,000 words of an all-zero stream on lane 0, STOP with no
+               after 33,000 words of an all-zero stream on lane 0, STOP with no
                run, SAT flags, clear (L4); lane 4 counts PRBS31Q words
                meanwhile
 random_start   the workload after a random start state (seed 5)
 ============== ================================================================
 
+The lanes that each run uses are given in the following table. The other
+lanes leave reset with the clocks running and are then stopped.
+
+============== ================================================================
+Run            Lanes used
+============== ================================================================
+workload       all
+hazards        2 and 5
+select         2, 4, 5 and 6
+refusals       all, locked at rate 1 for the capture-mode check, then 2
+core_reset     2
+axi_reset      all
+rx_reset       the lane under reset, then all for the snapshots
+rate           1, 2 and 6, then 1 and 2 for the losses of lock
+run_limits     0, 4 and 7, with 4 and 7 stopped after 9,500 words of lane 0
+random_start   all
+============== ================================================================
+
 In the rx_reset run each lane is first locked to an all-zero stream with
 five ADC codes, which a reference that has not been seeded would also
-predict. The run started during the reset must begin with a word presented
-at least eight word clocks after the first word clock edge that follows the
-release. This is the first lock of section 6.2 of the specification, whose
-first counted word is the one that the PHY presents just after the ninth word
-clock edge, counting the first edge after rx_rst_n rises as the first.
+predict. The run started during the reset must begin exactly with the word
+that the PHY presents just after the ninth word clock edge, counting the
+first edge after rx_rst_n rises as the first (section 6.2 of the
+specification). With that expectation moved to the tenth edge in a copy of
+the bench (build folder h_top_bench), the run failed for every lane.
 
 An all-zero stream is a PRBS13Q of state zero, so the lane locks to it with
 no errors and every sample of a word falls in one bin (class 0, one code).
-Every slot copy of that bin then rolls over 15, 255 and 4,095 hits in
-consecutive cycles, and the window sum reaches 72,000, past 2^16. Lane 4
-counts for about 9,500 words in the same run, so that the COUNT of every
-class passes 4,096 before its full snapshot.
+Every slot copy of that bin then rolls over 15, 255, 4,095 and 32,767 hits
+in consecutive cycles. The run is stopped after about 33,000 words, so bit 15
+of that bin is set in every copy, the readout's carry-save rows carry into
+bit 16 from both groups of three slots, and the window sum of about 264,000
+is compared exactly with the model. Lane 4 counts for about 9,500 words in
+the same run, so that the COUNT of every class passes 4,096 before its full
+snapshot.
+
+In the core_reset run every window read that core_rst_n cuts before its
+answer is due, six axi_clk edges after its address, must end with SLVERR
+and data 0 (section 7.6 of the specification). The bench accepted OKAY
+before when RVALID came first. With OKAY expected for the last step in a
+copy of the bench, the run failed on that step.
+
+5.1 Accesses after axi_rst_n
+----------------------------
+
+Section 5.3 of the port and register map has AWREADY, WREADY and ARREADY
+rise at the third axi_clk edge after axi_rst_n rises, counting the first
+edge after the rise as the first, and the first transfer taken at the
+fourth. In the axi_reset run axi_rst_n is asserted for 24 ns twenty times
+with every clock running, and released 0.4 or 1.6 ns after an axi_clk edge.
+Each time one access is presented before edge 1, 2, 3, 4 or 5: an ID read,
+a LANE_ID read, a HIST_WORDS write or a CTRL write of a lane with the
+controls that it holds, with address and data together. Every axi_rst_n of
+the select and axi_reset runs is followed by an ID read presented before
+edge 1. The required outcomes are given in the following table.
+
+==================== ===============================================================
+Item                 Outcome
+==================== ===============================================================
+ready outputs        low after edges 1 and 2, high from edge 3 until the access is
+                     taken
+access taken at      edge 4, or edge 5 for an access presented before edge 5
+response raised at   two edges later for ID and HIST_WORDS, five for LANE_ID and
+                     CTRL
+response and data    OKAY, ID 0x52530100, LANE_ID 0x4C4E0100
+writes               HIST_WORDS and CTRL read back the value written
+==================== ===============================================================
+
+The check was seen to fail on a bad input. With the AXI ready registers of
+a copy of the RTL leaving reset one edge late (build folder h_top_bench),
+the axi_reset run failed with 50 mismatches and the select run with 2, on
+ready outputs low after edge 3 and accesses taken at edge 5.
+
 
 6. Review findings and settled cases
 ====================================
@@ -351,26 +421,53 @@ lane all_resets          pass   0.13
 lane commands            pass   0.10
 lane random_start        pass   0.09     lane_symbols_per_word 48,
                                          lane_samples_per_word 8
-top workload             pass   2.58     hist_samples_per_word 8,
+top workload             pass   1.79     hist_samples_per_word 8,
                                          lane_symbols_per_word 48
-top hazards              pass   3.95
-top select               pass   2.91
-top refusals             pass   1.55
-top core_reset           pass   2.87
-top axi_reset            pass   3.94
-top rx_reset             pass   4.41
-top rate                 pass   2.32
-top run_limits           pass   6.38
-top random_start         pass   2.59
+top hazards              pass   0.53
+top select               pass   1.04
+top refusals             pass   0.41
+top core_reset           pass   0.53
+top axi_reset            pass   2.54
+top rx_reset             pass   1.89
+top rate                 pass   0.72
+top run_limits           pass   3.82
+top random_start         pass   1.90
 ======================== ====== ======== =========================================
 
-The top rows were measured again with the bench of commit 513239b, back to
-back with the bench of commit a84daba on the same build options and at a
-load average of about 11. The older bench took 33.5 s and the newer 33.5 s.
-The shorter runs and fewer window reads pay for the added checks, mainly
-the 9,000-word phase of run_limits (3.4 s more) and the rx_rst_n of every
-lane. In simulated time the ten runs take 69 us, against 67 us before, of
-which run_limits takes 14 us.
+The top rows are those of the sign-off bench check of the top bench of
+commit b95e603 on the RTL of commit bf6785a (run folder
+h_top_bench/signoff), which took 15.2 s for the ten runs. The same bench
+was also timed with the options of ``scripts/run_benches.sh``, which take
+the kit's own cell models and run slower, a few minutes after the bench of
+commit 869b430 at load averages of about 6 and 10 (build folder
+h_top_bench). The times are given in the following table.
+
+============== ============== ============== =============================
+Run            Before (s)     After (s)      Simulated time after (us)
+============== ============== ============== =============================
+workload       3.01           2.34           6
+hazards        2.63           0.81           5
+select         2.55           1.93           5
+refusals       1.54           0.55           4
+core_reset     3.08           0.71           5
+axi_reset      3.22           3.78           9
+rx_reset       4.11           2.59           8
+rate           2.76           1.32           5
+run_limits     6.64           5.14           35
+random_start   2.44           2.21           6
+total          31.98          21.38          88
+============== ============== ============== =============================
+
+Before the change the simulator spent about 90% of the time on the eight
+lanes' sixteen word clocks, whose edges each start a full evaluation, and
+the rest on core_clk and axi_clk. With all lanes held by the PHY model's old
+park mechanism a run still took 0.31 s per microsecond, because the clock
+generators kept toggling behind the pins. With the generators stopped it
+took 0.04 s per microsecond with no lane running and 0.15 s with one lane
+at rate 0, against 0.44 s with all eight lanes at both rates. Stopping the
+idle clocks, and leaving unused lanes out of the set-up, pays for the
+33,000-word phase of run_limits (about 30 us of simulated time) and the
+twenty resets of section 5.1.
 
 The lane rows were measured again with the lane bench of commit 3f8e508 on
 the same RTL (build folder h_lane_bench), each the median of three runs made
@@ -488,8 +585,8 @@ Mutant Change                              Test                     Result
 7      reset value of lane 6's seed tag    rx_reset, first lock     caught
                                            after rx_rst_n
 8      lane 2 FIFO, read side wait term    rx_reset, core_reset     survives
-9      readout carry-save row, carry into  run_limits, sum past     survives
-       bit 16 from slots 0, 1 and 2        2^16
+9      readout carry-save row, carry into  run_limits, 33,000 hits  caught
+       bit 16 from slots 0, 1 and 2        in one bin of every slot
 11     lane 2 FIFO, bit 0 of the write     rate, five losses of     caught
        pointer synchronizer                lock at rate 1
 13     lane 4 COUNT[4], restart of its     run_limits, every class  caught
@@ -521,13 +618,12 @@ Mutant Change                              Test                     Result
 
 The survivors have the following causes.
 
-- 6 and 9 need counts that no short run reaches. The carry into bit 22 of
-  a copy needs bits 21:0 all ones, 2^22 - 1 hits in one bin of one slot.
-  The readout carry needs bit 15 set in one bin of two of the slots 0, 1
-  and 2, so at least 32,768 hits in each. The all-zero stream of run_limits
-  gives one hit per slot and word, so this would take 32,768 words of one
-  lane (30 us at 53.125 GBd), about 13 s of CPU time, which the 40 s of the
-  ten runs does not allow.
+- 6 needs a count that no run within the time reaches. The carry into bit
+  22 of a copy needs bits 21:0 all ones, 2^22 - 1 hits in one bin of one
+  slot. A bin takes at most one hit per slot and word, so this takes
+  4.2 million words of one lane, 3.8 ms at 53.125 GBd. At the 0.15 s of CPU
+  time per microsecond of one lane at rate 0 that is about 570 s, against
+  the 40 s that sign-off allows all ten runs.
 - 31 only moves the decode of word 0x13 to word 0x11, so that 0x11 reads
   EYE1_ERR HI OR EYE2_ERR HI and 0x13 reads SUM[2] HI, with no error in
   either case. All three values stay 0 below 2^32 errors or a code sum of
@@ -562,8 +658,7 @@ The following are not checked by the benches.
   clock mux is not seen by the lane bench.
 - Runs longer than 2^32 words and counter widths beyond 32 bits. COUNT
   stays below 2^16 in every lane run, and WORDS below 2^18. In the top's
-  run_limits COUNT of class 0 on lane 0 reaches about 72,000, and a slot
-  copy reaches 9,000 hits, so no copy passes 2^14.
+  run_limits a slot copy reaches about 33,000 hits, so no copy passes 2^16.
 - Pulse widths at the glitch-free mux output, which only the netlist
   simulation of twenty switches per lane sees. The benches check the word
   clock through the trigger pulse width.
