@@ -7,14 +7,14 @@
 CI_DIR := $(BUILD)/ci
 
 # ------------------------------------------------------------------------------
-# Lock, design files, benches and mutants
+# Lock, design files, benches, coverage and mutants
 # ------------------------------------------------------------------------------
 
 ci-function-lane:
-	signoff run signoff/redshank_lane.toml --only lock,design,bench,mutants --out $(CI_DIR)/lane_function -j $(THREADS)
+	signoff run signoff/redshank_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_function -j $(THREADS)
 
 ci-function-top:
-	signoff run signoff/redshank.toml --only lock,design,bench,mutants --out $(CI_DIR)/top_function -j $(THREADS)
+	signoff run signoff/redshank.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Constraints and taps before routing

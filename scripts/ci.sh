@@ -30,29 +30,34 @@ step() {
   fi
 }
 
-# Function checks of both levels
-function_group() {
-  step build/ci/function.tally lane_function make ci-function-lane THREADS=8
-  step build/ci/function.tally top_function  make ci-function-top THREADS=8
+# Function checks of each level. The top's mutants take longest, so the
+# lane's checks run beside them on fewer threads.
+lane_group() {
+  step build/ci/lane.tally lane_function make ci-function-lane THREADS=4
+}
+
+top_group() {
+  step build/ci/top.tally top_function make ci-function-top THREADS=8
 }
 
 # Flow, equivalence and constraints
 layout_group() {
-  step build/ci/layout.tally lane_flow    make ci-flow
-  step build/ci/layout.tally lane_equivalence make ci-equivalence
-  step build/ci/layout.tally lane_early   make ci-early-lane
-  step build/ci/layout.tally top_early    make ci-early-top
+  step build/ci/layout.tally lane_flow    make ci-flow THREADS=4
+  step build/ci/layout.tally lane_equivalence make ci-equivalence THREADS=4
+  step build/ci/layout.tally lane_early   make ci-early-lane THREADS=4
+  step build/ci/layout.tally top_early    make ci-early-top THREADS=4
 }
 
-# The two groups share no build folder, so they run side by side.
+# The groups share no build folder, so they run side by side.
 rm -f build/ci/*.tally
-function_group &
+lane_group &
+top_group &
 layout_group &
 wait
 
 passed=0
 failed=$failed_tools
-for tally in build/ci/function.tally build/ci/layout.tally; do
+for tally in build/ci/lane.tally build/ci/top.tally build/ci/layout.tally; do
   while read -r verdict name seconds; do
     echo "CI $verdict $name ($seconds s)"
     if [ "$verdict" = PASS ]; then
@@ -64,7 +69,7 @@ for tally in build/ci/function.tally build/ci/layout.tally; do
   done < "$tally"
 done
 
-for group in function layout; do
+for group in lane top layout; do
   if [ ! -s "build/ci/$group.tally" ]; then
     echo "CI FAIL $group: the group left no result"
     failed=$((failed + 1))
