@@ -543,10 +543,10 @@ following table, with sizes from run floorplan_01.
 Region         Size                   Contents
 ============== ====================== =============================================
 die            412.776 x 219.240 um
-port strip     2.24 um                PHY and trigger port buffers under each lane
+port strip     2.16 um                PHY and trigger port buffers under each lane
 lane row       8 x 49.572 x 170.910   lane k at the k-th position from the west,
                um, 2 um apart         in PHY lane order
-select band    9.08 um                lane_select, lane_bus, sample and register
+select band    9.18 um                lane_select, lane_bus, sample and register
                                       bus repeaters, and the top's logic that
                                       serves the lanes
 macro row      33.6 um plus a 1 um    16 macro pairs, pin edges facing an 8 um
@@ -564,8 +564,10 @@ each strip keeps at least 6 um of row.
 
 Rows stop 1 um from a lane or SRAM edge to the east or west, where the SRAM
 pins need room, and 0.54 um (two rows) from an edge to the north or south,
-where no pin needs it. The port strip and the select band therefore keep
-1.70 um and 8.00 um of rows.
+where the pins are reached on M5 from outside the rows. After the lanes and
+SRAMs are moved onto their pin tracks, the port strip keeps 6 rows, the
+select band 28 rows, and two rows run along the north edge above the SRAMs
+(run top_route_10).
 
 10.2 Derived sizes
 ------------------
@@ -583,8 +585,9 @@ cells (2,142.6 um2 with scan flops) and 32 SRAMs (8,988.7 um2) at 52% of the
 core less the lanes set the core height to 217.08 um to the nearest row, so
 the top starts at 52.1% and its die is 90,497 um2 (run floorplan_01). The top
 has no strip of its own above the macro row. Its rows (7,160 um2 in the port
-strip, the select band, the strips and above the macros) are half filled
-after repair and the clock trees (3,490 um2 of cells, run top_route_09).
+strip, the select band, the strips and above the macros) hold 4,120 um2 of
+cells, taps and ties after repair, the clock trees and routing, 58% of the
+rows (run top_route_10).
 
 10.3 Pins and layers
 --------------------
