@@ -36,3 +36,8 @@ top_signoff_01,top,whole sign-off,25.9,0.0,10.4,n/a,24,3773.6,12562
 signoff_checks_02,lanes under top,own checks on the final layouts,32.9,0.0,0.9,n/a,n/a,n/a,n/a
 eco_01,lane and top,ECO stage on routed and test databases,n/a,n/a,n/a,n/a,0,n/a,n/a
 netsim_rate_02,top,rate switch simulation of the routed top with eight routed lanes,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+floorplan_01,lane and top,floorplan at the frozen RTL,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top_grt_03,top,global route without rows in the port strip,n/a,n/a,n/a,152780,n/a,n/a,n/a
+top_route_09,top,detailed route without a north strip,n/a,n/a,n/a,18,169,n/a,n/a
+top_route_11,top,detailed route with a 1.62 um north strip,n/a,n/a,n/a,6,330,n/a,n/a
+top_route_10,top,final after ECO,28.1,0.0,12.2,10,0,4119.8,n/a
