@@ -76,3 +76,8 @@ min = 8
 [[goal]]
 figure = "bench_lane_symbols_per_word"
 min = 48
+
+# Outline at 52% starting utilization of the core less the lane outlines, 412.776 um wide
+[[goal]]
+figure = "die_area_um2"
+max = 92600

@@ -67,3 +67,8 @@ min = 48
 [[goal]]
 figure = "bench_lane_samples_per_word"
 min = 8
+
+# Outline at 58% starting utilization: 49.572 um wide, about 170.9 um tall at the frozen RTL
+[[goal]]
+figure = "die_area_um2"
+max = 8520
