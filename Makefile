@@ -338,7 +338,7 @@ picture-top-placed: place-top
 
 picture-top: finish-top
 	mkdir -p $(TOP_DIR)/picture
-	$(call picture,$(TOP_DIR)/def/6_final.def,$(REPO)/runs/top_routed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/routed.log,PICTURE_RESOLUTION=0.5)
+	$(call picture,$(TOP_DIR)/def/6_final.def,$(REPO)/runs/top_routed.png,$(TOP_PICTURE_LEFS),$(TOP_DIR)/picture/routed.log,PICTURE_RESOLUTION=0.25)
 
 # ------------------------------------------------------------------------------
 # Continuous integration
