@@ -16,21 +16,27 @@ STA_EXE      ?= sta
 # ------------------------------------------------------------------------------
 
 # Every step runs even when an earlier one fails, so that one run lists all
-# that is left. A level passes only with SIGNOFF PASS, not OPEN. The netlist
-# simulations (scan shift, reset, rate switch, trigger latency) come last.
-SIGNOFF_STEPS = signoff-lane signoff-top flat-timing lane-clocks layout-lane layout-top netsim \
-                netsim-rate-top
+# that is left. A level passes only with SIGNOFF PASS, not OPEN. The two
+# levels' sign-off runs go side by side, the project's own checks after
+# them, and the netlist simulations (scan shift, reset, rate switch, trigger
+# latency) last.
+SIGNOFF_LEVELS = signoff-lane signoff-top
+SIGNOFF_STEPS  = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
 
 signoff: views-lane finish-top
-	@failed=""; \
+	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
+	for step in $(SIGNOFF_LEVELS); do \
+		( $(MAKE) --no-print-directory $$step || touch $(SIGNOFF_DIR)/$$step.failed ) & \
+	done; \
+	wait; \
 	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+		$(MAKE) --no-print-directory $$step || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	echo; \
-	for step in $(SIGNOFF_STEPS); do \
-		case " $$failed " in *" $$step "*) echo "FAIL  $$step";; *) echo "PASS  $$step";; esac; \
+	for step in $(SIGNOFF_LEVELS) $(SIGNOFF_STEPS); do \
+		if test -e $(SIGNOFF_DIR)/$$step.failed; then echo "FAIL  $$step"; else echo "PASS  $$step"; fi; \
 	done; \
-	test -z "$$failed"
+	! ls $(SIGNOFF_DIR)/*.failed > /dev/null 2>&1
 
 # ------------------------------------------------------------------------------
 # Sign-off command, lane first
