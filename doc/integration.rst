@@ -41,12 +41,8 @@ From south to north the core holds the port strip, the lane row, the select
 band and the macro row (33.6 um macros and a 1 um halo). Its height is the
 larger of these heights together and of the height that holds the top's
 cells and SRAMs at 52% of the core less the lane outlines, each to a row of
-0.27 um. The floorplan is being changed: the north strip above the macros
-was dropped, and the port strip and select band were narrowed to 2.24 um and
-9.08 um. Run top_pdn_01 still had a port strip of 2.7 um, a select band of
-10 um and a north strip of 5.08 um. The die height, and with it the height
-of every north-edge pin, therefore changes with the next run, and the
-west-edge scan pins move down by the 0.46 um taken from the port strip.
+0.27 um. The top has no strip above the macro row, so two rows run along the
+north edge above the SRAMs (run top_route_10).
 
 The sizes of the delivered layouts are given in the following table. This
 is the only place where the die size is stated.
@@ -54,9 +50,9 @@ is the only place where the die size is stated.
 =============== ===================== ============================
 Item            Size                  Run
 =============== ===================== ============================
-top die         412.776 x 225.450 um  top_pdn_01
-top core        410.616 x 223.290 um  top_pdn_01
-lane die        49.572 x 170.910 um   lane_route_04
+top die         412.776 x 219.240 um  top_route_10
+top core        410.616 x 217.080 um  top_route_10
+lane die        49.572 x 170.910 um   floorplan_01
 =============== ===================== ============================
 
 2.2 Pins by edge
