@@ -269,7 +269,7 @@ module top_tb;
     hist.clear("start");
     hist.start(3, 800, first);
     hist.finish(3, 800, first, "workload run");
-    foreach (agents[k]) agents[k].snapshot(0, k == 3 ? TOTALS : T_COUNT, $sformatf("lane %0d workload", k));
+    foreach (agents[k]) agents[k].snapshot(0, k == 3 || k == 6 ? TOTALS : T_COUNT, $sformatf("lane %0d workload", k));
     lane_figures(3);
   endtask
 
