@@ -88,6 +88,7 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # (tools/tools.mk).
 export PRE_DETAIL_ROUTE_TCL  = $(FLOW_SCRIPTS)/route_setup.tcl
 export ROUTE_BAND_ADJUSTMENTS ?=
+export ROUTE_MACRO_ADJUSTMENTS ?=
 export MACRO_PIN_MASTERS     ?=
 
 # ------------------------------------------------------------------------------

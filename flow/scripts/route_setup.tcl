@@ -34,6 +34,25 @@ if {$::env(ROUTE_BAND_ADJUSTMENTS) ne ""} {
         set_global_routing_region_adjustment $region -layer $layer -adjustment $share
     }
 
+    # Over the SRAMs the straps and via arrays of their own grid take more of
+    # M5 and M6 than global routing counts, and the markers left after
+    # detailed routing gathered there (runs top_route_09 and top_route_12).
+    if {[info exists ::env(ROUTE_MACRO_ADJUSTMENTS)] && $::env(ROUTE_MACRO_ADJUSTMENTS) ne ""} {
+        set macro_bottom [[$block getDieArea] yMax]
+        set macro_top 0
+        foreach inst [$block getInsts] {
+            if {[[$inst getMaster] getName] eq $::env(ROUTE_BAND_ABOVE)} {
+                set macro_bottom [expr {min($macro_bottom, [[$inst getBBox] yMin])}]
+                set macro_top [expr {max($macro_top, [[$inst getBBox] yMax])}]
+            }
+        }
+        set macro_row [list [expr {double([$die xMin]) / $dbu}] [expr {double($macro_bottom) / $dbu}] \
+                            [expr {double([$die xMax]) / $dbu}] [expr {double($macro_top) / $dbu}]]
+        foreach {layer share} $::env(ROUTE_MACRO_ADJUSTMENTS) {
+            set_global_routing_region_adjustment $macro_row -layer $layer -adjustment $share
+        }
+    }
+
     # Without slacks the router sent a late net of the lane select round the
     # band (-110.1 ps on core_clk, run top_route_07), so it routes with the
     # timing of the routes that repair closed on.

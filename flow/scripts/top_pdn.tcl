@@ -27,6 +27,15 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 2.0
 
+# The last strap of that pitch falls past the core's north edge, and the
+# strips' cells near it dropped 9.6% on VSS, fed down 20 um of M5 from the
+# strap below (run top_signoff_02). One more pair runs along the two rows
+# above the SRAMs, just clear of their grid's halo.
+set block [ord::get_db_block]
+set core_height [expr {double([[$block getCoreArea] dy]) / [$block getDbUnitsPerMicron]}]
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch $core_height -number_of_straps 1 \
+    -offset [expr {$core_height - 0.71}]
+
 # Three VSS and VDD pairs stand in every free two thirds of the M7 period,
 # 1.9 um apart. A single pair left 7 SRAMs without an M7 strap across their
 # own M6 straps (run top_pdn_01).

@@ -102,6 +102,10 @@ export OR_SEED            = 1
 # and 0.3 pushed the through traffic onto M5 and M6 over the middle SRAMs,
 # where 169 markers stayed against their grid (run top_route_09).
 export ROUTE_BAND_ADJUSTMENTS = M2 0.25 M4 0.25 M6 0.15
+# Over the SRAMs their own grid takes more of M5 and M6 than global routing
+# counts. Without a share held back there, a change of one M6 strap brought
+# 217 markers back over the middle SRAMs (run top_route_12).
+export ROUTE_MACRO_ADJUSTMENTS = M5 0.3 M6 0.5
 export ROUTE_BAND_BELOW   = redshank_lane
 export ROUTE_BAND_ABOVE   = fakeregfile_128x64
 export MACRO_PIN_MASTERS  = fakeregfile_128x64
