@@ -266,6 +266,9 @@ module top_tb;
     hist.read(HIST_SLOTS, value);
     expect_equal(value, 8, "HIST_SLOTS");
     start_lanes(8'b1100_0000, 6);
+
+    // The workload gives the activity for power, so every clock runs
+    wake();
     hist.clear("start");
     hist.start(3, 800, first);
     hist.finish(3, 800, first, "workload run");
