@@ -91,7 +91,8 @@ both clocks of a lane that the run leaves idle, and the clock of the other
 rate on a lane that the run uses. A clock stops after a whole low phase and
 starts again with a rising edge, with a new phase. A lane that a run leaves
 idle keeps its reset controls and is not checked. Every clock runs again
-before each reset and each rate switch.
+before each reset and each rate switch. The workload runs keep every clock
+running, because their activity gives the power figure.
 
 The PHY presents a word 100 ps after the rising edge of the clock of the
 rate that it sends. ``err_trigger`` is sampled 50 ps after each word clock
@@ -256,8 +257,8 @@ of its own.
 Run            Coverage
 ============== ================================================================
 workload       lanes 6 and 7 at rate 1, PHY errors on every lane, three codes
-               per level, a run of 800 words of lane 3, snapshots of all
-               lanes, figures
+               per level, a run of 800 words of lane 3, full snapshots of
+               lanes 3 and 6 and counter snapshots of the others, figures
 hazards        codes restricted to two per level on lanes 2 and 5, so one
                slot hits one bin or both halves of one row in consecutive
                cycles (rate 0) and two cycles apart (rate 1) (O1)
@@ -400,12 +401,10 @@ reset behind an accepted access             top core_reset
 
 The results below were measured in Verilator 5.046, as sign-off builds and
 runs the benches, with the lane bench at commit a84daba and the RTL at
-commit bf6785a. The nineteen runs took 40.1 s of CPU time together, 0.1 s
-over the 40 s planned for both benches. The lane bench took 2.4 s and the
-top bench 37.7 s, each within the 40 s that sign-off allows a bench. CPU
-times vary by about 15% with the load of the machine, which had a load
-average of about 5 during this measurement. The previous measurement gave
-32.6 s for the top bench.
+commit bf6785a. The lane bench took 2.4 s, within the 40 s that sign-off
+allows a bench. The top bench took 37.7 s in that measurement, and 19.6 s
+since commit 486beeb (see below). CPU times vary with the load of the
+machine, which had a load average of about 5 during the first measurement.
 
 ======================== ====== ======== =========================================
 Run                      Result CPU (s)  Figures
@@ -421,41 +420,44 @@ lane all_resets          pass   0.13
 lane commands            pass   0.10
 lane random_start        pass   0.09     lane_symbols_per_word 48,
                                          lane_samples_per_word 8
-top workload             pass   1.79     hist_samples_per_word 8,
+top workload             pass   3.62     hist_samples_per_word 8,
                                          lane_symbols_per_word 48
-top hazards              pass   0.53
-top select               pass   1.04
-top refusals             pass   0.41
-top core_reset           pass   0.53
-top axi_reset            pass   2.54
-top rx_reset             pass   1.89
-top rate                 pass   0.72
-top run_limits           pass   3.82
-top random_start         pass   1.90
+top hazards              pass   0.55
+top select               pass   1.08
+top refusals             pass   0.52
+top core_reset           pass   0.69
+top axi_reset            pass   3.25
+top rx_reset             pass   2.35
+top rate                 pass   0.74
+top run_limits           pass   4.09
+top random_start         pass   2.69
 ======================== ====== ======== =========================================
 
 The top rows are those of the sign-off bench check of the top bench of
-commit b95e603 on the RTL of commit bf6785a (run folder
-h_top_bench/signoff), which took 15.2 s for the ten runs. The same bench
-was also timed with the options of ``scripts/run_benches.sh``, which take
-the kit's own cell models and run slower, a few minutes after the bench of
-commit 869b430 at load averages of about 6 and 10 (build folder
-h_top_bench). The times are given in the following table.
+commit 486beeb on the RTL of commit bf6785a (run folder
+h_top_bench/signoff), which took 19.6 s for the ten runs at a load average
+of about 14. The bench of commit b95e603, which stopped the idle clocks in
+the workload runs too and took no full snapshot of lane 6, took 15.2 s in
+the same check at a load average of about 5. The bench was also timed with
+the options of ``scripts/run_benches.sh``, which take the kit's own cell
+models, three times back to back with the bench of commit 869b430 at load
+averages of 8 to 13 (build folder h_top_bench). The medians are given in
+the following table.
 
 ============== ============== ============== =============================
 Run            Before (s)     After (s)      Simulated time after (us)
 ============== ============== ============== =============================
-workload       3.01           2.34           6
-hazards        2.63           0.81           5
-select         2.55           1.93           5
-refusals       1.54           0.55           4
-core_reset     3.08           0.71           5
-axi_reset      3.22           3.78           9
-rx_reset       4.11           2.59           8
-rate           2.76           1.32           5
-run_limits     6.64           5.14           35
-random_start   2.44           2.21           6
-total          31.98          21.38          88
+workload       2.85           3.30           7
+hazards        2.83           0.67           5
+select         2.91           1.72           5
+refusals       1.60           1.04           4
+core_reset     2.57           1.16           5
+axi_reset      3.33           3.75           9
+rx_reset       3.70           2.39           8
+rate           2.57           0.94           5
+run_limits     6.63           4.96           35
+random_start   2.92           3.49           7
+total          31.91          23.42          90
 ============== ============== ============== =============================
 
 Before the change the simulator spent about 90% of the time on the eight
@@ -466,8 +468,13 @@ generators kept toggling behind the pins. With the generators stopped it
 took 0.04 s per microsecond with no lane running and 0.15 s with one lane
 at rate 0, against 0.44 s with all eight lanes at both rates. Stopping the
 idle clocks, and leaving unused lanes out of the set-up, pays for the
-33,000-word phase of run_limits (about 30 us of simulated time) and the
-twenty resets of section 5.1.
+33,000-word phase of run_limits (about 30 us of simulated time), the twenty
+resets of section 5.1 and the full snapshot of lane 6 in the workload runs.
+Before, the ten runs took 69 us of simulated time.
+
+The sign-off bench and coverage checks of the top passed on commit 486beeb
+(run folder h_top_bench/signoff), with 99.8% of lines (846 of 848) and 99.1%
+of branches (347 of 350) covered.
 
 The lane rows were measured again with the lane bench of commit 3f8e508 on
 the same RTL (build folder h_lane_bench), each the median of three runs made
@@ -557,10 +564,18 @@ Bench                         General draw   Control draw   Run folder
 commit b69d790                18 of 30 (60%) 14 of 20 (70%) lead_top_mutants
 commit 7080020                24 of 30 (80%) 16 of 20 (80%) vtop_mutants
 commit 513239b (see below)    25 of 30 (83%) 16 of 20 (80%)
+commit b95e603                26 of 30 (87%) 16 of 20 (80%) h_top_bench/
+                                                            signoff_mut
+commit 486beeb                26 of 30 (87%) 17 of 20 (85%) h_top_bench/
+                                                            signoff_mut2
 ============================= ============== ============== ================
 
-The bars are 85% of the general draw and 70% of the control draw, so the
-general draw is still one mutant short. The last row was not a full run.
+The bars are 85% of the general draw and 70% of the control draw. The last
+two rows used the RTL of commit bf6785a, and both draws meet their bars
+since commit b95e603, whose run_limits takes one bin of every slot past
+2^15 hits (mutant 9). Commit 486beeb adds a full snapshot of lane 6 in the
+workload runs (mutant 109). Run record mutants_03 gives both runs. The row
+of commit 513239b was not a full run.
 Commit 513239b gives the lanes that a run does not bin nine codes per
 level, after mutant 4 (a code bit of lane 7's SUM logic) had survived the
 second run because each class then saw one code only. On the simulator
@@ -613,7 +628,8 @@ Mutant Change                              Test                     Result
 103    lane 2 FIFO write side, core_rst_n  core_reset, runs of lane caught
        term                                2 after core_rst_n
 104    SQUARES[1] of lane 2, bit 28        none                     survives
-109    SUM[7] of lane 6, bit 18 inverted   run_limits               survives
+109    SUM[7] of lane 6, bit 18 inverted   workload, full snapshot  caught
+                                           of lane 6
 ====== =================================== ======================== ===========
 
 The survivors have the following causes.
@@ -628,10 +644,10 @@ The survivors have the following causes.
   EYE1_ERR HI OR EYE2_ERR HI and 0x13 reads SUM[2] HI, with no error in
   either case. All three values stay 0 below 2^32 errors or a code sum of
   2^32.
-- 104 and 109 lie in the upper bits of a statistics segment. Bit 28 of
-  SQUARES[1] needs about 67,600 samples of code 63 in class 1. SUM[7] of
-  lane 6 was taken past 2^18 in a trial run_limits of 10,000 words, and the
-  mutant still passed it.
+- 104 lies in the upper bits of a statistics segment. Bit 28 of SQUARES[1]
+  needs at least 67,600 samples of code 63 in class 1. A class takes one
+  sample in 16 of a PRBS, so this needs at least 135,000 words of one lane
+  (122 us), about 18 s of CPU time.
 - 8 and 30 change the order of the FIFO's reset release and the time at
   which the rate mux select is forced during rx_rst_n. Both resets reach
   both sides of the FIFO at once, and at the minimum lengths the other side

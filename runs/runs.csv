@@ -41,3 +41,4 @@ top_grt_03,top,global route without rows in the port strip,n/a,n/a,n/a,152780,n/
 top_route_09,top,detailed route without a north strip,n/a,n/a,n/a,18,169,n/a,n/a
 top_route_11,top,detailed route with a 1.62 um north strip,n/a,n/a,n/a,6,330,n/a,n/a
 top_route_10,top,final after ECO,28.1,0.0,12.2,10,0,4119.8,n/a
+mutants_03,top,mutant check after the faster top bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
