@@ -681,7 +681,13 @@ The following are not checked by the benches.
 - The exact word of a SNAPSHOT or CLEAR, and of the first lock after a rate
   switch or a pattern change, which the crossings leave open. Relations and
   bounds are checked instead. The first lock after rx_rst_n is checked
-  exactly in the lane rx_reset run (section 4.2).
+  exactly in the lane and top rx_reset runs (sections 4.2 and 5).
+- Three outcomes around a reset that the specification leaves open in the
+  top bench, which accepts either of two: HIST_STATUS read in the first
+  cycle after core_rst_n (CORE_RESET 1 or 0, since the core reset
+  synchronizer's length is not stated at the port), a CTRL write in the
+  first cycle after rx_rst_n (RX_RESET crosses from the word clock), and a
+  rate switch that axi_rst_n meets (the load may have crossed already).
 
 10. Running the benches
 =======================
