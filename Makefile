@@ -52,7 +52,7 @@ FLOW_REPAIR  = flow/scripts/place_repair.tcl
 FLOW_CTS     = flow/scripts/cts_repair.tcl flow/scripts/stage_report.tcl
 FLOW_GRT     = flow/scripts/grt_setup.tcl flow/scripts/grt_repair.tcl flow/scripts/stage_report.tcl
 FLOW_ROUTE   = flow/scripts/write_def.tcl flow/scripts/route_setup.tcl tools/route_finish.tcl
-FLOW_ECO     = flow/scripts/eco.tcl flow/scripts/grt_setup.tcl tools/eco_route.tcl
+FLOW_ECO     = flow/scripts/eco.tcl flow/scripts/eco_slvt.tcl flow/scripts/grt_setup.tcl tools/eco_route.tcl
 FLOW_FINISH  = flow/scripts/final_setup.tcl flow/scripts/finish_report.tcl flow/scripts/stage_report.tcl
 FLOW_VIEWS   = flow/scripts/block_views.tcl
 

@@ -102,6 +102,11 @@ export MACRO_PIN_MASTERS     ?=
 # file lists them with a reason.
 export ECO_WAIVERS           = $(REPO)/flow/$(DESIGN_NICKNAME)/eco_waivers.txt
 
+# The specification allows 25% of the cells in SLVT. Buffers with 30 ps of
+# setup slack or more go to LVT until the share is half a point under it.
+export ECO_SLVT_PERCENT      = 24.5
+export ECO_SLVT_SLACK        = 30
+
 # ------------------------------------------------------------------------------
 # Finish
 # ------------------------------------------------------------------------------

@@ -7,6 +7,7 @@
 # detailed routing of the changed nets (::eco_repair_options, eco_route).
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(ECO_TOOL_TCL)
+source $::env(FLOW_SCRIPTS)/eco_slvt.tcl
 load_design 5_3_fillcell.odb 5_route.sdc
 
 set routed_db $::env(RESULTS_DIR)/5_3_fillcell.odb
@@ -109,9 +110,16 @@ file delete -force $table $eco_db $failed_db
 extract_corners $spef
 set violations [check_violations "before ECO" $table]
 
+set block [ord::get_db_block]
 if {[llength $violations] == 0} {
-    file copy -force $routed_db $eco_db
-    puts "eco: no violation, database unchanged"
+    if {[limit_slvt_share $block $::env(ECO_SLVT_PERCENT)] == 0} {
+        file copy -force $routed_db $eco_db
+        puts "eco: no violation, database unchanged"
+    } else {
+        check_violations "after Vt swap" $table
+        orfs_write_db $eco_db
+        puts "eco: no violation, buffers swapped to LVT"
+    }
     puts "eco: [expr {[clock seconds] - $start}] s"
     exit
 }
@@ -304,6 +312,10 @@ foreach violation $violations {
     if {!$waived} {
         lappend unwaived $violation
     }
+}
+
+if {[llength $unwaived] == 0 && [limit_slvt_share $block $::env(ECO_SLVT_PERCENT)] > 0} {
+    set unwaived [check_violations "after Vt swap" $table]
 }
 
 puts "eco: [expr {[clock seconds] - $start}] s"
