@@ -16,24 +16,25 @@ STA_EXE      ?= sta
 # ------------------------------------------------------------------------------
 
 # Every step runs even when an earlier one fails, so that one run lists all
-# that is left. A level passes only with SIGNOFF PASS, not OPEN. The two
-# levels' sign-off runs go side by side, the project's own checks after
-# them, and the netlist simulations (scan shift, reset, rate switch, trigger
-# latency) last.
-SIGNOFF_LEVELS = signoff-lane signoff-top
-SIGNOFF_STEPS  = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
+# that is left. A level passes only with SIGNOFF PASS, not OPEN. The top's
+# check of levels needs the lane's whole run, so the lane's sign-off runs
+# while the top is laid out, and the top's sign-off after it, beside the
+# project's own checks on four threads. The netlist simulations (scan shift, reset, rate
+# switch, trigger latency) come last.
+SIGNOFF_STEPS = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
 
-signoff: views-lane finish-top
+signoff: views-lane
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
-	for step in $(SIGNOFF_LEVELS); do \
-		( $(MAKE) --no-print-directory $$step || touch $(SIGNOFF_DIR)/$$step.failed ) & \
+	( $(MAKE) --no-print-directory signoff-lane || touch $(SIGNOFF_DIR)/signoff-lane.failed ) & \
+	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
+	wait; \
+	( $(MAKE) --no-print-directory signoff-top || touch $(SIGNOFF_DIR)/signoff-top.failed ) & \
+	for step in $(SIGNOFF_STEPS); do \
+		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	wait; \
-	for step in $(SIGNOFF_STEPS); do \
-		$(MAKE) --no-print-directory $$step || touch $(SIGNOFF_DIR)/$$step.failed; \
-	done; \
 	echo; \
-	for step in $(SIGNOFF_LEVELS) $(SIGNOFF_STEPS); do \
+	for step in finish-top signoff-lane signoff-top $(SIGNOFF_STEPS); do \
 		if test -e $(SIGNOFF_DIR)/$$step.failed; then echo "FAIL  $$step"; else echo "PASS  $$step"; fi; \
 	done; \
 	! ls $(SIGNOFF_DIR)/*.failed > /dev/null 2>&1
