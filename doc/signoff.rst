@@ -12,18 +12,20 @@ Redshank-ED Sign-off Checks
 Redshank-ED is signed off at two levels, the lane partition
 ``redshank_lane`` and the top ``redshank``, which holds eight copies of the
 routed lane. ``make signoff`` builds both levels from their sources to GDS
-through the stage targets, lane first, then runs the sign-off command on each
-level and the checks of this document. Every step runs even when an earlier
-one fails, and a summary lists each step as PASS or FAIL. The design is signed
-off when both levels give SIGNOFF PASS and every step passes. Open items stand
-in ``signoff/pending``.
+through the stage targets, runs the sign-off command on each level and the
+checks of this document. The lane's sign-off runs while the top is laid out,
+because the top's check of levels needs the lane's whole run with SIGNOFF
+PASS. The top's sign-off then runs beside the checks of this document. Every
+step runs even when an earlier one fails, and a summary lists each step as
+PASS or FAIL. The design is signed off when both levels give SIGNOFF PASS and
+every step passes. Open items stand in ``signoff/pending``.
 
 The steps are listed in the following table, in the order in which they run.
 
 =============== ============================================================= ==================
 Step            Content                                                       Output folder
 =============== ============================================================= ==================
-signoff-lane    sign-off command on the lane, whole                           signoff/redshank_lane
+signoff-lane    sign-off command on the lane, whole, beside the top's layout  signoff/redshank_lane
 signoff-top     sign-off command on the top, whole, after the lane            signoff/redshank
 flat-timing     eight routed lanes under the routed top, setup and hold,      signoff/checks/flat
                 core_clk and axi_clk trees
@@ -32,13 +34,13 @@ layout-lane     routed lane DEF against the floorplan                         (p
 layout-top      routed top DEF against the floorplan                          (printed)
 netsim          scan shift, reset, rate switch and trigger latency netlist    netsim
                 simulations (*Redshank-ED Verification Plan*, section 10)
+netsim-rate-top rate switches in all eight lanes of the routed top            netsim
 =============== ============================================================= ==================
 
-The folders lie under ``build/``. The sign-off command runs with ``-j 4``,
-because a whole run of a large ASAP7 block can take 36 GB, and the lane runs
-first since the top's check of levels needs the lane's whole run. Each timer
-session of the own checks takes about 4 GB and 5 minutes flat, or 1 GB and
-half a minute for the lane alone, and four run at a time.
+The folders lie under ``build/``. The sign-off command runs with ``-j 8``
+and the checks of this document on four threads. Each timer session of the
+flat timing takes about 4 GB and 5 minutes, or 1 GB and half a minute for
+the lane alone, and four run at a time.
 
 2. Flat timing
 ==============
