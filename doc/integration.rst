@@ -18,8 +18,8 @@ comes from. Figures that rest on the typical-only timing view of the
 ``fakeregfile_128x64`` macro are marked as estimates.
 
 The top is not signed off (section 10). The views of section 9 are built
-from its best routed layout, run top_pdn_01, with the routed lane of run
-lane_route_04.
+from its final routed layout, run top_route_13, with the routed lane of run
+floorplan_01.
 
 2. Outline and pins
 ===================
@@ -42,7 +42,7 @@ band and the macro row (33.6 um macros and a 1 um halo). Its height is the
 larger of these heights together and of the height that holds the top's
 cells and SRAMs at 52% of the core less the lane outlines, each to a row of
 0.27 um. The top has no strip above the macro row, so two rows run along the
-north edge above the SRAMs (run top_route_10).
+north edge above the SRAMs (run top_route_13).
 
 The sizes of the delivered layouts are given in the following table. This
 is the only place where the die size is stated.
@@ -50,8 +50,8 @@ is the only place where the die size is stated.
 =============== ===================== ============================
 Item            Size                  Run
 =============== ===================== ============================
-top die         412.776 x 219.240 um  top_route_10
-top core        410.616 x 217.080 um  top_route_10
+top die         412.776 x 219.240 um  top_route_13
+top core        410.616 x 217.080 um  top_route_13
 lane die        49.572 x 170.910 um   floorplan_01
 =============== ===================== ============================
 
@@ -60,7 +60,9 @@ lane die        49.572 x 170.910 um   floorplan_01
 
 The pins stand on three edges, as the following table shows. The east edge
 has no pin. Positions are pin centres in um from the die's south-west
-corner, read from the top's abstract LEF of the hand-off.
+corner, read from the top's abstract LEF of the hand-off (run top_route_13).
+The north pins stand at y 219.198 um, the south pins at y 0.042 um and the
+west pins at x 0.042 um.
 
 =========== ============================================ ====== ===========================
 Edge        Pins                                         Layer  Position
@@ -72,10 +74,11 @@ north       ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_b*``    M5     x 190.524 to 205
 north       ``core_rst_n``, ``core_clk``, ``axi_clk``,   M5     x 205.644 to 207.132, in
             ``axi_rst_n``                                       this order from the west
 north       ``s_axi_ar*``, ``s_axi_r*``                  M5     x 207.516 to 220.764
-west        ``scan_in[7:0]``                             M4     y 14.460 to 164.028, level
+west        ``scan_in[7:0]``                             M4     y 13.932 to 163.500, level
                                                                 with lane 0's own scan pins
-west        ``scan_clk``, ``scan_en``, ``test_mode``     M4     y 90.156 to 91.356
-west        ``scan_out[7:0]``                            M4     y 176.172 to 183.180, beside
+west        ``scan_clk``, ``scan_en``, ``test_mode``     M4     y 89.628 to 90.828, level
+                                                                with lane 0's own pins
+west        ``scan_out[7:0]``                            M4     y 175.596 to 181.884, beside
                                                                 the select band
 =========== ============================================ ====== ===========================
 
@@ -105,25 +108,30 @@ Lane   x of its pins (um)    Pins
 The block has one supply, VDD, and one ground, VSS, at 0.63 V at the slow
 corner. Both are pinned on M8 straps of 1.6 um across the whole core width
 (x 1.08 to 411.696 um), a VDD and a VSS strap in every 10.8 um of height, 20
-of each in run top_pdn_01. The chip's grid joins them from M9. M8 carries no
-signal in the block.
+of each in run top_route_13. The chip's grid joins them from M9. M8 carries
+no signal in the block.
 
 The static IR drop limit of 3% per rail is shared out between the levels,
 whose drops add. The shares and the measured drops are given in the
-following table. Each level's drop is measured from its own supply pins,
-fed along their whole length, so the chip's drop down to the M8 straps comes
-on top of these figures.
+following table. The chip's drop down to the supply pins comes on top of
+these figures.
 
 ====== ====== ========================== ===================== ===============
 Level  Share  Measured                   Power counted         Run
 ====== ====== ========================== ===================== ===============
-lane   1.0%   0.48%                      15.7 mW               lane_signoff_01
-top    2.0%   1.25% VDD, 1.28% VSS       246.8 mW, lanes in    top_pdn_01
+lane   1.0%   0.48% VDD, 0.46% VSS       15.7 mW               lane_signoff_02
+top    2.0%   3.83% VDD, 2.68% VSS       77 mW, flow estimate  top_route_13
 ====== ====== ========================== ===================== ===============
 
-The top's power counts 3 mW for each of the 32 SRAMs on top of the macro
-view's own power, so the top's drop and power are estimates. Two instances
-draw about 494 mW by that figure.
+The lane's drop is sign-off's, measured from its own supply pins fed along
+their whole length, with the power of its workload run. The top's whole
+sign-off run on this layout had not finished, so the top's row gives the
+flow's own analysis from its final report instead. That analysis
+runs at the slow corner with vectorless activity, its own supply sources
+and the macros' Liberty power, without the 3 mW that sign-off adds for each
+SRAM, so it cannot be held to the share, which is set against sign-off's
+figure. The top's drop and power are estimates, and no power figure of a
+whole instance with its lanes was made on this layout.
 
 4. M7 tracks kept free
 ======================
@@ -136,7 +144,7 @@ at the die edge, from 411.48 to 412.776 um. Together they take 138.1 um of
 the 412.776 um width (33.5%). The top's M7 straps, three VDD and VSS pairs
 of 0.544 um in each period, and its M7 signal wires stand in the other two
 thirds. The routed top layout check finds no signal or supply wire in the
-columns (run top_pdn_01).
+columns (run top_route_13).
 
 The top's abstract LEF covers M7 only between the columns, and covers M1 to
 M6 and M8 over the whole die, so a chip router sees the columns as free M7
@@ -147,21 +155,25 @@ tracks.
 
 The clocks, their sources and the insertion measured from each block port
 are given in the following table. Insertion is the latest arrival at the
-registers at the slow corner. The word clocks are given in two parts: the
-top's wire from the block port to the lane pin, the most over the eight
-lanes in the clock report of the top's SS timing view, and the lane's tree
-from its pin through the rate mux, from flat timing.
+registers at the slow corner. core_clk and axi_clk are measured in flat
+timing of the eight routed lanes under the routed top. The word clocks are
+given in two parts: the top's wire from the block port to the lane pin, the
+most over the eight lanes in the clock report of the top's SS timing view,
+and the lane's tree from its pin through the rate mux, measured on the
+routed lane.
 
 ============ ============== ========= ======================= ========== ======================
 Clock        Source         Period    Insertion at SS         Skew       Run
 ============ ============== ========= ======================= ========== ======================
-core_clk     chip PLL       888.9 ps  308.1 ps                31.9 ps    signoff_checks_02
-axi_clk      chip PLL, 2:1  1777.8 ps 299.6 ps                15.9 ps    signoff_checks_02
-rxclk_f_k    PHY lane k     903.5 ps  18.6 ps to the lane pin 15.0 ps    top_pdn_01 (top view),
-             word clock               and 337.4 ps in the                signoff_checks_02
+core_clk     chip PLL       888.9 ps  384.1 ps                32.6 ps    top_route_13 with
+                                                                         floorplan_01 (flat)
+axi_clk      chip PLL, 2:1  1777.8 ps 305.7 ps                17.5 ps    top_route_13 with
+                                                                         floorplan_01 (flat)
+rxclk_f_k    PHY lane k     903.5 ps  18.5 ps to the lane pin 15.0 ps    top_route_13 (top
+             word clock               and 337.4 ps in the                view), floorplan_01
                                       lane
-rxclk_h_k    PHY lane k     1807.0 ps 18.6 ps to the lane pin 15.0 ps    top_pdn_01 (top view),
-             word clock               and 340.7 ps in the                signoff_checks_02
+rxclk_h_k    PHY lane k     1807.0 ps 18.5 ps to the lane pin 15.0 ps    top_route_13 (top
+             word clock               and 340.7 ps in the                view), floorplan_01
                                       lane
 scan_clk     tester         10.0 ns   no target               n/a        n/a
 ============ ============== ========= ======================= ========== ======================
@@ -170,7 +182,7 @@ The limits are 595 ps of insertion and 100 ps of skew for core_clk and
 axi_clk, from the block port to every register in the top and the lanes,
 and 350 ps and 80 ps for a lane's word clock, from the lane pin through the
 mux. At the fast corner the word clocks take 13.2 ps from the block port to
-the lane pin.
+the lane pin (run top_route_13).
 
 core_clk and axi_clk must come from one PLL at 2:1 with their rising edges
 aligned, since the block times paths between them as single-cycle paths.
@@ -243,7 +255,7 @@ while it shifts.
 =======
 
 The scan chains are given in the following table, traced in the hand-off
-netlists of runs top_pdn_01 and lane_route_04 by the project's chain
+netlists of runs top_route_13 and floorplan_01 by the project's chain
 trace.
 
 ========================= =====================================================
@@ -255,8 +267,9 @@ chain length              7,836 flops (chains 0, 1, 3, 4, 6) or 7,845 (2, 5, 7)
 lane chain length         931 or 932 flops
 order                     lane 0 to lane 7 from west to east, then the top's
                           own flops
-lockup latches            64 ``DLLx1_ASAP7_75t_R``, one behind each lane on
-                          every chain, clocked by scan_clk
+lockup latches            64, one behind each lane on every chain, clocked
+                          by scan_clk: 29 ``DLLx1``, 18 ``DLLx2`` and 17
+                          ``DLLx3`` after sizing, in R, L and SL variants
 polarity                  chains 2, 5 and 7 leave inverted, the others true
 shift clock               scan_clk, 100 MHz
 ========================= =====================================================
@@ -271,15 +284,21 @@ inverted output, so a chain's polarity follows the parity of its inversions.
 =================
 
 ``make handoff`` builds the views of both levels into ``build/handoff``,
-running the flow first where its results are missing. The views are given
-in the following table.
+running the flow first where its results are missing. The delivered views
+were built by it from copies of the final layouts, the top of run
+top_route_13 after its ECO stage and the lane of run floorplan_01, with the
+flow left out (``HANDOFF_FLOW`` empty). That took 4 min 34 s on four
+threads. The views are given in the following table.
 
 ============================== ================== ================================================
 File                           Corner             Rests on
 ============================== ================== ================================================
 ``redshank.gds``               n/a                the top's GDS with the lane's merged. The 32
                                                   ``fakeregfile_128x64`` cells are empty, as the
-                                                  kit ships them, with no layout.
+                                                  kit ships them, with no layout. Every standard
+                                                  cell holds each of its shapes twice, in the
+                                                  same place, as it comes in both from the kit
+                                                  and from the lane's GDS.
 ``redshank_lane.gds``          n/a                the lane's GDS
 ``redshank.lef``               n/a                abstract of the routed top: pins on M4, M5 and
                                                   M8, M1 to M6 and M8 covered, M7 covered
@@ -316,11 +335,12 @@ chose at the slow corner as their reference pin, and times are in ps and
 loads in fF. Each SDC was read alone into a timer session on the hand-off
 netlist and SPEF, and its worst setup and hold slack, its negative slack
 totals and its clock count were compared with those of the mode SDC that it
-came from, in every mode at SS and FF. The largest difference was 0.56 ps
-(lane, shift, hold at FF), within the check's 1.0 ps, where the written
-reference pin differs from the one that a fast-corner session picks. The
-same check failed on the lane's func_106 SDC with rxclk_f removed, by
-56.8 ps of setup slack and one clock.
+came from, in every mode at SS and FF. On the views of runs top_route_13
+and floorplan_01 the largest difference was 0.56 ps (lane, shift, hold at
+FF), within the check's 1.0 ps, where the written reference pin differs
+from the one that a fast-corner session picks. Every top figure matched
+exactly. The same check failed on the lane's func_106 SDC with rxclk_f
+removed, by 56.8 ps of setup slack and one clock.
 
 The timing views leave out the exceptions of the flow constraints that name
 ``-through`` or ``-to`` points, so they may be pessimistic on the cross-rate
@@ -333,20 +353,31 @@ estimate.
 
 The following were not checked, or not passed, on the delivered layouts.
 
-* The top is not signed off. No whole sign-off run was made after run
-  top_pdn_01, and the top's mutant check caught 83% of its general draw
-  against the specification's 85% (run top_signoff_01).
-* LVS was not run on the top layout of run top_pdn_01, and the DRC deck saw
-  194 of its 966 windows (run top_pdn_01).
-* No SDC sets a slew limit on clock paths, so clock slew was not judged
-  against one (run signoff_checks_02).
+* The top is not signed off. No whole sign-off run of the final top layout
+  had finished for these notes, so the top's IR drop and power in section 3
+  are the flow's estimates, and its clock figures come from the project's
+  own flat timing. The run on the layout before the ECO stage moved 400
+  buffers from SLVT to LVT stopped before DRC, the mutant check and its
+  verdict (run top_signoff_03).
+* The lane's whole sign-off run failed its lock check alone, which found
+  both limit files missing or changed against their locked copies. Every
+  other check passed (run lane_signoff_02).
+* No DRC run of the top layout had finished. The top's LVS passed on the
+  layout before the ECO stage, with the SRAMs taken as their LEF pins and
+  the lanes traced to their pins only (run top_signoff_03). The lane's DRC
+  deck saw 36 of its 90 windows (run lane_signoff_02). The kit has no LVS
+  deck, so LVS traced metal and vias to the cells' pins without extracting
+  devices at both levels.
+* No SDC sets a slew limit on clock paths. The sign-off held the lane's
+  clock slew at TT to its own 60 ps (35.5 ps, run lane_signoff_02), and no
+  clock slew was judged at SS or FF.
 * Timing through the SRAMs, the top's timing views, its power and its IR
-  drop rest on the SRAM's typical view and the 3 mW added for each macro.
-  They are estimates.
-* The scan capture mode and fault coverage were not simulated, and the
-  shift simulation has no cell delays (run netsim_scan_01).
+  drop rest on the SRAM's typical view. They are estimates.
+* The scan capture mode and fault coverage were not simulated. The chains
+  of the final netlists were traced for these notes, not shifted in
+  simulation, and the earlier shift simulation had no cell delays (run
+  netsim_scan_01).
 * The abstracts and the timing views were not tried in a chip-level
   placement or timing run.
-* The views were built from copies of the routed databases of runs
-  top_pdn_01 and lane_route_04, not by ``make handoff`` from a clean
-  checkout, while the flow folders were being rebuilt.
+* The views were built by ``make handoff`` from copies of the final
+  layouts, not from a clean checkout.
