@@ -120,18 +120,16 @@ these figures.
 Level  Share  Measured                   Power counted         Run
 ====== ====== ========================== ===================== ===============
 lane   1.0%   0.48% VDD, 0.46% VSS       15.7 mW               lane_signoff_02
-top    2.0%   3.83% VDD, 2.68% VSS       77 mW, flow estimate  top_route_13
+top    2.0%   1.43% VDD, 1.65% VSS       121.2 mW, lanes at 0  top_signoff_04
 ====== ====== ========================== ===================== ===============
 
-The lane's drop is sign-off's, measured from its own supply pins fed along
-their whole length, with the power of its workload run. The top's whole
-sign-off run on this layout had not finished, so the top's row gives the
-flow's own analysis from its final report instead. That analysis
-runs at the slow corner with vectorless activity, its own supply sources
-and the macros' Liberty power, without the 3 mW that sign-off adds for each
-SRAM, so it cannot be held to the share, which is set against sign-off's
-figure. The top's drop and power are estimates, and no power figure of a
-whole instance with its lanes was made on this layout.
+Each level's drop is measured from its own supply pins, fed along their
+whole length, with the power of its workload run. The top's power counts
+3 mW for each of the 32 SRAMs on top of the macro view's own power, and
+takes the lanes at 0 mW because their views state no power, so the top's
+drop leaves out the lane current that its grid carries. The top's drop and
+power are estimates. With the lanes' own 15.7 mW each, one instance draws
+about 247 mW and two about 493 mW.
 
 4. M7 tracks kept free
 ======================
@@ -217,7 +215,11 @@ every data port                     shift        scan_clk  3000.0 ps    0.0 ps  
 =================================== ============ ========= ============ ======= ========
 
 A bound is a maximum delay without clock latency and without a hold or
-removal check. The AXI4-Lite port is registered at the block edge and
+removal check. At SS the AXI port registers see axi_clk at a mean of
+281.3 ps from the block port, with a port skew of 3.0 ps (run
+top_signoff_04). In the lane the PHY-side port registers see rxclk_f at a
+mean of 302.6 ps from the lane pin, with a port skew of 4.6 ps (run
+lane_signoff_02). The AXI4-Lite port is registered at the block edge and
 leaves 834.5 ps inside in each direction. The PHY may launch its data at the
 edge that it drives into the block, and the lane meets hold with its own
 delay cells. The trigger must reach its pin within 560.2 ps of the
@@ -353,24 +355,24 @@ estimate.
 
 The following were not checked, or not passed, on the delivered layouts.
 
-* The top is not signed off. No whole sign-off run of the final top layout
-  had finished for these notes, so the top's IR drop and power in section 3
-  are the flow's estimates, and its clock figures come from the project's
-  own flat timing. The run on the layout before the ECO stage moved 400
-  buffers from SLVT to LVT stopped before DRC, the mutant check and its
-  verdict (run top_signoff_03).
+* The top is not signed off. Its whole sign-off run on the final layouts
+  failed two checks: levels, because no run of the lane's own had judged the
+  lane's GDS that the top holds, and record, whose pending row no longer has
+  a failure under it. Every other check passed (run top_signoff_04). The
+  earlier run, on the layout before 400 buffers went from SLVT to LVT in
+  the ECO stage, stopped before its verdict (run top_signoff_03).
 * The lane's whole sign-off run failed its lock check alone, which found
   both limit files missing or changed against their locked copies. Every
   other check passed (run lane_signoff_02).
-* No DRC run of the top layout had finished. The top's LVS passed on the
-  layout before the ECO stage, with the SRAMs taken as their LEF pins and
-  the lanes traced to their pins only (run top_signoff_03). The lane's DRC
-  deck saw 36 of its 90 windows (run lane_signoff_02). The kit has no LVS
-  deck, so LVS traced metal and vias to the cells' pins without extracting
-  devices at both levels.
-* No SDC sets a slew limit on clock paths. The sign-off held the lane's
-  clock slew at TT to its own 60 ps (35.5 ps, run lane_signoff_02), and no
-  clock slew was judged at SS or FF.
+* The DRC deck saw 185 of the top's 924 windows (run top_signoff_04) and 36
+  of the lane's 90 (run lane_signoff_02). The kit has no LVS deck, so LVS
+  traced metal and vias to the cells' pins without extracting devices, with
+  the SRAMs taken as their LEF pins and the lanes traced to their pins only
+  at the top.
+* No SDC sets a slew limit on clock paths. The sign-off held the clock slew
+  at TT to its own 60 ps (50.0 ps at the top, run top_signoff_04, and
+  35.5 ps in the lane, run lane_signoff_02), and no clock slew was judged
+  at SS or FF.
 * Timing through the SRAMs, the top's timing views, its power and its IR
   drop rest on the SRAM's typical view. They are estimates.
 * The scan capture mode and fault coverage were not simulated. The chains
