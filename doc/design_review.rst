@@ -167,3 +167,102 @@ otherwise. Bench runs are those of the current RTL.
        registers never wait for the receive side.
      - top bench ``test=core_reset``
      - passes since the fix of the AXI response
+
+2. Review of the top without a north strip
+==========================================
+
+The floorplan change that drops the top's north strip (specification
+section 10, runs floorplan_01 and top_route_10) was reviewed once from the
+specification and the change alone. Each finding is listed in the following
+table with its severity, the fix and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - F1
+     - The SRAM grid's 1 um halo above the macros overlaps the two rows
+       under the north edge, whose rails and straps are then cut or left
+       stranded.
+     - serious
+     - The SRAM grid's halo above and below is that of the rows, 0.54 um.
+     - sign-off grid and IR checks of the top
+     - grid passes, drop 1.43% on VDD and 1.65% on VSS (run top_signoff_04)
+   * - F2
+     - The AXI slave, top registers and readout tree cannot stand under the
+       AXI pins, because two SRAMs stand there and the middle strips hold
+       only about 262 um2 of cells.
+     - serious
+     - The logic is placed over the select band, the strips and the two
+       north rows. The rows hold 4,120 um2 of cells after routing, 58% of
+       the rows.
+     - detailed routing and timing of the top
+     - routed with no marker, setup +19.8 ps at sign-off (runs top_route_13
+       and top_signoff_04)
+   * - F3
+     - The stated row heights are not whole rows, and the select band loses
+       a row.
+     - moderate
+     - Port strip 2.16 um and select band 9.18 um. The specification gives
+       the measured rows: 6 in the port strip, 28 in the select band and 2
+       along the north edge.
+     - floorplan DEF
+     - done (run top_route_10)
+   * - F4
+     - The thinner select band has fewer east-west tracks and more logic.
+     - moderate
+     - Less capacity held back in the select band for detailed routing
+       (0.25, 0.25 and 0.15 of M2, M4 and M6), so that through traffic stays
+       off the middle SRAMs.
+     - global and detailed routing of the top
+     - 169 markers with the old shares (run top_route_09), none now (run
+       top_route_10)
+   * - F5
+     - The IR-drop figure comes from another grid and die.
+     - moderate
+     - The drop is measured again on the new layout. A first run dropped
+       9.6% on VSS near the north edge, which one more M6 strap pair along
+       the north rows cured.
+     - sign-off IR check of the top
+     - 1.43% on VDD and 1.65% on VSS against 2.0% (run top_signoff_04)
+   * - F6
+     - The reset ports' zero input delays name core_clk for rx_rst_n, and a
+       zero minimum delay could bring hold repair onto the reset nets.
+     - moderate
+     - Each port takes the core clock domain whose period bounds it. The
+       reset ports keep their false hold paths, so no hold check is made.
+     - placement report of the unconstrained endpoints
+     - only the lanes' test_mode pins are listed (run top_route_10)
+   * - F7
+     - The row area and fill figures cannot be reproduced.
+     - minor
+     - The specification gives the row area of the floorplan DEF and the
+       cells after routing.
+     - floorplan and final DEF
+     - done (run top_route_10)
+   * - F8
+     - "Where no pin needs it" is wrong for the lanes, whose PHY and bus
+       pins lie on their south and north edges.
+     - minor
+     - Reworded: those pins are reached on M5 from outside the rows.
+     - detailed routing of the top
+     - routed with no marker (run top_route_10)
+   * - F9
+     - Only 2.33 um separate the die edge from the SRAM tops, where about
+       110 AXI and clock nets must turn.
+     - minor
+     - None needed.
+     - global and detailed routing of the top
+     - no marker there (run top_route_10)
+   * - F10
+     - The floorplan script's message and comment do not match what it does.
+     - minor
+     - Message and comment reworded.
+     - floorplan log
+     - done

@@ -1,4 +1,20 @@
 name,figure,value
+redshank,bench_hist_samples_per_word,8
+redshank,bench_lane_symbols_per_word,48
+redshank,bench_lane_trigger_latency,4
+redshank,cell_area_um2,3963.38
+redshank,core_area_um2,89136.5
+redshank,die_area_um2,90497
+redshank,excepted_endpoints,208
+redshank,exceptions,22
+redshank,hold_slack_ns,0.011294
+redshank,max_delays_ns,2.6667
+redshank,period_ns,0.8889
+redshank,power_mw,121.234
+redshank,setup_slack_ns,0.019845
+redshank,synth_cells,12562
+redshank,timed_endpoints,30773
+redshank,wire_length_um,464541
 redshank_lane,bench_lane_samples_per_word,8
 redshank_lane,bench_lane_symbols_per_word,48
 redshank_lane,bench_lane_trigger_latency,4
