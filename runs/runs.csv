@@ -42,3 +42,7 @@ top_route_09,top,detailed route without a north strip,n/a,n/a,n/a,18,169,n/a,n/a
 top_route_11,top,detailed route with a 1.62 um north strip,n/a,n/a,n/a,6,330,n/a,n/a
 top_route_10,top,final after ECO,28.1,0.0,12.2,10,0,4119.8,n/a
 mutants_03,top,mutant check after the faster top bench,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+top_route_12,top,detailed route with the north M6 straps,n/a,n/a,n/a,n/a,217,n/a,n/a
+top_route_13,top,final after ECO and SLVT swap,15.2,0.0,10.9,n/a,0,n/a,n/a
+lane_signoff_02,lane,whole sign-off,65.2,0.0,4.9,n/a,0,5329.2,25161
+top_signoff_04,top,whole sign-off,19.8,0.0,11.3,n/a,0,3963.4,12562
