@@ -46,3 +46,4 @@ top_route_12,top,detailed route with the north M6 straps,n/a,n/a,n/a,n/a,217,n/a
 top_route_13,top,final after ECO and SLVT swap,15.2,0.0,10.9,n/a,0,n/a,n/a
 lane_signoff_02,lane,whole sign-off,65.2,0.0,4.9,n/a,0,5329.2,25161
 top_signoff_04,top,whole sign-off,19.8,0.0,11.3,n/a,0,3963.4,12562
+eco_02,top,SLVT step of the ECO stage and its failing cases,n/a,n/a,n/a,n/a,n/a,n/a,n/a
