@@ -10,7 +10,7 @@ redshank,exceptions,22
 redshank,hold_slack_ns,0.011294
 redshank,max_delays_ns,2.6667
 redshank,period_ns,0.8889
-redshank,power_mw,121.234
+redshank,power_mw,246.631
 redshank,setup_slack_ns,0.019845
 redshank,synth_cells,12562
 redshank,timed_endpoints,30773
