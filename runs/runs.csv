@@ -47,3 +47,4 @@ top_route_13,top,final after ECO and SLVT swap,15.2,0.0,10.9,n/a,0,n/a,n/a
 lane_signoff_02,lane,whole sign-off,65.2,0.0,4.9,n/a,0,5329.2,25161
 top_signoff_04,top,whole sign-off,19.8,0.0,11.3,n/a,0,3963.4,12562
 eco_02,top,SLVT step of the ECO stage and its failing cases,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff_clean_01,lane and top,make signoff from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213850
