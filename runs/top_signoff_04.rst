@@ -66,6 +66,11 @@ run itself made stale by writing the top's figures, so the row was removed.
 3. Figures
 ==========
 
+The top's power counted the lanes at 0, because the lane's whole run had not
+passed when the power check ran. With the lanes counted at their own
+15.67 mW it is 246.6 mW (run signoff_clean_01), which is the figure of
+record.
+
 The main figures of top_signoff_04 are given in the following table, with
 those of the last whole run on the old floorplan.
 
@@ -78,7 +83,7 @@ hold slack, worst              +10.4 ps                 +11.3 ps (FF)
 static drop, VDD and VSS       7.95%, 7.83%             1.43%, 1.65%
 clock skew, slew               n/a                      32.5 ps, 50.0 ps
 DRC violations                 24                       0 (185 of 924 windows)
-power (TT, workload)           121 mW                   121.2 mW
+power (TT, workload)           121 mW                   121.2 mW, lanes at 0
 mutants, general and control   83%, 80%                 86.7%, 85%
 ============================== ======================== ========================
 
