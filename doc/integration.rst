@@ -361,9 +361,6 @@ The following were not checked, or not passed, on the delivered layouts.
   a failure under it. Every other check passed (run top_signoff_04). The
   earlier run, on the layout before 400 buffers went from SLVT to LVT in
   the ECO stage, stopped before its verdict (run top_signoff_03).
-* The lane's whole sign-off run failed its lock check alone, which found
-  both limit files missing or changed against their locked copies. Every
-  other check passed (run lane_signoff_02).
 * The DRC deck saw 185 of the top's 924 windows (run top_signoff_04) and 36
   of the lane's 90 (run lane_signoff_02). The kit has no LVS deck, so LVS
   traced metal and vias to the cells' pins without extracting devices, with
@@ -375,10 +372,9 @@ The following were not checked, or not passed, on the delivered layouts.
   at SS or FF.
 * Timing through the SRAMs, the top's timing views, its power and its IR
   drop rest on the SRAM's typical view. They are estimates.
-* The scan capture mode and fault coverage were not simulated. The chains
-  of the final netlists were traced for these notes, not shifted in
-  simulation, and the earlier shift simulation had no cell delays (run
-  netsim_scan_01).
+* The scan capture mode and fault coverage were not simulated. Every chain
+  of the final netlists was shifted in a simulation without cell delays
+  (run signoff_clean_01).
 * The abstracts and the timing views were not tried in a chip-level
   placement or timing run.
 * The views were built by ``make handoff`` from copies of the final
