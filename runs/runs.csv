@@ -49,3 +49,4 @@ top_signoff_04,top,whole sign-off,19.8,0.0,11.3,n/a,0,3963.4,12562
 eco_02,top,SLVT step of the ECO stage and its failing cases,n/a,n/a,n/a,n/a,n/a,n/a,n/a
 signoff_clean_01,lane and top,make signoff from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213850
 release_01,lane and top,signoff run --release on the clean build,19.8,0.0,4.9,n/a,0,n/a,213850
+signoff_clean_02,lane and top,make signoff from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213850

@@ -11,57 +11,58 @@ lane select and a histogram engine of eight slots, each with its own
 1,024-bin copy in four 128x64 register-file macros. The block is signed off
 in three modes: func_106 (53.125 GBd), func_53 (26.5625 GBd) and shift.
 
-![Routed top, run top_route_06](runs/top_routed.png)
+![Top layout with cells, SRAMs and lanes, run top_route_13](runs/top_routed.png)
 
 ## Status
 
-The lane partition is signed off: its whole `signoff run` ended in
-SIGNOFF PASS with 28 checks (run lane_signoff_01). The top is **not signed
-off**. Its whole run (run top_signoff_01) failed on the static IR drop, scan
-net names, configuration entries and 24 DRC markers of one via spacing rule
-in the power grid. The grid was rebuilt (run top_pdn_01), the names and
-entries were fixed, and structure, crossings, IR drop, grid, routing, DRC,
-levels and both equivalence checks pass again in partial runs on the final
-layout. No second whole run of the top was made. The top's mutant check
-catches 83% of its general draw against a bar of 85%.
-`signoff/pending` lists every open item with its figure.
+Release 1.0 is signed off. `make signoff` from a clean checkout of commit
+2a91947, with `build/` empty, gave SIGNOFF PASS at both levels and passed
+every one of the project's own checks (run signoff_clean_02), and
+`signoff run --release` passed at both levels on the build of the first
+clean run (run release_01). `signoff/pending` is empty. The figures below
+come from the layouts that both clean runs made, byte for byte the same
+(lane of run lane_signoff_02, top of run top_route_13).
 
-The table gives each target of the specification against the latest
-measured result and the run that gave it. Runs are recorded in `runs/`.
+Still open, and not a miss of the sign-off: the DRC deck runs on a sample of
+windows, the kit has no LVS deck, the SRAM's timing and power rest on its
+typical-only view, and the cell count is 12.5% over the estimate. The
+release notes (doc/release_notes.rst) list these limits.
+
+The table gives each target of the specification against the figure of the
+final layout and the run that gave it. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rxclk_f, rxclk_h, lane | 0.9035 and 1.8070 ns at SS, 5% OCV | setup +65.2 ps, hold +4.9 ps, all modes and corners | lane_signoff_01 |
-| core_clk, axi_clk, top | 0.8889 and 1.7778 ns at SS, 5% OCV | setup +34.7 ps, hold +12.2 ps (sign-off timing checks) | top_pdn_01 |
-| flat timing, both levels | every mode at SS and FF | setup +32.9 ps, hold +0.9 ps | signoff_checks_02 |
-| lane word clock | 350 ps insertion, 80 ps skew, both rates | 337.4 ps (rxclk_f), 340.7 ps (rxclk_h) at SS, skew 15.0 ps | signoff_checks_02 |
-| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 308.1 ps, skew 31.9 ps; 299.6 ps, skew 15.9 ps | signoff_checks_02 |
-| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed lane | lane bench, signoff_checks_02 |
-| no pulse under half of rxclk_f | 451.75 ps | shortest phase 451.754 ps over 20 rate switches | netsim_rate_01, signoff_checks_02 |
-| lane symbols per word | 48 | 48 | lane_signoff_01 (bench) |
-| lane samples per word | 8 | 8 | lane_signoff_01 (bench) |
-| histogram samples per word | 8 | 8 | top bench `test=workload` |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.48%, top 1.25% (VDD) and 1.28% (VSS) | lane_signoff_01, top_pdn_01 |
-| SLVT share | 25% of cells at most | lane 4.7%, top 18.6% | signoff_layout_01 |
-| lane utilization | 58% at the start | 58% of synthesized area | lane_gp_01 |
-| top utilization | 52% at the start | 46.1% | top_gp_01 |
-| channels | 10 um at most | select band 9.954 um | top_route_06 |
-| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | top_gp_01, signoff_checks_02 |
-| cells | about 190,000 | 8 x 25,161 + 12,602 = 213,890 (synthesis) | slot_count_01 |
+| rxclk_f, rxclk_h, lane | 0.9035 and 1.8070 ns at SS, 5% OCV | setup +65.2 ps, hold +4.9 ps, all modes and corners | lane_signoff_02 |
+| core_clk, axi_clk, top | 0.8889 and 1.7778 ns at SS, 5% OCV | setup +19.8 ps, hold +11.3 ps | top_signoff_04 |
+| flat timing, both levels | every mode at SS and FF | setup +15.1 ps, hold +0.8 ps | signoff_clean_01 |
+| lane word clock | 350 ps insertion, 80 ps skew, both rates | 337.4 ps (rxclk_f), 340.7 ps (rxclk_h) at SS, skew 15.0 ps | signoff_clean_01 |
+| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 384.1 ps, skew 32.6 ps; 305.7 ps, skew 17.5 ps | signoff_clean_01 |
+| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlists | lane_signoff_02, netsim_rate_02 |
+| no pulse under half of rxclk_f | 451.75 ps | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes | netsim_rate_02 |
+| lane symbols per word | 48 | 48 | lane_signoff_02 (bench) |
+| lane samples per word | 8 | 8 | lane_signoff_02 (bench) |
+| histogram samples per word | 8 | 8 | top_signoff_04 (bench) |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.48% and 0.46%, top 1.43% and 1.65% (VDD and VSS) | lane_signoff_02, top_signoff_04 |
+| SLVT share | 25% of cells at most | lane 20.5%, top 24.5% | signoff_clean_01 |
+| lane outline | 58% at the start, 8,520 um2 at most | 57.9%, 8,472.4 um2 | floorplan_01 |
+| top outline | 52% at the start, 92,600 um2 at most | 52.1%, 90,497 um2 | floorplan_01 |
+| channels | 10 um at most | 9.14 um | signoff_clean_01 |
+| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | signoff_clean_01 |
+| cells | about 190,000 | 8 x 25,161 + 12,562 = 213,850 (synthesis) | lane_signoff_02, top_signoff_04 |
 
-The design is 12.6% over the cell estimate, because the lane has 25,161
+The design is 12.5% over the cell estimate, because the lane has 25,161
 cells against its estimate of 22,000. The slot count stays at 8, since fewer
-slots would bin fewer than eight samples per cycle (run slot_count_01). The
-top starts at 46.1% rather than 52%, because the macro row sets the die's
-width and the taller lanes its height. Figures that rest on the SRAM
-macro's typical-only timing view are estimates.
+slots would bin fewer than eight samples per cycle (run slot_count_01).
+Figures that rest on the SRAM macro's typical-only timing view are
+estimates.
 
 ## RTL freeze
 
 The RTL is frozen at commit bf6785a. Later RTL changes need a reason from a
-report, a review or a failing test. The outline that 58% in the lane and the
-macro row at the top yield is a die of 412.776 x 239.760 um with lanes of
-49.572 x 185.220 um (specification section 10).
+report, a review or a failing test, and none was made. The outline that 58%
+in the lane and 52% at the top yield is a die of 412.776 x 219.240 um with
+lanes of 49.572 x 170.910 um (specification section 10, run floorplan_01).
 
 ## Building
 
@@ -72,10 +73,12 @@ synthesis, place-and-route, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: lock, design, bench and mutant checks of both levels, the lane flow through global placement with the floorplan check, the equivalence proof of the placed lane, and the early sign-off run of each level |
+| `make ci` | the CI steps: lock, design, bench, coverage and mutant checks of both levels, the lane flow through global placement with the floorplan check, the equivalence proof of the placed lane, and the early sign-off run of each level |
 | `make place-lane`, `make place-top` | synthesis, floorplan and placement |
+| `make eco-lane`, `make eco-top` | each level through detailed routing and the ECO stage on the routed database |
 | `make finish-lane`, `make finish-top` | each level to GDS, with the lane's abstract and timing views |
 | `make signoff` | every level from the RTL to GDS, then `signoff run` on both levels and the project's own checks |
+| `make handoff` | the views for chip integration in `build/handoff` (doc/integration.rst) |
 | `scripts/run_benches.sh` | every bench run in the simulator, with a pass and fail tally |
 
 `.ci/run` calls `make ci`. Build results go to `build/`.
@@ -90,6 +93,7 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `doc/verification.rst` | the testbenches, their runs and results, and the netlist simulations |
 | `doc/signoff.rst` | the project's own checks after sign-off |
 | `doc/design_review.rst` | the review findings and the runs that cover them |
-| `doc/integration.rst` | notes for chip integration |
+| `doc/integration.rst` | notes for chip integration and the hand-off views |
+| `doc/release_notes.rst` | release 1.0: what is delivered, how it was signed off, known limits |
 | `runs/` | the run table `runs.csv`, sign-off figures `signoff.csv` and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
