@@ -353,14 +353,11 @@ estimate.
 10. Not checked
 ===============
 
-The following were not checked, or not passed, on the delivered layouts.
+The following were not checked on the delivered layouts.
 
-* The top is not signed off. Its whole sign-off run on the final layouts
-  failed two checks: levels, because no run of the lane's own had judged the
-  lane's GDS that the top holds, and record, whose pending row no longer has
-  a failure under it. Every other check passed (run top_signoff_04). The
-  earlier run, on the layout before 400 buffers went from SLVT to LVT in
-  the ECO stage, stopped before its verdict (run top_signoff_03).
+* Both levels are signed off on the delivered layouts (runs
+  signoff_clean_02 and release_01). The checks below are what those runs
+  sampled, estimated or left out.
 * The DRC deck saw 185 of the top's 924 windows (run top_signoff_04) and 36
   of the lane's 90 (run lane_signoff_02). The kit has no LVS deck, so LVS
   traced metal and vias to the cells' pins without extracting devices, with
@@ -377,5 +374,5 @@ The following were not checked, or not passed, on the delivered layouts.
   (run signoff_clean_01).
 * The abstracts and the timing views were not tried in a chip-level
   placement or timing run.
-* The views were built by ``make handoff`` from copies of the final
-  layouts, not from a clean checkout.
+* The views were built by ``make handoff`` on the build of a clean
+  checkout (run release_01).
