@@ -29,27 +29,28 @@ typical-only view, and the cell count is 12.5% over the estimate. The
 release notes (doc/release_notes.rst) list these limits.
 
 The table gives each target of the specification against the figure of the
-final layout and the run that gave it. Runs are recorded in `runs/`.
+clean run at commit 2a91947 (run signoff_clean_02) or of the floorplan run.
+Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| rxclk_f, rxclk_h, lane | 0.9035 and 1.8070 ns at SS, 5% OCV | setup +65.2 ps, hold +4.9 ps, all modes and corners | lane_signoff_02 |
-| core_clk, axi_clk, top | 0.8889 and 1.7778 ns at SS, 5% OCV | setup +19.8 ps, hold +11.3 ps | top_signoff_04 |
-| flat timing, both levels | every mode at SS and FF | setup +15.1 ps, hold +0.8 ps | signoff_clean_01 |
-| lane word clock | 350 ps insertion, 80 ps skew, both rates | 337.4 ps (rxclk_f), 340.7 ps (rxclk_h) at SS, skew 15.0 ps | signoff_clean_01 |
-| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 384.1 ps, skew 32.6 ps; 305.7 ps, skew 17.5 ps | signoff_clean_01 |
-| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlists | lane_signoff_02, netsim_rate_02 |
-| no pulse under half of rxclk_f | 451.75 ps | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes | netsim_rate_02 |
-| lane symbols per word | 48 | 48 | lane_signoff_02 (bench) |
-| lane samples per word | 8 | 8 | lane_signoff_02 (bench) |
-| histogram samples per word | 8 | 8 | top_signoff_04 (bench) |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.48% and 0.46%, top 1.43% and 1.65% (VDD and VSS) | lane_signoff_02, top_signoff_04 |
-| SLVT share | 25% of cells at most | lane 20.5%, top 24.5% | signoff_clean_01 |
+| rxclk_f, rxclk_h, lane | 0.9035 and 1.8070 ns at SS, 5% OCV | setup +65.2 ps, hold +4.9 ps, all modes and corners | signoff_clean_02 |
+| core_clk, axi_clk, top | 0.8889 and 1.7778 ns at SS, 5% OCV | setup +19.8 ps, hold +11.3 ps | signoff_clean_02 |
+| flat timing, both levels | every mode at SS and FF | setup +15.1 ps, hold +0.8 ps | signoff_clean_02 |
+| lane word clock | 350 ps insertion, 80 ps skew, both rates | 337.4 ps (rxclk_f), 340.7 ps (rxclk_h) at SS, skew 15.0 ps | signoff_clean_02 |
+| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 384.1 ps, skew 32.6 ps; 305.7 ps, skew 17.5 ps | signoff_clean_02 |
+| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlists | signoff_clean_02 |
+| no pulse under half of rxclk_f | 451.75 ps | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes | signoff_clean_02 |
+| lane symbols per word | 48 | 48 | signoff_clean_02 (bench) |
+| lane samples per word | 8 | 8 | signoff_clean_02 (bench) |
+| histogram samples per word | 8 | 8 | signoff_clean_02 (bench) |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.48% and 0.46%, top 1.43% and 1.65% (VDD and VSS) | signoff_clean_02 |
+| SLVT share | 25% of cells at most | lane 20.5%, top 24.5% | signoff_clean_02 |
 | lane outline | 58% at the start, 8,520 um2 at most | 57.9%, 8,472.4 um2 | floorplan_01 |
 | top outline | 52% at the start, 92,600 um2 at most | 52.1%, 90,497 um2 | floorplan_01 |
-| channels | 10 um at most | 9.14 um | signoff_clean_01 |
-| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | signoff_clean_01 |
-| cells | about 190,000 | 8 x 25,161 + 12,562 = 213,850 (synthesis) | lane_signoff_02, top_signoff_04 |
+| channels | 10 um at most | 9.14 um | signoff_clean_02 |
+| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | signoff_clean_02 |
+| cells | about 190,000 | 8 x 25,161 + 12,562 = 213,850 (synthesis) | signoff_clean_02 |
 
 The design is 12.5% over the cell estimate, because the lane has 25,161
 cells against its estimate of 22,000. The slot count stays at 8, since fewer
