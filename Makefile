@@ -4,8 +4,8 @@
 
 REPO    := $(abspath .)
 BUILD   := $(REPO)/build
-# The layouts of record are made with 8 threads, since the router's result
-# can change with the thread count.
+# The layouts of record are made with 8 threads. A layout made with 4 came
+# out the same (run top_route_10).
 THREADS ?= 8
 
 ifeq ($(filter $(THREADS),4 8),)
