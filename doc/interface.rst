@@ -237,9 +237,27 @@ Case                                     Outcome
 AXI write and read to one register in    the write is performed first, the read returns
 one cycle                                the new value
 window read while RUNNING or CLEARING    SLVERR, read data 0, nothing changes
-HIST_CTRL START or CLEAR while RUNNING   SLVERR, no effect
-or CLEARING
-HIST_CTRL STOP at any time               accepted; RUNNING falls at once
+HIST_CTRL START, CLEAR, or START with    SLVERR, no effect
+CLEAR while RUNNING or CLEARING
+HIST_CTRL START with CLEAR while         accepted; the engine copies HIST_LANE and
+neither RUNNING nor CLEARING             HIST_WORDS, clears, and starts the run at the
+                                         edge at which CLEARING falls (section 7.7 of
+                                         the specification)
+HIST_CTRL STOP at any time               accepted; RUNNING falls at once. During the
+                                         clear of a START with CLEAR, and at the edge
+                                         at which its run would start, STOP cancels
+                                         that run: RUNNING, DONE and HIST_COUNT stay 0
+HIST_LANE or HIST_WORDS written during   accepted; the run keeps the values copied by
+the clear of a START with CLEAR          the START with CLEAR write
+window read during the clear of a START  SLVERR, read data 0, nothing changes
+with CLEAR
+HIST_STATUS read during the clear of a   CLEARING = 1, RUNNING = 0, DONE = 0 until
+START with CLEAR                         CLEARING falls, then RUNNING = 1 (table in
+                                         section 7.7 of the specification)
+core_rst_n during the clear of a START   the clear stops and the run never starts
+with CLEAR                               (section 7.7 of the specification)
+axi_rst_n during the clear of a START    the clear and the run go on with the copied
+with CLEAR                               values; HIST_LANE and HIST_WORDS return to 0
 HIST_LANE or HIST_WORDS written while    accepted; the running run keeps the values
 RUNNING                                  that it loaded at START
 same bin hit in consecutive cycles, or   every hit is counted (forwarding, section 8.3 of
@@ -262,7 +280,7 @@ and ignore writes. A write to a read-only register gets SLVERR.
 ======= =========== ==== ========== ==================================================
 Address Name        Type Reset      Fields
 ======= =========== ==== ========== ==================================================
-0x0000  ID          RO   0x52530100 fixed identifier
+0x0000  ID          RO   0x52530101 [31:16] DESIGN, [15:8] RELEASE, [7:0] REVISION
 0x0004  HIST_CTRL   WO   0          [0] START, [1] STOP, [2] CLEAR; reads 0
 0x0008  HIST_STATUS RO   0          [0] RUNNING, [1] CLEARING, [2] DONE,
                                     [3] CORE_RESET, [15:8] SAT (one per slot)
@@ -272,6 +290,21 @@ Address Name        Type Reset      Fields
 0x0018  HIST_HIGH   RO   0          [2:0] bits 34:32 of the last window read
 0x001C  HIST_SLOTS  RO   8          [3:0] number of slots
 ======= =========== ==== ========== ==================================================
+
+The fields of ID are given in the following table. Firmware tells the
+releases apart by REVISION.
+
+======== ======== ============================================================
+Field    Bits     Value
+======== ======== ============================================================
+DESIGN   31:16    0x5253 (ASCII "RS")
+RELEASE  15:8     0x01
+REVISION 7:0      0x01 in release 1.1, 0x00 in release 1.0
+======== ======== ============================================================
+
+HIST_CTRL accepts one of START, STOP and CLEAR, or START with CLEAR (0x5),
+which clears the histogram and then starts a run without a second write.
+Release 1.0 refuses 0x5 with SLVERR. Every other combination gets SLVERR.
 
 HIST_LANE and HIST_WORDS are axi_clk registers, cleared by axi_rst_n. START
 copies them into the engine, whose copies are cleared only by core_rst_n.

@@ -114,8 +114,8 @@ rx_rst_n_k  40 ns        Lane k's receive side returns to its reset state:
                          switch in progress has completed.
 core_rst_n  24 ns        The histogram engine stops (RUNNING, CLEARING, DONE,
                          SAT and HIST_COUNT 0), its lane and run length
-                         copies return to 0, and the lane select tree is
-                         emptied. Every lane FIFO is flushed on both sides.
+                         copies return to 0, a run waiting for its clear is
+                         cancelled, and the lane select tree is emptied. Every lane FIFO is flushed on both sides.
                          The histogram contents are not cleared. Accesses to
                          the core domain get SLVERR (interface section 5.3).
 axi_rst_n   24 ns        The AXI port, the top registers (HIST_LANE,
@@ -347,9 +347,11 @@ not clear the histogram.
 
 The run's length is kept as a count of remaining words. A HIST_CTRL write
 with more than one of START, STOP and CLEAR set gets SLVERR and does nothing,
-and a write of 0 does nothing. STOP with no run in progress changes nothing
-and does not end a clear. DONE rises only when a run ends. A word binned at
-the edge at which STOP acts is still counted and written.
+except START with CLEAR (section 7.7), and a write of 0 does nothing. STOP
+with no run in progress changes nothing and does not end a clear, except
+that it cancels the run of a START with CLEAR whose clear is in progress.
+DONE rises only when a run ends. A word binned at the edge at which STOP acts
+is still counted and written.
 
 A run bins at most 2^32 - 1 words, so no 32-bit copy can reach its limit
 within one run. Each slot still saturates its increment at 0xFFFFFFFF and sets
@@ -442,6 +444,85 @@ window read (3 when refused)                               6
 ========================================================== ======
 
 DECERR takes priority over the write strobe SLVERR. HIST_CTRL reads 0.
+
+7.7 START with CLEAR
+--------------------
+
+Firmware starts a measurement with a clear. A HIST_CTRL write with START and
+CLEAR set and STOP clear (0x5), while the engine is neither running nor
+clearing, does both in one write. It is accepted with OKAY. At the edge at
+which it acts (edge 0), the engine copies HIST_LANE and HIST_WORDS, clears
+DONE and HIST_COUNT, and starts the clear of section 7.4. RUNNING stays low
+through the clear and rises at edge 130, the edge at which CLEARING falls, so
+that the engine is never idle between the two. A run of length 0 ends at that
+edge, and DONE rises there. The write is refused with SLVERR, and does
+nothing, while the engine is running or clearing, as START and CLEAR are.
+Release 1.0 refused the combination in every state.
+
+The run takes the lane and length that were copied at edge 0. HIST_LANE and
+HIST_WORDS written during the clear are stored and reach only the next START.
+Because the lane select is steered by the run's lane from edge 0, the tree
+holds only words of that lane by edge 130. The first word that can be binned
+is the one at the root in the cycle after edge 130. It is registered at edge
+131, the slot's E1, and counts in HIST_COUNT at that edge. The last clear
+write is at edge 129, so that word's row write at E3 (edge 133) always follows
+it.
+
+The engine's state after each core_clk edge, counted from edge 0, is given in
+the following table, for a run of length n. HIST_STATUS and HIST_COUNT read
+these values at the edge at which a read acts (section 7.6).
+
+============== ======= ======== ===================== ==================
+After edge     RUNNING CLEARING DONE                  HIST_COUNT
+============== ======= ======== ===================== ==================
+before 0       0       0        as left by the last   as left by the
+                                run                   last run
+0 to 129       0       1        0                     0
+130            1       0        0                     0
+131 and later  1       0        0                     words binned
+end of run     0       0        1                     n
+============== ======= ======== ===================== ==================
+
+For n = 0, RUNNING stays 0 and DONE rises at edge 130, with HIST_COUNT 0.
+
+The outcome of each request or reset that meets the clear of a START with
+CLEAR is given in the following table. The clear itself always runs to its
+end, except under core_rst_n.
+
+=============================== =============================================
+Request or reset during edges   Outcome
+0 to 129
+=============================== =============================================
+STOP                            accepted; the clear goes on, the run is
+                                cancelled: RUNNING, DONE and HIST_COUNT stay
+                                0. A STOP that acts at edge 130 also cancels
+                                it, and one that acts later ends the run as
+                                in section 7.1.
+START, CLEAR, or START with     SLVERR, no effect
+CLEAR
+HIST_LANE or HIST_WORDS write   accepted and stored; the run keeps the values
+                                copied at edge 0
+window read                     SLVERR, read data 0, nothing changes (as at
+                                any time while RUNNING or CLEARING)
+HIST_STATUS, HIST_COUNT or      OKAY, the values of the table above
+HIST_HIGH read
+core_rst_n asserted between     the engine returns to its reset state at edge
+edges m and m + 1               m + 1, the clear stops and the run never
+                                starts. Rows 0 to m - 1 of every bank have
+                                been written with zeros (none for m = 0), and
+                                the other rows keep their contents. After the
+                                release the engine is stopped with DONE 0 and
+                                HIST_COUNT 0.
+axi_rst_n asserted at any time  the clear and the run go on with the values
+                                copied at edge 0. HIST_LANE and HIST_WORDS
+                                return to 0, and a transfer in progress is
+                                lost (interface section 5.3).
+=============================== =============================================
+
+The write acts one core_clk edge after the axi_clk edge that raises the
+request (section 7.6), so requests from the AXI port act at every second
+core_clk edge. Each outcome above holds at whichever edge of the clear the
+request acts.
 
 8. Performance
 ==============
