@@ -116,20 +116,27 @@ whose drops add. The shares and the measured drops are given in the
 following table. The chip's drop down to the supply pins comes on top of
 these figures.
 
-====== ====== ========================== ===================== ===============
-Level  Share  Measured                   Power counted         Run
-====== ====== ========================== ===================== ===============
-lane   1.0%   0.48% VDD, 0.46% VSS       15.7 mW               lane_signoff_02
-top    2.0%   1.43% VDD, 1.65% VSS       121.2 mW, lanes at 0  top_signoff_04
-====== ====== ========================== ===================== ===============
+====== ====== ========================== ======================== ================
+Level  Share  Measured                   Power counted            Run
+====== ====== ========================== ======================== ================
+lane   1.0%   0.48% VDD, 0.46% VSS       15.67 mW                 signoff_clean_02
+top    2.0%   1.43% VDD, 1.65% VSS       246.6 mW, lanes counted  signoff_clean_02
+====== ====== ========================== ======================== ================
 
 Each level's drop is measured from its own supply pins, fed along their
-whole length, with the power of its workload run. The top's power counts
-3 mW for each of the 32 SRAMs on top of the macro view's own power, and
-takes the lanes at 0 mW because their views state no power, so the top's
-drop leaves out the lane current that its grid carries. The top's drop and
-power are estimates. With the lanes' own 15.7 mW each, one instance draws
-about 247 mW and two about 493 mW.
+whole length, with the power of its workload run (func_106, TT). The top's
+power check counts every lane instance (``u_lane_0`` to ``u_lane_7``) at the
+15.67 mW of the lane's own run, and the drop analysis places that power on
+the same eight instances. The SRAMs are counted at 3 mW each on top of the
+macro view's own power, so the top's drop and power are estimates. On both
+rails the worst point is a clock buffer near the north edge (324, 211.4 um),
+and the drop equals that of run top_signoff_04, which had counted the lanes
+at 0 mW.
+
+The whole block draws 246.6 mW in the top's power check of run
+signoff_clean_02, which includes the eight lanes: 121.2 mW of the top's own
+cells and SRAMs and 8 x 15.67 mW of the lanes. The two instances of the
+ASIC draw about 493 mW.
 
 4. M7 tracks kept free
 ======================

@@ -79,9 +79,13 @@ latency (*Redshank-ED Sign-off Checks*).
   pins, and the SRAMs are black boxes with their LEF pins.
 * The DRC deck ran on a sample of windows: 185 of the top's 924 and 36 of
   the lane's 90.
-* The lanes' timing views carry no power, so the top's drop leaves out the
-  lanes' own current through the top grid. Each lane's own drop (0.48%) adds
-  to the top's share.
+* The whole block draws 246.6 mW in the top's power check of run
+  signoff_clean_02 (func_106, TT, workload run), with each of the eight
+  lanes counted at the 15.67 mW of its own run. The top's drop takes the
+  same lane power and is 1.43% on VDD and 1.65% on VSS, within the top's
+  share of 2.0%. Each lane's own drop (0.48% on VDD, 0.46% on VSS) adds to
+  it, for at most 1.91% and 2.11% of the 3% limit. Power and drop rest on
+  the SRAM's typical view with 3 mW for each SRAM, so they are estimates.
 * Flat timing holds with +0.8 ps of hold at FF on the lanes' PHY inputs,
   where the top's clock port buffer delays the word clock more than its data
   port buffer delays the data.
