@@ -421,7 +421,7 @@ NETSIM_SRAM         := sim/fakeregfile_128x64.sv
 NETSIM_LANE_RTL     := $(call list_files,rtl/lane.f)
 NETSIM_TOP_RTL      := $(call list_files,rtl/top.f) $(NETSIM_SRAM)
 NETSIM_BENCH_MODEL  := model/pam4_pkg.sv model/phy_source_pkg.sv model/lane_model_pkg.sv model/hist_model_pkg.sv \
-                       model/word_clock.sv tb/csr_bus_if.sv tb/axi_lite_if.sv tb/redshank_tb_pkg.sv tb/phy_lane.sv
+                       tb/csr_bus_if.sv tb/axi_lite_if.sv tb/redshank_tb_pkg.sv tb/phy_lane.sv
 
 # The platform has simulation models of the RVT cells only. The LVT and
 # SLVT cells have the same functions, so each gets a renamed copy.

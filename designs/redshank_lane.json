@@ -72,7 +72,6 @@
       "model/phy_source_pkg.sv",
       "model/lane_model_pkg.sv",
       "model/hist_model_pkg.sv",
-      "model/word_clock.sv",
       "tb/csr_bus_if.sv",
       "tb/axi_lite_if.sv",
       "tb/redshank_tb_pkg.sv",

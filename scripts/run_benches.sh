@@ -18,7 +18,7 @@ for file in "$cells"/asap7sc7p5t_*.v; do
 done
 
 model=(model/pam4_pkg.sv model/phy_source_pkg.sv model/lane_model_pkg.sv model/hist_model_pkg.sv
-       model/word_clock.sv tb/csr_bus_if.sv tb/axi_lite_if.sv tb/redshank_tb_pkg.sv tb/phy_lane.sv)
+       tb/csr_bus_if.sv tb/axi_lite_if.sv tb/redshank_tb_pkg.sv tb/phy_lane.sv)
 
 lane_runs=(
   "+test=workload"
