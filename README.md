@@ -11,7 +11,12 @@ lane select and a histogram engine of eight slots, each with its own
 1,024-bin copy in four 128x64 register-file macros. The block is signed off
 in three modes: func_106 (53.125 GBd), func_53 (26.5625 GBd) and shift.
 
-![Top layout with cells, SRAMs and lanes, run top_route_13](runs/top_routed.png)
+<table>
+  <tr>
+    <td align="center"><img src="runs/top_routed.png" width="480" alt="Routed top layout with cells, SRAMs and the eight lanes as outlines, run top_route_13"><br>Top, lanes as outlines (run top_route_13)</td>
+    <td align="center"><img src="runs/lane_routed.png" width="83" alt="Routed lane layout with its cells"><br>Lane, routed</td>
+  </tr>
+</table>
 
 ## Status
 
