@@ -558,6 +558,12 @@ netsim-cases: netsim-scan-case netsim-reset-case netsim-rate-case netsim-latency
 netsim: netsim-cases netsim-scan netsim-reset netsim-rate netsim-latency
 
 # ------------------------------------------------------------------------------
+# Release 1.1
+# ------------------------------------------------------------------------------
+
+include $(REPO)/eco.mk
+
+# ------------------------------------------------------------------------------
 # Sign-off of both levels
 # ------------------------------------------------------------------------------
 
