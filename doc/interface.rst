@@ -252,8 +252,10 @@ the clear of a START with CLEAR          the START with CLEAR write
 window read during the clear of a START  SLVERR, read data 0, nothing changes
 with CLEAR
 HIST_STATUS read during the clear of a   CLEARING = 1, RUNNING = 0, DONE = 0 until
-START with CLEAR                         CLEARING falls, then RUNNING = 1 (table in
-                                         section 7.7 of the specification)
+START with CLEAR                         CLEARING falls, then RUNNING = 1, or
+                                         DONE = 1 for a length of 0, or all 0 for a
+                                         run that STOP cancelled (table in section
+                                         7.7 of the specification)
 core_rst_n during the clear of a START   the clear stops and the run never starts
 with CLEAR                               (section 7.7 of the specification)
 axi_rst_n during the clear of a START    the clear and the run go on with the copied
@@ -304,7 +306,8 @@ REVISION 7:0      0x01 in release 1.1, 0x00 in release 1.0
 
 HIST_CTRL accepts one of START, STOP and CLEAR, or START with CLEAR (0x5),
 which clears the histogram and then starts a run without a second write.
-Release 1.0 refuses 0x5 with SLVERR. Every other combination gets SLVERR.
+Release 1.0 refuses 0x5 with SLVERR. A write of 0 gets OKAY and does
+nothing. Every other combination gets SLVERR.
 
 HIST_LANE and HIST_WORDS are axi_clk registers, cleared by axi_rst_n. START
 copies them into the engine, whose copies are cleared only by core_rst_n.

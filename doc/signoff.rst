@@ -11,13 +11,19 @@ Redshank-ED Sign-off Checks
 
 Redshank-ED is signed off at two levels, the lane partition
 ``redshank_lane`` and the top ``redshank``, which holds eight copies of the
-routed lane. ``make signoff`` builds both levels from their sources to GDS
-through the stage targets, runs the sign-off command on each level and the
-checks of this document. The lane's sign-off runs while the top is laid out,
-because the top's check of levels needs the lane's whole run with SIGNOFF
-PASS. The top's sign-off then runs beside the checks of this document. Every
-step runs even when an earlier one fails, and a summary lists each step as
-PASS or FAIL. The design is signed off when both levels give SIGNOFF PASS and
+routed lane. Release 1.1 changes the top by an ECO on release 1.0's routed
+database, and has a sign-off configuration of its own
+(``signoff/redshank_eco.toml``) with the top's locked limits, a [frozen]
+table that starts from release 1.0's final layout, and the goals of the
+change. ``make signoff`` builds both levels from their sources to GDS
+through the stage targets, lays the change into release 1.0's top, runs the
+sign-off command on the lane, on release 1.0's top and on release 1.1's top,
+and runs the checks of this document on both tops. The lane's sign-off runs
+while the tops are laid out, because each top's check of levels needs the
+lane's whole run with SIGNOFF PASS. The sign-off of each top then runs, one
+after the other, beside the checks of this document. Every step runs even
+when an earlier one fails, and a summary lists each step as PASS or FAIL.
+The design is signed off when every configuration gives SIGNOFF PASS and
 every step passes. Open items stand in ``signoff/pending``.
 
 The steps are listed in the following table, in the order in which they run.
@@ -35,6 +41,16 @@ layout-top      routed top DEF against the floorplan                          (p
 netsim          scan shift, reset, rate switch and trigger latency netlist    netsim
                 simulations (*Redshank-ED Verification Plan*, section 10)
 netsim-rate-top rate switches in all eight lanes of the routed top            netsim
+signoff-eco     sign-off command on release 1.1's top, whole, after the top   signoff/redshank_eco
+eco-flat-timing flat timing of release 1.1's top with the eight lanes         signoff/checks_eco/flat
+eco-layout-top  release 1.1's routed top against the floorplan                (printed)
+eco-netsim-scan scan shift through every chain of release 1.1's top           netsim_eco
+eco-netsim-     four-state reset of release 1.1's top, with the bench of the  netsim_eco
+reset           patched sources, which reads the new ID
+eco-netsim-     rate switches in all eight lanes of release 1.1's top         netsim_eco
+rate-top
+eco-netsim-     trigger latency of the lane, which release 1.1 does not       netsim_eco
+latency         change
 =============== ============================================================= ==================
 
 The folders lie under ``build/``. The sign-off command runs with ``-j 8``

@@ -469,8 +469,11 @@ write is at edge 129, so that word's row write at E3 (edge 133) always follows
 it.
 
 The engine's state after each core_clk edge, counted from edge 0, is given in
-the following table, for a run of length n. HIST_STATUS and HIST_COUNT read
-these values at the edge at which a read acts (section 7.6).
+the following table, for a run of length n. A request that acts at edge e
+sees the state left by edge e - 1. A HIST_STATUS read that acts at edge 130
+therefore returns CLEARING 1, and the first read that returns RUNNING 1 (or
+DONE 1 for n = 0) acts at edge 132, the next edge at which a request from
+the AXI port can act. HIST_HIGH keeps its value throughout.
 
 ============== ======= ======== ===================== ==================
 After edge     RUNNING CLEARING DONE                  HIST_COUNT
@@ -508,15 +511,25 @@ HIST_STATUS, HIST_COUNT or      OKAY, the values of the table above
 HIST_HIGH read
 core_rst_n asserted between     the engine returns to its reset state at edge
 edges m and m + 1               m + 1, the clear stops and the run never
-                                starts. Rows 0 to m - 1 of every bank have
-                                been written with zeros (none for m = 0), and
-                                the other rows keep their contents. After the
-                                release the engine is stopped with DONE 0 and
-                                HIST_COUNT 0.
+                                starts. Rows 0 to m - 1 of every bank, or all
+                                128 rows for m of 128 or more, have been
+                                written with zeros (none for m = 0), and the
+                                other rows keep their contents. The slot still
+                                writes the row that it holds at edge m + 1,
+                                and takes no row after it. After the release
+                                the engine is stopped with DONE 0 and
+                                HIST_COUNT 0. A write whose response was
+                                still open ends with SLVERR (section 7.6)
+                                although rows were cleared, so firmware clears
+                                again after the release.
 axi_rst_n asserted at any time  the clear and the run go on with the values
                                 copied at edge 0. HIST_LANE and HIST_WORDS
                                 return to 0, and a transfer in progress is
-                                lost (interface section 5.3).
+                                lost (interface section 5.3). A HIST_CTRL
+                                write whose request the axi_clk side had
+                                raised before the reset is still performed,
+                                and only its response is lost, so firmware
+                                reads HIST_STATUS after axi_rst_n.
 =============================== =============================================
 
 The write acts one core_clk edge after the axi_clk edge that raises the
