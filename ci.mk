@@ -2,7 +2,7 @@
 # ci.mk : continuous integration targets
 # ==============================================================================
 
-.PHONY: ci ci-function-lane ci-function-top ci-early-lane ci-early-top
+.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-early-lane ci-early-top
 
 CI_DIR := $(BUILD)/ci
 
@@ -15,6 +15,10 @@ ci-function-lane:
 
 ci-function-top:
 	signoff run signoff/redshank.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function -j $(THREADS)
+
+# Release 1.1's checks run on the patched copy of the sources.
+ci-function-eco: eco-sources
+	signoff run signoff/redshank_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function -j $(THREADS)
 
 # ------------------------------------------------------------------------------
 # Constraints and taps before routing

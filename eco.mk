@@ -2,7 +2,7 @@
 # eco.mk : release 1.1, a functional change of the routed top
 # ==============================================================================
 
-.PHONY: eco-sources eco-synth eco-union eco-change eco-finish eco-picture
+.PHONY: eco-sources eco-synth eco-union eco-change eco-finish eco-picture eco-change-cases
 
 # Release 1.0's sources stay as they are. The change is a patch, applied to a
 # copy of them, and its layout starts from release 1.0's final database.
@@ -12,7 +12,7 @@ ECO_SRC       := $(ECO_DIR)/src
 ECO_NET       := $(ECO_DIR)/synth/redshank.v
 ECO_FLOW_DIR  := $(BUILD)/flow_eco
 ECO_BASE      := $(ECO_FLOW_DIR)/results/asap7/top/base
-ECO_COPIED    := rtl tb model sim
+ECO_COPIED    := rtl tb model sim tests/netsim
 ECO_SOURCES   := $(ECO_PATCH) $(shell find $(ECO_COPIED) -type f | sort)
 
 # ------------------------------------------------------------------------------
@@ -39,7 +39,7 @@ $(call ECO_STAMP,sources):
 	$(call eco_reset,1)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC) $(ECO_DIR)/stamps
-	cp -r $(ECO_COPIED) $(ECO_SRC)/
+	$(foreach folder,$(ECO_COPIED),mkdir -p $(ECO_SRC)/$(folder) && cp -r $(folder)/. $(ECO_SRC)/$(folder)/ &&) true
 	patch -p1 -d $(ECO_SRC) --no-backup-if-mismatch < $(ECO_PATCH)
 	touch $@
 
@@ -75,7 +75,7 @@ $(call ECO_STAMP,union): | $(call ECO_STAMP,synth) $(call TOP_STAMP,finish)
 # ------------------------------------------------------------------------------
 
 ECO_CHANGE_VARS = ECO_TOOL_TCL=$(REPO)/tools/eco_route.tcl ECO_NETLIST_TCL=$(REPO)/tools/eco_netlist.tcl \
-                  ECO_UNION=$(ECO_DIR)/union/union.v
+                  ECO_UNION=$(ECO_DIR)/union/union.v ECO_REPAIR_ROUNDS=2
 
 $(call ECO_STAMP,change): | $(call ECO_STAMP,union)
 	$(call eco_reset,4)
@@ -95,6 +95,22 @@ $(call ECO_STAMP,finish): | $(call ECO_STAMP,change)
 	$(call eco_orfs,do-gds)
 	touch $@
 
+# The stage must fail with timing left unrepaired, and with the SRAM pin
+# edges left open to the router: $(call eco_case,NAME,VARIABLES,MESSAGE).
+ECO_CASE_DIR := $(BUILD)/eco_case
+eco_case = rm -rf $(ECO_CASE_DIR)/$(1) && mkdir -p $(ECO_CASE_DIR)/$(1)/results/asap7/top/base && \
+	cp $(TOP_BASE)/6_final.odb $(ECO_CASE_DIR)/$(1)/results/asap7/top/base/5_0_start.odb && \
+	cp $(TOP_BASE)/6_final.sdc $(ECO_CASE_DIR)/$(1)/results/asap7/top/base/5_0_start.sdc && \
+	! $(call orfs,$(REPO)/flow/top/config.mk,$(ECO_CASE_DIR)/$(1),run,$(TOP_ORFS_VARS) \
+	RUN_SCRIPT=$(REPO)/flow/scripts/eco_change.tcl RUN_LOG_NAME_STEM=5_4_change $(ECO_CHANGE_VARS) $(2)) \
+	> $(ECO_CASE_DIR)/$(1).log 2>&1 && \
+	grep "$(3)" $(ECO_CASE_DIR)/$(1)/logs/asap7/top/base/5_4_change.log
+
+eco-change-cases: $(call ECO_STAMP,union)
+	$(call eco_case,no_repair,ECO_REPAIR_ROUNDS=0,eco_change: [0-9]* violations left)
+	$(call eco_case,open_pin_edges,MACRO_PIN_MASTERS=,eco_change: [0-9]* routing violations left)
+	@echo "the change stage rejects unrepaired timing and routing markers at the SRAM pins"
+
 eco-sources: $(call ECO_STAMP,sources)
 eco-synth: $(call ECO_STAMP,synth)
 eco-union: $(call ECO_STAMP,union)
@@ -104,3 +120,41 @@ eco-finish: $(call ECO_STAMP,finish)
 eco-picture: eco-finish
 	mkdir -p $(ECO_FLOW_DIR)/picture
 	$(call picture,$(ECO_FLOW_DIR)/def/6_final.def,$(REPO)/runs/eco_routed.png,$(TOP_PICTURE_LEFS),$(ECO_FLOW_DIR)/picture/routed.log,PICTURE_RESOLUTION=0.25)
+
+# ------------------------------------------------------------------------------
+# Own checks on the changed layout
+# ------------------------------------------------------------------------------
+
+.PHONY: eco-flat-timing eco-layout-top eco-netsim-scan eco-netsim-reset eco-netsim-reset-run eco-netsim-rate-top
+.PHONY: eco-netsim-latency
+
+# The checks of release 1.0, pointed at the changed top. The lane is release
+# 1.0's, and its trigger latency is measured on its own netlist. The reset
+# bench comes from the patched copy, since it reads the new ID.
+ECO_CHECKS_DIR := $(BUILD)/signoff/checks_eco
+ECO_NETSIM_DIR := $(BUILD)/netsim_eco
+ECO_TOP_FINAL  := $(ECO_BASE)/6_final.v
+ECO_STEPS       = eco-flat-timing eco-layout-top eco-netsim-scan eco-netsim-reset eco-netsim-rate-top eco-netsim-latency
+
+eco-flat-timing:
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(ECO_CHECKS_DIR) FLAT_TOP=$(ECO_TOP_FINAL) \
+		FLAT_TOP_RC=$(ECO_BASE)/6_final.spef
+
+eco-layout-top:
+	$(MAKE) --no-print-directory layout-top LAYOUT_TOP_DEF=$(ECO_FLOW_DIR)/def/6_final.def
+
+eco-netsim-scan:
+	$(MAKE) --no-print-directory netsim-scan-top-final NETSIM_DIR=$(ECO_NETSIM_DIR) NETSIM_TOP_FINAL=$(ECO_TOP_FINAL)
+
+eco-netsim-reset:
+	$(MAKE) --no-print-directory eco-netsim-reset-run NETSIM_DIR=$(ECO_NETSIM_DIR)
+
+eco-netsim-reset-run: $(NETSIM_CELLS)
+	$(call netsim_run,top_reset_tb,$(NETSIM_CELLS) $(NETSIM_SRAM) $(NETSIM_LANE_FINAL) $(ECO_TOP_FINAL) \
+		$(ECO_SRC)/tests/netsim/top_reset_tb.sv,$(NETSIM_DIR)/reset_top_final.log,$(NETSIM_NETLIST))
+
+eco-netsim-rate-top:
+	$(MAKE) --no-print-directory netsim-rate-top NETSIM_DIR=$(ECO_NETSIM_DIR) RATE_TOP_NETLIST=$(ECO_TOP_FINAL)
+
+eco-netsim-latency:
+	$(MAKE) --no-print-directory netsim-latency-lane-final NETSIM_DIR=$(ECO_NETSIM_DIR)

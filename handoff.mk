@@ -4,13 +4,15 @@
 
 .PHONY: handoff handoff-copies handoff-layout handoff-liberty handoff-sdc handoff-sdc-check handoff-sdc-case
 
-# The views are built from the flow's own folders. These can be pointed at
-# copies, with HANDOFF_FLOW emptied so that the flow is not run again.
+# The views are built from the flow's own folders: release 1.1's top, which
+# is release 1.0's with the change laid in, and the lane of release 1.0.
+# These can be pointed at copies, with HANDOFF_FLOW emptied so that the flow
+# is not run again.
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_WORK     ?= $(BUILD)/handoff_work
 HANDOFF_LANE_DIR ?= $(LANE_DIR)
-HANDOFF_TOP_DIR  ?= $(TOP_DIR)
-HANDOFF_FLOW     ?= views-lane finish-top
+HANDOFF_TOP_DIR  ?= $(ECO_FLOW_DIR)
+HANDOFF_FLOW     ?= views-lane eco-finish
 
 HANDOFF_MODES    = func_106 func_53 shift
 HANDOFF_CORNERS  = SS TT FF

@@ -2,7 +2,7 @@
 # signoff.mk : sign-off of both levels and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff signoff-lane signoff-top flat-timing lane-clocks layout-lane layout-top
+.PHONY: signoff signoff-lane signoff-top signoff-eco flat-timing lane-clocks layout-lane layout-top
 .PHONY: signoff-cases flat-timing-case lane-clocks-case clock-slew-case layout-top-case
 .PHONY: netsim-rate-top netsim-rate-top-case
 
@@ -18,8 +18,9 @@ STA_EXE      ?= sta
 # Every step runs even when an earlier one fails, so that one run lists all
 # that is left. A level passes only with SIGNOFF PASS, not OPEN. The top's
 # check of levels needs the lane's whole run, so the lane's sign-off runs
-# while the top is laid out, and the top's sign-off after it, beside the
-# project's own checks on four threads. The netlist simulations (scan shift, reset, rate
+# while the top and the change of release 1.1 are laid out. The sign-off of
+# release 1.0's top and then of release 1.1 follow, beside the project's own
+# checks of both on four threads. The netlist simulations (scan shift, reset, rate
 # switch, trigger latency) come last.
 SIGNOFF_STEPS = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
 
@@ -27,14 +28,16 @@ signoff: views-lane
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
 	( $(MAKE) --no-print-directory signoff-lane || touch $(SIGNOFF_DIR)/signoff-lane.failed ) & \
 	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
+	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
 	wait; \
-	( $(MAKE) --no-print-directory signoff-top || touch $(SIGNOFF_DIR)/signoff-top.failed ) & \
-	for step in $(SIGNOFF_STEPS); do \
+	( $(MAKE) --no-print-directory signoff-top || touch $(SIGNOFF_DIR)/signoff-top.failed; \
+	  $(MAKE) --no-print-directory signoff-eco || touch $(SIGNOFF_DIR)/signoff-eco.failed ) & \
+	for step in $(SIGNOFF_STEPS) $(ECO_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	wait; \
 	echo; \
-	for step in finish-top signoff-lane signoff-top $(SIGNOFF_STEPS); do \
+	for step in finish-top eco-finish signoff-lane signoff-top signoff-eco $(SIGNOFF_STEPS) $(ECO_STEPS); do \
 		if test -e $(SIGNOFF_DIR)/$$step.failed; then echo "FAIL  $$step"; else echo "PASS  $$step"; fi; \
 	done; \
 	! ls $(SIGNOFF_DIR)/*.failed > /dev/null 2>&1
@@ -54,6 +57,11 @@ signoff-lane:
 signoff-top:
 	mkdir -p $(SIGNOFF_DIR)
 	$(call signoff_level,redshank)
+
+# Release 1.1, the change of the routed top, after release 1.0's top.
+signoff-eco:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_eco)
 
 # ------------------------------------------------------------------------------
 # Flat timing and the core clock trees

@@ -86,3 +86,36 @@ diff -ru a/rtl/top/top_regs.sv b/rtl/top/top_regs.sv
  
    localparam logic [2:0] ID_WORD     = 3'd0;
    localparam logic [2:0] CTRL_WORD   = 3'd1;
+diff -ru a/tests/netsim/top_reset_tb.sv b/tests/netsim/top_reset_tb.sv
+--- a/tests/netsim/top_reset_tb.sv
++++ b/tests/netsim/top_reset_tb.sv
+@@ -287,7 +287,7 @@
+       if (rvalid === 1) break;
+     end
+     checks++;
+-    if (rvalid !== 1 || rresp !== 2'b00 || rdata !== 32'h52530100) begin
++    if (rvalid !== 1 || rresp !== 2'b00 || rdata !== 32'h52530101) begin
+       errors++;
+       $display("MISMATCH %.3f ns: ID read after reset gives valid %b resp %b data %h", $realtime, rvalid, rresp, rdata);
+     end
+diff -ru a/tb/top_tb.sv b/tb/top_tb.sv
+--- a/tb/top_tb.sv
++++ b/tb/top_tb.sv
+@@ -262,7 +262,7 @@
+     bit [31:0] value;
+     power_up();
+     hist.read(ID, value);
+-    expect_equal(value, 32'h52530100, "ID");
++    expect_equal(value, 32'h52530101, "ID");
+     hist.read(HIST_SLOTS, value);
+     expect_equal(value, 8, "HIST_SLOTS");
+     start_lanes(8'b1100_0000, 6);
+@@ -584,7 +584,7 @@
+     case (kind)
+       0: begin
+         addr = ID;
+-        wanted = 32'h52530100;
++        wanted = 32'h52530101;
+         latency = 2;
+       end
+       1: begin

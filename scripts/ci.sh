@@ -40,6 +40,10 @@ top_group() {
   step build/ci/top.tally top_function make ci-function-top THREADS=8
 }
 
+eco_group() {
+  step build/ci/eco.tally eco_function make ci-function-eco THREADS=4
+}
+
 # Flow, equivalence and constraints
 layout_group() {
   step build/ci/layout.tally lane_flow    make ci-flow THREADS=4
@@ -52,12 +56,13 @@ layout_group() {
 rm -f build/ci/*.tally
 lane_group &
 top_group &
+eco_group &
 layout_group &
 wait
 
 passed=0
 failed=$failed_tools
-for tally in build/ci/lane.tally build/ci/top.tally build/ci/layout.tally; do
+for tally in build/ci/lane.tally build/ci/top.tally build/ci/eco.tally build/ci/layout.tally; do
   while read -r verdict name seconds; do
     echo "CI $verdict $name ($seconds s)"
     if [ "$verdict" = PASS ]; then
@@ -69,7 +74,7 @@ for tally in build/ci/lane.tally build/ci/top.tally build/ci/layout.tally; do
   done < "$tally"
 done
 
-for group in lane top layout; do
+for group in lane top eco layout; do
   if [ ! -s "build/ci/$group.tally" ]; then
     echo "CI FAIL $group: the group left no result"
     failed=$((failed + 1))

@@ -335,7 +335,7 @@ set violations [check_violations "after the change" $table]
 # Only the failing side is repaired, by sizing and buffers, and new and
 # resized cells are placed as the new cells were.
 set db [ord::get_db]
-for {set round 1} {[llength $violations] > 0 && $round <= 2} {incr round} {
+for {set round 1} {[llength $violations] > 0 && $round <= $::env(ECO_REPAIR_ROUNDS)} {incr round} {
     set cells_round [cell_states $block]
     set nets_round [net_pins $block]
     set fill [fill_record $block]
