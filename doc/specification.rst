@@ -418,7 +418,14 @@ because of the request latency, so it sees every hit.
 
 The axi_clk side raises a request for one axi_clk cycle and the core side
 acts on its rising edge. The axi side takes an answer only while the core
-side's ready register is high. If core_rst_n clears that register while an
+side's ready register is high. Counting the core_clk edges after core_rst_n
+rises, the core's reset synchronizer releases at the second edge and the
+ready register rises at the third. An access to the core domain is served
+by the core when the ready register is high at the axi_clk edge that
+follows its handshake (for a write, the later of address and data), and is
+otherwise answered as in reset. After a release 0.2 ns past an axi_clk
+edge, an access taken at the next axi_clk edge is therefore served, and
+after a release 1.1 ns past an edge it is answered as in reset. If core_rst_n clears that register while an
 access is open, the access ends with SLVERR and read data 0, and a later
 answer is ignored. The AXI side also reads the core domain's synchronized
 reset on axi_clk and records each new assertion from the address handshake

@@ -82,9 +82,10 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `make ci` | the CI steps: lock, design, bench, coverage and mutant checks of both levels, the lane flow through global placement with the floorplan check, the equivalence proof of the placed lane, and the early sign-off run of each level |
 | `make place-lane`, `make place-top` | synthesis, floorplan and placement |
 | `make eco-lane`, `make eco-top` | each level through detailed routing and the ECO stage on the routed database |
-| `make finish-lane`, `make finish-top` | each level to GDS, with the lane's abstract and timing views |
-| `make signoff` | every level from the RTL to GDS, then `signoff run` on both levels and the project's own checks |
-| `make handoff` | the views for chip integration in `build/handoff` (doc/integration.rst) |
+| `make finish-lane`, `make finish-top` | each level to GDS, with the lane's abstract and timing views (release 1.0) |
+| `make eco-finish` | release 1.1: the patch of `eco/` on a copy of the sources, its synthesis, and the change laid into release 1.0's routed top, to GDS |
+| `make signoff` | every level from the RTL to GDS, release 1.1's change included, then `signoff run` on the lane and both tops and the project's own checks |
+| `make handoff` | the views of release 1.1 for chip integration in `build/handoff` (doc/integration.rst) |
 | `scripts/run_benches.sh` | every bench run in the simulator, with a pass and fail tally |
 
 `.ci/run` calls `make ci`. Build results go to `build/`.
