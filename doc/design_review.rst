@@ -266,3 +266,69 @@ table with its severity, the fix and the run that covers it.
      - Message and comment reworded.
      - floorplan log
      - done
+
+3. Review of START with CLEAR
+=============================
+
+The change of release 1.1 to the histogram engine's control (specification
+section 7.7) was reviewed once from the specification and the change alone,
+with a small simulation of the two changed modules. No finding showed a
+wrong result. Each finding is listed in the following table with its
+severity, the fix and the bench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - R1
+     - A read that acts at edge e returns the state left by edge e - 1, so
+       a HIST_STATUS read at edge 130 returns CLEARING 1, not the table's
+       RUNNING 1 for edge 130.
+     - medium
+     - The specification says that a request sees the state of the edge
+       before it, and that the first read to see RUNNING acts at edge 132.
+     - start_clear (every even edge from 8 to 132)
+     - done
+   * - R2
+     - The interface's row for HIST_STATUS during the clear gives RUNNING 1
+       after it, but a length of 0 gives DONE 1 and a cancelled run all 0.
+     - medium
+     - Both cases added to the row.
+     - start_clear (length 0, STOP during the clear)
+     - done
+   * - R3
+     - axi_rst_n asserted after the HIST_CTRL request is raised: the write
+       is still performed and only its response is lost, which was not
+       stated.
+     - medium
+     - Stated in the table of section 7.7, with the advice to read
+       HIST_STATUS after axi_rst_n.
+     - start_clear_resets (axi_rst_n around the write)
+     - done
+   * - R4
+     - Rows 0 to m - 1 names a row 128 for m = 129, and the slot's
+       behaviour at the reset edge was not stated.
+     - low
+     - All 128 rows for m of 128 or more, and the slot writes the row that
+       it holds at edge m + 1 and no row after it.
+     - start_clear_resets (core_rst_n in each clear cycle, m = 0 to 129)
+     - done
+   * - R5
+     - "Every other combination gets SLVERR" reads as refusing a write of 0.
+     - low
+     - A write of 0 gets OKAY and does nothing.
+     - start_clear (other HIST_CTRL values)
+     - done
+   * - R6
+     - core_rst_n after edge 0 and before the write's response: rows are
+       cleared although the write ends with SLVERR.
+     - low
+     - Stated, with the advice to clear again after the release.
+     - start_clear_resets (core_rst_n in each clear cycle)
+     - done
