@@ -207,7 +207,9 @@
       "+test=rx_reset",
       "+test=rate",
       "+test=run_limits",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=start_clear",
+      "+test=start_clear_resets"
     ]
   },
   "spec": "doc/specification.rst",

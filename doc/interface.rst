@@ -262,7 +262,7 @@ axi_rst_n during the clear of a START    the clear and the run go on with the co
 with CLEAR                               values; HIST_LANE and HIST_WORDS return to 0
 HIST_LANE or HIST_WORDS written while    accepted; the running run keeps the values
 RUNNING                                  that it loaded at START
-same bin hit in consecutive cycles, or   every hit is counted (forwarding, section 8.3 of
+same bin hit in consecutive cycles, or   every hit is counted (forwarding, section 7.3 of
 two cycles apart, or two halves of one   the specification)
 row
 CTRL written while STATUS.RATE_BUSY = 1  accepted; the last value written is applied when

@@ -416,8 +416,10 @@ because of the request latency, so it sees every hit.
 7.6 Register access from axi_clk
 --------------------------------
 
-The axi_clk side raises a request for one axi_clk cycle and the core side
-acts on its rising edge. The axi side takes an answer only while the core
+The axi_clk side raises a request for one axi_clk cycle, from the axi_clk
+edge after the handshake (for a write, the later of address and data), and
+the core side acts on its rising edge, at the core_clk edge after that. A
+request therefore acts at the third core_clk edge after the handshake edge. The axi side takes an answer only while the core
 side's ready register is high. Counting the core_clk edges after core_rst_n
 rises, the core's reset synchronizer releases at the second edge and the
 ready register rises at the third. An access to the core domain is served

@@ -15,6 +15,22 @@ redshank,setup_slack_ns,0.019845
 redshank,synth_cells,12562
 redshank,timed_endpoints,30773
 redshank,wire_length_um,464541
+redshank_eco,bench_hist_samples_per_word,8
+redshank_eco,bench_lane_symbols_per_word,48
+redshank_eco,bench_lane_trigger_latency,4
+redshank_eco,cell_area_um2,3965.1
+redshank_eco,core_area_um2,89136.5
+redshank_eco,die_area_um2,90497
+redshank_eco,excepted_endpoints,208
+redshank_eco,exceptions,22
+redshank_eco,hold_slack_ns,0.011294
+redshank_eco,max_delays_ns,2.6667
+redshank_eco,period_ns,0.8889
+redshank_eco,power_mw,246.639
+redshank_eco,setup_slack_ns,0.019845
+redshank_eco,synth_cells,12577
+redshank_eco,timed_endpoints,30776
+redshank_eco,wire_length_um,465099
 redshank_lane,bench_lane_samples_per_word,8
 redshank_lane,bench_lane_symbols_per_word,48
 redshank_lane,bench_lane_trigger_latency,4
