@@ -13,8 +13,12 @@ CI_DIR := $(BUILD)/ci
 ci-function-lane:
 	signoff run signoff/redshank_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_function -j $(THREADS)
 
+# Release 1.0's top RTL and benches are frozen, and release 1.1 draws its
+# coverage and mutants from the same RTL with the change, so release 1.0's
+# top keeps only its lock, design and bench checks here. make signoff runs
+# all of them.
 ci-function-top:
-	signoff run signoff/redshank.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function -j $(THREADS)
+	signoff run signoff/redshank.toml --only lock,design,bench --out $(CI_DIR)/top_function -j $(THREADS)
 
 # Release 1.1's checks run on the patched copy of the sources.
 ci-function-eco: eco-sources

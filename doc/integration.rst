@@ -17,9 +17,13 @@ scan chains. Every figure in these notes names the run or the file that it
 comes from. Figures that rest on the typical-only timing view of the
 ``fakeregfile_128x64`` macro are marked as estimates.
 
-The top is not signed off (section 10). The views of section 9 are built
-from its final routed layout, run top_route_13, with the routed lane of run
-floorplan_01.
+These notes describe release 1.1. Its top is release 1.0's final routed
+top (run top_route_13) with the change of START with CLEAR laid in by an ECO
+(run eco_change_01), and its lane is release 1.0's (run floorplan_01). The
+ECO kept the outline, ports, pin shapes, pin order, supply grid, M7
+reservation and the place of every remaining cell, so every figure of
+sections 2 to 7 holds for both releases. Both releases are signed off
+(*Redshank-ED Release Notes 1.1*, section 4).
 
 2. Outline and pins
 ===================
@@ -271,7 +275,8 @@ trace.
 Item                      Value
 ========================= =====================================================
 chains                    8, ``scan_in[k]`` to ``scan_out[k]``
-flops                     62,715: 8 lanes of 7,451 and 3,107 of the top's own
+flops                     62,715: 8 lanes of 7,451 and 3,107 of the top's own.
+                          Release 1.1 adds one flop that is on no chain
 chain length              7,836 flops (chains 0, 1, 3, 4, 6) or 7,845 (2, 5, 7)
 lane chain length         931 or 932 flops
 order                     lane 0 to lane 7 from west to east, then the top's
@@ -292,8 +297,13 @@ inverted output, so a chain's polarity follows the parity of its inversions.
 9. Hand-off views
 =================
 
-``make handoff`` builds the views of both levels into ``build/handoff``,
-running the flow first where its results are missing. The delivered views
+``make handoff`` builds the views of release 1.1 into ``build/handoff``,
+running the flow first where its results are missing. The top's views come
+from the ECO's final database and the lane's are release 1.0's. Release
+1.0's views are built by ``make handoff`` at its commit (3a9d609), or at
+this one with ``HANDOFF_TOP_DIR=build/flow_top HANDOFF_FLOW="views-lane
+finish-top"``. The rest of this section describes the views of release
+1.0, which release 1.1's match in kind and build. The delivered views
 were built by it from copies of the final layouts, the top of run
 top_route_13 after its ECO stage and the lane of run floorplan_01, with the
 flow left out (``HANDOFF_FLOW`` empty). That took 4 min 34 s on four

@@ -364,7 +364,8 @@ ready outputs        low after edges 1 and 2, high from edge 3 until the access 
 access taken at      edge 4, or edge 5 for an access presented before edge 5
 response raised at   two edges later for ID and HIST_WORDS, five for LANE_ID and
                      CTRL
-response and data    OKAY, ID 0x52530100, LANE_ID 0x4C4E0100
+response and data    OKAY, ID 0x52530100 (0x52530101 in release 1.1),
+                     LANE_ID 0x4C4E0100
 writes               HIST_WORDS and CTRL read back the value written
 ==================== ===============================================================
 
@@ -372,6 +373,121 @@ The check was seen to fail on a bad input. With the AXI ready registers of
 a copy of the RTL leaving reset one edge late (build folder h_top_bench),
 the axi_reset run failed with 50 mismatches and the select run with 2, on
 ready outputs low after edge 3 and accesses taken at edge 5.
+
+
+5.2 START with CLEAR
+--------------------
+
+The runs start_clear and start_clear_resets check the START with CLEAR of
+release 1.1 (section 7.7 of the specification and section 6 of the port and
+register map). start_clear uses lane 2 at rate 0 and lane 5 at rate 1, and
+start_clear_resets uses lanes 3 and 6 at rate 0.
+
+Edges are counted from the core_clk edge at which the START with CLEAR acts
+(edge 0). The bench takes that edge as the third core_clk edge after the
+axi_clk edge that takes the write, because the request is raised at the
+next axi_clk edge and acts at the core_clk edge after it (section 7.6 of the
+specification). Every later access is placed by its own handshake, so an
+access taken d axi_clk edges after the write acts at edge 2d, and each is
+also held to its latency in the table of section 7.6. A request that acts
+at edge e sees the state left by edge e - 1.
+
+Each run checks the bins as in section 2, and also reads every bin that
+held hits before the clear, which must then hold only the new run's hits.
+In start_clear_resets lane 3 steps the ADC code of each class through 0 to
+63, so that a run of 256 words puts hits in every row of every bank before
+the resets.
+
+The cases are listed in the following table. The first eight belong to
+start_clear and the others to start_clear_resets.
+
+============================== ======================================== ==============================================
+Case                           Stimulus                                 Exact check
+============================== ======================================== ==============================================
+idle, every read               START with CLEAR of 40 words, lanes 2    OKAY after 3 edges. HIST_STATUS 0x2 and
+                               and 5 in turn, after a run that left     HIST_COUNT 0 at every edge up to 130, then
+                               DONE set. HIST_STATUS and HIST_COUNT     HIST_STATUS 0x1 and at most e - 131 words.
+                               read every 8 edges from edge 8, 10, 12   Both registers are read at every even edge
+                               or 14 up to edge 132, each register      from 8 to 132. DONE and HIST_COUNT 40 at the
+                               first in one of two trials               end, the bins hold exactly 40 consecutive
+                                                                        locked words of the lane, and the old bins
+                                                                        read 0
+length 0                       START with CLEAR of 0 words, HIST_STATUS HIST_STATUS 0x2 up to edge 130 and 0x4 from
+                               read at edge 128, 130 or 132 and         edge 132, HIST_COUNT 0, every bin 0
+                               HIST_COUNT 8 edges later
+requests during the clear      HIST_CTRL 0x5, 0x1, 0x4, 0x3, 0x6, 0x7   SLVERR for every HIST_CTRL value but 0, which
+                               and 0x0 at edges 8 to 56, HIST_LANE 5,   gets OKAY. HIST_LANE and HIST_WORDS OKAY after
+                               HIST_WORDS 12, a window read and a       2 edges, window read SLVERR with data 0 after
+                               HIST_HIGH read before edge 90, during a  3 edges, HIST_HIGH 0. HIST_STATUS 0x2 at edge
+                               START with CLEAR of 30 words of lane 2   128 and 0x1 at edge 136. 30 words of lane 2
+                                                                        binned, HIST_LANE 5 and HIST_WORDS 12 read
+                                                                        back, and the next START bins 12 words of lane
+                                                                        5
+STOP during the clear          STOP at edge 8, 128 or 130 of a START    OKAY. HIST_STATUS 0x2 at edge 16 (STOP at edge
+                               with CLEAR of 40 words                   8), HIST_STATUS 0 and HIST_COUNT 0 at edge 136
+                                                                        or 138 and later, no hit in the lane's bins,
+                                                                        old bins 0
+STOP after the run started     STOP at edge 132                         OKAY. HIST_STATUS 0x4 at edge 140, HIST_COUNT
+                                                                        at most 2, and the bins hold exactly that many
+                                                                        consecutive words
+while RUNNING                  run of 100,000 words of lane 2, then     SLVERR for all but 0. HIST_STATUS RUNNING
+                               HIST_LANE 5, HIST_WORDS 3 and HIST_CTRL  after each write, HIST_COUNT still growing,
+                               0x5, 0x1, 0x4, 0x3, 0x6, 0x7 and 0x0     and after STOP the bins hold the old contents
+                                                                        plus the run
+while CLEARING after CLEAR     CLEAR, then HIST_CTRL 0x5, 0x1, 0x4,     SLVERR for all but 0 and STOP, which get OKAY.
+                               0x3, 0x6, 0x7, 0x0 and 0x2 before edge   HIST_STATUS 0x6 during the clear and 0x4 at
+                               130                                      edge 134, HIST_COUNT unchanged, all bins 0
+idle, other values             HIST_CTRL 0x0, 0x3, 0x6, 0x7 and STOP    0 and STOP OKAY, the others SLVERR.
+                               with DONE set                            HIST_STATUS 0x4 and HIST_COUNT unchanged
+core_rst_n in each clear cycle START with CLEAR, then core_rst_n for 24 SLVERR for m up to 2 and OKAY from m = 3.
+                               ns, asserted 0.2 or 0.7 ns after edge m, HIST_STATUS 0 when CORE_RESET falls and after
+                               for every m from 0 to 129 in turn        edge 140, HIST_COUNT 0. In every bank a bin of
+                                                                        row m - 1 reads 0 and a bin of row m keeps its
+                                                                        count. All 1,024 bins against the model after
+                                                                        the reset at m = 64, and HIST_STATUS 0 after a
+                                                                        plain CLEAR that follows the last reset
+first cycle after core_rst_n   core_rst_n for 24 ns, released 0.2 or    taken at the first axi_clk edge after the
+                               1.1 ns after an axi_clk edge, with a     release. At 0.2 ns served: OKAY after 3 edges
+                               START with CLEAR presented at once, and  (status 0 for the read) and the clear and run
+                               a HIST_STATUS read released at 0.2, 0.6  follow. At 1.1 ns answered as in reset: SLVERR
+                               or 1.1 ns                                after 2 edges, or OKAY with 0x8 for the read
+axi_rst_n during the clear     START with CLEAR of 40 words of lane 6,  HIST_LANE and HIST_WORDS read 0. HIST_STATUS
+                               then axi_rst_n for 24 ns from edge 8 or  0x2 at edge 128 and 0x1 at edge 136 (reset
+                               from edge 110                            from edge 8). DONE, HIST_COUNT 40 and 40 words
+                                                                        of lane 6 binned
+axi_rst_n around the write     axi_rst_n for 24 ns from 0.3 ns after    no response, HIST_LANE and HIST_WORDS read 0.
+                               the axi_clk edge that takes a START with Before the request, HIST_STATUS 0x4 and
+                               CLEAR of 40 words of lane 6, or from 0.3 HIST_COUNT unchanged after edge 140 and the
+                               ns after the next edge, which raises the bins kept. After it, HIST_STATUS 0x2 at edge
+                               request                                  128 and 0x1 at edge 136, and 40 words binned
+first cycle after axi_rst_n    HIST_LANE 6 and HIST_WORDS 40, then      taken at edge 4 and OKAY at edge 7.
+                               axi_rst_n and a START with CLEAR         HIST_STATUS 0x2 at edge 128 and 0x4 at edge
+                               presented before edge 1                  136, HIST_COUNT 0, and the old bins read 0
+============================== ======================================== ==============================================
+
+The reset cases of start_clear_resets take the histogram from one run over
+every row and clear it further with each m, so that row m - 1 holds hits
+until the reset at m and row m keeps them through it.
+
+The access in the first cycle after core_rst_n follows section 7.6 of the
+specification: the core's ready register rises at the third core_clk edge
+after the release and is read at the axi_clk edge after the handshake. A
+START with CLEAR or a HIST_STATUS read taken at the first axi_clk edge after
+a release 0.2 ns past an axi_clk edge is served by the core (OKAY after 3
+edges, and the clear and run of lane 6 follow), and after a release 1.1 ns
+past an edge it is answered as in reset (SLVERR after 2 edges, or 0x8 for
+the read). The first version of the check expected the second outcome at
+both release times, because the specification did not say when the core
+serves an access after the release, and it failed on the RTL until the
+specification was settled.
+
+On the RTL of release 1.0, which refuses 0x5, start_clear fails 193 checks
+and start_clear_resets 1,181, among them the response and the state of
+every START with CLEAR, the rows after every core_rst_n and the ID.
+
+In the sign-off bench check on the RTL of release 1.1, start_clear took
+2.5 s of CPU time for 14 us of simulated time and start_clear_resets 3.7 s
+for 71 us, and the twelve runs took 32.2 s together.
 
 
 6. Review findings and settled cases
@@ -660,6 +776,21 @@ The survivors have the following causes.
   the word at which a command acts is left open by the crossing.
 - 99 sets the lock word count to 2 at reset, but every path out of SEARCH
   loads it with 0 first, so no input reaches it.
+
+8.3 Release 1.1 draw
+--------------------
+
+Release 1.1's configuration draws its mutants from the patched RTL with the
+patched bench, whose runs start_clear and start_clear_resets are added. The
+draw caught 26 of 30 mutants of the general draw (86.7%, bar 85%), with 4
+more proved equivalent, and 17 of 20 of the control draw (85%, bar 70%). The
+survivors are release 1.0's (general 6, 8, 30 and 31, control 95, 99 and
+104, as in section 8.2), and none lies in the changed logic. The two mutants
+drawn in ``hist_ctrl`` were caught. Seven faults planted by hand in the new
+logic were caught as well: a run that starts one edge early, STOP at edge
+130 ignored, STOP that does not cancel, the lane loaded again at the end of
+the clear, 0x5 accepted while busy, DONE not cleared, and the waiting run
+not cleared by core_rst_n.
 
 9. Not covered
 ==============

@@ -233,7 +233,34 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      hist.read(HIST_SLOTS, value);
      expect_equal(value, 8, "HIST_SLOTS");
      start_lanes(8'b1100_0000, 6);
-@@ -565,10 +579,11 @@
+@@ -296,18 +310,19 @@
+     lane_figures(2);
+   endtask
+ 
+-  // Four bad words in a row, then clean words until the lane has sent the
+-  // given number after them. The writes between two pauses of the stream
+-  // are one more than a multiple of four, so that successive pauses leave
+-  // the FIFO pointers at every phase of their Gray code.
+-  task automatic lose_lock(input int k, input int clean);
++  // Bad words in a row, then clean words until the lane has sent the given
++  // number after them. Four bad words end the lock. With four, the writes
++  // between two pauses of the stream are one more than a multiple of four,
++  // so that successive pauses leave the FIFO pointers at every phase of
++  // their Gray code.
++  task automatic bad_words(input int k, input int count, input int clean);
+     int sent = lanes[k].model.stream.size();
+-    repeat (4) begin
++    repeat (count) begin
+       int edge_now = lanes[k].edge_count;
+       lanes[k].src.corrupt(12);
+       while (lanes[k].edge_count == edge_now) #0.1;
+     end
+-    while (lanes[k].model.stream.size() < sent + 4 + clean) #1;
++    while (lanes[k].model.stream.size() < sent + count + clean) #1;
+   endtask
+ 
+   // Lane select and START back to back, with the old lane's words still in
+@@ -565,10 +580,11 @@
    // release as edge 1, AWREADY, WREADY and ARREADY rise at edge 3 and the
    // first transfer is taken at edge 4. An access presented before edge lead
    // is taken at the later of edges 4 and lead, and answered after the
@@ -248,7 +275,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      int        lane = (lead + kind) % 8;
      bit        write = kind >= 2;
      bit [15:0] addr;
-@@ -584,7 +599,7 @@
+@@ -584,7 +600,7 @@
      case (kind)
        0: begin
          addr = ID;
@@ -257,7 +284,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
          latency = 2;
        end
        1: begin
-@@ -598,6 +613,12 @@
+@@ -598,6 +614,12 @@
          wanted = 0;
          latency = 2;
        end
@@ -270,7 +297,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        default: begin
          addr = 16'h4000 + 16'h400 * lane + 4 * CTRL;
          data = {18'd0, 6'(agents[lane].model.trig_level), 5'd0, agents[lane].model.trig_en,
-@@ -624,6 +645,7 @@
+@@ -624,6 +646,7 @@
        @(posedge axi_clk);
        if (taken == 0 && (bus.awvalid || bus.arvalid) && ready_seen) taken = e;
        #0.05;
@@ -278,7 +305,20 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
        ready_now = write ? (bus.awready === 1 && bus.wready === 1) : bus.arready === 1;
        if (e < 3)
          expect_equal({bus.awready, bus.wready, bus.arready}, 3'b000, $sformatf("%s: ready outputs after edge %0d", what, e));
-@@ -909,6 +931,549 @@
+@@ -856,8 +879,11 @@
+     quiet(8'b0000_0110);
+     hist.start(2, 300, first);
+     lanes[2].error_percent = 0;
+-    for (int loss = 0; loss < 5; loss++) lose_lock(2, 9);
++    for (int loss = 0; loss < 5; loss++) bad_words(2, 4, 9);
+     lanes[2].error_percent = 10;
++
++    // Two and three bad words in a row keep the lock of lane 1
++    for (int count = 2; count <= 3; count++) bad_words(1, count, 9);
+     hist.finish(2, 300, first, "lane 2 at rate 1 after switches, with five losses of lock");
+     agents[1].snapshot(0, TOTALS, "lane 1");
+     lane_figures(2);
+@@ -909,6 +935,566 @@
      lane_figures(7);
    endtask
  
@@ -655,9 +695,11 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +
 +  // START with CLEAR, or a HIST_STATUS read, taken at the first axi_clk
 +  // edge after core_rst_n rises, released `offset` ns after an axi_clk edge.
-+  // The access starts while the core domain is still in reset, so it is
-+  // answered after two edges as in reset and nothing starts.
-+  task automatic clear_after_core_reset(input real offset, input bit [15:0] addr);
++  // The ready register rises at the third core_clk edge after the release
++  // and is read at the axi_clk edge after the handshake. A release in the
++  // first core_clk cycle of an axi_clk cycle is therefore served by the
++  // core, and a release in the second is answered as in reset.
++  task automatic clear_after_core_reset(input real offset, input bit [15:0] addr, input bit served);
 +    string     what = $sformatf("%s in the first cycle after core_rst_n (release %.1f ns after an edge)",
 +                                addr == HIST_CTRL ? "START with CLEAR" : "HIST_STATUS read", offset);
 +    timed_t    r;
@@ -676,16 +718,29 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +    core_rst_n = 1;
 +    hist.model.reset();
 +    release_edge = axi_edges;
++    first = lanes[6].model.stream.size();
 +    timed_access(addr == HIST_CTRL, addr, 5, axi_edges, r);
 +    expect_equal(r.taken, release_edge + 1, {what, ": handshake edge"});
-+    expect_equal(r.answered - r.taken, 2, {what, ": axi_clk edges from the handshake to the response"});
-+    if (addr == HIST_CTRL) expect_equal(r.resp, SLVERR, {what, ": response"});
++    expect_equal(r.answered - r.taken, served ? 3 : 2, {what, ": axi_clk edges from the handshake to the response"});
++    if (addr == HIST_CTRL)
++      expect_equal(r.resp, served ? OKAY : SLVERR, {what, ": response"});
 +    else begin
 +      expect_equal(r.resp, OKAY, {what, ": response"});
-+      expect_equal(r.data, 32'h8, what);
++      expect_equal(r.data, served ? 32'h0 : 32'h8, what);
 +    end
 +    #10;
 +    quiet(8'b0100_0000);
++
++    // Served START with CLEAR: the run of lane 6 and 20 words still
++    // loaded in HIST_LANE and HIST_WORDS follows its clear
++    if (addr == HIST_CTRL && served) begin
++      hist.clear_model();
++      state_read(HIST_STATUS, r.taken, 128, 20, what);
++      state_read(HIST_STATUS, r.taken, 136, 20, what);
++      hist.finish(6, 20, first, what);
++      return;
++    end
++
 +    while (core_edges < 2 * r.taken + 142) @(posedge core_clk);
 +    hist.read(HIST_STATUS, value);
 +    expect_equal(value, 0, {what, ": HIST_STATUS later"});
@@ -797,9 +852,11 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
 +    expect_equal(value, 0, "HIST_STATUS after a CLEAR that follows core_rst_n in a clear");
 +
 +    // Accesses in the first cycle after core_rst_n
-+    clear_after_core_reset(0.2, HIST_CTRL);
-+    clear_after_core_reset(1.1, HIST_CTRL);
-+    clear_after_core_reset(0.6, HIST_STATUS);
++    clear_after_core_reset(0.2, HIST_CTRL, 1);
++    clear_after_core_reset(1.1, HIST_CTRL, 0);
++    clear_after_core_reset(0.2, HIST_STATUS, 1);
++    clear_after_core_reset(0.6, HIST_STATUS, 1);
++    clear_after_core_reset(1.1, HIST_STATUS, 0);
 +
 +    // axi_rst_n during the clear, early and across edge 130, and around the
 +    // request of the write itself
@@ -828,7 +885,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
    // Coarse wait on a lane's words, without a wake-up in every 50 ps step
    task automatic wait_words(input int k, input int count);
      int target = lanes[k].edge_count + count;
-@@ -935,6 +1500,7 @@
+@@ -935,6 +1521,7 @@
        agents[k] = new(port, lanes[k]);
      end
      if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -836,7 +893,7 @@ diff -ruN a/tb/top_tb.sv b/tb/top_tb.sv
      fork
        begin
          #(limit_ns);
-@@ -954,6 +1520,8 @@
+@@ -954,6 +1541,8 @@
        "rate":         test_rate();
        "run_limits":   test_run_limits();
        "random_start": test_workload();

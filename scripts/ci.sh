@@ -30,18 +30,16 @@ step() {
   fi
 }
 
-# Function checks of each level. The top's mutants take longest, so the
-# lane's checks run beside them on fewer threads.
+# Function checks of each level. Release 1.1's top mutants take longest,
+# so the lane's checks and release 1.0's top run beside them on fewer
+# threads.
 lane_group() {
   step build/ci/lane.tally lane_function make ci-function-lane THREADS=4
-}
-
-top_group() {
-  step build/ci/top.tally top_function make ci-function-top THREADS=8
+  step build/ci/lane.tally top_function make ci-function-top THREADS=4
 }
 
 eco_group() {
-  step build/ci/eco.tally eco_function make ci-function-eco THREADS=4
+  step build/ci/eco.tally eco_function make ci-function-eco THREADS=8
 }
 
 # Flow, equivalence and constraints
@@ -55,14 +53,13 @@ layout_group() {
 # The groups share no build folder, so they run side by side.
 rm -f build/ci/*.tally
 lane_group &
-top_group &
 eco_group &
 layout_group &
 wait
 
 passed=0
 failed=$failed_tools
-for tally in build/ci/lane.tally build/ci/top.tally build/ci/eco.tally build/ci/layout.tally; do
+for tally in build/ci/lane.tally build/ci/eco.tally build/ci/layout.tally; do
   while read -r verdict name seconds; do
     echo "CI $verdict $name ($seconds s)"
     if [ "$verdict" = PASS ]; then
@@ -74,7 +71,7 @@ for tally in build/ci/lane.tally build/ci/top.tally build/ci/eco.tally build/ci/
   done < "$tally"
 done
 
-for group in lane top eco layout; do
+for group in lane eco layout; do
   if [ ! -s "build/ci/$group.tally" ]; then
     echo "CI FAIL $group: the group left no result"
     failed=$((failed + 1))
