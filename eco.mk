@@ -117,9 +117,14 @@ eco-union: $(call ECO_STAMP,union)
 eco-change: $(call ECO_STAMP,change)
 eco-finish: $(call ECO_STAMP,finish)
 
+# The whole top, and the area of the change with the added cells
+# highlighted, which needs the tool's window, drawn off screen.
 eco-picture: eco-finish
 	mkdir -p $(ECO_FLOW_DIR)/picture
 	$(call picture,$(ECO_FLOW_DIR)/def/6_final.def,$(REPO)/runs/eco_routed.png,$(TOP_PICTURE_LEFS),$(ECO_FLOW_DIR)/picture/routed.log,PICTURE_RESOLUTION=0.25)
+	PICTURE_DEF=$(ECO_FLOW_DIR)/def/6_final.def PICTURE_PNG=$(REPO)/runs/eco_change.png PICTURE_LEFS="$(TOP_PICTURE_LEFS)" \
+	PICTURE_CHANGES=$(ECO_FLOW_DIR)/reports/asap7/top/base/5_4_change_cells.txt \
+	$(call gui_script,$(REPO)/flow/scripts/eco_picture.tcl,$(ECO_FLOW_DIR)/picture/change.log)
 
 # ------------------------------------------------------------------------------
 # Own checks on the changed layout
