@@ -436,7 +436,7 @@ while RUNNING                  run of 100,000 words of lane 2, then     SLVERR f
                                                                         plus the run
 while CLEARING after CLEAR     CLEAR, then HIST_CTRL 0x5, 0x1, 0x4,     SLVERR for all but 0 and STOP, which get OKAY.
                                0x3, 0x6, 0x7, 0x0 and 0x2 before edge   HIST_STATUS 0x6 during the clear and 0x4 at
-                               130                                      edge 134, HIST_COUNT unchanged, all bins 0
+                               130                                      edge 136, HIST_COUNT unchanged, all bins 0
 idle, other values             HIST_CTRL 0x0, 0x3, 0x6, 0x7 and STOP    0 and STOP OKAY, the others SLVERR.
                                with DONE set                            HIST_STATUS 0x4 and HIST_COUNT unchanged
 core_rst_n in each clear cycle START with CLEAR, then core_rst_n for 24 SLVERR for m up to 2 and OKAY from m = 3.
@@ -446,15 +446,23 @@ core_rst_n in each clear cycle START with CLEAR, then core_rst_n for 24 SLVERR f
                                                                         count. All 1,024 bins against the model after
                                                                         the reset at m = 64, and HIST_STATUS 0 after a
                                                                         plain CLEAR that follows the last reset
-first cycle after core_rst_n   core_rst_n for 24 ns, released 0.2 or    taken at the first axi_clk edge after the
-                               1.1 ns after an axi_clk edge, with a     release. At 0.2 ns served: OKAY after 3 edges
-                               START with CLEAR presented at once, and  (status 0 for the read) and the clear and run
-                               a HIST_STATUS read released at 0.2, 0.6  follow. At 1.1 ns answered as in reset: SLVERR
-                               or 1.1 ns                                after 2 edges, or OKAY with 0x8 for the read
+first cycle after core_rst_n   core_rst_n for 24 ns after a run of 20   taken at the first axi_clk edge after the
+                               words of lane 6, released 0.2 or 1.1 ns  release. After a release at 0.2 or 0.6 ns the
+                               after an axi_clk edge, with a START with access is served with OKAY after 3 edges. The
+                               CLEAR presented at once, and a           read then returns 0, and the START with CLEAR
+                               HIST_STATUS read released at 0.2, 0.6 or gives HIST_STATUS 0x2 at edge 128 and 0x1 at
+                               1.1 ns                                   edge 136, then DONE, HIST_COUNT 20 and 20
+                                                                        words of lane 6 binned, with the old bins 0.
+                                                                        After a release at 1.1 ns the access is
+                                                                        answered as in reset after 2 edges, with
+                                                                        SLVERR for the START with CLEAR and OKAY with
+                                                                        0x8 for the read. HIST_STATUS and HIST_COUNT
+                                                                        are then 0 after edge 140, and the bins of the
+                                                                        run before are kept
 axi_rst_n during the clear     START with CLEAR of 40 words of lane 6,  HIST_LANE and HIST_WORDS read 0. HIST_STATUS
-                               then axi_rst_n for 24 ns from edge 8 or  0x2 at edge 128 and 0x1 at edge 136 (reset
-                               from edge 110                            from edge 8). DONE, HIST_COUNT 40 and 40 words
-                                                                        of lane 6 binned
+                               then axi_rst_n for 24 ns from 0.3 ns     0x2 at edge 128 and 0x1 at edge 136 (reset
+                               after edge 5 or edge 107                 after edge 5). DONE, HIST_COUNT 40 and 40
+                                                                        words of lane 6 binned
 axi_rst_n around the write     axi_rst_n for 24 ns from 0.3 ns after    no response, HIST_LANE and HIST_WORDS read 0.
                                the axi_clk edge that takes a START with Before the request, HIST_STATUS 0x4 and
                                CLEAR of 40 words of lane 6, or from 0.3 HIST_COUNT unchanged after edge 140 and the
@@ -469,25 +477,72 @@ The reset cases of start_clear_resets take the histogram from one run over
 every row and clear it further with each m, so that row m - 1 holds hits
 until the reset at m and row m keeps them through it.
 
-The access in the first cycle after core_rst_n follows section 7.6 of the
-specification: the core's ready register rises at the third core_clk edge
-after the release and is read at the axi_clk edge after the handshake. A
-START with CLEAR or a HIST_STATUS read taken at the first axi_clk edge after
-a release 0.2 ns past an axi_clk edge is served by the core (OKAY after 3
-edges, and the clear and run of lane 6 follow), and after a release 1.1 ns
-past an edge it is answered as in reset (SLVERR after 2 edges, or 0x8 for
-the read). The first version of the check expected the second outcome at
-both release times, because the specification did not say when the core
-serves an access after the release, and it failed on the RTL until the
-specification was settled.
+The outcome of an access in the first cycle after core_rst_n is derived from
+section 7.6 of the specification. The ready register rises at the third
+core_clk edge after the release and is read at the axi_clk edge that
+follows the handshake. Times are counted here from the axi_clk edge before
+the release, so the handshake edge is at 1.778 ns and the reading edge at
+3.556 ns. After a release at 0.2 or 0.6 ns the third core_clk edge is at
+2.667 ns, the register is high at the reading edge, and the access is served
+with the latency of its kind (3 edges). After a release at 1.1 ns the third
+core_clk edge is at 3.556 ns, the reading edge itself, where the register is
+still low, so the access is answered as in reset (2 edges). A served
+HIST_STATUS read returns the stopped engine's state, 0. A served START with
+CLEAR copies the lane and length that HIST_LANE and HIST_WORDS still hold,
+because core_rst_n does not clear them, and its clear and run follow the
+table of section 7.7.
 
-On the RTL of release 1.0, which refuses 0x5, start_clear fails 193 checks
-and start_clear_resets 1,181, among them the response and the state of
-every START with CLEAR, the rows after every core_rst_n and the ID.
+The response to a START with CLEAR that core_rst_n meets is also derived
+from section 7.6. The write is answered at the third axi_clk edge after its
+handshake, which is edge 3 of the clear. The axi_clk side reads the core's
+synchronized reset at every edge from the handshake to that response edge.
+An assertion between edges m and m + 1 is read there for m of 2 or less and
+turns the response into SLVERR. For m of 3 or more the assertion comes after
+the response, which stays OKAY.
 
-In the sign-off bench check on the RTL of release 1.1, start_clear took
-2.5 s of CPU time for 14 us of simulated time and start_clear_resets 3.7 s
-for 71 us, and the twelve runs took 32.2 s together.
+The first version of start_clear_resets expected an access in the first
+cycle after core_rst_n to be answered as in reset at both release times,
+because the specification did not then say when the core serves it. That
+check failed on the RTL of release 1.1 at 0.2 ns, where the START with CLEAR
+was answered after 3 edges. The specification has since been settled, and
+the check now expects one outcome for each release time, as derived above.
+The HIST_STATUS read is made at 0.2, 0.6 and 1.1 ns, so that both outcomes
+are checked for a read and for a write.
+
+Every other check of start_clear and start_clear_resets was compared with
+the present text of sections 7.6 and 7.7 of the specification and of
+sections 5.3, 6 and 7 of the port and register map, and agrees with it. A
+request that acts at edge e is checked against the state left by edge e - 1.
+The rows cleared under core_rst_n between edges m and m + 1 are rows 0 to
+m - 1, and all 128 for m of 128 or more. A write whose response is still open
+when core_rst_n is asserted ends with SLVERR.
+
+On the RTL of release 1.0, which refuses 0x5, start_clear fails 193 of 1,448
+checks and start_clear_resets 1,184 of 7,349, among them the response and
+the state of every START with CLEAR, the rows after every core_rst_n and
+the ID.
+
+All twelve runs pass on the RTL of release 1.1. Their times in the sign-off
+bench check are given in the following table. The machine was shared with
+other jobs during the check, so the CPU times are only indicative.
+
+================== ========= ============
+Run                Simulated CPU time (s)
+================== ========= ============
+workload           7 us      4.35
+hazards            5 us      1.09
+select             5 us      2.10
+refusals           4 us      0.90
+core_reset         5 us      1.02
+axi_reset          9 us      4.10
+rx_reset           8 us      3.37
+rate               5 us      1.52
+run_limits         35 us     6.11
+random_start       7 us      3.47
+start_clear        14 us     1.75
+start_clear_resets 73 us     5.28
+total                        35.05
+================== ========= ============
 
 
 6. Review findings and settled cases
@@ -774,23 +829,91 @@ The survivors have the following causes.
   with no command request seen the flag clears one word clock after the
   release. It can only delay a command written in that word clock, and
   the word at which a command acts is left open by the crossing.
-- 99 sets the lock word count to 2 at reset, but every path out of SEARCH
-  loads it with 0 first, so no input reaches it.
+- 99 was taken here for a change of the count's reset value that no input
+  reaches. That reason is wrong: the mutant changes the count in LOCKED, and
+  a burst of two or three bad words reaches it. Release 1.0's bench sends
+  no such burst, so 99 survives that bench. Release 1.1's bench catches it
+  (section 8.3).
 
 8.3 Release 1.1 draw
 --------------------
 
-Release 1.1's configuration draws its mutants from the patched RTL with the
-patched bench, whose runs start_clear and start_clear_resets are added. The
-draw caught 26 of 30 mutants of the general draw (86.7%, bar 85%), with 4
-more proved equivalent, and 17 of 20 of the control draw (85%, bar 70%). The
-survivors are release 1.0's (general 6, 8, 30 and 31, control 95, 99 and
-104, as in section 8.2), and none lies in the changed logic. The two mutants
-drawn in ``hist_ctrl`` were caught. Seven faults planted by hand in the new
-logic were caught as well: a run that starts one edge early, STOP at edge
-130 ignored, STOP that does not cancel, the lane loaded again at the end of
-the clear, 0x5 accepted while busy, DONE not cleared, and the waiting run
-not cleared by core_rst_n.
+The mutant check draws from the RTL of release 1.1 and runs the patched
+bench with the twelve runs above. Its results are given in the following
+table. The second check added the short bursts of bad words to the rate run
+(see below), and the draw was the same in both.
+
+================================= ============================= ===========================
+Bench                             General draw (bar 85%)        Control draw (bar 70%)
+================================= ============================= ===========================
+first-cycle check settled         26 of 30 (86.7%), 4 proved    17 of 20 (85%)
+                                  equivalent
+with bursts of bad words in rate  26 of 30 (86.7%), 4 proved    18 of 20 (90%)
+                                  equivalent
+================================= ============================= ===========================
+
+The general draw holds release 1.0's 26 of 30. No survivor lies in
+``hist_ctrl`` or ``top_regs``. The draw holds four mutants in those modules,
+none of them on a line that the change of release 1.1 touches. Mutants 14
+(the clear row increment) and 102 (the CLEARING flag after a CLEAR) of
+``hist_ctrl`` and mutant 96 (the HIST_LANE write) of ``top_regs`` are
+caught, and mutant 17 (``core_pending`` in ``top_regs``) was proved
+equivalent.
+
+Mutant 99 survived the first check. It forces bit 1 of the lock word count
+of lane 1 to 1 in LOCKED, so that the count goes to 2 after a good word and
+to 3 after a bad one. The checker then leaves LOCKED after two bad words in
+a row instead of four (section 6.2 of the specification). No run sent fewer
+than four bad words in a row, because the PHY's own errors touch at most six
+symbols of a word. The rate run now sends two and then three bad words in a
+row on lane 1, each burst followed by nine clean words, and the snapshot of
+lane 1 at the end of the run checks RELOCKS, the counts and the statistics
+against the model. It catches mutant 99 with RELOCKS 2 against 0, and a lost
+trigger.
+
+The survivors and their causes are given in the following table.
+
+====== ======= ============================ ==================================================
+Mutant Draw    Change                       Cause
+====== ======= ============================ ==================================================
+6      general carry into bit 22 of the     needs 2^22 - 1 hits in one bin of one slot before
+               increment of slot 4          the next hit, so at least 4.2 million words of one
+                                            lane (3.8 ms at 53.125 GBd), about 650 s of CPU
+                                            time
+8      general set term of the read side's  the read side then runs as soon as its own reset
+               wait flag in lane 2's FIFO   is released and the write side's flag is seen low.
+               stuck at 0                   Every reset that flushes the FIFO reaches both
+                                            sides, and within its minimum length the read side
+                                            sees the write side's flag rise while it is still
+                                            in reset, so both versions release alike
+30     general stage 8 of lane 0's rate     the select is forced to rxclk_f after 7 rxclk_f
+               reset chain stuck at 1       edges in rx_rst_n instead of 16. The
+                                            receive side is in reset throughout, the mux gives
+                                            whole cycles either way in RTL, and the applied
+                                            rate is 0 at the release in both
+31     general decode of lane 6's word 0x13 0x11 then reads EYE1_ERR HI OR EYE2_ERR HI, and
+               moved to 0x11                0x13 reads SUM[2] HI. All three are 0 until an eye
+                                            count passes 2^32 (89 million words) or a code sum
+                                            passes 2^32 (68 million samples)
+95     control reset of lane 4's command    the flag clears at the first word clock after the
+               busy flag lost               release, because the command count is reset and
+                                            the seen request comes from a two-flop
+                                            synchronizer that is reset with the receive side.
+                                            That request can rise at the second word clock at
+                                            the earliest, so every command starts at the same
+                                            edge with or without the mutant
+104    control bit 28 of SQUARES[1] of lane needs 67,634 samples of code 63 in class 1, which
+               2 stuck at 0                 takes one sample in 16 of a PRBS, so at least
+                                            135,000 words of lane 2 (122 us), about 20 s of
+                                            CPU time. With the present 35 s this breaks the 40
+                                            s that the sign-off bench allows all runs
+====== ======= ============================ ==================================================
+
+Mutants 6, 31 and 104 can be reached by legal stimulus, but only by runs far
+longer than the bench allows. Mutants 8, 30 and 95 change nothing at the
+ports under any stimulus that keeps every reset at its minimum length with
+the word clocks running.
+
 
 9. Not covered
 ==============
@@ -813,12 +936,17 @@ The following are not checked by the benches.
   switch or a pattern change, which the crossings leave open. Relations and
   bounds are checked instead. The first lock after rx_rst_n is checked
   exactly in the lane and top rx_reset runs (sections 4.2 and 5).
-- Three outcomes around a reset that the specification leaves open in the
-  top bench, which accepts either of two: HIST_STATUS read in the first
-  cycle after core_rst_n (CORE_RESET 1 or 0, since the core reset
-  synchronizer's length is not stated at the port), a CTRL write in the
+- Three outcomes around a reset that release 1.0's top bench accepts
+  either of two for: HIST_STATUS read in the first cycle after core_rst_n
+  (CORE_RESET 1 or 0), a CTRL write in the
   first cycle after rx_rst_n (RX_RESET crosses from the word clock), and a
   rate switch that axi_rst_n meets (the load may have crossed already).
+  The first is a weak check. Section 7.6 of the specification now states
+  when the core serves an access after core_rst_n, and release 1.1's run
+  start_clear_resets checks the HIST_STATUS read exactly at releases 0.2,
+  0.6 and 1.1 ns after an axi_clk edge (section 5.2). The core_reset run's
+  release is not tied to an axi_clk edge, and its check was left as it is
+  in both releases.
 
 10. Running the benches
 =======================
