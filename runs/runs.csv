@@ -50,3 +50,7 @@ eco_02,top,SLVT step of the ECO stage and its failing cases,n/a,n/a,n/a,n/a,n/a,
 signoff_clean_01,lane and top,make signoff from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213850
 release_01,lane and top,signoff run --release on the clean build,19.8,0.0,4.9,n/a,0,n/a,213850
 signoff_clean_02,lane and top,make signoff from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213850
+eco_change_01,top,release 1.1 change on release 1.0's final database,13.1,0.0,10.9,n/a,0,3965.1,12577
+eco_whole_02,top,release 1.1 whole sign-off with figures recorded,19.8,0.0,11.3,n/a,0,3965.1,12577
+signoff_clean_03,lane and tops,make signoff of release 1.1 from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213865
+release_02,lane and top 1.1,signoff run --release on the clean build,19.8,0.0,11.3,n/a,0,3965.1,12577

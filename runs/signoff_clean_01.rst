@@ -39,8 +39,11 @@ run. In run top_signoff_04 the lane's run had not passed yet, so the lanes
 counted 0 and 121.23 mW was recorded. Here the lane's run came first, and
 the top's power was 246.63 mW, 121.2 mW of the top and 8 x 15.67 mW of the
 lanes. The top's power and drop were recorded again with the lane's run in
-place (``--only power,ir --record``, commit 2a91947). The drop does not
-change, since the lanes' views carry no current.
+place (``--only power,ir --record``, commit 2a91947). The drop analysis
+places each lane's 15.67 mW on its instance (u_lane_0 to u_lane_7), and the
+drop stays at 1.43% on VDD and 1.65% on VSS, because its worst point is a
+clock buffer near the north edge, far from the lanes. An earlier version of
+this record said that the lanes' views carry no current, which was wrong.
 
 Every other check of both levels passed, and so did every check of the
 project's own. Their figures are given in the following table.
