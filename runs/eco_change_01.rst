@@ -21,14 +21,10 @@ out byte for byte the same in two runs from the same inputs.
 The reference netlist is release 1.0's routed netlist in which every
 register, clock gate and macro input reads a copy of the new synthesis's
 logic. The netlist update proved 629 nets of the copy equal to released
-ones, so the released cells behind them stay, and found 9 register inputs
-whose function changes:
-
-.. code-block:: text
-
-   [INFO ECO-0020] Of 19139 inputs of registers, blocks and output ports 9 get another signal.
-                   21 gates of the new netlist come, ... The solver proved 629 nets equal and gave up on 0.
-   [INFO ECO-0023] Of 62524 cells 14 go and 29 come; 4 pins of cells that stay change nets; 82 nets have other pins.
+ones, so the released cells behind them stay, and found 9 of 19,139
+register, block and output inputs whose function changes. It brought in 21
+gates of the new netlist and the new register, and took out 14 cells. The
+lines of its log are kept in ``tools/excerpts/eco_change_01.txt``.
 
 2. Cells
 ========
@@ -95,11 +91,12 @@ lanes counted) and drop (1.43% on VDD, 1.65% on VSS) are also unchanged.
 4. Failures on the way
 ======================
 
-The first stage run repaired hold with the flow's padding. For one missed
-end it added 206 hold buffers on the shift paths, whose routing left 148
-markers and shorts, and extraction stopped (RCX-0577, 14 faults of the
-layout). The repair now runs with ``-hold_missed_only`` and, for setup,
-``-few_cells`` (``tools/eco_netlist.tcl``).
+The first stage run repaired hold with the flow's padding, which also
+raises ends that already meet the margin. For one missed end it added 206
+hold buffers on the shift paths, whose routing left 148 markers and shorts,
+and extraction stopped on 14 faults of the layout. The repair now touches
+only the ends that miss, and repairs setup in small timed steps (the
+options in ``tools/eco_netlist.tcl``).
 
 The second run routed the changed nets without the SRAM pin-edge blockages
 of the route stage. Two read data nets of slot 3, bank 2, which the
