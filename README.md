@@ -25,7 +25,9 @@ HIST_CTRL write of 0x5 that clears the histogram and starts a run in one
 write, and reads ID 0x52530101. It is an ECO on release 1.0's routed top:
 the patch in `eco/` changes a copy of the frozen sources, and `make
 eco-finish` lays the change into release 1.0's final database, adding 31
-cells and removing 14, with no released cell moved (run eco_change_01).
+cells and removing 14, with no released cell moved (run eco_change_01,
+picture of the added cells in `runs/eco_change.png`).
+
 Release 1.1 is signed off. `make signoff` from a clean checkout of commit
 d18b67f, with `build/` empty, gave SIGNOFF PASS for the lane, for release
 1.0's top and for release 1.1's top, and passed every one of the project's
@@ -37,8 +39,8 @@ empty.
 Release 1.0 stays signed off. `make signoff` from a clean checkout of commit
 2a91947 gave SIGNOFF PASS at both levels and passed every one of the
 project's own checks (run signoff_clean_02), and `signoff run --release`
-passed at both levels (run release_01). Its sources, scripts and layouts
-are unchanged, and the release notes (doc/release_notes.rst,
+passed at both levels (run release_01). Its RTL, benches, flow scripts and
+layouts are unchanged, and the release notes (doc/release_notes.rst,
 doc/release_notes_1_1.rst) list the limits of both releases: the DRC deck
 runs on a sample of windows, the kit has no LVS deck, the SRAM's timing and
 power rest on its typical-only view, and the cell count is 12.6% over the
