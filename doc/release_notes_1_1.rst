@@ -74,14 +74,14 @@ by STOP and by core_rst_n)
 command check for 0x5                                     2
 RUNNING and DONE at the clear's end, with the zero test   14
 of a 32-bit count in 4- and 5-input cells (8, 2 and 1)
-and two muxes
+and three muxes
 START load of HIST_COUNT, lane and length                 2
 ID bit 0                                                  1
 inverters for the stored polarity of released registers   9
 (one per changed register input)
 tie cell                                                  1
 hold buffers on new paths                                 6
-total, rounded up                                         40
+total                                                     40
 ========================================================= =======
 
 Removed cells are bounded by the same next-state logic in release 1.0,
