@@ -141,8 +141,12 @@ and 8.3).
 * Release 1.0's core_reset run still accepts either of two answers to a
   HIST_STATUS read in the first cycle after core_rst_n. Release 1.1's
   start_clear_resets checks that read exactly at three release times.
-* CI took 23 minutes 35 seconds with this sign-off running on the same
-  machine (run signoff_clean_03). It was not timed alone.
+* CI takes 13 minutes alone on the machine, and took 23 minutes 35
+  seconds with the clean sign-off running beside it (run
+  signoff_clean_03). Release 1.0's top keeps only its lock, design and
+  bench checks in CI, since its RTL and bench are frozen and release 1.1
+  draws coverage and mutants from the same RTL with the change. ``make
+  signoff`` runs all of release 1.0's checks.
 * The limits of release 1.0 stand: the DRC deck runs on a sample of
   windows, the kit has no LVS deck, the SRAM has a typical view only, and
   the kit has one extraction corner (*Redshank-ED Release Notes 1.0*,

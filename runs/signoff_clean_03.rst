@@ -73,4 +73,5 @@ In the same hour CI (``.ci/run``) passed from a clean clone of commit
 3bf1427 with an empty home folder in 23 minutes 35 seconds, with release
 1.1's function checks (lock, design, bench, coverage and mutants, 1,414 s
 on 8 threads) the longest step. The machine ran this sign-off at the same
-time, so CI alone should come in under 20 minutes; that was not measured.
+time. Alone on the machine, CI passed from a clean clone of commit 83704b9
+in 13 minutes, with release 1.1's function checks taking 781 s.
