@@ -1,0 +1,26 @@
+# ==============================================================================
+# spare.mk : lane partition settings of release 1.2, spare cells
+# ==============================================================================
+
+include $(REPO)/flow/lane/config.mk
+
+# ------------------------------------------------------------------------------
+# Spares
+# ------------------------------------------------------------------------------
+
+# A group holds the gates of a metal-only change, in LVT so that such a
+# change can also mend a setup path, and an RVT hold buffer. A group has 12
+# gates, and 1% of the 25,161 cells of synthesis is 252. One group more,
+# 264 in all, lets a change use a group and still keep 1%. Groups are
+# planned 22 um from every register, which leaves 8 um of the 30 um reach
+# for the spread of a group's cells.
+export SPARE_GROUP       = nand2:NAND2x1_ASAP7_75t_L nand2:NAND2x1_ASAP7_75t_L \
+                           nor2:NOR2x1_ASAP7_75t_L nor2:NOR2x1_ASAP7_75t_L \
+                           aoi211:AOI211x1_ASAP7_75t_L inv_x1:INVx1_ASAP7_75t_L inv_x3:INVx3_ASAP7_75t_L \
+                           buf_x2:BUFx2_ASAP7_75t_L buf_x4:BUFx4f_ASAP7_75t_L hold:HB1xp67_ASAP7_75t_R \
+                           xor2:XOR2x1_ASAP7_75t_L sdff:SDFHx1_ASAP7_75t_L \
+                           tielo:TIELOx1_ASAP7_75t_R tiehi:TIEHIx1_ASAP7_75t_R
+export SPARE_CELLS_MIN   = 264
+export SPARE_PLAN_REACH  = 22
+export SPARE_REACH       = 30
+export SPARE_REPAIR_ROUNDS = 2
