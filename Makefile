@@ -453,7 +453,7 @@ $(NETSIM_TOP_PLACED): $(TOP_BASE)/3_3_place_gp.odb
 # all eight at once: $(call scan_check,TOP,NETLISTS,NAME,OPTIONS)
 scan_trace = mkdir -p $(NETSIM_DIR) && scripts/scan_chains --top $(1) $(addprefix --netlist ,$(2)) \
 	$(addprefix --cells ,$(NETSIM_CELLS) $(NETSIM_SRAM)) --plusargs $(NETSIM_DIR)/$(3).args \
-	--report $(NETSIM_DIR)/$(3).chains
+	--report $(NETSIM_DIR)/$(3).chains $(NETSIM_SCAN_SPARES)
 scan_check = $(call scan_trace,$(1),$(2),$(3)) && \
 	$(call netsim_run,scan_shift_tb,$(NETSIM_CELLS) $(NETSIM_SRAM) $(2) tests/netsim/scan_shift_tb.sv,$(NETSIM_DIR)/$(3).log,$(call netsim_arguments,$(NETSIM_DIR)/$(3).args) $(4))
 

@@ -2,7 +2,7 @@
 # ci.mk : continuous integration targets
 # ==============================================================================
 
-.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-early-lane ci-early-top
+.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-configs ci-early-lane ci-early-top
 
 CI_DIR := $(BUILD)/ci
 
@@ -23,6 +23,12 @@ ci-function-top:
 # Release 1.1's checks run on the patched copy of the sources.
 ci-function-eco: eco-sources
 	signoff run signoff/redshank_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function -j $(THREADS)
+
+# Release 1.2 changes layout and scan only, so its function checks are
+# release 1.1's. Its configurations are read here.
+ci-configs:
+	signoff validate signoff/redshank_lane_1_2.toml
+	signoff validate signoff/redshank_1_2.toml
 
 # ------------------------------------------------------------------------------
 # Constraints and taps before routing

@@ -2,7 +2,7 @@
 # signoff.mk : sign-off of both levels and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff signoff-lane signoff-top signoff-eco flat-timing lane-clocks layout-lane layout-top
+.PHONY: signoff signoff-earlier signoff-lane signoff-top signoff-eco signoff-lane-1-2 signoff-top-1-2 flat-timing lane-clocks layout-lane layout-top
 .PHONY: signoff-cases flat-timing-case lane-clocks-case clock-slew-case layout-top-case
 .PHONY: netsim-rate-top netsim-rate-top-case
 
@@ -16,31 +16,52 @@ STA_EXE      ?= sta
 # ------------------------------------------------------------------------------
 
 # Every step runs even when an earlier one fails, so that one run lists all
-# that is left. A level passes only with SIGNOFF PASS, not OPEN. The top's
-# check of levels needs the lane's whole run, so the lane's sign-off runs
-# while the top and the change of release 1.1 are laid out. The sign-off of
-# release 1.0's top and then of release 1.1 follow, beside the project's own
-# checks of both on four threads. The netlist simulations (scan shift, reset, rate
-# switch, trigger latency) come last.
+# that is left. A level passes only with SIGNOFF PASS, not OPEN. The whole
+# run builds every level through release 1.2 and signs off release 1.2's
+# lane and top. The top's check of levels needs the lane's whole run, so
+# the lane's sign-off runs while release 1.0's top and release 1.1's change
+# are laid out. Release 1.2's top is signed off beside the project's own
+# checks of release 1.2's layouts on four threads, the netlist simulations
+# last. The configurations of releases 1.0 and 1.1 are signed off by
+# signoff-earlier.
 SIGNOFF_STEPS = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
+
+# $(call signoff_tally,STEPS): a line per step, and failure if one failed
+signoff_tally = echo; \
+	for step in $(1); do \
+		if test -e $(SIGNOFF_DIR)/$$step.failed; then echo "FAIL  $$step"; else echo "PASS  $$step"; fi; \
+	done; \
+	! ls $(SIGNOFF_DIR)/*.failed > /dev/null 2>&1
 
 signoff: views-lane
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
-	( $(MAKE) --no-print-directory signoff-lane || touch $(SIGNOFF_DIR)/signoff-lane.failed ) & \
+	$(MAKE) --no-print-directory spare-views-lane || touch $(SIGNOFF_DIR)/spare-views-lane.failed; \
+	( $(MAKE) --no-print-directory signoff-lane-1-2 || touch $(SIGNOFF_DIR)/signoff-lane-1-2.failed ) & \
 	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
 	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
+	$(MAKE) --no-print-directory spare-finish-top || touch $(SIGNOFF_DIR)/spare-finish-top.failed; \
 	wait; \
-	( $(MAKE) --no-print-directory signoff-top || touch $(SIGNOFF_DIR)/signoff-top.failed; \
+	( $(MAKE) --no-print-directory signoff-top-1-2 || touch $(SIGNOFF_DIR)/signoff-top-1-2.failed ) & \
+	for step in $(SPARE_STEPS); do \
+		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
+	done; \
+	wait; \
+	$(call signoff_tally,spare-views-lane finish-top eco-finish spare-finish-top signoff-lane-1-2 signoff-top-1-2 $(SPARE_STEPS))
+
+# Releases 1.0 and 1.1 on the layouts that make rebuilds, with their own
+# checks beside the sign-off runs.
+signoff-earlier: views-lane
+	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
+	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
+	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
+	( $(MAKE) --no-print-directory signoff-lane || touch $(SIGNOFF_DIR)/signoff-lane.failed; \
+	  $(MAKE) --no-print-directory signoff-top || touch $(SIGNOFF_DIR)/signoff-top.failed; \
 	  $(MAKE) --no-print-directory signoff-eco || touch $(SIGNOFF_DIR)/signoff-eco.failed ) & \
 	for step in $(SIGNOFF_STEPS) $(ECO_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	wait; \
-	echo; \
-	for step in finish-top eco-finish signoff-lane signoff-top signoff-eco $(SIGNOFF_STEPS) $(ECO_STEPS); do \
-		if test -e $(SIGNOFF_DIR)/$$step.failed; then echo "FAIL  $$step"; else echo "PASS  $$step"; fi; \
-	done; \
-	! ls $(SIGNOFF_DIR)/*.failed > /dev/null 2>&1
+	$(call signoff_tally,finish-top eco-finish signoff-lane signoff-top signoff-eco $(SIGNOFF_STEPS) $(ECO_STEPS))
 
 # ------------------------------------------------------------------------------
 # Sign-off command, lane first
@@ -62,6 +83,15 @@ signoff-top:
 signoff-eco:
 	mkdir -p $(SIGNOFF_DIR)
 	$(call signoff_level,redshank_eco)
+
+# Release 1.2 of both levels, lane first.
+signoff-lane-1-2:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_lane_1_2)
+
+signoff-top-1-2:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_1_2)
 
 # ------------------------------------------------------------------------------
 # Flat timing and the core clock trees
@@ -128,12 +158,14 @@ lane-clocks:
 # ------------------------------------------------------------------------------
 
 TECH_LEF     = --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+LAYOUT_LANE_LEF ?= $(LANE_BASE)/redshank_lane.lef
 TOP_LAYOUT_LEFS = $(TECH_LEF) $(CELL_LEFS) --lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
-	--lef $(LANE_BASE)/redshank_lane.lef
-LAYOUT_TOP_DEF ?= $(TOP_DIR)/def/6_final.def
+	--lef $(LAYOUT_LANE_LEF)
+LAYOUT_TOP_DEF  ?= $(TOP_DIR)/def/6_final.def
+LAYOUT_LANE_DEF ?= $(LANE_DIR)/def/6_final.def
 
 layout-lane:
-	scripts/check_floorplan lane $(LANE_DIR)/def/6_final.def --routed --config flow/lane/config.mk $(CELL_LEFS)
+	scripts/check_floorplan lane $(LAYOUT_LANE_DEF) --routed --config flow/lane/config.mk $(CELL_LEFS)
 
 layout-top:
 	scripts/check_floorplan top $(LAYOUT_TOP_DEF) --routed --config flow/top/config.mk $(TOP_LAYOUT_LEFS)

@@ -188,13 +188,14 @@ SPARE_NETSIM_DIR := $(BUILD)/netsim_spare
 SPARE_LANE_FINAL := $(SPARE_LANE_BASE)/6_final.v
 SPARE_TOP_FINAL  := $(SPARE_TOP_BASE)/6_final.v
 SPARE_NETLISTS    = NETSIM_DIR=$(SPARE_NETSIM_DIR) NETSIM_LANE_FINAL=$(SPARE_LANE_FINAL) \
-                    NETSIM_TOP_FINAL=$(SPARE_TOP_FINAL) ECO_TOP_FINAL=$(SPARE_TOP_FINAL)
+                    NETSIM_TOP_FINAL=$(SPARE_TOP_FINAL) ECO_TOP_FINAL=$(SPARE_TOP_FINAL) \
+                    NETSIM_SCAN_SPARES="--spares 'spare_g*'"
 SPARE_STEPS       = spare-check spare-check-cases spare-views spare-views-cases spare-flat-timing spare-lane-clocks \
-                    spare-layout-lane spare-layout-top spare-netsim-scan spare-netsim-reset spare-netsim-rate-top \
-                    spare-netsim-latency
+                    spare-layout-lane spare-layout-top spare-scan-case spare-netsim-scan spare-netsim-reset \
+                    spare-netsim-rate-top spare-netsim-latency
 
 .PHONY: spare-check spare-check-cases spare-views spare-views-cases spare-flat-timing spare-lane-clocks
-.PHONY: spare-layout-lane spare-layout-top spare-netsim-scan spare-netsim-reset spare-netsim-rate-top
+.PHONY: spare-layout-lane spare-layout-top spare-scan-case spare-netsim-scan spare-netsim-reset spare-netsim-rate-top
 .PHONY: spare-netsim-latency
 
 spare-flat-timing:
@@ -213,6 +214,16 @@ spare-layout-top:
 
 spare-netsim-scan:
 	$(MAKE) --no-print-directory netsim-scan-lane-final netsim-scan-top-final $(SPARE_NETLISTS)
+
+# The chain trace must fail where the flops that it takes as spares are
+# stitched, here the lane's capture flops.
+spare-scan-case: $(NETSIM_CELLS)
+	mkdir -p $(SPARE_CASE_DIR)
+	! scripts/scan_chains --top redshank_lane --netlist $(SPARE_LANE_FINAL) \
+		$(addprefix --cells ,$(NETSIM_CELLS) $(NETSIM_SRAM)) --plusargs $(SPARE_CASE_DIR)/scan_case.args \
+		--spares 'u_capture.*' > $(SPARE_CASE_DIR)/scan_case.log 2>&1
+	grep -q "spare scan flops of redshank_lane on a chain" $(SPARE_CASE_DIR)/scan_case.log
+	@echo "chain trace rejects spares on a chain"
 
 spare-netsim-reset:
 	$(MAKE) --no-print-directory netsim-reset-lane-final eco-netsim-reset-run $(SPARE_NETLISTS)

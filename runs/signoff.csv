@@ -47,3 +47,19 @@ redshank_lane,setup_slack_ns,0.065216
 redshank_lane,synth_cells,25161
 redshank_lane,timed_endpoints,45249
 redshank_lane,wire_length_um,171165
+redshank_lane_1_2,bench_lane_samples_per_word,8
+redshank_lane_1_2,bench_lane_symbols_per_word,48
+redshank_lane_1_2,bench_lane_trigger_latency,4
+redshank_lane_1_2,cell_area_um2,5362.51
+redshank_lane_1_2,core_area_um2,8000.77
+redshank_lane_1_2,die_area_um2,8472.35
+redshank_lane_1_2,excepted_endpoints,1608
+redshank_lane_1_2,exceptions,19
+redshank_lane_1_2,hold_slack_ns,0.004901
+redshank_lane_1_2,max_delays_ns,3.5702
+redshank_lane_1_2,period_ns,0.8889
+redshank_lane_1_2,power_mw,15.6753
+redshank_lane_1_2,setup_slack_ns,0.065216
+redshank_lane_1_2,synth_cells,25161
+redshank_lane_1_2,timed_endpoints,45249
+redshank_lane_1_2,wire_length_um,171353

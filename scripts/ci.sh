@@ -48,6 +48,7 @@ layout_group() {
   step build/ci/layout.tally lane_equivalence make ci-equivalence THREADS=4
   step build/ci/layout.tally lane_early   make ci-early-lane THREADS=4
   step build/ci/layout.tally top_early    make ci-early-top THREADS=4
+  step build/ci/layout.tally configs      make ci-configs
 }
 
 # The groups share no build folder, so they run side by side.
