@@ -137,12 +137,13 @@ reason = "scan flops are swapped in, and the chains stitched through the lanes w
 # ------------------------------------------------------------------------------
 
 # Size of the change, derived in the release notes of 1.2: 35 spare groups
-# of 12 cells, a few repair cells at most, one register swapped for its
-# scan twin, and no released cell moved or removed.
+# of 11 counted cells (the open TIEHI is not counted), a group's worth of
+# repair cells at most, one register swapped for its scan twin, and no
+# released cell moved or removed.
 [[goal]]
 figure = "cells_added"
-min    = 420
-max    = 432
+min    = 385
+max    = 399
 
 [[goal]]
 figure = "cells_removed"
