@@ -28,15 +28,15 @@ gds   = "$build/results/asap7/top/base/6_final.gds"
 # ------------------------------------------------------------------------------
 
 # Spares go into free sites of release 1.1's final layout, and chip
-# integration keeps its ports, pins, outline and placement. The clock tree
-# gains a sink where the run register becomes a scan flop.
+# integration keeps its ports, pins, outline and placement. The only start
+# cell that changes is the run register u_hist_ctrl.start_after_clear,
+# swapped for a scan flop of the same name in its own place: the check takes
+# it as resized, which placement allows, so it needs no except entry and
+# the cells_resized goal bounds it. The clock tree is not kept, since that
+# register's clock pin changes shape.
 [frozen]
-start  = "$start/def/6_final.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-except = [
-  "u_hist_ctrl.start_after_clear$_DFFE_PP_",  # swapped in place for a scan flop of the same name
-]
-reason = "release 1.1's run register (START with CLEAR) becomes a scan flop in its own place and joins the core_clk chain segment beside it"
+start = "$start/def/6_final.def"
+keep  = ["ports", "pins", "pin_order", "outline", "placement"]
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -22,7 +22,7 @@ gds   = "$build/results/asap7/lane/base/6_final.gds"
 # Release 1.0's layout
 # ------------------------------------------------------------------------------
 
-# Spares go into free sites of release 1.0's final layout, and the top keeps
+# Spares go into free sites of release 1.0's final layout, and the lane keeps
 # its ports, pins, outline, placement and clock trees. The spare flops are
 # the only flops added, with their clock pins tied low.
 [frozen]
