@@ -17,13 +17,17 @@ scan chains. Every figure in these notes names the run or the file that it
 comes from. Figures that rest on the typical-only timing view of the
 ``fakeregfile_128x64`` macro are marked as estimates.
 
-These notes describe release 1.1. Its top is release 1.0's final routed
-top (run top_route_13) with the change of START with CLEAR laid in by an ECO
-(run eco_change_01), and its lane is release 1.0's (run floorplan_01). The
-ECO kept the outline, ports, pin shapes, pin order, supply grid, M7
-reservation and the place of every remaining cell, so every figure of
-sections 2 to 7 holds for both releases. Both releases are signed off
-(*Redshank-ED Release Notes 1.1*, section 4).
+These notes describe release 1.2, the tape-out base. Its lane is release
+1.0's (run floorplan_01) and its top release 1.1's, which is release 1.0's
+final routed top (run top_route_13) with the change of START with CLEAR laid
+in by an ECO (run eco_change_01). Release 1.2 adds spare cells to both
+levels and puts release 1.1's run register on a scan chain (run
+spare_change_01). Each change kept the outline, ports, pin shapes, pin
+order, supply grid, M7 reservation and the place of every released cell,
+and the lane keeps its abstract and port timing, so every figure of
+sections 2 to 7 holds for all three releases. Section 8 gives the chains of
+release 1.2 and section 10 its spares. Later fixes are made on release 1.2
+in the metal layers alone (*Redshank-ED Release Notes 1.2*, section 3).
 
 2. Outline and pins
 ===================
@@ -267,26 +271,31 @@ while it shifts.
 8. Scan
 =======
 
-The scan chains are given in the following table, traced in the hand-off
-netlists of runs top_route_13 and floorplan_01 by the project's chain
-trace.
+The scan chains of release 1.2 are given in the following table, traced in
+its final netlists by the project's chain trace (run spare_change_01).
 
 ========================= =====================================================
 Item                      Value
 ========================= =====================================================
 chains                    8, ``scan_in[k]`` to ``scan_out[k]``
-flops                     62,715: 8 lanes of 7,451 and 3,107 of the top's own.
-                          Release 1.1 adds one flop that is on no chain
-chain length              7,836 flops (chains 0, 1, 3, 4, 6) or 7,845 (2, 5, 7)
+flops                     62,716: 8 lanes of 7,451 and 3,108 of the top's own
+chain length              7,836 flops (chains 0, 1, 4, 6), 7,837 (chain 3) or
+                          7,845 (2, 5, 7)
 lane chain length         931 or 932 flops
 order                     lane 0 to lane 7 from west to east, then the top's
                           own flops
 lockup latches            64, one behind each lane on every chain, clocked
                           by scan_clk: 29 ``DLLx1``, 18 ``DLLx2`` and 17
                           ``DLLx3`` after sizing, in R, L and SL variants
-polarity                  chains 2, 5 and 7 leave inverted, the others true
+polarity                  chains 2, 3, 5 and 7 leave inverted, the others true
 shift clock               scan_clk, 100 MHz
+spare flops               22 in each lane and 35 at the top, on no chain
 ========================= =====================================================
+
+Release 1.2 swapped the run register ``u_hist_ctrl.start_after_clear`` for a
+scan flop and stitched it into chain 3 between ``u_hist_ctrl.done`` and
+``u_hist_ctrl.running``, so chain 3 is one flop longer than in release 1.1
+and now leaves inverted. In release 1.1 that register was on no chain.
 
 ``test_mode`` = 1 selects scan_clk at every clock root, the lanes' included,
 and holds the reset synchronizers inactive. ``scan_en`` = 1 shifts. The
@@ -297,16 +306,17 @@ inverted output, so a chain's polarity follows the parity of its inversions.
 9. Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.1 into ``build/handoff``,
-running the flow first where its results are missing. The top's views come
-from the ECO's final database and the lane's are release 1.0's. Release
-1.0's views are built by ``make handoff`` at its commit (3a9d609), or at
-this one with ``HANDOFF_TOP_DIR=build/flow_top HANDOFF_FLOW="views-lane
-finish-top"``. The rest of this section describes the views of release
-1.0, which release 1.1's match in kind and build. The delivered views
-were built by it from copies of the final layouts, the top of run
-top_route_13 after its ECO stage and the lane of run floorplan_01, with the
-flow left out (``HANDOFF_FLOW`` empty). That took 4 min 34 s on four
+``make handoff`` builds the views of release 1.2 into ``build/handoff``,
+running the flow first where its results are missing. Both levels' views
+come from release 1.2's final databases. Release 1.1's views are built by
+``make handoff`` with ``HANDOFF_LANE_DIR=build/flow_lane
+HANDOFF_TOP_DIR=build/flow_eco HANDOFF_FLOW="views-lane eco-finish"``, and
+release 1.0's at its commit (3a9d609). The rest of this section describes
+the views of release 1.0, which those of releases 1.1 and 1.2 match in kind
+and build. The delivered views of release 1.0 were built by it from copies
+of the final layouts, the top of run top_route_13 after its ECO stage and
+the lane of run floorplan_01, with the flow left out (``HANDOFF_FLOW``
+empty). That took 4 min 34 s on four
 threads. The views are given in the following table.
 
 ============================== ================== ================================================
@@ -367,7 +377,43 @@ setup paths of the PHY pins and triggers. The SRAM's typical view stands in
 at every corner, so every slack and view figure on an SRAM path is an
 estimate.
 
-10. Not checked
+10. Spare cells
+===============
+
+Release 1.2 is the tape-out base. Both levels carry spare groups for fixes
+in the metal layers alone (*Redshank-ED Design Specification*, section 11).
+Every register of a level stands within 30 um of a complete group. The
+spares by kind are given in the following table, counted in release 1.2's
+final layouts by the spare check (run spare_change_01). The inventories of
+every group, with the place of each kind, are ``runs/spares_lane.txt`` and
+``runs/spares_top.txt``, generated by ``make spare-inventory``.
+
+=========== ================= ========== ==========
+Kind        Cell              Each lane  Top
+=========== ================= ========== ==========
+nand2       NAND2x1, LVT      44         35
+nor2        NOR2x1, LVT       44         35
+aoi211      AOI211x1, LVT     22         0
+oai22       OAI22x1, LVT      0          35
+inv_x1      INVx1, LVT        22         35
+inv_x3      INVx3, LVT        22         35
+buf_x2      BUFx2, LVT        22         35
+buf_x4      BUFx4f, LVT       22         35
+hold        HB1xp67, RVT      22         35
+xor2        XOR2x1, LVT       22         35
+sdff        SDFHx1, LVT       22         35
+tielo       TIELOx1, RVT      22         35
+tiehi       TIEHIx1, RVT      22         35
+all                           308        420
+=========== ================= ========== ==========
+
+A spare is named ``spare_gNN_KIND_K`` and is dont_touch, so a query of
+``spare_g*`` in the database finds them all. Each group's inputs are tied to
+its TIELO (net ``spare_gNN_tielo``), and the outputs are open. The eight
+lanes of the top are the same cell, so the lane's spares stand at the same
+place in each of them.
+
+11. Not checked
 ===============
 
 The following were not checked on the delivered layouts.

@@ -11,28 +11,69 @@ Redshank-ED Sign-off Checks
 
 Redshank-ED is signed off at two levels, the lane partition
 ``redshank_lane`` and the top ``redshank``, which holds eight copies of the
-routed lane. Release 1.1 changes the top by an ECO on release 1.0's routed
-database, and has a sign-off configuration of its own
-(``signoff/redshank_eco.toml``) with the top's locked limits, a [frozen]
-table that starts from release 1.0's final layout, and the goals of the
-change. ``make signoff`` builds both levels from their sources to GDS
-through the stage targets, lays the change into release 1.0's top, runs the
-sign-off command on the lane, on release 1.0's top and on release 1.1's top,
-and runs the checks of this document on both tops. The lane's sign-off runs
-while the tops are laid out, because each top's check of levels needs the
-lane's whole run with SIGNOFF PASS. The sign-off of each top then runs, one
-after the other, beside the checks of this document. Every step runs even
-when an earlier one fails, and a summary lists each step as PASS or FAIL.
-The design is signed off when every configuration gives SIGNOFF PASS and
-every step passes. Open items stand in ``signoff/pending``.
+routed lane. Each release after 1.0 is a change of the routed layouts with
+a sign-off configuration of its own, which includes the level's locked
+limits, a [frozen] table that starts from the release it changes, and the
+goals of the change. Release 1.1 (``signoff/redshank_eco.toml``) changes
+release 1.0's top. Release 1.2 adds spare cells to release 1.0's lane and
+release 1.1's top, and swaps release 1.1's run register for a scan flop
+(``signoff/redshank_lane_1_2.toml``, ``signoff/redshank_1_2.toml``).
 
-The steps are listed in the following table, in the order in which they run.
+``make signoff`` builds every level from its sources to GDS through the
+stage targets, releases 1.1 and 1.2 included, runs the sign-off command on
+release 1.2's lane and top, and runs the checks of this document on
+release 1.2's layouts. The lane's sign-off runs while the tops are laid
+out, because the top's check of levels needs the lane's whole run with
+SIGNOFF PASS. The top's sign-off then runs beside the checks of this
+document. ``make signoff-earlier`` signs off releases 1.0 and 1.1 in the
+same way on the layouts that make rebuilds. Every step runs even when an
+earlier one fails, and a summary lists each step as PASS or FAIL. A release
+is signed off when each of its configurations gives SIGNOFF PASS and every
+step passes. Open items stand in ``signoff/pending``.
+
+The steps of ``make signoff`` are listed in the following table, in the
+order in which they run.
+
+================== ========================================================== ==========================
+Step               Content                                                    Output folder
+================== ========================================================== ==========================
+signoff-lane-1-2   sign-off command on release 1.2's lane, whole, beside the  signoff/redshank_lane_1_2
+                   top's layout
+signoff-top-1-2    sign-off command on release 1.2's top, whole, after the    signoff/redshank_1_2
+                   lane
+spare-check        spare groups of both levels against specification section signoff/checks_spare
+                   11, with the inventory of each level
+spare-check-cases  the spare check on a group without its scan flop, an       signoff/cases/spares
+                   untied input and groups far from the registers
+spare-views        release 1.2's lane abstract and timing views against       signoff/checks_spare
+                   release 1.0's
+spare-views-cases  the view comparison on a moved pin and a slower arc        signoff/cases/spares
+spare-flat-timing  eight routed lanes under the routed top, setup and hold,   signoff/checks_spare/flat
+                   core_clk and axi_clk trees
+spare-lane-clocks  lane word clock trees from the lane's pins                 signoff/checks_spare/
+                                                                              lane_clocks
+spare-layout-lane  routed lane DEF against the floorplan                      (printed)
+spare-layout-top   routed top DEF against the floorplan                       (printed)
+spare-scan-case    the chain trace with stitched flops taken as spares        signoff/cases/spares
+spare-netsim-scan  scan shift through every chain of the lane and of the top  netsim_spare
+                   with the eight lanes, spare flops on no chain
+spare-netsim-reset four-state reset of the lane and of the top, with release  netsim_spare
+                   1.1's bench, which reads its ID
+spare-netsim-      rate switches in all eight lanes of the routed top         netsim_spare
+rate-top
+spare-netsim-      trigger latency of the routed lane                         netsim_spare
+latency
+================== ========================================================== ==========================
+
+The steps of ``make signoff-earlier`` are those of releases 1.0 and 1.1,
+listed in the following table.
 
 =============== ============================================================= ==================
 Step            Content                                                       Output folder
 =============== ============================================================= ==================
-signoff-lane    sign-off command on the lane, whole, beside the top's layout  signoff/redshank_lane
-signoff-top     sign-off command on the top, whole, after the lane            signoff/redshank
+signoff-lane    sign-off command on release 1.0's lane, whole                 signoff/redshank_lane
+signoff-top     sign-off command on release 1.0's top, whole, after the lane  signoff/redshank
+signoff-eco     sign-off command on release 1.1's top, whole, after the top   signoff/redshank_eco
 flat-timing     eight routed lanes under the routed top, setup and hold,      signoff/checks/flat
                 core_clk and axi_clk trees
 lane-clocks     lane word clock trees from the lane's pins                    signoff/checks/lane_clocks
@@ -41,7 +82,6 @@ layout-top      routed top DEF against the floorplan                          (p
 netsim          scan shift, reset, rate switch and trigger latency netlist    netsim
                 simulations (*Redshank-ED Verification Plan*, section 10)
 netsim-rate-top rate switches in all eight lanes of the routed top            netsim
-signoff-eco     sign-off command on release 1.1's top, whole, after the top   signoff/redshank_eco
 eco-flat-timing flat timing of release 1.1's top with the eight lanes         signoff/checks_eco/flat
 eco-layout-top  release 1.1's routed top against the floorplan                (printed)
 eco-netsim-scan scan shift through every chain of release 1.1's top           netsim_eco
@@ -166,6 +206,14 @@ clock slew            a 5 ps clock slew limit on rxclk_f                 clock-s
                       (``clock_trees/clock_slew_limit.sdc``)
 routed top layout     a signal wire on a reserved M7 band                layout-top-case
                       (``check_floorplan/wire_in_reservation``)
+spare groups          group 00 without its scan flop, a spare input      spare-check-cases
+                      off its tie, every group moved onto group 00
+                      (``check_spares/drop_kind``, ``untie_input``,
+                      ``far_register``)
+lane views            a pin moved by 0.144 um, an arc 1 ps slower        spare-views-cases
+                      (``compare_views/move_pin``, ``slow_arc``)
+spare flops off the   the lane's capture flops taken as spares, which    spare-scan-case
+chains                are on chains
 ===================== ================================================== ====================
 
 7. Results
@@ -247,3 +295,37 @@ setup endpoint at -3.2 ps, on which the stage failed as it must. Slew,
 capacitance and fanout violations are reported but not repaired, and no
 test database had one. The test databases were made by a script in the
 build folder, so the failing case has no target under section 6.
+
+9. Spare stage
+==============
+
+Release 1.2's stage ``spare_change.tcl`` (``make spare-lane``, ``make
+spare-top``) takes a level's released final database as its start,
+``5_0_start.odb``, and writes ``5_route.odb``, which the finish stage
+reads as for the other releases. It plans the spare groups of
+specification section 11 from the registers, places each group's cells in
+free sites found from the fill, takes out only the fill under them and
+closes the gaps with smaller fill. At the top it also swaps
+``u_hist_ctrl.start_after_clear`` for a scan flop of the same name and
+place and stitches it into the nearest chain segment on core_clk. The tie
+nets and the nets of the swapped register are routed incrementally, at the
+top with the SRAM pin edges blocked, and timing is repaired in the same
+stage at the ends that miss, as in section 8. The stage fails on a
+violation left after repair, on a routing violation, and on a register
+farther than 30 um from every group. ``reports/5_4_spare.txt`` and
+``reports/5_4_spare_cells.txt`` give the timing before and after and every
+added, removed, resized or moved cell.
+
+Three checks of their own judge the result. The spare check
+(``scripts/check_spares``) reads a level's final DEF and fails on a group
+without one of its kinds, on fewer spare gates than 1% of the level's
+cells of synthesis, on a register farther than 30 um from every cell of a
+complete group, on a spare input not tied through a tie cell, and on a tie
+net that feeds anything but spare inputs. It writes the inventory of the
+groups, which ``make spare-inventory`` copies to ``runs/``. The view
+comparison (``scripts/compare_views``) holds release 1.2's lane abstract to
+release 1.0's byte for byte, comments aside, and each timing arc of its
+three Liberty views to within 0.5 ps and each pin capacitance to within
+0.1 fF of release 1.0's, reading the new tables at the released tables'
+points. The chain trace (``scripts/scan_chains --spares``) fails where a
+spare flop is on a chain.

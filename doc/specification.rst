@@ -730,4 +730,97 @@ macro view's own power. The top drops 1.25% on VDD and 1.28% on VSS at
 Each level has eight scan chains. At the top, chain k enters at scan_in[k],
 passes the lanes from west to east with a lockup latch behind each lane, then
 the top's own flops, and leaves at scan_out[k]. The glitch-free mux's enable
-flops and the reset synchronizers stay off the chains.
+flops, the reset synchronizers and the spare flops (section 11) stay off the
+chains.
+
+11. Spare cells
+===============
+
+11.1 Kinds
+----------
+
+Both levels carry groups of spare cells in their final layouts, so that a
+fix found after tape-out can be made by changing the metal layers alone.
+The kinds follow the functions that the logic of each level uses most. The
+following table counts the cells of the final netlists of release 1.0's lane
+and release 1.1's top by function, all strengths and flavours together.
+
+=========== ====== ====== ====================================================
+Function    Lane   Top    Use
+=========== ====== ====== ====================================================
+SDFH        7,451  3,107  scan flip-flop
+BUF         6,639  18,297 hold, slew and clock buffers
+INV         4,695  2,196  inverter
+AO32        1,110  1,813  the most used complex gate at the top
+FA          1,659  214    adders of the lane's accumulators
+AND2        1,289  343
+OR2         1,072  198
+NOR2        978    117    the inverting 2-input gates
+NAND2       935    125
+AOI211      460    2      the lane's most used AOI or OAI form
+OAI22       15     800    the top's most used AOI or OAI form
+XOR2        445    41     PRBS, parity and Gray code logic
+=========== ====== ====== ====================================================
+
+A metal-only change is built from inverting gates, so each group holds the
+2-input NAND and NOR, the level's most used AOI or OAI form, inverters and
+buffers in two strengths, a hold buffer, an XOR and a scan flip-flop, with
+tie cells for their inputs.
+
+11.2 Group
+----------
+
+The contents of one group are given in the following table.
+
+============ ========================== ====== ===== ===========================
+Kind         Cell                       Lane   Top   Flavour
+============ ========================== ====== ===== ===========================
+nand2        NAND2x1                    2      1     LVT
+nor2         NOR2x1                     2      1     LVT
+aoi211       AOI211x1                   1      0     LVT
+oai22        OAI22x1                    0      1     LVT
+inv_x1       INVx1                      1      1     LVT
+inv_x3       INVx3                      1      1     LVT
+buf_x2       BUFx2                      1      1     LVT
+buf_x4       BUFx4f                     1      1     LVT
+hold         HB1xp67                    1      1     RVT
+xor2         XOR2x1                     1      1     LVT
+sdff         SDFHx1                     1      1     LVT
+tielo        TIELOx1                    1      1     RVT
+tiehi        TIEHIx1                    1      1     RVT
+gates        (ties left out)            12     10
+============ ========================== ====== ===== ===========================
+
+Every input of a group's gates and of its flop, the flop's clock, scan
+enable and scan input included, is tied low through the group's TIELO.
+Outputs are left open, so the spare flop is on no scan chain. The TIEHI's
+output is open too, for a change that needs a constant one. A spare cell is
+named ``spare_gNN_KIND_K`` (group NN, the kind of the table, K from 0) and
+is set dont_touch, so that repair leaves it alone and a query by the prefix
+finds every spare.
+
+The gates are LVT, one step faster than the RVT cells that synthesis mostly
+chooses, so that a metal-only change can also mend a setup path. The hold
+buffer is RVT, the slowest flavour, so that it gives the most delay. No
+spare is SLVT, so the spares lower the SLVT share of each level. The share
+is 20.4% in the lane and 24.1% at the top with the spares, against 25% at
+most (section 9.5).
+
+11.3 Count and spacing
+----------------------
+
+Spare gates, ties left out, are at least 1% of each level's cells of
+synthesis: 252 of the lane's 25,161 and 126 of the top's 12,577. The lane
+holds 22 groups, 264 gates, one group more than the bar needs, so that a
+change can use a group and still keep 1%.
+
+Every standard-cell register of a level, clock gates and lockup latches
+included, stands within 30 um (|dx| + |dy|, centre to centre) of every cell
+of one complete group. The groups are planned farthest first from the
+registers, one more until every register lies within 22 um of a group's
+centre, which leaves 8 um for the spread of the group's cells. A group's
+cells stand within 4.5 um of its centre. The lane needs 22 groups for the
+count. The top's registers lie in the select band and the slot strips over
+the whole width of the die, and need 35 groups, 350 gates, for the reach.
+The farthest register is 26.8 um from its group in the lane and 27.3 um at
+the top (run spare_change_01).
