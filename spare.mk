@@ -128,8 +128,8 @@ spare-check:
 
 # The committed inventories, generated from the final layouts.
 spare-inventory: spare-check
-	cp $(SPARE_CHECK_DIR)/inventory_lane.txt runs/spares_lane.txt
-	cp $(SPARE_CHECK_DIR)/inventory_top.txt runs/spares_top.txt
+	sed 's:$(REPO)/::' $(SPARE_CHECK_DIR)/inventory_lane.txt > runs/spares_lane.txt
+	sed 's:$(REPO)/::' $(SPARE_CHECK_DIR)/inventory_top.txt > runs/spares_top.txt
 
 # The check must fail on a group without its scan flop, an untied spare
 # input, and groups gathered far from the registers.
