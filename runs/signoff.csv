@@ -15,6 +15,22 @@ redshank,setup_slack_ns,0.019845
 redshank,synth_cells,12562
 redshank,timed_endpoints,30773
 redshank,wire_length_um,464541
+redshank_1_2,bench_hist_samples_per_word,8
+redshank_1_2,bench_lane_symbols_per_word,48
+redshank_1_2,bench_lane_trigger_latency,4
+redshank_1_2,cell_area_um2,4011.1
+redshank_1_2,core_area_um2,89136.5
+redshank_1_2,die_area_um2,90497
+redshank_1_2,excepted_endpoints,208
+redshank_1_2,exceptions,22
+redshank_1_2,hold_slack_ns,0.011292
+redshank_1_2,max_delays_ns,2.6667
+redshank_1_2,period_ns,0.8889
+redshank_1_2,power_mw,246.646
+redshank_1_2,setup_slack_ns,0.019825
+redshank_1_2,synth_cells,12577
+redshank_1_2,timed_endpoints,30779
+redshank_1_2,wire_length_um,465411
 redshank_eco,bench_hist_samples_per_word,8
 redshank_eco,bench_lane_symbols_per_word,48
 redshank_eco,bench_lane_trigger_latency,4
