@@ -990,7 +990,9 @@ trigger latency lane placed and routed      every trigger of the rule at most fi
 =============== =========================== ====================================================
 
 The scan chains are traced by ``scripts/scan_chains``, which also fails on a
-scan flop that is on no chain. The rate and latency benches reuse the lane
+scan flop that is on no chain. From release 1.2 on, the spare flops
+(``spare_g*``) must be on no chain, and the trace fails on one that is
+(``make spare-scan-case``). The rate and latency benches reuse the lane
 bench's model, PHY stimulus and register procedures, and start every flop at
 a random 0 or 1, because from all X the lane netlist's word clock did not
 leave X before run netsim_reset_02 (section 11.2). Each check has a failing case in
