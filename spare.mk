@@ -239,11 +239,13 @@ spare-netsim-latency:
 # Pictures
 # ------------------------------------------------------------------------------
 
-# Each level with its spare groups highlighted, drawn in the tool's window
-# off screen. The top's registers all stand north of the lanes, so its
-# picture shows the band above them.
+# The routed top, then each level with its spare groups highlighted, drawn
+# in the tool's window off screen. The top's registers all stand north of
+# the lanes, so its spare picture shows the band above them.
 spare-picture: spare-finish
 	mkdir -p $(SPARE_LANE_DIR)/picture $(SPARE_TOP_DIR)/picture
+	$(call picture,$(SPARE_TOP_DEF),$(REPO)/runs/spare_routed.png,$(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+		$(SPARE_LANE_BASE)/redshank_lane.lef,$(SPARE_TOP_DIR)/picture/routed.log,PICTURE_RESOLUTION=0.25)
 	PICTURE_DEF=$(SPARE_LANE_DEF) PICTURE_PNG=$(REPO)/runs/spare_lane.png PICTURE_LEFS="$(PICTURE_CELL_LEFS)" \
 	PICTURE_PATTERN='spare_g*' PICTURE_RESOLUTION=0.06 \
 	$(call gui_script,$(REPO)/flow/scripts/spare_picture.tcl,$(SPARE_LANE_DIR)/picture/spares.log)
