@@ -418,8 +418,8 @@ place in each of them.
 
 The following were not checked on the delivered layouts.
 
-* Both levels are signed off on the delivered layouts (runs
-  signoff_clean_02 and release_01). The checks below are what those runs
+* Both levels of release 1.2 are signed off on the delivered layouts (runs
+  signoff_clean_04 and release_03). The checks below are what those runs
   sampled, estimated or left out.
 * The DRC deck saw 185 of the top's 924 windows (run top_signoff_04) and 36
   of the lane's 90 (run lane_signoff_02). The kit has no LVS deck, so LVS
@@ -433,9 +433,11 @@ The following were not checked on the delivered layouts.
 * Timing through the SRAMs, the top's timing views, its power and its IR
   drop rest on the SRAM's typical view. They are estimates.
 * The scan capture mode and fault coverage were not simulated. Every chain
-  of the final netlists was shifted in a simulation without cell delays
-  (run signoff_clean_01).
+  of release 1.2's final netlists was shifted in a simulation without cell
+  delays (run signoff_clean_04).
+* No spare has been used, so no metal-only change has been laid out or
+  signed off on release 1.2.
 * The abstracts and the timing views were not tried in a chip-level
   placement or timing run.
-* The views were built by ``make handoff`` on the build of a clean
-  checkout (run release_01).
+* The views of release 1.2 were built by ``make handoff`` on the build of
+  a clean checkout (run release_03).

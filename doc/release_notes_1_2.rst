@@ -21,7 +21,7 @@ layouts: release 1.0's final lane and release 1.1's final top, as make
 rebuilds them. Every released cell keeps its place, and the lane keeps its
 pins, abstract and port timing, so the top places release 1.2's lane where
 it placed release 1.0's. The figures of this release come from the runs
-named in section 5.
+named in section 5, made at commit a465075.
 
 2. Spare plan
 =============
@@ -131,7 +131,27 @@ spare_change_01         the stage on release 1.0's lane and release 1.1's no vio
                         top, and the own checks on the result             left, every
                                                                           own check
                                                                           passes
+signoff_clean_04        ``make signoff`` from a clean checkout: every     PASS for both,
+                        level through release 1.2, the sign-off command   every own
+                        on release 1.2's lane and top, and the own        check passes
+                        checks on release 1.2's layouts
+release_03              ``signoff run --release`` on release 1.2's lane   PASS at both
+                        and top, on the clean build, and ``make handoff``
 ======================= ================================================= ==============
+
+The equivalence and RTL checks prove every register of both levels equal to
+its reference (7,491 in the lane, 3,176 at the top, the swapped run register
+among them). The project's own checks ran on release 1.2's layouts: the
+spare check of both levels, the comparison of the lane's views with release
+1.0's, flat timing with the eight lanes, the clock trees, the routed
+layouts against the floorplan, scan shift through every chain with the new
+length, the four-state reset, rate switches in all eight lanes and the
+trigger latency. Setup and hold slack, power (246.6 mW with the lanes) and
+IR drop (1.43% on VDD, 1.65% on VSS) are release 1.1's. The core_clk tree's
+latest arrival is the swapped register's, 386.4 ps against 385.2 ps (run
+signoff_clean_04). The benches, coverage and mutants are release 1.1's,
+since release 1.2 changes no RTL or bench: the top caught 26 of 30 mutants
+of the general draw and 18 of 20 of the control draw.
 
 6. Not checked
 ==============
