@@ -41,8 +41,8 @@ signoff-lane-1-2   sign-off command on release 1.2's lane, whole, beside the  si
                    top's layout
 signoff-top-1-2    sign-off command on release 1.2's top, whole, after the    signoff/redshank_1_2
                    lane
-spare-check        spare groups of both levels against specification section signoff/checks_spare
-                   11, with the inventory of each level
+spare-check        spare groups of both levels against the specification,     signoff/checks_spare
+                   section 11, with the inventory of each level
 spare-check-cases  the spare check on a group without its scan flop, an       signoff/cases/spares
                    untied input and groups far from the registers
 spare-views        release 1.2's lane abstract and timing views against       signoff/checks_spare

@@ -815,12 +815,13 @@ holds 22 groups, 264 gates, one group more than the bar needs, so that a
 change can use a group and still keep 1%.
 
 Every standard-cell register of a level, clock gates and lockup latches
-included, stands within 30 um (|dx| + |dy|, centre to centre) of every cell
-of one complete group. The groups are planned farthest first from the
-registers, one more until every register lies within 22 um of a group's
-centre, which leaves 8 um for the spread of the group's cells. A group's
-cells stand within 4.5 um of its centre. The lane needs 22 groups for the
-count. The top's registers lie in the select band and the slot strips over
-the whole width of the die, and need 35 groups, 350 gates, for the reach.
-The farthest register is 26.8 um from its group in the lane and 27.3 um at
-the top (run spare_change_01).
+included, stands within 30 um of every cell of one complete group, as the
+sum of the distances along x and y between cell centres. The groups are
+planned farthest first from the registers, one more until every register
+lies within 22 um of a group's centre, which leaves 8 um for the spread of
+the group's cells. A group goes to the nearest window round its centre that
+has free sites for it, and its cells stand within 4.5 um of the window's
+centre. The lane needs 22 groups for the count. The top's registers lie in
+the select band and the slot strips over the whole width of the die, and
+need 35 groups, 350 gates, for the reach. The farthest register is 26.8 um
+from its group in the lane and 27.3 um at the top (run spare_change_01).

@@ -2,9 +2,9 @@
 .. release_03.rst : release runs and hand-off of release 1.2
 .. ============================================================================
 
-======================================================
+========================================================
 Run release_03: release runs and hand-off of release 1.2
-======================================================
+========================================================
 
 ``signoff run --release`` applies the release bars, under which no item may
 be open. It ran on the clean build of run signoff_clean_04 (commit

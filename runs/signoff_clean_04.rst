@@ -2,9 +2,9 @@
 .. signoff_clean_04.rst : make signoff of release 1.2 from a clean checkout
 .. ============================================================================
 
-================================================================
+=================================================================
 Run signoff_clean_04: make signoff of release 1.2, clean checkout
-================================================================
+=================================================================
 
 ``make signoff`` ran in a fresh clone of commit a465075, with an empty
 ``build/`` and an empty home folder, on the default 8 threads. It built the
