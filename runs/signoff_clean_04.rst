@@ -73,3 +73,20 @@ reset, rate, latency        pass, 20 rate switches in each of 8 lanes,
 bad inputs                  the spare check, the view comparison and the
                             chain trace each failed on their cases
 =========================== ================================================
+
+After the release runs, ``make signoff-earlier`` ran on the same build and
+signed off releases 1.0 and 1.1 again in 93 minutes, with CI beside it for
+its first 18. Every configuration and every step passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS redshank_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF PASS redshank: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   SIGNOFF PASS redshank_eco: 31 passed; not applicable: antenna, rebuilt, faults
+
+   PASS  finish-top     PASS  flat-timing      PASS  eco-flat-timing
+   PASS  eco-finish     PASS  lane-clocks      PASS  eco-layout-top
+   PASS  signoff-lane   PASS  layout-lane      PASS  eco-netsim-scan
+   PASS  signoff-top    PASS  layout-top       PASS  eco-netsim-reset
+   PASS  signoff-eco    PASS  netsim           PASS  eco-netsim-rate-top
+                        PASS  netsim-rate-top  PASS  eco-netsim-latency

@@ -39,13 +39,13 @@ them (run signoff_clean_04, 61 minutes). `signoff run --release` passed on
 release 1.2's lane and top on that build (run release_03), and `make
 handoff` built release 1.2's views there. `signoff/pending` is empty. The
 clean run signed off release 1.2's two configurations only. Those of
-releases 1.0 and 1.1 are signed off by `make signoff-earlier`, last in run
-signoff_clean_03.
+releases 1.0 and 1.1 are signed off by `make signoff-earlier`, which passed
+on the same build afterwards (run signoff_clean_04, 93 minutes).
 
 Release 1.1 and release 1.0 stay signed off (runs signoff_clean_03,
-release_02, signoff_clean_02 and release_01). Their RTL, benches, flow
-scripts and layouts are unchanged, and `make signoff-earlier` signs them off
-again. The release notes (doc/release_notes.rst, doc/release_notes_1_1.rst,
+release_02, signoff_clean_02 and release_01, and `make signoff-earlier` in
+run signoff_clean_04). Their RTL, benches, flow scripts and layouts are
+unchanged. The release notes (doc/release_notes.rst, doc/release_notes_1_1.rst,
 doc/release_notes_1_2.rst) list the limits of all three: the DRC deck runs
 on a sample of windows, the kit has no LVS deck, the SRAM's timing and power
 rest on its typical-only view, and the cell count is 12.6% over the
