@@ -137,6 +137,10 @@ signoff_clean_04        ``make signoff`` from a clean checkout: every     PASS f
                         checks on release 1.2's layouts
 release_03              ``signoff run --release`` on release 1.2's lane   PASS at both
                         and top, on the clean build, and ``make handoff``
+signoff_clean_04        ``make signoff-earlier`` on the same build:       PASS for all
+                        releases 1.0 and 1.1 with their own checks        three, every
+                                                                          own check
+                                                                          passes
 ======================= ================================================= ==============
 
 The equivalence and RTL checks prove every register of both levels equal to
