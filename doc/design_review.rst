@@ -332,3 +332,103 @@ severity, the fix and the bench run that covers it.
      - Stated, with the advice to clear again after the release.
      - start_clear_resets (core_rst_n in each clear cycle)
      - done
+
+4. Review of the loss-of-lock trigger
+=====================================
+
+The change of release 1.3 to the lane's trigger and to both identifiers
+(specification section 6.4, port and register map sections 2.3, 6 and 7)
+was reviewed once, before its patch was written, from the specification and
+the change alone. The review worked TRIG_LEVEL 0 and 1 around a loss of
+lock, TRIG_LEVEL loads at the word of a loss of lock and one word either
+side, TRIG_EN toggles, pattern and rate changes and rx_rst_n at each of the
+four bad words, SNAPSHOT and CLEAR at the fourth bad word, repeated losses
+of lock, and the latency. Each finding is listed in the following table
+with its severity, the settlement and the bench run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - No.
+     - Failing case
+     - Severity
+     - Settlement
+     - Covered by
+     - Status
+   * - L1
+     - Firmware written for releases 1.0 to 1.2 that uses TRIG_LEVEL 0
+       for "any error" (CTRL = 0x4) gets no error pulse on release 1.3.
+       The review proposed TRIG_LEVEL 63, which never fires on errors, for
+       the new function instead.
+     - high
+     - Kept at 0, which the change gives the new meaning. Section 6.4 and the
+       register map say that such firmware writes 1, and that LANE_ID's
+       FUNCTION field tells the releases apart. The risk is listed in the
+       release notes of 1.3.
+     - trigger_errors (level 0 fires on no errored word; level 1 on every
+       one), lane_id
+     - accepted risk
+   * - L2
+     - Loss of lock was defined as "each event that RELOCKS counts", and a
+       CLEAR or SNAPSHOT at the fourth bad word left it open whether the
+       pulse still comes.
+     - medium
+     - Loss of lock is defined by section 6.2. A CLEAR at the fourth bad
+       word keeps its RELOCKS increment, a SNAPSHOT there takes the count
+       from before it, and neither changes the trigger.
+     - trigger_lock (commands in flight at the fourth bad word)
+     - done
+   * - L3
+     - A pattern or rate change "during or at the fourth bad word" had no
+       edge: which of the return to SEARCH and the loss of lock comes
+       first was not said.
+     - medium
+     - Section 6.4 gives it by the load's word m: a PATTERN change returns
+       to SEARCH at the end of word m, a RATE change at the end of word
+       m + 1, and rx_rst_n before the trigger edge of the fourth bad word
+       clears the pulse.
+     - trigger_restarts (each change landing at each of the four bad words
+       and one word after)
+     - done
+   * - L4
+     - Section 6.7 said that words received between a CTRL write and its
+       load are checked against the old controls, while section 6.4
+       applies the new TRIG_EN and choice to a word already in the
+       pipeline.
+     - medium
+     - Section 6.7 now says this of PATTERN and RATE only, and refers
+       TRIG_EN and TRIG_LEVEL to the load's word of section 6.4.
+     - trigger_loads, trigger_enable
+     - done
+   * - L5
+     - A load from 0 to N of 2 or more fires on a single symbol error at
+       the load's word, since that word is judged against the old
+       threshold of 1.
+     - medium
+     - Stated in section 6.4, with the write sequence (TRIG_EN 0 with the
+       new level, then TRIG_EN 1) that avoids it.
+     - trigger_loads (0 to N at word m fires on one error, not at m + 1)
+     - done
+   * - L6
+     - Errored words in a row give one high level, so rising edges do not
+       count events; a 1 to 0 load at the fourth bad word joins the
+       error pulses and the loss-of-lock pulse.
+     - low
+     - Section 6.4 says that events in consecutive words give one high
+       level, and that at level 0 losses of lock are at least eleven words
+       apart.
+     - trigger_lock (losses of lock eleven words apart), trigger_loads
+     - done
+   * - L7
+     - "Firmware tells the releases apart by REVISION" was not true of
+       releases 1.1 and 1.2, which read the same.
+     - low
+     - The register map gives ID and LANE_ID of each release in a table.
+     - lane_id, top bench reads of ID and LANE_ID
+     - done
+
+The review also worked the latency (at most 4.62 word clocks from the
+fourth bad word at the pins), levels 0 and 1 around a loss of lock, TRIG_EN
+toggles, a failed verify and losses of lock with TRIG_EN 0, without a
+finding.

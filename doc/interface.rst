@@ -124,9 +124,11 @@ samples measure symbols 0, 6, 12, 18, 24, 30, 36 and 42.
 2.3 Error trigger
 -----------------
 
-``err_trigger`` is high for one word clock for each word that meets the
-trigger rule of section 6.4 of the specification. It rises at most five word
-clocks after the word reaches the lane's pins.
+``err_trigger`` is high for one word clock for each event that meets the
+trigger rule of section 6.4 of the specification: a word with enough symbol
+errors, or, with TRIG_LEVEL 0 in release 1.3 and later, a loss of lock. It
+rises at most five word clocks after the word (for a loss of lock, the fourth
+bad word) reaches the lane's pins.
 
 3. Sample bus
 =============
@@ -282,7 +284,7 @@ and ignore writes. A write to a read-only register gets SLVERR.
 ======= =========== ==== ========== ==================================================
 Address Name        Type Reset      Fields
 ======= =========== ==== ========== ==================================================
-0x0000  ID          RO   0x52530101 [31:16] DESIGN, [15:8] RELEASE, [7:0] REVISION
+0x0000  ID          RO   0x52530102 [31:16] DESIGN, [15:8] RELEASE, [7:0] REVISION
 0x0004  HIST_CTRL   WO   0          [0] START, [1] STOP, [2] CLEAR; reads 0
 0x0008  HIST_STATUS RO   0          [0] RUNNING, [1] CLEARING, [2] DONE,
                                     [3] CORE_RESET, [15:8] SAT (one per slot)
@@ -293,15 +295,29 @@ Address Name        Type Reset      Fields
 0x001C  HIST_SLOTS  RO   8          [3:0] number of slots
 ======= =========== ==== ========== ==================================================
 
-The fields of ID are given in the following table. Firmware tells the
-releases apart by REVISION.
+The fields of ID are given in the following table. Releases 1.1 and 1.2
+have the same register function and the same identifiers; the following
+table gives both identifiers by release. Firmware tells whether a lane has
+the loss-of-lock trigger (TRIG_LEVEL 0, specification section 6.4) by
+LANE_ID's FUNCTION field (section 7).
+
+=============== ============ ============
+Release         ID           LANE_ID
+=============== ============ ============
+1.0             0x52530100   0x4C4E0100
+1.1 and 1.2     0x52530101   0x4C4E0100
+1.3             0x52530102   0x4C4E0101
+=============== ============ ============
+
+The fields of ID:
 
 ======== ======== ============================================================
 Field    Bits     Value
 ======== ======== ============================================================
 DESIGN   31:16    0x5253 (ASCII "RS")
 RELEASE  15:8     0x01
-REVISION 7:0      0x01 in release 1.1, 0x00 in release 1.0
+REVISION 7:0      0x02 in release 1.3, 0x01 in releases 1.1 and 1.2,
+                  0x00 in release 1.0
 ======== ======== ============================================================
 
 HIST_CTRL accepts one of START, STOP and CLEAR, or START with CLEAR (0x5),
@@ -336,7 +352,7 @@ way.
 ============ ============== ==== ============ ========================================
 Word address Name           Type Reset        Fields
 ============ ============== ==== ============ ========================================
-0x00         LANE_ID        RO   0x4C4E0100   fixed identifier
+0x00         LANE_ID        RO   0x4C4E0101   fixed identifier, fields below
 0x01         CTRL           RW   0            [0] RATE, [1] PATTERN, [2] TRIG_EN,
                                               [13:8] TRIG_LEVEL
 0x02         STATUS         RO   0            [0] LOCKED, [1] RATE_BUSY,
@@ -359,6 +375,18 @@ Word address Name           Type Reset        Fields
 0x45 + 8c    SQUARES HI     RO   0
 ============ ============== ==== ============ ========================================
 
+LANE_ID has the fields given in the following table. Firmware tells a
+lane's function revisions apart by its low byte.
+
+======== ======== ============================================================
+Field    Bits     Value
+======== ======== ============================================================
+NAME     31:16    0x4C4E (ASCII "LN")
+VERSION  15:8     0x01
+FUNCTION 7:0      0x01 in release 1.3 (loss-of-lock trigger at TRIG_LEVEL 0),
+                  0x00 in releases 1.0 to 1.2
+======== ======== ============================================================
+
 Registers from 0x08 upward are snapshot registers. They hold the values that
 the last SNAPSHOT took, and 0 after rx_rst_n or before the first SNAPSHOT.
 Class c (0 to 15) is 4 x previous level + current level. Words 0x46 + 8c and
@@ -372,8 +400,9 @@ Field       Reset  Meaning
 RATE        0      0 selects rxclk_f (53.125 GBd), 1 selects rxclk_h
 PATTERN     0      0 selects PRBS13Q, 1 selects PRBS31Q
 TRIG_EN     0      1 enables err_trigger
-TRIG_LEVEL  0      symbol errors in one word that fire the trigger;
-                   0 and 1 both fire on any error
+TRIG_LEVEL  0      symbol errors in one word that fire the trigger
+                   (1 to 63); 0 fires at each loss of lock instead
+                   (release 1.3; in releases 1.0 to 1.2, 0 acts as 1)
 =========== ====== ===================================================
 
 CTRL reads back the value last written. After axi_rst_n alone it reads 0

@@ -253,12 +253,75 @@ Firmware clears or reads them at least once per window.
 6.4 Trigger
 -----------
 
-When TRIG_EN = 1, ``err_trigger`` is high for one word clock for each LOCKED
-word whose symbol errors are at least TRIG_LEVEL (at least 1 where
-TRIG_LEVEL is 0). The trigger flop drives the pin through its port buffer.
-The latency from the word's arrival at the pins to the trigger at the pin is
-at most five word clocks. As built, ``err_trigger`` rises at the fourth
-word clock edge after the edge at which the PHY presents the word.
+When TRIG_EN = 1, ``err_trigger`` is high for one word clock for each event
+that TRIG_LEVEL chooses:
+
+- TRIG_LEVEL 1 to 63: each LOCKED word whose symbol errors are at least
+  TRIG_LEVEL.
+- TRIG_LEVEL 0 (release 1.3 and later): each loss of lock, four bad words in
+  a row while LOCKED (section 6.2), and no errored word. In releases 1.0 to
+  1.2, TRIG_LEVEL 0 acts as 1. Firmware written for those releases that
+  relies on 0 for any error writes 1 instead; it can tell the releases apart
+  by LANE_ID (port and register map, section 7).
+
+Events in consecutive words give one high level, so at TRIG_LEVEL 1 to 63
+the rising edges do not count the events. Two losses of lock are at least
+eleven words apart (section 6.2), so at TRIG_LEVEL 0 each has a pulse of its
+own.
+
+The trigger flop drives the pin through its port buffer. Word m is judged in
+the counting stage, and the trigger for it rises at the edge that ends that
+stage: the fourth word clock edge after the edge at which the PHY presents
+word m. A loss of lock at word w (the fourth bad word) fires at the same
+edge, the one at which RELOCKS takes the increment. The latency from a
+word's arrival at the pins to the trigger at the pin is therefore at most
+five word clocks for both kinds.
+
+Call word m the load's word when the load edge of a CTRL load (section 6.7)
+is the edge at which word m enters the counting stage, the edge before its
+trigger edge. A return to SEARCH that RELOCKS does not count fires nothing
+at TRIG_LEVEL 0:
+
+- A failed verify word.
+- A PATTERN load that changes the pattern returns the checker to SEARCH at
+  the end of its load's word m. A loss of lock at word m or later neither
+  counts nor fires; one at word m - 1 or earlier does both.
+- A RATE load that changes the rate does the same one word later, at the
+  end of word m + 1. A loss of lock at word m still counts and fires.
+- rx_rst_n asserted before the trigger edge of word w, by the flop's setup
+  time, clears the checker and the trigger, so nothing fires. Asserted
+  after that edge, it leaves the pulse whole.
+
+A CLEAR that acts on word w keeps its RELOCKS increment, and a SNAPSHOT that
+acts on it takes the count from before it (section 6.6). Neither changes the
+trigger.
+
+TRIG_EN and TRIG_LEVEL are loaded together at the load edge:
+
+- TRIG_EN, and the choice between losses of lock (TRIG_LEVEL 0) and errored
+  words (1 to 63), take effect from the load's word m.
+- The threshold for errored words takes effect from word m + 1. Word m is
+  judged against the old threshold, in which an old TRIG_LEVEL 0 counts
+  as 1.
+
+So, with TRIG_EN = 1 before and after the load:
+
+========== ============================================================
+Load       Trigger for words m - 1, m and m + 1
+========== ============================================================
+0 to 1     m - 1: loss of lock; m and later: any errored word
+1 to 0     m - 1: any errored word; m and later: loss of lock
+0 to N     m - 1: loss of lock; m: any errored word; m + 1 and later:
+(N >= 2)   words with N or more errors
+N to 0     m - 1: N or more errors; m and later: loss of lock
+========== ============================================================
+
+A loss of lock at the load's word m fires when the new TRIG_LEVEL is 0, and
+also when the old one was 0 and the new one is not, since the fourth bad
+word has 8 or more symbol errors and is judged against a threshold of 1.
+Going from 0 to N >= 2 can thus fire on one symbol error at word m. Firmware
+that must avoid that writes CTRL with TRIG_EN = 0 and the new TRIG_LEVEL,
+waits for RATE_BUSY = 0, and then writes it again with TRIG_EN = 1.
 
 6.5 Level statistics
 --------------------
@@ -309,8 +372,9 @@ rx_rst_n, so axi_rst_n alone never changes what the receive side may still
 load. RATE_BUSY is high while a write is pending, a load is in progress, or
 the receive side's switch is in progress. A PATTERN load restarts the checker
 only if the value changes. Words received between a CTRL write and its load
-are checked against the old controls. A TRIG_LEVEL change takes effect one
-word later.
+are checked against the old PATTERN and RATE. TRIG_EN and TRIG_LEVEL apply
+from the load's word of section 6.4, which may already be in the pipeline at
+the load edge, and a TRIG_LEVEL threshold one word later.
 
 6.8 Sample FIFO
 ---------------
