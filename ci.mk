@@ -2,7 +2,8 @@
 # ci.mk : continuous integration targets
 # ==============================================================================
 
-.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-configs ci-early-lane ci-early-top
+.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-function-lane-1-3 ci-function-top-1-3 ci-configs
+.PHONY: ci-early-lane ci-early-top
 
 CI_DIR := $(BUILD)/ci
 
@@ -10,25 +11,33 @@ CI_DIR := $(BUILD)/ci
 # Lock, design files, benches, coverage and mutants
 # ------------------------------------------------------------------------------
 
-ci-function-lane:
-	signoff run signoff/redshank_lane.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_function -j $(THREADS)
+# Release 1.3's lane and top carry the current function: lock, design,
+# benches, coverage and mutants run on the patched copy of the sources.
+# Releases 1.0 and 1.1 keep their lock, design and bench checks here; their
+# RTL and benches are frozen, and make signoff-earlier runs all of their
+# checks.
+ci-function-lane-1-3: metal-sources
+	signoff run signoff/redshank_lane_1_3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_1_3_function -j $(THREADS)
 
-# Release 1.0's top RTL and benches are frozen, and release 1.1 draws its
-# coverage and mutants from the same RTL with the change, so release 1.0's
-# top keeps only its lock, design and bench checks here. make signoff runs
-# all of them.
+ci-function-top-1-3: metal-sources
+	signoff run signoff/redshank_1_3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_1_3_function -j $(THREADS)
+
+ci-function-lane:
+	signoff run signoff/redshank_lane.toml --only lock,design,bench --out $(CI_DIR)/lane_function -j $(THREADS)
+
 ci-function-top:
 	signoff run signoff/redshank.toml --only lock,design,bench --out $(CI_DIR)/top_function -j $(THREADS)
 
-# Release 1.1's checks run on the patched copy of the sources.
 ci-function-eco: eco-sources
-	signoff run signoff/redshank_eco.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/eco_function -j $(THREADS)
+	signoff run signoff/redshank_eco.toml --only lock,design,bench --out $(CI_DIR)/eco_function -j $(THREADS)
 
 # Release 1.2 changes layout and scan only, so its function checks are
-# release 1.1's. Its configurations are read here.
+# release 1.1's. The configurations of releases 1.2 and 1.3 are read here.
 ci-configs:
 	signoff validate signoff/redshank_lane_1_2.toml
 	signoff validate signoff/redshank_1_2.toml
+	signoff validate signoff/redshank_lane_1_3.toml
+	signoff validate signoff/redshank_1_3.toml
 
 # ------------------------------------------------------------------------------
 # Constraints and taps before routing

@@ -2,7 +2,8 @@
 # signoff.mk : sign-off of both levels and the project's own checks
 # ==============================================================================
 
-.PHONY: signoff signoff-earlier signoff-lane signoff-top signoff-eco signoff-lane-1-2 signoff-top-1-2 flat-timing lane-clocks layout-lane layout-top
+.PHONY: signoff signoff-earlier signoff-lane signoff-top signoff-eco signoff-lane-1-2 signoff-top-1-2 signoff-lane-1-3 signoff-top-1-3
+.PHONY: flat-timing lane-clocks layout-lane layout-top
 .PHONY: signoff-cases flat-timing-case lane-clocks-case clock-slew-case layout-top-case
 .PHONY: netsim-rate-top netsim-rate-top-case
 
@@ -17,13 +18,12 @@ STA_EXE      ?= sta
 
 # Every step runs even when an earlier one fails, so that one run lists all
 # that is left. A level passes only with SIGNOFF PASS, not OPEN. The whole
-# run builds every level through release 1.2 and signs off release 1.2's
+# run builds every level through release 1.3 and signs off release 1.3's
 # lane and top. The top's check of levels needs the lane's whole run, so
-# the lane's sign-off runs while release 1.0's top and release 1.1's change
-# are laid out. Release 1.2's top is signed off beside the project's own
-# checks of release 1.2's layouts on four threads, the netlist simulations
-# last. The configurations of releases 1.0 and 1.1 are signed off by
-# signoff-earlier.
+# the lane's sign-off runs while the tops of releases 1.0 to 1.3 are laid
+# out. Release 1.3's top is signed off beside the project's own checks of
+# release 1.3's layouts on four threads, the netlist simulations last. The
+# configurations of releases 1.0 to 1.2 are signed off by signoff-earlier.
 SIGNOFF_STEPS = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
 
 # $(call signoff_tally,STEPS): a line per step, and failure if one failed
@@ -36,32 +36,39 @@ signoff_tally = echo; \
 signoff: views-lane
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
 	$(MAKE) --no-print-directory spare-views-lane || touch $(SIGNOFF_DIR)/spare-views-lane.failed; \
-	( $(MAKE) --no-print-directory signoff-lane-1-2 || touch $(SIGNOFF_DIR)/signoff-lane-1-2.failed ) & \
+	$(MAKE) --no-print-directory metal-synth metal-views-lane || touch $(SIGNOFF_DIR)/metal-views-lane.failed; \
+	( $(MAKE) --no-print-directory signoff-lane-1-3 || touch $(SIGNOFF_DIR)/signoff-lane-1-3.failed ) & \
 	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
 	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
 	$(MAKE) --no-print-directory spare-finish-top || touch $(SIGNOFF_DIR)/spare-finish-top.failed; \
+	$(MAKE) --no-print-directory metal-finish-top || touch $(SIGNOFF_DIR)/metal-finish-top.failed; \
 	wait; \
-	( $(MAKE) --no-print-directory signoff-top-1-2 || touch $(SIGNOFF_DIR)/signoff-top-1-2.failed ) & \
-	for step in $(SPARE_STEPS); do \
+	( $(MAKE) --no-print-directory signoff-top-1-3 || touch $(SIGNOFF_DIR)/signoff-top-1-3.failed ) & \
+	for step in $(METAL_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	wait; \
-	$(call signoff_tally,spare-views-lane finish-top eco-finish spare-finish-top signoff-lane-1-2 signoff-top-1-2 $(SPARE_STEPS))
+	$(call signoff_tally,spare-views-lane metal-views-lane finish-top eco-finish spare-finish-top metal-finish-top \
+		signoff-lane-1-3 signoff-top-1-3 $(METAL_STEPS))
 
-# Releases 1.0 and 1.1 on the layouts that make rebuilds, with their own
+# Releases 1.0 to 1.2 on the layouts that make rebuilds, with their own
 # checks beside the sign-off runs.
 signoff-earlier: views-lane
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
 	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
 	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
+	$(MAKE) --no-print-directory spare-finish || touch $(SIGNOFF_DIR)/spare-finish.failed; \
 	( $(MAKE) --no-print-directory signoff-lane || touch $(SIGNOFF_DIR)/signoff-lane.failed; \
 	  $(MAKE) --no-print-directory signoff-top || touch $(SIGNOFF_DIR)/signoff-top.failed; \
-	  $(MAKE) --no-print-directory signoff-eco || touch $(SIGNOFF_DIR)/signoff-eco.failed ) & \
-	for step in $(SIGNOFF_STEPS) $(ECO_STEPS); do \
+	  $(MAKE) --no-print-directory signoff-eco || touch $(SIGNOFF_DIR)/signoff-eco.failed; \
+	  $(MAKE) --no-print-directory signoff-lane-1-2 || touch $(SIGNOFF_DIR)/signoff-lane-1-2.failed; \
+	  $(MAKE) --no-print-directory signoff-top-1-2 || touch $(SIGNOFF_DIR)/signoff-top-1-2.failed ) & \
+	for step in $(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	wait; \
-	$(call signoff_tally,finish-top eco-finish signoff-lane signoff-top signoff-eco $(SIGNOFF_STEPS) $(ECO_STEPS))
+	$(call signoff_tally,finish-top eco-finish spare-finish signoff-lane signoff-top signoff-eco signoff-lane-1-2 signoff-top-1-2 \
+		$(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS))
 
 # ------------------------------------------------------------------------------
 # Sign-off command, lane first
@@ -92,6 +99,15 @@ signoff-lane-1-2:
 signoff-top-1-2:
 	mkdir -p $(SIGNOFF_DIR)
 	$(call signoff_level,redshank_1_2)
+
+# Release 1.3 of both levels, lane first.
+signoff-lane-1-3:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_lane_1_3)
+
+signoff-top-1-3:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_1_3)
 
 # ------------------------------------------------------------------------------
 # Flat timing and the core clock trees
