@@ -262,7 +262,7 @@ METAL_NETSIM_DIR := $(BUILD)/netsim_metal
 METAL_BENCH      := $(addprefix $(METAL_SRC)/,$(NETSIM_BENCH_MODEL))
 METAL_NETLISTS    = NETSIM_DIR=$(METAL_NETSIM_DIR) NETSIM_LANE_FINAL=$(METAL_LANE_FINAL) \
                     NETSIM_TOP_FINAL=$(METAL_TOP_FINAL) NETSIM_SCAN_SPARES="--spares 'spare_g*'"
-METAL_STEPS       = metal-check metal-check-cases metal-views metal-masks metal-masks-cases metal-flat-timing \
+METAL_STEPS       = metal-change-cases metal-check metal-check-cases metal-views metal-masks metal-masks-cases metal-flat-timing \
                     metal-lane-clocks metal-layout-lane metal-layout-top metal-netsim-scan metal-netsim-reset \
                     metal-netsim-rate-top metal-netsim-latency
 
@@ -319,3 +319,19 @@ metal-picture: metal-finish
 	PICTURE_DEF=$(METAL_TOP_DEF) PICTURE_PNG=$(REPO)/runs/metal_top.png PICTURE_LEFS="$(METAL_PICTURE_LEFS)" \
 	PICTURE_MAP=$(METAL_TOP_TABLE) PICTURE_MARGIN=6 PICTURE_RESOLUTION=0.03 \
 	$(call gui_script,$(REPO)/flow/scripts/metal_picture.tcl,$(METAL_TOP_DIR)/picture/change.log)
+
+# ------------------------------------------------------------------------------
+# The stage on a bad input
+# ------------------------------------------------------------------------------
+
+# The stage must fail where timing misses: the top's change taken from
+# group 23, 61 um off, misses setup at the answer register by about 50 ps.
+METAL_CASE_DIR := $(BUILD)/metal_case
+
+metal-change-cases: $(call SPARE_STAMP,top-finish)
+	rm -rf $(METAL_CASE_DIR)
+	$(call spare_start,$(METAL_CASE_DIR),top,$(SPARE_TOP_BASE))
+	! $(call orfs,$(REPO)/flow/top/metal.mk,$(METAL_CASE_DIR),run,$(METAL_TOP_VARS) $(METAL_CHANGE_VARS) METAL_NEAR=65) \
+		> $(METAL_CASE_DIR)/far_group.log 2>&1
+	grep "metal_change: [0-9]* violations left" $(METAL_CASE_DIR)/logs/asap7/top/base/5_4_metal.log
+	@echo "the metal change stage rejects a change that misses timing"

@@ -53,9 +53,10 @@ set die [$block getDieArea]
 set area [list [expr {max($left, [$die xMin]) / double($dbu)}] [expr {max($bottom, [$die yMin]) / double($dbu)}] \
               [expr {min($right, [$die xMax]) / double($dbu)}] [expr {min($top, [$die yMax]) / double($dbu)}]]
 
-# Supply grid, blockages and fill left out; signal wires stay
+# Supply grid, blockages and fill left out, and every net's wires but the
+# highlighted ones
 set options {}
-foreach option {"Instances/Physical/Fill cell" Nets/Power Nets/Ground Blockages/Routing Blockages/Placement Misc/Instances/Pins} {
+foreach option {"Instances/Physical/Fill cell" Nets/Power Nets/Ground Nets/Signal Nets/Clock Blockages/Routing Blockages/Placement Misc/Instances/Pins} {
     lappend options -display_option [list $option false]
 }
 save_image -area $area -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
