@@ -264,11 +264,11 @@ METAL_NETLISTS    = NETSIM_DIR=$(METAL_NETSIM_DIR) NETSIM_LANE_FINAL=$(METAL_LAN
                     NETSIM_TOP_FINAL=$(METAL_TOP_FINAL) NETSIM_SCAN_SPARES="--spares 'spare_g*'"
 METAL_STEPS       = metal-change-cases metal-check metal-check-cases metal-views metal-masks metal-masks-cases metal-flat-timing \
                     metal-lane-clocks metal-layout-lane metal-layout-top metal-netsim-scan metal-netsim-reset \
-                    metal-netsim-rate-top metal-netsim-latency
+                    metal-netsim-rate-top metal-netsim-latency metal-netsim-latency-case
 
 .PHONY: metal-check metal-inventory metal-check-cases metal-views metal-masks metal-mask-list metal-masks-cases
 .PHONY: metal-flat-timing metal-lane-clocks metal-layout-lane metal-layout-top metal-netsim-scan metal-netsim-reset
-.PHONY: metal-netsim-rate-top metal-netsim-latency
+.PHONY: metal-netsim-rate-top metal-netsim-latency metal-netsim-latency-case
 
 metal-flat-timing:
 	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(METAL_CHECK_DIR) FLAT_TOP=$(METAL_TOP_FINAL) \
@@ -298,10 +298,18 @@ metal-netsim-rate-top: $(NETSIM_CELLS)
 	$(call netsim_run,top_rate_tb,$(METAL_BENCH) $(METAL_SRC)/tests/netsim/top_rate_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAM) \
 		$(METAL_LANE_FINAL) $(METAL_TOP_FINAL),$(METAL_NETSIM_DIR)/rate_top_final.log,$(call rate_top_options,$(RATE_TOP_SWITCHES),$(RATE_TOP_LANES)))
 
-# Trigger latency with the loss-of-lock case at TRIG_LEVEL 0.
+# Trigger latency with the loss-of-lock case at TRIG_LEVEL 0. It must fail on
+# release 1.2's lane, which fires on each of the four bad words instead.
+metal_latency = $(METAL_BENCH) $(METAL_SRC)/tests/netsim/lane_rate_tb.sv $(NETSIM_CELLS) $(1)
+
 metal-netsim-latency: $(NETSIM_CELLS)
 	mkdir -p $(METAL_NETSIM_DIR)
-	$(call netsim_run,lane_rate_tb,$(METAL_BENCH) $(METAL_SRC)/tests/netsim/lane_rate_tb.sv $(NETSIM_CELLS) $(METAL_LANE_FINAL),$(METAL_NETSIM_DIR)/latency_lane_final.log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=latency)
+	$(call netsim_run,lane_rate_tb,$(call metal_latency,$(METAL_LANE_FINAL)),$(METAL_NETSIM_DIR)/latency_lane_final.log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=latency)
+
+metal-netsim-latency-case: $(NETSIM_CELLS)
+	mkdir -p $(METAL_NETSIM_DIR)
+	$(call netsim_refute,lane_rate_tb,$(call metal_latency,$(SPARE_LANE_FINAL)),$(METAL_NETSIM_DIR)/latency_case.log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=latency)
+	@echo "the latency check rejects a lane without the loss-of-lock trigger"
 
 # ------------------------------------------------------------------------------
 # Pictures

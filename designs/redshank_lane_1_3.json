@@ -91,7 +91,13 @@
       "+test=axi_reset",
       "+test=all_resets",
       "+test=commands",
-      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11"
+      "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=trigger_lock",
+      "+test=trigger_errors",
+      "+test=trigger_enable",
+      "+test=trigger_loads",
+      "+test=trigger_restarts",
+      "+test=lane_id"
     ]
   },
   "spec": "doc/specification.rst",
