@@ -94,10 +94,7 @@
       "+test=random_start +verilator+rand+reset+2 +verilator+seed+11",
       "+test=trigger_lock",
       "+test=trigger_errors",
-      "+test=trigger_enable",
-      "+test=trigger_loads",
-      "+test=trigger_restarts",
-      "+test=lane_id"
+      "+test=trigger_loads"
     ]
   },
   "spec": "doc/specification.rst",

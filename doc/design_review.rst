@@ -367,7 +367,7 @@ with its severity, the settlement and the bench run that covers it.
        FUNCTION field tells the releases apart. The risk is listed in the
        release notes of 1.3.
      - trigger_errors (level 0 fires on no errored word; level 1 on every
-       one), lane_id
+       one), trigger_lock (LANE_ID)
      - accepted risk
    * - L2
      - Loss of lock was defined as "each event that RELOCKS counts", and a
@@ -388,8 +388,9 @@ with its severity, the settlement and the bench run that covers it.
        to SEARCH at the end of word m, a RATE change at the end of word
        m + 1, and rx_rst_n before the trigger edge of the fourth bad word
        clears the pulse.
-     - trigger_restarts (each change landing at each of the four bad words
-       and one word after)
+     - trigger_loads (rx_rst_n at each edge from the first bad word to the
+       trigger edge; pattern and rate loads swept over nine words round the
+       bad words)
      - done
    * - L4
      - Section 6.7 said that words received between a CTRL write and its
@@ -399,7 +400,7 @@ with its severity, the settlement and the bench run that covers it.
      - medium
      - Section 6.7 now says this of PATTERN and RATE only, and refers
        TRIG_EN and TRIG_LEVEL to the load's word of section 6.4.
-     - trigger_loads, trigger_enable
+     - trigger_loads (level loads), trigger_errors (TRIG_EN loads)
      - done
    * - L5
      - A load from 0 to N of 2 or more fires on a single symbol error at
@@ -408,7 +409,8 @@ with its severity, the settlement and the bench run that covers it.
      - medium
      - Stated in section 6.4, with the write sequence (TRIG_EN 0 with the
        new level, then TRIG_EN 1) that avoids it.
-     - trigger_loads (0 to N at word m fires on one error, not at m + 1)
+     - trigger_loads (0 to N at word m fires on one error, not at m + 1),
+       trigger_errors (the write sequence)
      - done
    * - L6
      - Errored words in a row give one high level, so rising edges do not
@@ -425,7 +427,8 @@ with its severity, the settlement and the bench run that covers it.
        releases 1.1 and 1.2, which read the same.
      - low
      - The register map gives ID and LANE_ID of each release in a table.
-     - lane_id, top bench reads of ID and LANE_ID
+     - trigger_lock (LANE_ID and its fields), top bench reads of ID and
+       LANE_ID
      - done
 
 The review also worked the latency (at most 4.62 word clocks from the

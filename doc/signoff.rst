@@ -18,55 +18,67 @@ goals of the change. Release 1.1 (``signoff/redshank_eco.toml``) changes
 release 1.0's top. Release 1.2 adds spare cells to release 1.0's lane and
 release 1.1's top, and swaps release 1.1's run register for a scan flop
 (``signoff/redshank_lane_1_2.toml``, ``signoff/redshank_1_2.toml``).
+Release 1.3 changes function at both levels in the metal layers alone,
+with spares of release 1.2 (``signoff/redshank_lane_1_3.toml``,
+``signoff/redshank_1_3.toml``).
 
 ``make signoff`` builds every level from its sources to GDS through the
-stage targets, releases 1.1 and 1.2 included, runs the sign-off command on
-release 1.2's lane and top, and runs the checks of this document on
-release 1.2's layouts. The lane's sign-off runs while the tops are laid
+stage targets, releases 1.1 to 1.3 included, runs the sign-off command on
+release 1.3's lane and top, and runs the checks of this document on
+release 1.3's layouts. The lane's sign-off runs while the tops are laid
 out, because the top's check of levels needs the lane's whole run with
 SIGNOFF PASS. The top's sign-off then runs beside the checks of this
-document. ``make signoff-earlier`` signs off releases 1.0 and 1.1 in the
-same way on the layouts that make rebuilds. Every step runs even when an
-earlier one fails, and a summary lists each step as PASS or FAIL. A release
-is signed off when each of its configurations gives SIGNOFF PASS and every
-step passes. Open items stand in ``signoff/pending``.
+document. ``make signoff-earlier`` signs off releases 1.0, 1.1 and 1.2 in
+the same way on the layouts that make rebuilds. Every step runs even when
+an earlier one fails, and a summary lists each step as PASS or FAIL. A
+release is signed off when each of its configurations gives SIGNOFF PASS
+and every step passes. Open items stand in ``signoff/pending``.
 
 The steps of ``make signoff`` are listed in the following table, in the
 order in which they run.
 
-================== ========================================================== ==========================
-Step               Content                                                    Output folder
-================== ========================================================== ==========================
-signoff-lane-1-2   sign-off command on release 1.2's lane, whole, beside the  signoff/redshank_lane_1_2
-                   top's layout
-signoff-top-1-2    sign-off command on release 1.2's top, whole, after the    signoff/redshank_1_2
-                   lane
-spare-check        spare groups of both levels against the specification,     signoff/checks_spare
-                   section 11, with the inventory of each level
-spare-check-cases  the spare check on a group without its scan flop, an       signoff/cases/spares
-                   untied input and groups far from the registers
-spare-views        release 1.2's lane abstract and timing views against       signoff/checks_spare
-                   release 1.0's
-spare-views-cases  the view comparison on a moved pin and a slower arc        signoff/cases/spares
-spare-flat-timing  eight routed lanes under the routed top, setup and hold,   signoff/checks_spare/flat
-                   core_clk and axi_clk trees
-spare-lane-clocks  lane word clock trees from the lane's pins                 signoff/checks_spare/
+==================== ======================================================== ==========================
+Step                 Content                                                  Output folder
+==================== ======================================================== ==========================
+signoff-lane-1-3     sign-off command on release 1.3's lane, whole, beside    signoff/redshank_lane_1_3
+                     the top's layout
+signoff-top-1-3      sign-off command on release 1.3's top, whole, after the  signoff/redshank_1_3
+                     lane
+metal-change-cases   the top's change stage with its spares taken from a      metal_case
+                     group 61 um off, which must fail on setup
+metal-check          spare check of both levels with the change's tables,     signoff/checks_metal
+                     figures left beside the bars
+metal-check-cases    the spare check on a spare in use but not listed, a      signoff/cases/
+                     wrong pin, a line for an unused spare and an untied      metal_spares
+                     input
+metal-views          release 1.3's lane abstract and views against release    signoff/checks_metal
+                     1.2's, changed arcs listed
+metal-masks          mask list of both levels, release 1.2's GDS against      signoff/checks_metal/
+                     release 1.3's                                            masks
+metal-masks-cases    the mask list on a shape added on a base layer and on    signoff/checks_metal/
+                     M3                                                       masks/cases
+metal-flat-timing    eight routed lanes under the routed top, setup and       signoff/checks_metal/flat
+                     hold, core_clk and axi_clk trees
+metal-lane-clocks    lane word clock trees from the lane's pins               signoff/checks_metal/
                                                                               lane_clocks
-spare-layout-lane  routed lane DEF against the floorplan                      (printed)
-spare-layout-top   routed top DEF against the floorplan                       (printed)
-spare-scan-case    the chain trace with stitched flops taken as spares        signoff/cases/spares
-spare-netsim-scan  scan shift through every chain of the lane and of the top  netsim_spare
-                   with the eight lanes, spare flops on no chain
-spare-netsim-reset four-state reset of the lane and of the top, with release  netsim_spare
-                   1.1's bench, which reads its ID
-spare-netsim-      rate switches in all eight lanes of the routed top         netsim_spare
-rate-top
-spare-netsim-      trigger latency of the routed lane                         netsim_spare
-latency
-================== ========================================================== ==========================
+metal-layout-lane    routed lane DEF against the floorplan                    (printed)
+metal-layout-top     routed top DEF against the floorplan                     (printed)
+metal-netsim-scan    scan shift through every chain of the lane and of the    netsim_metal
+                     top with the eight lanes, spare flops on no chain
+metal-netsim-reset   four-state reset of the lane and of the top, with the    netsim_metal
+                     benches of the patched sources
+metal-netsim-        rate switches in all eight lanes of the routed top,      netsim_metal
+rate-top             counts read through the AXI port against the model
+metal-netsim-        trigger latency of the routed lane, a loss of lock at    netsim_metal
+latency              TRIG_LEVEL 0 included
+metal-netsim-        the latency run on release 1.2's lane, which must fail   netsim_metal
+latency-case
+==================== ======================================================== ==========================
 
 The steps of ``make signoff-earlier`` are those of releases 1.0 and 1.1,
-listed in the following table.
+listed in the following table, and then the sign-off of release 1.2's lane
+and top (``signoff-lane-1-2``, ``signoff-top-1-2``) with release 1.2's own
+checks (``spare-check`` to ``spare-netsim-latency``, section 9).
 
 =============== ============================================================= ==================
 Step            Content                                                       Output folder
@@ -214,6 +226,17 @@ lane views            a pin moved by 0.144 um, an arc 1 ps slower        spare-v
                       (``compare_views/move_pin``, ``slow_arc``)
 spare flops off the   the lane's capture flops taken as spares, which    spare-scan-case
 chains                are on chains
+metal change stage    the top's change from a group 61 um off, which     metal-change-cases
+                      misses setup by about 50 ps
+spare check after a   a spare in use not in the table, a table pin on    metal-check-cases
+change                another net, a table line for an unused spare, an
+                      unused spare with an untied input
+                      (``check_spares/used_spare``, ``unlisted_spare``,
+                      ``untie_input``)
+mask list             one shape added on the gate layer, and one on M3,  metal-masks-cases
+                      which must pass and be named
+                      (``mask_list/base_shape``, ``metal_shape``)
+loss-of-lock latency  release 1.2's lane, which fires on each bad word   metal-netsim-latency-case
 ===================== ================================================== ====================
 
 7. Results
@@ -329,3 +352,60 @@ three Liberty views to within 0.5 ps and each pin capacitance to within
 0.1 fF of release 1.0's, reading the new tables at the released tables'
 points. The chain trace (``scripts/scan_chains --spares``) fails where a
 spare flop is on a chain.
+
+10. Metal-only stage
+====================
+
+Release 1.3's stage ``metal_change.tcl`` (``make metal-lane``, ``make
+metal-top``) takes a level's release 1.2 final database as its start and
+writes ``5_route.odb`` for the finish stage. Its procedures of extraction,
+timing, cell and net states and incremental routing stand in
+``flow/scripts/change_procs.tcl``, which later stages share; the stage
+scripts of releases 1.1 and 1.2 keep their own copies. The change's logic
+is given per level in ``flow/<level>/metal_map.tcl`` as pieces, each a few
+gates of spare kinds with the nets that their pins take, and the pins of
+released cells that move to the new nets. Nets are named as in release
+1.2's final netlist, which make rebuilds the same, and the equivalence
+check against release 1.3's synthesis proves the map.
+
+Each piece takes its spares from one group. Among the groups within 40 um
+of the cells whose pins it moves (``METAL_NEAR``), the stage takes the
+nearest that leaves every register within 30 um of a complete group; where
+none does, the one within 40 um that leaves the smallest worst reach.
+``reports/5_4_metal.txt`` lists every candidate with its distance and the
+reach it would leave. Every reference is read before any pin moves. A
+spare's inputs leave the group's tie net, its output takes a new net
+``metal_<name>``, and the moved pins leave their old nets, whose other
+pins stay as they were. The dont_touch marks of the spares and their tie
+nets come off for the move and go back on. Only the nets whose pins
+changed lose their wires and are routed again, with the SRAM pin edges
+blocked as in section 8. No cell is added, removed, resized or moved, and
+the fill stays: the stage compares every cell, fill included, with the
+start and fails on any difference.
+
+Timing is checked at both corners after the routing. An end that misses
+hold takes the nearest unused hold buffer of a group ahead of its pin, and
+its nets are routed again, for two rounds at most. A setup miss cannot be
+mended from spares and routing here, so the stage fails, as it does on a
+routing violation. The stage writes the change's table,
+``reports/5_4_metal_map.txt``: each spare in use with its group, kind,
+master and every pin's net, each moved pin with its old and new net, and
+each new net with its driver and loads. ``make metal-maps`` copies the
+tables to ``runs/``.
+
+The spare check (``scripts/check_spares --table``) reads the table with
+the level's final DEF. It fails on a spare in use that the table does not
+list or lists with another pin, on a table line for a spare not in use, on
+a used gate with an open input or output, and on an untied input of an
+unused spare. It gives the unused spare gates, the complete groups and the
+worst register distance to a complete group as figures beside the bars of
+specification section 11 (1%, 30 um), marked where the change took a level
+below one, and does not fail on them. The view comparison holds the lane's
+abstract to release 1.2's byte for byte and lists each arc and pin
+capacitance of the three timing views that moved by more than 0.5 ps or
+0.1 fF; it fails beyond 5 ps or 1 fF, where the top's budgets would need
+another look, and the top is timed with release 1.3's views. The mask list
+(``scripts/mask_list``) compares the two releases' GDS layer by layer in
+KLayout, flattened under the level's top cell, and lists the layers that
+differ. Metal layers M1 to M9 and via layers V1 to V9 may differ; any other
+layer, V0, LIG and LISD among them, is a base layer and fails the list.

@@ -817,16 +817,30 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
    // Run
    // ------------------------------------------------------------------------
  
-@@ -1061,6 +1689,12 @@
+@@ -1043,6 +1671,7 @@
+     port = new(bus);
+     agent = new(port, lane);
+     if (!$value$plusargs("test=%s", test)) test = "workload";
++    if (test == "trigger_loads") limit_ns = 80000;
+     fork
+       begin
+         #(limit_ns);
+@@ -1061,6 +1690,18 @@
        "all_resets": test_all_resets();
        "commands":   test_commands();
        "random_start": test_workload();
-+      "lane_id":    test_lane_id();
-+      "trigger_lock": test_trigger_lock();
-+      "trigger_errors": test_trigger_errors();
-+      "trigger_enable": test_trigger_enable();
-+      "trigger_loads": test_trigger_loads();
-+      "trigger_restarts": test_trigger_restarts();
++      "trigger_lock": begin
++        test_lane_id();
++        test_trigger_lock();
++      end
++      "trigger_errors": begin
++        test_trigger_errors();
++        test_trigger_enable();
++      end
++      "trigger_loads": begin
++        test_trigger_loads();
++        test_trigger_restarts();
++      end
        default:      fail({"unknown test ", test});
      endcase
      verdict();
