@@ -334,6 +334,16 @@ close $out
 # Connections
 # ------------------------------------------------------------------------------
 
+# Slack through the pins that the change moves, before it
+set moved_pins {}
+foreach piece $pieces {
+    foreach cut [lindex $piece 2] {
+        set iterm [find_iterm [lindex $cut 0]/[lindex $cut 1]]
+        lappend moved_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+}
+set slacks_before [lmap pin $moved_pins {pin_slacks [list $pin]}]
+
 # Every reference is read before any pin moves.
 set used [dict create]
 set plan {}
@@ -479,6 +489,17 @@ for {set round 1} {[llength $violations] > 0 && $round <= $::env(METAL_REPAIR_RO
     set violations [check_violations $table "after hold repair round $round"]
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_metal_antennas.log
+
+set out [open $table a]
+puts $out "worst slack through each moved pin, ps"
+puts $out [format "  %-40s %-6s %12s %12s %12s %12s" pin corner setup_before setup_after hold_before hold_after]
+foreach pin $moved_pins rows $slacks_before {
+    foreach before $rows after [pin_slacks [list $pin]] {
+        puts $out [format "  %-40s %-6s %12s %12s %12s %12s" [plain $pin] [lindex $before 0] [lindex $before 1] \
+            [lindex $after 1] [lindex $before 2] [lindex $after 2]]
+    }
+}
+close $out
 
 # ------------------------------------------------------------------------------
 # Record
