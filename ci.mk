@@ -2,7 +2,7 @@
 # ci.mk : continuous integration targets
 # ==============================================================================
 
-.PHONY: ci ci-function-lane ci-function-top ci-function-eco ci-function-lane-1-3 ci-function-top-1-3 ci-configs
+.PHONY: ci ci-function-lane-1-3 ci-function-top-1-3 ci-configs
 .PHONY: ci-early-lane ci-early-top
 
 CI_DIR := $(BUILD)/ci
@@ -13,27 +13,19 @@ CI_DIR := $(BUILD)/ci
 
 # Release 1.3's lane and top carry the current function: lock, design,
 # benches, coverage and mutants run on the patched copy of the sources.
-# Releases 1.0 and 1.1 keep their lock, design and bench checks here; their
-# RTL and benches are frozen, and make signoff-earlier runs all of their
-# checks.
+# The RTL and benches of releases 1.0 and 1.1 are frozen, and make
+# signoff-earlier runs all of their checks.
 ci-function-lane-1-3: metal-sources
 	signoff run signoff/redshank_lane_1_3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_1_3_function -j $(THREADS)
 
 ci-function-top-1-3: metal-sources
 	signoff run signoff/redshank_1_3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_1_3_function -j $(THREADS)
 
-ci-function-lane:
-	signoff run signoff/redshank_lane.toml --only lock,design,bench --out $(CI_DIR)/lane_function -j $(THREADS)
-
-ci-function-top:
-	signoff run signoff/redshank.toml --only lock,design,bench --out $(CI_DIR)/top_function -j $(THREADS)
-
-ci-function-eco: eco-sources
-	signoff run signoff/redshank_eco.toml --only lock,design,bench --out $(CI_DIR)/eco_function -j $(THREADS)
-
-# Release 1.2 changes layout and scan only, so its function checks are
-# release 1.1's. The configurations of releases 1.2 and 1.3 are read here.
+# Every release's configurations are read here.
 ci-configs:
+	signoff validate signoff/redshank_lane.toml
+	signoff validate signoff/redshank.toml
+	signoff validate signoff/redshank_eco.toml
 	signoff validate signoff/redshank_lane_1_2.toml
 	signoff validate signoff/redshank_1_2.toml
 	signoff validate signoff/redshank_lane_1_3.toml

@@ -30,14 +30,10 @@ step() {
   fi
 }
 
-# Function checks of each level. Release 1.3's top mutants take longest, so
-# release 1.3's lane and the earlier releases' benches run beside them on
-# fewer threads.
+# Function checks of release 1.3 at each level. The top's mutants take
+# longest, so the lane runs beside them on fewer threads.
 lane_group() {
   step build/ci/lane.tally lane_1_3_function make ci-function-lane-1-3 THREADS=4
-  step build/ci/lane.tally lane_function make ci-function-lane THREADS=4
-  step build/ci/lane.tally top_function make ci-function-top THREADS=4
-  step build/ci/lane.tally eco_function make ci-function-eco THREADS=4
 }
 
 eco_group() {
