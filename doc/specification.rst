@@ -262,7 +262,7 @@ that TRIG_LEVEL chooses:
   a row while LOCKED (section 6.2), and no errored word. In releases 1.0 to
   1.2, TRIG_LEVEL 0 acts as 1. Firmware written for those releases that
   relies on 0 for any error writes 1 instead; it can tell the releases apart
-  by LANE_ID (port and register map, section 7).
+  by LANE_ID (*Redshank-ED Ports and Registers*, section 7).
 
 Events in consecutive words give one high level, so at TRIG_LEVEL 1 to 63
 the rising edges do not count the events. Two losses of lock are at least

@@ -239,6 +239,56 @@ synchronizer of a copy of the RTL given one flop more, the requests at edge
 3 were not answered (23 mismatches), and with one flop less the requests at
 edge 2 were answered (32 mismatches).
 
+4.4 Release 1.3 runs
+--------------------
+
+Release 1.3's bench is part of its patch and runs on the patched copy of
+the sources. Its model fires at TRIG_LEVEL 0 on each loss of lock, at the
+word of the RELOCKS increment, and applies a placed CTRL load as section
+6.4 of the specification gives it: TRIG_EN and the choice of level 0 from
+the load's word, the threshold one word later. Three runs are added, each
+checked word by word against the model and against tables written from
+section 6.4, and each failing on release 1.1's RTL.
+
+================ ==============================================================
+Run              Coverage
+================ ==============================================================
+trigger_lock     LANE_ID 0x4C4E0101 and its fields, also after a refused
+                 write; eight losses of lock at rate 0, three of them eleven
+                 words apart, and two at rate 1, each one pulse of one word
+                 clock at the fourth edge after the fourth bad word, rising
+                 edges against RELOCKS; SNAPSHOT with CLEAR placed one word
+                 before, at and after the fourth bad word
+trigger_errors   level 0 with words of 1 to 7 errors, runs of 1 to 3 bad words
+                 and 300 random words, none firing; levels 1 and 9 word by
+                 word, the fourth bad word included; TRIG_EN 0 with losses of
+                 lock and errored words; TRIG_EN loads with the load's word
+                 one before, at and one after a loss of lock; level 0 to 9
+                 in two writes, as section 6.4 advises
+trigger_loads    TRIG_LEVEL loads 0 to 1, 1 to 0, 0 to 9 and 9 to 0 with the
+                 load's word at, one before and one after a loss of lock, and
+                 over errored words (1 to 9, 9 to 1, 0 to 9 with one error at
+                 the load's word); rx_rst_n after each edge from the first bad
+                 word to the trigger edge and just before and after it;
+                 PATTERN and RATE loads swept over nine words round the bad
+                 words, with the bad words counted, RELOCKS and the pulses
+================ ==============================================================
+
+The bench places a CTRL write at an axi_clk edge between 35% and 65% of an
+rxclk_f period after an rxclk_f edge, where the load lands on a fixed word,
+and finds that word from behaviour by two rules (the first word to fire
+after TRIG_EN 0 to 1, the last to fire after TRIG_LEVEL 2 to 9), each in
+both halves of the window. All four agree on both RTLs: the load's word is
+word K + 3, where K words were presented before the request edge. A shift of every load by the same word
+would not be seen, since the specification gives no delay from the write
+to the load; only the timing of the threshold against TRIG_EN and the
+level-0 choice is checked on its own. The workload run now has one loss of
+lock at level 0, the rate run uses level 1, and the lane rate netlist run
+(section 11) adds a loss of lock at level 0 at each rate. The top bench
+reads ID 0x52530102 and LANE_ID 0x4C4E0101, and its rate run puts lane 1 at
+level 0: three bad words give no pulse, four give one at the pin, and
+RELOCKS goes up by one.
+
 5. Top bench runs
 =================
 

@@ -79,3 +79,19 @@ redshank_lane_1_2,setup_slack_ns,0.065216
 redshank_lane_1_2,synth_cells,25161
 redshank_lane_1_2,timed_endpoints,45249
 redshank_lane_1_2,wire_length_um,171353
+redshank_lane_1_3,bench_lane_samples_per_word,8
+redshank_lane_1_3,bench_lane_symbols_per_word,48
+redshank_lane_1_3,bench_lane_trigger_latency,4
+redshank_lane_1_3,cell_area_um2,5362.51
+redshank_lane_1_3,core_area_um2,8000.77
+redshank_lane_1_3,die_area_um2,8472.35
+redshank_lane_1_3,excepted_endpoints,1608
+redshank_lane_1_3,exceptions,19
+redshank_lane_1_3,hold_slack_ns,0.004893
+redshank_lane_1_3,max_delays_ns,3.5702
+redshank_lane_1_3,period_ns,0.8889
+redshank_lane_1_3,power_mw,15.6719
+redshank_lane_1_3,setup_slack_ns,0.065215
+redshank_lane_1_3,synth_cells,24726
+redshank_lane_1_3,timed_endpoints,45249
+redshank_lane_1_3,wire_length_um,171602
