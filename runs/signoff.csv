@@ -31,6 +31,22 @@ redshank_1_2,setup_slack_ns,0.019825
 redshank_1_2,synth_cells,12577
 redshank_1_2,timed_endpoints,30779
 redshank_1_2,wire_length_um,465411
+redshank_1_3,bench_hist_samples_per_word,8
+redshank_1_3,bench_lane_symbols_per_word,48
+redshank_1_3,bench_lane_trigger_latency,4
+redshank_1_3,cell_area_um2,4011.1
+redshank_1_3,core_area_um2,89136.5
+redshank_1_3,die_area_um2,90497
+redshank_1_3,excepted_endpoints,208
+redshank_1_3,exceptions,22
+redshank_1_3,hold_slack_ns,0.011292
+redshank_1_3,max_delays_ns,2.6667
+redshank_1_3,period_ns,0.8889
+redshank_1_3,power_mw,246.618
+redshank_1_3,setup_slack_ns,0.019825
+redshank_1_3,synth_cells,12536
+redshank_1_3,timed_endpoints,30779
+redshank_1_3,wire_length_um,465584
 redshank_eco,bench_hist_samples_per_word,8
 redshank_eco,bench_lane_symbols_per_word,48
 redshank_eco,bench_lane_trigger_latency,4

@@ -49,8 +49,11 @@ layout_group() {
   step build/ci/layout.tally configs      make ci-configs
 }
 
-# The groups share no build folder, so they run side by side.
+# Both function groups read the patched copy of the sources, which is made
+# once before them. The groups then share no build folder, so they run side
+# by side.
 rm -f build/ci/*.tally
+step build/ci/layout.tally sources make metal-sources
 lane_group &
 eco_group &
 layout_group &
