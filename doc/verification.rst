@@ -965,6 +965,60 @@ ports under any stimulus that keeps every reset at its minimum length with
 the word clocks running.
 
 
+8.4 Release 1.3 draw
+--------------------
+
+The mutant checks draw from release 1.3's RTL and run release 1.3's benches
+on the patched copy of the sources. The lane's draw is a new one, since its
+RTL changed; the top's holds release 1.1's mutants, caught and surviving
+alike (section 8.3): 26 of 30 (86.7%, 4 proved equivalent) and 18 of 20
+(90%). Two lane mutants fell in ``trigger.sv`` (17 and 90, both on the
+trigger flop's reset value) and both were caught by the workload run. No
+survivor at either level lies on a line that release 1.3 changes.
+
+LANE_DRAW
+
+The lane's survivors of the first check and their causes are given in the
+following table.
+
+====== ======= ============================ ==================================================
+Mutant Draw    Change                       Cause
+====== ======= ============================ ==================================================
+16     general stage 13 of the rate reset   the select then follows the applied rate alone,
+               chain stuck at 0             which the reset clears at the ninth word clock
+                                            edge, so the mux is on rxclk_f well inside the 40
+                                            ns minimum and every word clock flop holds its
+                                            reset value at the release. The chain matters
+                                            only from an all-X start, which the four-state
+                                            reset check covers
+25,    general the receive reset term of    in the functional modes the receive side's reset
+105    control the register file's wait     flag rises at the first word clock edge of
+               flag stuck at 0              rx_rst_n and pulls the seen flag low at once, so
+                                            the wait flag never decides. It decides only when
+                                            test mode holds the receive side's synchronizer
+                                            inactive during rx_rst_n; the specification gives
+                                            no test-mode entry sequence, so no run takes it
+96     control the write side's seen flag   the read side's own wait flag covers the time
+               in the FIFO's read run       until the write flag is seen, and the write
+               stuck at 1                   pointer is cleared at that edge. The only effect
+                                            is the first sample two core_clk edges earlier
+                                            for one release phase within 29 ps of an edge,
+                                            with the same data; the specification gives no
+                                            FIFO latency
+98     control COUNT[4]'s upper segment     needs COUNT[4] to reach 2^24, about 33.6 million
+               restart stuck at 1           words (30 ms at 53.125 GBd), some 2,000 s of CPU
+                                            time
+102    control SUM[9]'s upper segment       reachable in a short run: from a random power-up
+               restart inverted             state the segment keeps its value through the
+                                            reset and SUM[9] reads it before the first
+                                            SNAPSHOT, where section 3.1 of the specification
+                                            gives 0. The workload run now reads every
+                                            snapshot word before its first command (below)
+106    control bit 18 of WORDS stuck at 0   needs 2^18 locked words in one window (237 us at
+                                            rate 0), 12 to 30 s of CPU time, over the mutant
+                                            run's time limit
+====== ======= ============================ ==================================================
+
 9. Not covered
 ==============
 

@@ -131,7 +131,7 @@ diff -ru a/rtl/top/top_regs.sv b/rtl/top/top_regs.sv
 diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
 --- a/tb/lane_tb.sv
 +++ b/tb/lane_tb.sv
-@@ -199,14 +199,14 @@
+@@ -199,21 +199,35 @@
      end
      $display("FIGURE lane_symbols_per_word %.3f", real'(t[T_SYMBOLS]) / t[T_WORDS]);
      $display("FIGURE lane_samples_per_word %.3f", real'(samples) / t[T_WORDS]);
@@ -141,14 +141,21 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
  
    task automatic test_workload();
      bit [31:0] value;
++    totals_t seen;
      power_up();
      agent.read(LANE_ID, value);
 -    expect_equal(value, 32'h4C4E0100, "LANE_ID");
 +    expect_equal(value, 32'h4C4E0101, "LANE_ID");
      agent.read(STATUS, value);
      expect_equal(value & 32'h1e, 0, "STATUS after power-up");
++
++    // Snapshot registers before the first SNAPSHOT
++    agent.read_totals(TOTALS, seen);
++    for (int t = 0; t < TOTALS; t++)
++      expect_equal(seen[t], 0, {name_of(t), " before the first SNAPSHOT"});
++
      agent.set_ctrl(0, 0, 1, 0);
-@@ -214,6 +214,13 @@
+     agent.wait_status(ST_RATE_BUSY, 0, 300, "trigger load");
      agent.wait_status(ST_LOCKED, 1, 300, "first lock");
      lane.start_watch();
      agent.snapshot(0, TOTALS, "first lock");
@@ -162,7 +169,7 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
      agent.traffic(300);
      agent.snapshot(0, TOTALS, "errors on every eye");
      agent.set_ctrl(0, 0, 1, 3);
-@@ -686,7 +693,7 @@
+@@ -686,7 +700,7 @@
          expect_true(resp == NONE, {what, ": answered, where it must be dropped"});
        end else begin
          expect_true(resp == OKAY, $sformatf("%s: response %0d, expected OKAY (-1 for none)", what, resp));
@@ -171,7 +178,7 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
        end
        agent.read(STATUS, value);
        expect_equal(value[ST_LOCKED], 1, {what, ": LOCKED through axi_rst_n"});
-@@ -852,7 +859,7 @@
+@@ -852,7 +866,7 @@
  
      // Register map
      agent.read(LANE_ID, value);
@@ -180,7 +187,7 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
      agent.refused(1, LANE_ID, 1, "write to LANE_ID");
      agent.refused(1, STATUS, 1, "write to STATUS");
      agent.refused(1, 8'h08, 1, "write to a snapshot register");
-@@ -1011,7 +1018,7 @@
+@@ -1011,7 +1025,7 @@
        u_phy.park = park;
        scan_access(0, LANE_ID, 0, value, resp);
        expect_equal(resp, OKAY, {what, ": LANE_ID answer on scan_clk"});
@@ -189,7 +196,7 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
        scan_access(0, 8'h04, 0, value, resp);
        expect_equal(resp, SLVERR, {what, ": unmapped read on scan_clk"});
        scan_rate(1, what);
-@@ -1027,6 +1034,627 @@
+@@ -1027,6 +1041,627 @@
    endtask
  
    // ------------------------------------------------------------------------
@@ -817,7 +824,7 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
    // Run
    // ------------------------------------------------------------------------
  
-@@ -1043,6 +1671,7 @@
+@@ -1043,6 +1678,7 @@
      port = new(bus);
      agent = new(port, lane);
      if (!$value$plusargs("test=%s", test)) test = "workload";
@@ -825,7 +832,7 @@ diff -ru a/tb/lane_tb.sv b/tb/lane_tb.sv
      fork
        begin
          #(limit_ns);
-@@ -1061,6 +1690,18 @@
+@@ -1061,6 +1697,18 @@
        "all_resets": test_all_resets();
        "commands":   test_commands();
        "random_start": test_workload();
