@@ -976,7 +976,18 @@ alike (section 8.3): 26 of 30 (86.7%, 4 proved equivalent) and 18 of 20
 trigger flop's reset value) and both were caught by the workload run. No
 survivor at either level lies on a line that release 1.3 changes.
 
-LANE_DRAW
+The lane's results are given in the following table. The second check
+added the reading of every snapshot word before the workload run's first
+command (mutant 102, below), and the draw was the same in both.
+
+================================= ============================= ===========================
+Bench                             General draw (bar 85%)        Control draw (bar 70%)
+================================= ============================= ===========================
+release 1.3's bench as written    28 of 30 (93.3%), 1 proved    15 of 20 (75%), 1 proved
+                                  equivalent                    equivalent
+with the snapshot words read      28 of 30 (93.3%), 1 proved    16 of 20 (80%), 1 proved
+before the first command          equivalent                    equivalent
+================================= ============================= ===========================
 
 The lane's survivors of the first check and their causes are given in the
 following table.
@@ -1013,7 +1024,8 @@ Mutant Draw    Change                       Cause
                                             reset and SUM[9] reads it before the first
                                             SNAPSHOT, where section 3.1 of the specification
                                             gives 0. The workload run now reads every
-                                            snapshot word before its first command (below)
+                                            snapshot word before its first command, and
+                                            catches it with SUM[9] nonzero
 106    control bit 18 of WORDS stuck at 0   needs 2^18 locked words in one window (237 us at
                                             rate 0), 12 to 30 s of CPU time, over the mutant
                                             run's time limit
