@@ -17,17 +17,20 @@ scan chains. Every figure in these notes names the run or the file that it
 comes from. Figures that rest on the typical-only timing view of the
 ``fakeregfile_128x64`` macro are marked as estimates.
 
-These notes describe release 1.2, the tape-out base. Its lane is release
-1.0's (run floorplan_01) and its top release 1.1's, which is release 1.0's
-final routed top (run top_route_13) with the change of START with CLEAR laid
-in by an ECO (run eco_change_01). Release 1.2 adds spare cells to both
-levels and puts release 1.1's run register on a scan chain (run
-spare_change_01). Each change kept the outline, ports, pin shapes, pin
-order, supply grid, M7 reservation and the place of every released cell,
-and the lane keeps its abstract and port timing, so every figure of
-sections 2 to 7 holds for all three releases. Section 8 gives the chains of
-release 1.2 and section 10 its spares. Later fixes are made on release 1.2
-in the metal layers alone (*Redshank-ED Release Notes 1.2*, section 3).
+These notes describe release 1.3, a metal-only change of release 1.2, the
+tape-out base. Release 1.2's lane is release 1.0's (run floorplan_01) and
+its top release 1.1's, which is release 1.0's final routed top (run
+top_route_13) with the change of START with CLEAR laid in by an ECO (run
+eco_change_01). Release 1.2 adds spare cells to both levels and puts
+release 1.1's run register on a scan chain (run spare_change_01). Release
+1.3 adds the loss-of-lock trigger and new identifiers with release 1.2's
+spares, in the metal and via layers alone (run metal_change_01). Each
+change kept the outline, ports, pin shapes, pin order, supply grid, M7
+reservation and the place of every released cell, and the lane keeps its
+abstract, so every figure of sections 2 to 7 holds for all four releases.
+Release 1.3's lane timing views differ from release 1.2's by at most 2 ps
+on a few port arcs (section 9). Section 8 gives the chains, and section 10
+the spares left and the masks of release 1.3.
 
 2. Outline and pins
 ===================
@@ -306,14 +309,19 @@ inverted output, so a chain's polarity follows the parity of its inversions.
 9. Hand-off views
 =================
 
-``make handoff`` builds the views of release 1.2 into ``build/handoff``,
+``make handoff`` builds the views of release 1.3 into ``build/handoff``,
 running the flow first where its results are missing. Both levels' views
-come from release 1.2's final databases. Release 1.1's views are built by
-``make handoff`` with ``HANDOFF_LANE_DIR=build/flow_lane
-HANDOFF_TOP_DIR=build/flow_eco HANDOFF_FLOW="views-lane eco-finish"``, and
-release 1.0's at its commit (3a9d609). The rest of this section describes
-the views of release 1.0, which those of releases 1.1 and 1.2 match in kind
-and build. The delivered views of release 1.0 were built by it from copies
+come from release 1.3's final databases. Release 1.2's views are built by
+``make handoff`` with ``HANDOFF_LANE_DIR=build/flow_lane_spare
+HANDOFF_TOP_DIR=build/flow_spare HANDOFF_FLOW=spare-finish``, release 1.1's
+with ``HANDOFF_LANE_DIR=build/flow_lane HANDOFF_TOP_DIR=build/flow_eco
+HANDOFF_FLOW="views-lane eco-finish"``, and release 1.0's at its commit
+(3a9d609). Release 1.3's lane abstract is release 1.2's byte for byte. Its
+timing views differ from release 1.2's on the arcs that the router's wires
+near csr_rdata[11], csr_wdata[11] and test_mode moved, by at most 2.0 ps
+and 0.36 fF (``make metal-views``, run metal_change_01). The rest of this
+section describes the views of release 1.0, which those of the later
+releases match in kind and build. The delivered views of release 1.0 were built by it from copies
 of the final layouts, the top of run top_route_13 after its ECO stage and
 the lane of run floorplan_01, with the flow left out (``HANDOFF_FLOW``
 empty). That took 4 min 34 s on four
@@ -413,13 +421,33 @@ its TIELO (net ``spare_gNN_tielo``), and the outputs are open. The eight
 lanes of the top are the same cell, so the lane's spares stand at the same
 place in each of them.
 
+Release 1.3 used five spares at each level (*Redshank-ED Release Notes
+1.3*, section 3): NAND2, NOR2, AOI211 and INVx1 of lane group 10 and the
+XOR2 of lane group 18, and NAND2, NOR2, XOR2, INVx1 and INVx3 of top group
+08. The spares left are given in the following table (run metal_change_01,
+inventories in ``runs/spares_lane_1_3.txt`` and ``runs/spares_top_1_3.txt``).
+
+============================= =================== ===================
+Item                          Each lane           Top
+============================= =================== ===================
+unused spare gates (1% bar)   259 (252)           345 (126)
+complete groups               20 of 22            34 of 35
+farthest register from a      29.43 um            41.31 um, over the
+complete group (30 um bar)                        bar
+============================= =================== ===================
+
+The masks of release 1.3 are V1 and M2 to M6 in the lane and V1 and M2 to
+M7 at the top; every base layer, and M1, V7 and M8 as drawn, are release
+1.2's (``make metal-masks``, ``runs/mask_list_lane.txt`` and
+``runs/mask_list_top.txt``).
+
 11. Not checked
 ===============
 
 The following were not checked on the delivered layouts.
 
-* Both levels of release 1.2 are signed off on the delivered layouts (runs
-  signoff_clean_04 and release_03). The checks below are what those runs
+* Both levels of release 1.3 are signed off on the delivered layouts (runs
+  signoff_clean_05 and release_04). The checks below are what those runs
   sampled, estimated or left out.
 * The DRC deck saw 185 of the top's 924 windows (run top_signoff_04) and 36
   of the lane's 90 (run lane_signoff_02). The kit has no LVS deck, so LVS
@@ -433,11 +461,14 @@ The following were not checked on the delivered layouts.
 * Timing through the SRAMs, the top's timing views, its power and its IR
   drop rest on the SRAM's typical view. They are estimates.
 * The scan capture mode and fault coverage were not simulated. Every chain
-  of release 1.2's final netlists was shifted in a simulation without cell
-  delays (run signoff_clean_04).
-* No spare has been used, so no metal-only change has been laid out or
-  signed off on release 1.2.
+  of release 1.3's final netlists was shifted in a simulation without cell
+  delays (run signoff_clean_05).
+* The top's farthest register is 41.31 um from a complete spare group after
+  release 1.3, over the base's 30 um bar.
 * The abstracts and the timing views were not tried in a chip-level
   placement or timing run.
-* The views of release 1.2 were built by ``make handoff`` on the build of
-  a clean checkout (run release_03).
+* The views of release 1.3 were built by ``make handoff`` on the build of
+  a clean checkout (run release_04), but the check of the stand-alone SDCs
+  failed on the lane's shift SDC at FF: 8.03 ps of hold where the mode SDC
+  gives 10.01 ps, 1.97 ps apart against 1.0 ps allowed. The written SDC is
+  the more pessimistic. The folder has no checksum file.

@@ -61,3 +61,4 @@ release_03,lane and top 1.2,signoff run --release on the clean build,19.8,0.0,11
 metal_change_01,lane,release 1.3 metal-only change from spares on release 1.2's final lane,4.3,0.0,3.3,n/a,0,5362.5,25161
 metal_change_01,top,release 1.3 metal-only change from spares on release 1.2's final top,13.0,0.0,10.9,n/a,0,4011.1,12577
 signoff_clean_05,lane and top 1.3,make signoff of release 1.3 from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213865
+release_04,lane and top 1.3,signoff run --release on the clean build,19.8,0.0,11.3,n/a,0,4011.1,12577
