@@ -85,13 +85,20 @@ picture      = PICTURE_DEF=$(1) PICTURE_PNG=$(2) PICTURE_LEFS="$(3)" $(5) \
 # Lane
 # ------------------------------------------------------------------------------
 
+# A later release lays its lane out from a patched copy of the sources, with
+# settings of its own: LANE_DIR, LANE_RTL_DIR and LANE_EXTRA on the command
+# line of a recursive make.
 LANE_DIR    := $(BUILD)/flow_lane
+LANE_RTL_DIR ?= $(REPO)
+LANE_EXTRA  ?=
+LANE_RTL    := $(if $(filter $(REPO),$(LANE_RTL_DIR)),,$(LANE_RTL_DIR)/)
 LANE_NET    := $(LANE_DIR)/synth/redshank_lane.v
 LANE_SDC    := constraints/lane/flow.sdc
 LANE_SDCS   := $(LANE_SDC) $(addprefix constraints/lane/,clocks.sdc scan_clock.sdc variation.sdc drive.sdc io.sdc crossings.sdc)
-LANE_CONFIG := flow/common.mk flow/lane/config.mk
+LANE_CONFIG := flow/common.mk flow/lane/config.mk $(LANE_EXTRA)
 LANE_BASE   := $(LANE_DIR)/results/asap7/lane/base
-LANE_INPUTS := rtl/lane.f $(call list_files,rtl/lane.f) $(wildcard rtl/*/*.svh) $(LANE_SDCS) tools/synth.tcl tools/tools.mk
+LANE_INPUTS := $(LANE_RTL)rtl/lane.f $(addprefix $(LANE_RTL),$(call list_files,$(LANE_RTL)rtl/lane.f)) \
+               $(wildcard $(LANE_RTL)rtl/*/*.svh) $(LANE_SDCS) tools/synth.tcl tools/tools.mk
 
 LANE_SYNTH_KEY  := $(call content_key,$(LANE_INPUTS))
 LANE_FLOORPLAN_KEY  := $(call stage_key,$(LANE_SYNTH_KEY),$(FLOW_COMMON) flow/scripts/lane_floorplan.tcl \
@@ -107,7 +114,7 @@ LANE_VIEWS_KEY  := $(call stage_key,$(LANE_FINISH_KEY),$(FLOW_VIEWS),$(LANE_CONF
 
 LANE_ORFS_VARS := SYNTH_NETLIST_FILES=$(LANE_NET)
 LANE_STAMP      = $(LANE_DIR)/stamps/$(1).$(LANE_$(shell echo $(1) | tr a-z A-Z)_KEY)
-lane_orfs       = $(call orfs,$(REPO)/flow/lane/config.mk,$(LANE_DIR),$(1),$(LANE_ORFS_VARS) $(2))
+lane_orfs       = $(call orfs,$(REPO)/$(lastword $(LANE_CONFIG)),$(LANE_DIR),$(1),$(LANE_ORFS_VARS) $(2))
 
 # Removes the stamps of a stage and of every stage after it.
 LANE_STAGES     = synth floorplan place repair cts grt route eco finish views
@@ -117,7 +124,7 @@ $(call LANE_STAMP,synth):
 	$(call lane_reset,1)
 	rm -rf $(LANE_DIR)/synth
 	mkdir -p $(LANE_DIR)/synth $(LANE_DIR)/stamps
-	$(call synthesize,redshank_lane,$(REPO)/rtl/lane.f,$(REPO)/$(LANE_SDC),$(LANE_DIR)/synth)
+	cd $(LANE_RTL_DIR) && $(call synthesize,redshank_lane,rtl/lane.f,$(REPO)/$(LANE_SDC),$(LANE_DIR)/synth)
 	touch $@
 
 # The flow SDC reads its neighbours from its own folder, so the copy that the
@@ -213,17 +220,27 @@ picture-lane: finish-lane
 # ------------------------------------------------------------------------------
 
 TOP_DIR    := $(BUILD)/flow_top
+TOP_RTL_DIR ?= $(REPO)
+TOP_EXTRA  ?=
+TOP_RTL    := $(if $(filter $(REPO),$(TOP_RTL_DIR)),,$(TOP_RTL_DIR)/)
 TOP_NET    := $(TOP_DIR)/synth/redshank.v
 TOP_SDC    := constraints/top/flow.sdc
 TOP_SDCS   := $(TOP_SDC) $(addprefix constraints/top/,clocks.sdc scan_clock.sdc variation.sdc drive.sdc io.sdc crossings.sdc)
-TOP_CONFIG := flow/common.mk flow/top/config.mk
+TOP_CONFIG := flow/common.mk flow/top/config.mk $(TOP_EXTRA)
 TOP_BASE   := $(TOP_DIR)/results/asap7/top/base
-TOP_INPUTS := rtl/top.f $(call list_files,rtl/top.f) $(wildcard rtl/*/*.svh) $(TOP_SDCS) tools/synth.tcl tools/tools.mk
-LANE_VIEWS := $(LANE_DIR)/views
+TOP_INPUTS := $(TOP_RTL)rtl/top.f $(addprefix $(TOP_RTL),$(call list_files,$(TOP_RTL)rtl/top.f)) \
+              $(wildcard $(TOP_RTL)rtl/*/*.svh) $(TOP_SDCS) tools/synth.tcl tools/tools.mk
+# The lane that the top takes, which a later release can name on the command
+# line: its folder, the key of its views, and the stamp that must exist.
+TOP_LANE_DIR   ?= $(LANE_DIR)
+TOP_LANE_KEY   ?= $(LANE_VIEWS_KEY)
+TOP_LANE_READY ?= $(call LANE_STAMP,views)
+TOP_LANE_BASE  := $(TOP_LANE_DIR)/results/asap7/lane/base
+LANE_VIEWS := $(TOP_LANE_DIR)/views
 
 # The top takes the routed lane: its LEF, its timing views and its GDS.
 TOP_SYNTH_KEY  := $(call content_key,$(TOP_INPUTS))
-TOP_FLOORPLAN_KEY  := $(call stage_key,$(TOP_SYNTH_KEY) $(LANE_VIEWS_KEY),$(FLOW_COMMON) flow/scripts/top_floorplan.tcl \
+TOP_FLOORPLAN_KEY  := $(call stage_key,$(TOP_SYNTH_KEY) $(TOP_LANE_KEY),$(FLOW_COMMON) flow/scripts/top_floorplan.tcl \
                   flow/scripts/top_pins.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl \
                   flow/scripts/m7_reserve.tcl,$(TOP_CONFIG),rest)
 TOP_PLACE_KEY  := $(call stage_key,$(TOP_FLOORPLAN_KEY),$(FLOW_PLACE) flow/scripts/top_place_names.tcl,$(TOP_CONFIG),Placement)
@@ -234,10 +251,10 @@ TOP_ROUTE_KEY  := $(call stage_key,$(TOP_GRT_KEY),$(FLOW_ROUTE),$(TOP_CONFIG),De
 TOP_ECO_KEY    := $(call stage_key,$(TOP_ROUTE_KEY),$(FLOW_ECO) $(wildcard flow/top/eco_waivers.txt),$(TOP_CONFIG),ECO)
 TOP_FINISH_KEY := $(call stage_key,$(TOP_ECO_KEY),$(FLOW_FINISH),$(TOP_CONFIG),Finish)
 
-TOP_ORFS_VARS := SYNTH_NETLIST_FILES=$(TOP_NET) LANE_LEF=$(LANE_BASE)/redshank_lane.lef \
-                 LANE_GDS=$(LANE_BASE)/6_final.gds LANE_VIEWS=$(LANE_VIEWS)
+TOP_ORFS_VARS := SYNTH_NETLIST_FILES=$(TOP_NET) LANE_LEF=$(TOP_LANE_BASE)/redshank_lane.lef \
+                 LANE_GDS=$(TOP_LANE_BASE)/6_final.gds LANE_VIEWS=$(LANE_VIEWS)
 TOP_STAMP      = $(TOP_DIR)/stamps/$(1).$(TOP_$(shell echo $(1) | tr a-z A-Z)_KEY)
-top_orfs       = $(call orfs,$(REPO)/flow/top/config.mk,$(TOP_DIR),$(1),$(TOP_ORFS_VARS) $(2))
+top_orfs       = $(call orfs,$(REPO)/$(lastword $(TOP_CONFIG)),$(TOP_DIR),$(1),$(TOP_ORFS_VARS) $(2))
 
 TOP_STAGES     = synth floorplan place repair cts grt route eco finish
 top_reset      = rm -f $(foreach stage,$(wordlist $(1),99,$(TOP_STAGES)),$(TOP_DIR)/stamps/$(stage).*)
@@ -246,10 +263,10 @@ $(call TOP_STAMP,synth):
 	$(call top_reset,1)
 	rm -rf $(TOP_DIR)/synth
 	mkdir -p $(TOP_DIR)/synth $(TOP_DIR)/stamps
-	$(call synthesize,redshank,$(REPO)/rtl/top.f,$(REPO)/$(TOP_SDC),$(TOP_DIR)/synth,blackbox=redshank_lane macro_lib=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
+	cd $(TOP_RTL_DIR) && $(call synthesize,redshank,rtl/top.f,$(REPO)/$(TOP_SDC),$(TOP_DIR)/synth,blackbox=redshank_lane macro_lib=$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib)
 	touch $@
 
-$(call TOP_STAMP,floorplan): | $(call TOP_STAMP,synth) $(call LANE_STAMP,views)
+$(call TOP_STAMP,floorplan): | $(call TOP_STAMP,synth) $(TOP_LANE_READY)
 	$(call top_reset,2)
 	mkdir -p $(TOP_DIR)/def
 	$(call top_orfs,do-yosys)
@@ -574,6 +591,12 @@ include $(REPO)/spare.mk
 # ------------------------------------------------------------------------------
 
 include $(REPO)/metal.mk
+
+# ------------------------------------------------------------------------------
+# Release 2.0
+# ------------------------------------------------------------------------------
+
+include $(REPO)/power.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off of both levels

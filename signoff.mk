@@ -18,12 +18,14 @@ STA_EXE      ?= sta
 
 # Every step runs even when an earlier one fails, so that one run lists all
 # that is left. A level passes only with SIGNOFF PASS, not OPEN. The whole
-# run builds every level through release 1.3 and signs off release 1.3's
-# lane and top. The top's check of levels needs the lane's whole run, so
-# the lane's sign-off runs while the tops of releases 1.0 to 1.3 are laid
-# out. Release 1.3's top is signed off beside the project's own checks of
-# release 1.3's layouts on four threads, the netlist simulations last. The
-# configurations of releases 1.0 to 1.2 are signed off by signoff-earlier.
+# run builds every level through release 1.3, whose final layouts the
+# [frozen] tables of release 2.0 read, lays release 2.0 out from its RTL and
+# signs off its lane and top. The top's check of levels needs the lane's
+# whole run, so the lane's sign-off runs while the tops are laid out, once
+# release 1.3's lane, which its [frozen] table reads, is there.
+# Release 2.0's top is signed off beside the project's own checks of its
+# layouts on four threads. The configurations of releases 1.0 to 1.3 are
+# signed off by signoff-earlier.
 SIGNOFF_STEPS = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
 
 # $(call signoff_tally,STEPS): a line per step, and failure if one failed
@@ -35,40 +37,38 @@ signoff_tally = echo; \
 
 signoff: views-lane
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
-	$(MAKE) --no-print-directory spare-views-lane || touch $(SIGNOFF_DIR)/spare-views-lane.failed; \
-	$(MAKE) --no-print-directory metal-synth metal-views-lane || touch $(SIGNOFF_DIR)/metal-views-lane.failed; \
-	( $(MAKE) --no-print-directory signoff-lane-1-3 || touch $(SIGNOFF_DIR)/signoff-lane-1-3.failed ) & \
-	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
-	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
-	$(MAKE) --no-print-directory spare-finish-top || touch $(SIGNOFF_DIR)/spare-finish-top.failed; \
-	$(MAKE) --no-print-directory metal-finish-top || touch $(SIGNOFF_DIR)/metal-finish-top.failed; \
+	$(MAKE) --no-print-directory power-spare-lane || touch $(SIGNOFF_DIR)/power-spare-lane.failed; \
+	$(MAKE) --no-print-directory metal-views-lane || touch $(SIGNOFF_DIR)/metal-views-lane.failed; \
+	( $(MAKE) --no-print-directory signoff-lane-2-0 || touch $(SIGNOFF_DIR)/signoff-lane-2-0.failed ) & \
+	$(MAKE) --no-print-directory metal-finish || touch $(SIGNOFF_DIR)/metal-finish.failed; \
+	$(MAKE) --no-print-directory power-finish || touch $(SIGNOFF_DIR)/power-finish.failed; \
 	wait; \
-	( $(MAKE) --no-print-directory signoff-top-1-3 || touch $(SIGNOFF_DIR)/signoff-top-1-3.failed ) & \
-	for step in $(METAL_STEPS); do \
+	( $(MAKE) --no-print-directory signoff-top-2-0 || touch $(SIGNOFF_DIR)/signoff-top-2-0.failed ) & \
+	for step in $(POWER_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	wait; \
-	$(call signoff_tally,spare-views-lane metal-views-lane finish-top eco-finish spare-finish-top metal-finish-top \
-		signoff-lane-1-3 signoff-top-1-3 $(METAL_STEPS))
+	$(call signoff_tally,power-spare-lane metal-views-lane metal-finish power-finish signoff-lane-2-0 signoff-top-2-0 $(POWER_STEPS))
 
-# Releases 1.0 to 1.2 on the layouts that make rebuilds, with their own
+# Releases 1.0 to 1.3 on the layouts that make rebuilds, with their own
 # checks beside the sign-off runs.
+EARLIER_RUNS = signoff-lane signoff-top signoff-eco signoff-lane-1-2 signoff-top-1-2 signoff-lane-1-3 signoff-top-1-3
+
 signoff-earlier: views-lane
 	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
 	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
 	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
 	$(MAKE) --no-print-directory spare-finish || touch $(SIGNOFF_DIR)/spare-finish.failed; \
-	( $(MAKE) --no-print-directory signoff-lane || touch $(SIGNOFF_DIR)/signoff-lane.failed; \
-	  $(MAKE) --no-print-directory signoff-top || touch $(SIGNOFF_DIR)/signoff-top.failed; \
-	  $(MAKE) --no-print-directory signoff-eco || touch $(SIGNOFF_DIR)/signoff-eco.failed; \
-	  $(MAKE) --no-print-directory signoff-lane-1-2 || touch $(SIGNOFF_DIR)/signoff-lane-1-2.failed; \
-	  $(MAKE) --no-print-directory signoff-top-1-2 || touch $(SIGNOFF_DIR)/signoff-top-1-2.failed ) & \
-	for step in $(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS); do \
+	$(MAKE) --no-print-directory metal-finish || touch $(SIGNOFF_DIR)/metal-finish.failed; \
+	( for run in $(EARLIER_RUNS); do \
+		$(MAKE) --no-print-directory $$run || touch $(SIGNOFF_DIR)/$$run.failed; \
+	  done ) & \
+	for step in $(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
 	done; \
 	wait; \
-	$(call signoff_tally,finish-top eco-finish spare-finish signoff-lane signoff-top signoff-eco signoff-lane-1-2 signoff-top-1-2 \
-		$(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS))
+	$(call signoff_tally,finish-top eco-finish spare-finish metal-finish $(EARLIER_RUNS) \
+		$(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS))
 
 # ------------------------------------------------------------------------------
 # Sign-off command, lane first

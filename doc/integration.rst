@@ -271,6 +271,15 @@ While ``test_mode`` is 1 the
 synchronizers are held inactive, and the tester holds every reset released
 while it shifts.
 
+After scan test the chip must bring ``test_mode`` and ``scan_en`` to 0 and
+then assert all three resets together, with every clock running, for at
+least their minimum lengths, exactly as at power-up. A reset pulse that
+starts and ends while ``test_mode`` is 1 reaches no register, so a lane left
+by scan waiting for its receive side's reset stays in RX_RESET and refuses
+CTRL writes until its rx_rst_n is asserted again with ``test_mode`` at 0
+(*Redshank-ED Design Specification*, section 3.1). This is the intended
+behaviour of test mode, and does not arise in functional operation.
+
 8. Scan
 =======
 

@@ -137,6 +137,20 @@ of rxclk_h (3.61 ns), rounded up to 24 ns.
 
 At power-up all resets are asserted together with the clocks running.
 
+Scan test leaves every register at a value that the tester shifted in, and
+a reset that is asserted and released while ``test_mode`` = 1 is not seen
+by the logic, because the synchronizers are held inactive. A lane whose
+register file was left waiting for the receive side's reset flag, as a
+shifted value can leave it, therefore stays in RX_RESET and refuses CTRL
+writes after scan until its rx_rst_n is asserted again. This is intended:
+test mode gives the tester direct control of every register, and the
+block's function is defined only from a reset with ``test_mode`` = 0.
+After scan test, ``test_mode`` and ``scan_en`` must be brought to 0 first,
+and then all three resets asserted together for at least their minimum
+lengths with the clocks running, as at power-up. A reset held asserted
+while ``test_mode`` falls also serves, once it has been held for its
+minimum length after the fall.
+
 3.2 Lane FIFO resets
 --------------------
 
@@ -889,3 +903,100 @@ centre. The lane needs 22 groups for the count. The top's registers lie in
 the select band and the slot strips over the whole width of the die, and
 need 35 groups, 350 gates, for the reach. The farthest register is 26.8 um
 from its group in the lane and 27.3 um at the top (run spare_change_01).
+
+12. Power
+=========
+
+12.1 Where the power goes
+-------------------------
+
+Power is taken by the sign-off command at the typical corner in func_106,
+with the activity of the lane and top workload runs of the testbench on the
+final netlists. Release 1.3's figures are given in the following table (run
+signoff_clean_05). The top's macro figure holds the eight lanes at their own
+run's 15.67 mW each and the 32 SRAMs.
+
+=============================== ========= =========
+Figure (mW)                     Lane      Top
+=============================== ========= =========
+Total                           15.67     246.62
+Internal                        10.96     15.49
+Switching                       4.60      5.49
+Leakage                         0.10      4.27
+Clock tree                      2.99      2.90
+Sequential                      7.62      5.03
+Combinational                   5.06      6.72
+Macros (lanes and SRAMs)        0.00      231.96
+=============================== ========= =========
+
+The eight lanes draw 125.3 mW, about half of the block and 90% of its
+logic power, so the recovery is planned in the lane. Within the lane, half
+of the power is the internal power of registers, and most of that is spent
+at the clock pins of registers whose value does not change. The level
+statistics hold 5,225 of the lane's 7,513 registers. Their 2,016 snapshot
+registers sit behind the snapshot clock gates and draw 0.04 uW each, while
+the 2,112 registers of the running totals, on the free word clock, draw
+1.39 uW each. Of these, the upper two of the three segments of every total
+change only on a carry from the segment below, which comes once in
+thousands of words, and the lowest segment of a class changes only in the
+words that hold a sample of that class. The error counters repeat the same
+accumulator seven times with 320 more such registers. The sample FIFO's
+entries and every snapshot register are gated already. The remaining
+registers are pipeline stages that take new data in every word.
+
+12.2 Clock gating of the accumulators
+-------------------------------------
+
+Each segment of every running total in the level statistics and the error
+counters gets a clock gate of its own, placed with its registers.
+
+================ ================================ ==========================
+Segment          Clock enabled in a word with      Registers gated
+================ ================================ ==========================
+0 (lowest)       a non-zero increment, a clear    12 to 16 per total
+                 or reset
+1 and 2          a carry in from the segment      the rest of the total
+                 below, a clear or reset
+================ ================================ ==========================
+
+A segment whose clock is gated off would have loaded the value that it
+already holds, so the function is unchanged word by word. The carry register
+of each segment stays on the free clock, so that it returns to 0 in the word
+after a carry. Reset and clear keep every gate enabled while they act, so a
+segment takes its restart value at the same edges as before. The snapshot
+registers copy the totals as before. The 55 totals (16 classes of count,
+sum and squares, and seven counters) give 165 gates over about 2,400
+registers.
+
+From the per-register figures of section 12.1, gating off the upper
+segments saves about 1.3 uW for each of about 1,550 registers, and the
+lowest segments of the statistics, idle in about half of the words, about
+0.4 mW more. With each gate's own clock power taken off, the plan expects
+about 2 mW, 13% of the lane, against the 1.57 mW that a 10% cut needs. The
+clock tree then drives the same leaves, so its own power changes little.
+
+The costs are the gates' area (165 ICGx1 cells, about 0.7% of the lane's
+cells), the enable path into each gate, and the gate's delay in the clock
+path. Each enable is an OR of at most 31 increment bits and two control
+bits, all taken from registers of the word before, so it has most of a word
+clock to settle. The gate's delay moves the gated registers later than
+their neighbours on the free clock, which the tree builder balances at the
+gate's input, and hold is repaired at both corners as for every register.
+
+12.3 Test mode
+--------------
+
+Every new gate has its test enable on scan_en, as the snapshot and FIFO
+gates have, so that shift clocks every register. In capture, a segment's
+registers take the functional enable of their gate, and the enable logic
+is itself observed through the chains.
+
+12.4 Other levers
+-----------------
+
+Leakage is 0.6% of the lane's power, so trading threshold voltage for
+slack after routing can save little there. The hold buffers on scan paths
+toggle with the registers that drive them and cost about 1 mW, part of the
+2.3 mW of all hold buffers, and a clock tree with less skew between
+neighbouring chain registers would need fewer of them. These are flow
+changes, weighed only if the clock gating misses the goal.
