@@ -101,12 +101,22 @@ handoff-liberty:
 # Mode constraints
 # ------------------------------------------------------------------------------
 
-# Each mode's SDC is read on the final database with the tree built and
-# written out flat, helpers resolved: $(call mode_sdc,LEVEL,MODE).
-mode_sdc = MODE_DB=$(handoff_base_$(1))/6_final.odb MODE_SPEF=$(handoff_base_$(1))/6_final.spef \
-           MODE_LIBS="$(call handoff_libs,$(1),SS)" \
+# Each mode's SDC is read on the final netlist with the tree built and
+# written out flat, helpers resolved: $(call mode_sdc,LEVEL,MODE). One
+# session holds the slow and the fast corner, so that every port budget
+# counts from a register near the mean clock arrival at both.
+HANDOFF_SDC_CORNERS = SS FF
+STA_EXE            ?= sta
+
+# The timer that checks the SDC also writes it. In the place-and-route tool
+# the clock arrival helper counts a different set of registers, and its
+# reference pins moved port paths by up to 2 ps.
+mode_sdc = MODE_CORNERS="$(HANDOFF_SDC_CORNERS)" \
+           $(foreach corner,$(HANDOFF_SDC_CORNERS),MODE_LIBS_$(corner)="$(call handoff_libs,$(1),$(corner))") \
+           MODE_NETLIST=$(handoff_base_$(1))/6_final.v MODE_DESIGN=$(handoff_design_$(1)) \
+           MODE_SPEF=$(handoff_base_$(1))/6_final.spef \
            MODE_SDC=$(REPO)/constraints/$(1)/$(2).sdc MODE_OUT=$(HANDOFF_DIR)/$(handoff_design_$(1))_$(2).sdc \
-           $(call pnr_script,$(REPO)/flow/scripts/mode_sdc.tcl,$(HANDOFF_WORK)/$(1)_$(2)_sdc.log)
+           $(STA_EXE) -no_splash -exit $(REPO)/flow/scripts/mode_sdc.tcl > $(HANDOFF_WORK)/$(1)_$(2)_sdc.log 2>&1
 
 handoff-sdc:
 	@echo "hand-off: SDC of $(HANDOFF_MODES) at both levels"
@@ -121,12 +131,11 @@ handoff-sdc:
 # session per mode and corner. A run is LEVEL_MODE_CORNER.
 HANDOFF_CHECK = $(HANDOFF_WORK)/sdc_check
 HANDOFF_RUNS  = $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(level)_$(mode)_SS $(level)_$(mode)_FF))
-STA_EXE      ?= sta
 
 # The written SDC fixes the register that a port budget counts from, as the
-# writer chose it at the slow corner, where a session of the mode SDC
-# chooses it afresh at its own corner. That moved a port path by up to
-# 0.56 ps on the routed lane.
+# writer chose it for both corners, where a session of the mode SDC chooses
+# it afresh at its own corner. That moved a port path by up to 0.64 ps on
+# release 1.3's lane.
 HANDOFF_SDC_TOLERANCE ?= 1.0
 
 check_level  = $(firstword $(subst _, ,$(1)))
