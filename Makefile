@@ -380,8 +380,8 @@ include $(REPO)/tools/equivalence.mk
 
 # The prover takes no path through a symbolic link, so the build folder is
 # resolved. Its inputs lie one folder below its own.
-EQ_LANE_DIR = $(realpath $(BUILD))/eq_lane
-EQ_CASE_DIR = $(realpath $(BUILD))/eq_lane_case
+EQ_LANE_DIR ?= $(realpath $(BUILD))/eq_lane
+EQ_CASE_DIR ?= $(realpath $(BUILD))/eq_lane_case
 EQ_INPUTS   = $(EQ_LANE_DIR)/inputs
 
 netlist-lane: place-lane
@@ -391,7 +391,7 @@ netlist-lane: place-lane
 	NETLIST_FILE=$(EQ_LANE_DIR)/redshank_lane_placed.v NETLIST_COPY=$(EQ_INPUTS)/lane.v \
 	NETLIST_REMOVE_CELLS='TAPCELL*' NETLIST_REMOVE_PORTS='scan_out*' \
 	$(call pnr_script,$(REPO)/flow/scripts/write_netlist.tcl,$(EQ_LANE_DIR)/write_netlist.log)
-	$(call eq_reference,redshank_lane,rtl/lane.f,scan_out,$(EQ_INPUTS)/reference.v)
+	cd $(LANE_RTL_DIR) && $(call eq_reference,redshank_lane,rtl/lane.f,scan_out,$(EQ_INPUTS)/reference.v)
 	cp -r $(LANE_DIR)/synth/stages $(EQ_INPUTS)/stages
 
 # The check must find the gate that the case inverts.
@@ -597,6 +597,7 @@ include $(REPO)/metal.mk
 # ------------------------------------------------------------------------------
 
 include $(REPO)/power.mk
+include $(REPO)/power_spare.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off of both levels

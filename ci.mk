@@ -2,8 +2,7 @@
 # ci.mk : continuous integration targets
 # ==============================================================================
 
-.PHONY: ci ci-function-lane-1-3 ci-function-top-1-3 ci-configs
-.PHONY: ci-early-lane ci-early-top
+.PHONY: ci ci-function-lane ci-function-top ci-configs ci-flow-lane ci-equivalence-lane ci-early-lane ci-early-top
 
 CI_DIR := $(BUILD)/ci
 
@@ -11,39 +10,46 @@ CI_DIR := $(BUILD)/ci
 # Lock, design files, benches, coverage and mutants
 # ------------------------------------------------------------------------------
 
-# Release 1.3's lane and top carry the current function: lock, design,
+# Release 2.0's lane and top carry the current design: lock, design,
 # benches, coverage and mutants run on the patched copy of the sources.
-# The RTL and benches of releases 1.0 and 1.1 are frozen, and make
+# The RTL and benches of releases 1.0 to 1.3 are frozen, and make
 # signoff-earlier runs all of their checks.
-ci-function-lane-1-3: metal-sources
-	signoff run signoff/redshank_lane_1_3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_1_3_function -j $(THREADS)
+ci-function-lane: power-sources
+	signoff run signoff/redshank_lane_2_0.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/lane_function -j $(THREADS)
 
-ci-function-top-1-3: metal-sources
-	signoff run signoff/redshank_1_3.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_1_3_function -j $(THREADS)
+ci-function-top: power-sources
+	signoff run signoff/redshank_2_0.toml --only lock,design,bench,coverage,mutants --out $(CI_DIR)/top_function -j $(THREADS)
 
 # Every release's configurations are read here.
 ci-configs:
-	signoff validate signoff/redshank_lane.toml
-	signoff validate signoff/redshank.toml
-	signoff validate signoff/redshank_eco.toml
-	signoff validate signoff/redshank_lane_1_2.toml
-	signoff validate signoff/redshank_1_2.toml
-	signoff validate signoff/redshank_lane_1_3.toml
-	signoff validate signoff/redshank_1_3.toml
+	for config in redshank_lane redshank redshank_eco redshank_lane_1_2 redshank_1_2 redshank_lane_1_3 redshank_1_3 \
+		redshank_lane_2_0 redshank_2_0; do signoff validate signoff/$$config.toml || exit 1; done
+
+# ------------------------------------------------------------------------------
+# Release 2.0's lane through global placement
+# ------------------------------------------------------------------------------
+
+# The floorplan check and the proof of the placed netlist run in release
+# 2.0's make, on its lane.
+ci-flow-lane: power-sources
+	$(call power_make,ci-flow)
+
+ci-equivalence-lane: power-sources
+	$(call power_make,ci-equivalence,EQ_LANE_DIR=$(realpath $(BUILD))/eq_lane_power EQ_CASE_DIR=$(realpath $(BUILD))/eq_lane_power_case)
 
 # ------------------------------------------------------------------------------
 # Constraints and taps before routing
 # ------------------------------------------------------------------------------
 
 # The lane is judged on the DEF that CI placed.
-ci-early-lane: place-lane
-	signoff run signoff/redshank_lane.toml --early $(LANE_DIR)/def/3_3_place_gp.def \
+ci-early-lane: power-place-lane
+	signoff run signoff/redshank_lane_2_0.toml --early $(POWER_LANE_DIR)/def/3_3_place_gp.def \
 		--out $(CI_DIR)/lane_early -j $(THREADS)
 
 # CI does not place the top, so the top is judged on its synthesized
 # netlist, with the lane as a black box that has no views yet.
-ci-early-top: synth-top
-	signoff run signoff/redshank.toml --early $(TOP_NET) -D lane=$(CI_DIR)/no_lane_views \
+ci-early-top: power-synth-top
+	signoff run signoff/redshank_2_0.toml --early $(POWER_TOP_DIR)/synth/redshank.v -D lane=$(CI_DIR)/no_lane_views \
 		--out $(CI_DIR)/top_early -j $(THREADS)
 
 # ------------------------------------------------------------------------------

@@ -435,3 +435,96 @@ The review also worked the latency (at most 4.62 word clocks from the
 fourth bad word at the pins), levels 0 and 1 around a loss of lock, TRIG_EN
 toggles, a failed verify and losses of lock with TRIG_EN 0, without a
 finding.
+
+5. Review of the power plan
+===========================
+
+Release 2.0's plan (specification section 12) puts a clock gate on each
+segment of every accumulator of the lane and touches the clock tree, so it
+was reviewed before its patch was written, from the specification and the
+plan alone. The review worked a gated segment through a rate switch, an
+rx_rst_n, a SNAPSHOT and a CLEAR, a carry in the word of each; scan shift
+and capture through the new gates; hold at FF between free and gated
+registers in both directions; setup of the gate's enable at SS; the clock
+tree at both rates; and recomputed the plan's counts and saving. Each
+finding is listed in the following table with its severity, the
+settlement and the run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - No.
+     - Failing case
+     - Severity
+     - Settlement
+     - Covered by
+     - Status
+   * - P1
+     - A gate of 12 to 16 registers delays its clock by 75 to 95 ps at SS,
+       more than the 80 ps skew limit. If the tree builder treats the gate
+       as a leaf, the gated registers are late, and free-to-gated scan
+       links miss hold at FF; if it delays the free branches instead,
+       insertion nears the 350 ps limit.
+     - high
+     - The tree builder balances each gate's branch with the free ones
+       from the gate's input. Section 12.2 gives the measured insertion
+       and skew of the word clock at both rates and hold at FF, and both
+       levels keep the limits of section 9.4.
+     - sign-off clocks and slack checks of release 2.0's lane (all modes,
+       SS and FF), lane clock tree check, flat timing
+     - see release notes 2.0
+   * - P2
+     - No simulation reaches a carry into the upper segments (segment 1
+       of COUNT after about 8,192 words, segment 2 after about 3.4 x 10^7),
+       so a wrong enable there passes every bench and netlist run, and the
+       netlist equivalence compares with release 2.0's own RTL only.
+     - medium
+     - A formal proof that release 2.0's lane RTL equals release 1.3's,
+       with each clock gate modelled as an enable, and a failing case on an
+       enable without its restart term.
+     - make power-rtl-proof and power-rtl-proof-case
+     - see release notes 2.0
+   * - P3
+     - The gates and their enable logic add about 1.6% of cell area, so at
+       the stock utilization the lane grows a row and the top with it,
+       breaking the drop-in outline.
+     - medium
+     - The lane keeps release 1.3's outline (49.572 x 170.91 um), and the
+       utilization rises from 58% to 58.7% (section 12.2).
+     - sign-off frozen check (outline, pins, pin order, ports) at both
+       levels, floorplan checks in CI and make signoff
+     - see release notes 2.0
+   * - P4
+     - With the gates the lane's synthesis count rises, so 22 spare groups
+       no longer leave one group over the 1% bar.
+     - low
+     - Release 2.0's lane takes 23 groups (276 gates against 256), counted
+       from its own synthesis (section 11.3).
+     - spare check of release 2.0
+     - see release notes 2.0
+   * - P5
+     - "A carry comes once in thousands of words" is false for SUM and
+       SQUARES: segment 0 of SQUARES can carry every 42 words.
+     - low
+     - Section 12.1 gives the carry rates by accumulator. The saving
+       changes by less than 0.01 mW.
+     - none needed
+     - done
+   * - P6
+     - "The enable logic is observed through the chains" holds only in
+       part: a stuck-at-1 on an enable makes its segment load its own value,
+       which no capture can see.
+     - low
+     - Section 12.3 says that such a fault is redundant and untestable.
+       No ATPG is run for this block.
+     - none
+     - done
+
+The review also worked a gated segment through a rate switch (the mux
+output rests low, so the gate's latch holds a stable enable), through
+rx_rst_n, SNAPSHOT and CLEAR (the gate is enabled in the word that restarts
+the segment, and a segment gated off holds the value that the snapshot
+copies), zero, code-0 and non-zero increments that add nothing, the carry
+register on the free clock, scan shift, setup of the enable path at SS
+(about 450 ps of slack) and both rates, without a further finding.

@@ -937,9 +937,12 @@ statistics hold 5,225 of the lane's 7,513 registers. Their 2,016 snapshot
 registers sit behind the snapshot clock gates and draw 0.04 uW each, while
 the 2,112 registers of the running totals, on the free word clock, draw
 1.39 uW each. Of these, the upper two of the three segments of every total
-change only on a carry from the segment below, which comes once in
-thousands of words, and the lowest segment of a class changes only in the
-words that hold a sample of that class. The error counters repeat the same
+change only on a carry from the segment below, and the lowest segment of a
+class changes only in the words that hold a sample of that class, about 40%
+of the words when the classes are equally likely. A carry into segment 1
+comes every 8,192 words for COUNT, every 585 words or more for SUM, and
+every 42 words or more for SQUARES (class 15 with codes near 56), and a
+carry into segment 2 is rarer again by the segment's size. The error counters repeat the same
 accumulator seven times with 320 more such registers. The sample FIFO's
 entries and every snapshot register are gated already. The remaining
 registers are pipeline stages that take new data in every word.
@@ -988,8 +991,10 @@ gate's input, and hold is repaired at both corners as for every register.
 
 Every new gate has its test enable on scan_en, as the snapshot and FIFO
 gates have, so that shift clocks every register. In capture, a segment's
-registers take the functional enable of their gate, and the enable logic
-is itself observed through the chains.
+registers take the functional enable of their gate. A stuck-at-1 fault on
+an enable only makes its segment load the value that it holds, so such
+faults are redundant and no capture can detect them. No ATPG is run for
+the block.
 
 12.4 Other levers
 -----------------

@@ -30,20 +30,20 @@ step() {
   fi
 }
 
-# Function checks of release 1.3 at each level. The top's mutants take
+# Function checks of release 2.0 at each level. The top's mutants take
 # longest, so the lane runs beside them on fewer threads.
 lane_group() {
-  step build/ci/lane.tally lane_1_3_function make ci-function-lane-1-3 THREADS=4
+  step build/ci/lane.tally lane_function make ci-function-lane THREADS=4
 }
 
-eco_group() {
-  step build/ci/eco.tally top_1_3_function make ci-function-top-1-3 THREADS=8
+top_group() {
+  step build/ci/top.tally top_function make ci-function-top THREADS=8
 }
 
 # Flow, equivalence and constraints
 layout_group() {
-  step build/ci/layout.tally lane_flow    make ci-flow THREADS=4
-  step build/ci/layout.tally lane_equivalence make ci-equivalence THREADS=4
+  step build/ci/layout.tally lane_flow    make ci-flow-lane THREADS=4
+  step build/ci/layout.tally lane_equivalence make ci-equivalence-lane THREADS=4
   step build/ci/layout.tally lane_early   make ci-early-lane THREADS=4
   step build/ci/layout.tally top_early    make ci-early-top THREADS=4
   step build/ci/layout.tally configs      make ci-configs
@@ -53,15 +53,15 @@ layout_group() {
 # once before them. The groups then share no build folder, so they run side
 # by side.
 rm -f build/ci/*.tally
-step build/ci/layout.tally sources make metal-sources
+step build/ci/layout.tally sources make power-sources
 lane_group &
-eco_group &
+top_group &
 layout_group &
 wait
 
 passed=0
 failed=$failed_tools
-for tally in build/ci/lane.tally build/ci/eco.tally build/ci/layout.tally; do
+for tally in build/ci/lane.tally build/ci/top.tally build/ci/layout.tally; do
   while read -r verdict name seconds; do
     echo "CI $verdict $name ($seconds s)"
     if [ "$verdict" = PASS ]; then
@@ -73,7 +73,7 @@ for tally in build/ci/lane.tally build/ci/eco.tally build/ci/layout.tally; do
   done < "$tally"
 done
 
-for group in lane eco layout; do
+for group in lane top layout; do
   if [ ! -s "build/ci/$group.tally" ]; then
     echo "CI FAIL $group: the group left no result"
     failed=$((failed + 1))

@@ -80,22 +80,17 @@ output_pct = [0.0, 30.0]
 # The rxclk_h request ANDs the applied rate, forced low by the reset delay
 # chain during rx_rst_n, with the rxclk_f enable. They change one at a time,
 # a whole switch apart, so the first stage sees one change at a time. The
-# RATE netlist simulation checks every switch. The rxclk_f request has no
-# crossing left under either mode's case analysis.
+# RATE netlist simulation checks every switch. In release 2.0's netlist the
+# rxclk_f enable reaches the request through the net that each mode's case
+# analysis holds at the mux's AND gate, so in both modes the enable is a
+# constant there and only the reset delay chain is seen to cross, at
+# 26.5625 GBd. The rxclk_f enable's synchronizer that ends a switch is
+# hidden the same way, and is left to the RATE simulation.
 [[crossing]]
 scheme = "other"
-from   = ["u_control.rate_applied", "u_clock.u_rate_reset.stage", "u_clock.u_switch.enable_f"]
+from   = ["u_clock.u_rate_reset.stage"]
 to     = ["u_clock.u_switch.sync_h"]
 reason = "rate mux request, whose inputs change one at a time a switch apart"
-
-# At 26.5625 GBd the word clock is rxclk_h, and the rxclk_f enable is seen
-# back on it to end a switch.
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_clock.u_switch.enable_f"]
-to     = ["u_control.u_enable_f_sync.first"]
-modes  = ["func_53"]
-reason = "rxclk_f mux enable, synchronized to the word clock to end a switch"
 
 [[crossing]]
 scheme = "reset"
