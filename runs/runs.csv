@@ -62,3 +62,4 @@ metal_change_01,lane,release 1.3 metal-only change from spares on release 1.2's 
 metal_change_01,top,release 1.3 metal-only change from spares on release 1.2's final top,13.0,0.0,10.9,n/a,0,4011.1,12577
 signoff_clean_05,lane and top 1.3,make signoff of release 1.3 from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213865
 release_04,lane and top 1.3,signoff run --release on the clean build,19.8,0.0,11.3,n/a,0,4011.1,12577
+release_05,lane and top 1.3,make handoff with the SDC writer on both corners,n/a,n/a,n/a,n/a,n/a,n/a,n/a
