@@ -205,3 +205,22 @@ power-units-case:
 		--netlist $(POWER_UNITS_DIR)/case/6_final.v > $(POWER_UNITS_DIR)/case/drop_instance.log 2>&1
 	grep -q "is not in" $(POWER_UNITS_DIR)/case/drop_instance.log
 	@echo "power breakdown rejects a line without its total and an instance missing from the netlist"
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Release 2.0's routed lane and top, and the lane's accumulator clock gates
+# with their registers, drawn in the tool's window off screen.
+POWER_PICTURE_LEFS = $(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(POWER_FINAL_LANE)/redshank_lane.lef
+
+.PHONY: power-pictures
+
+power-pictures:
+	mkdir -p $(POWER_CHECK_DIR)/pictures
+	$(call picture,$(POWER_SPARE_LANE_DIR)/def/6_final.def,$(REPO)/runs/power_lane.png,$(PICTURE_CELL_LEFS),$(POWER_CHECK_DIR)/pictures/lane.log)
+	$(call picture,$(BUILD)/flow_power_spare/def/6_final.def,$(REPO)/runs/power_top.png,$(POWER_PICTURE_LEFS),$(POWER_CHECK_DIR)/pictures/top.log,PICTURE_RESOLUTION=0.25)
+	PICTURE_DEF=$(POWER_SPARE_LANE_DIR)/def/6_final.def PICTURE_PNG=$(REPO)/runs/power_gates.png PICTURE_LEFS="$(PICTURE_CELL_LEFS)" \
+	PICTURE_GATES='*u_total_gate*' PICTURE_RESOLUTION=0.08 \
+	$(call gui_script,$(REPO)/flow/scripts/gate_picture.tcl,$(POWER_CHECK_DIR)/pictures/gates.log)
+	tail -n 1 $(POWER_CHECK_DIR)/pictures/gates.log

@@ -31,43 +31,53 @@ SIGNOFF_STEPS = flat-timing lane-clocks layout-lane layout-top netsim netsim-rat
 # $(call signoff_tally,STEPS): a line per step, and failure if one failed
 signoff_tally = echo; \
 	for step in $(1); do \
-		if test -e $(SIGNOFF_DIR)/$$step.failed; then echo "FAIL  $$step"; else echo "PASS  $$step"; fi; \
+		if test -e $(FAILED)/$$step.failed; then echo "FAIL  $$step"; else echo "PASS  $$step"; fi; \
 	done; \
-	! ls $(SIGNOFF_DIR)/*.failed > /dev/null 2>&1
+	! ls $(FAILED)/*.failed > /dev/null 2>&1
+
+# Each whole run keeps the steps that failed in a folder of its own, so
+# that signoff-earlier can run beside it on the same build.
+signoff: FAILED = $(SIGNOFF_DIR)/failed
+signoff-earlier: FAILED = $(SIGNOFF_DIR)/failed_earlier
 
 signoff: views-lane
-	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
-	$(MAKE) --no-print-directory power-spare-lane || touch $(SIGNOFF_DIR)/power-spare-lane.failed; \
-	$(MAKE) --no-print-directory metal-views-lane || touch $(SIGNOFF_DIR)/metal-views-lane.failed; \
-	( $(MAKE) --no-print-directory signoff-lane-2-0 || touch $(SIGNOFF_DIR)/signoff-lane-2-0.failed ) & \
-	$(MAKE) --no-print-directory metal-finish || touch $(SIGNOFF_DIR)/metal-finish.failed; \
-	$(MAKE) --no-print-directory power-finish || touch $(SIGNOFF_DIR)/power-finish.failed; \
+	@mkdir -p $(FAILED); rm -f $(FAILED)/*.failed; \
+	$(MAKE) --no-print-directory power-spare-lane || touch $(FAILED)/power-spare-lane.failed; \
+	$(MAKE) --no-print-directory metal-views-lane || touch $(FAILED)/metal-views-lane.failed; \
+	( $(MAKE) --no-print-directory signoff-lane-2-0 || touch $(FAILED)/signoff-lane-2-0.failed ) & \
+	$(MAKE) --no-print-directory metal-finish || touch $(FAILED)/metal-finish.failed; \
+	$(MAKE) --no-print-directory power-finish || touch $(FAILED)/power-finish.failed; \
 	wait; \
-	( $(MAKE) --no-print-directory signoff-top-2-0 || touch $(SIGNOFF_DIR)/signoff-top-2-0.failed ) & \
+	( $(MAKE) --no-print-directory signoff-top-2-0 || touch $(FAILED)/signoff-top-2-0.failed ) & \
 	for step in $(POWER_STEPS); do \
-		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
+		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(FAILED)/$$step.failed; \
 	done; \
 	wait; \
 	$(call signoff_tally,power-spare-lane metal-views-lane metal-finish power-finish signoff-lane-2-0 signoff-top-2-0 $(POWER_STEPS))
 
 # Releases 1.0 to 1.3 on the layouts that make rebuilds, with their own
-# checks beside the sign-off runs.
-EARLIER_RUNS = signoff-lane signoff-top signoff-eco signoff-lane-1-2 signoff-top-1-2 signoff-lane-1-3 signoff-top-1-3
+# checks beside the sign-off runs. The runs go in two streams, each top
+# after the lane whose run its check of levels reads.
+EARLIER_FIRST  = signoff-lane signoff-top signoff-eco
+EARLIER_SECOND = signoff-lane-1-2 signoff-top-1-2 signoff-lane-1-3 signoff-top-1-3
+EARLIER_JOBS   ?= 4
 
 signoff-earlier: views-lane
-	@mkdir -p $(SIGNOFF_DIR); rm -f $(SIGNOFF_DIR)/*.failed; \
-	$(MAKE) --no-print-directory finish-top || touch $(SIGNOFF_DIR)/finish-top.failed; \
-	$(MAKE) --no-print-directory eco-finish || touch $(SIGNOFF_DIR)/eco-finish.failed; \
-	$(MAKE) --no-print-directory spare-finish || touch $(SIGNOFF_DIR)/spare-finish.failed; \
-	$(MAKE) --no-print-directory metal-finish || touch $(SIGNOFF_DIR)/metal-finish.failed; \
-	( for run in $(EARLIER_RUNS); do \
-		$(MAKE) --no-print-directory $$run || touch $(SIGNOFF_DIR)/$$run.failed; \
-	  done ) & \
+	@mkdir -p $(FAILED); rm -f $(FAILED)/*.failed; \
+	$(MAKE) --no-print-directory finish-top || touch $(FAILED)/finish-top.failed; \
+	$(MAKE) --no-print-directory eco-finish || touch $(FAILED)/eco-finish.failed; \
+	$(MAKE) --no-print-directory spare-finish || touch $(FAILED)/spare-finish.failed; \
+	$(MAKE) --no-print-directory metal-finish || touch $(FAILED)/metal-finish.failed; \
+	for stream in "$(EARLIER_FIRST)" "$(EARLIER_SECOND)"; do \
+		( for run in $$stream; do \
+			$(MAKE) --no-print-directory $$run SIGNOFF_JOBS=$(EARLIER_JOBS) || touch $(FAILED)/$$run.failed; \
+		  done ) & \
+	done; \
 	for step in $(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS); do \
-		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(SIGNOFF_DIR)/$$step.failed; \
+		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(FAILED)/$$step.failed; \
 	done; \
 	wait; \
-	$(call signoff_tally,finish-top eco-finish spare-finish metal-finish $(EARLIER_RUNS) \
+	$(call signoff_tally,finish-top eco-finish spare-finish metal-finish $(EARLIER_FIRST) $(EARLIER_SECOND) \
 		$(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS))
 
 # ------------------------------------------------------------------------------

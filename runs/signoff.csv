@@ -111,3 +111,19 @@ redshank_lane_1_3,setup_slack_ns,0.065215
 redshank_lane_1_3,synth_cells,24726
 redshank_lane_1_3,timed_endpoints,45249
 redshank_lane_1_3,wire_length_um,171602
+redshank_lane_2_0,bench_lane_samples_per_word,8
+redshank_lane_2_0,bench_lane_symbols_per_word,48
+redshank_lane_2_0,bench_lane_trigger_latency,4
+redshank_lane_2_0,cell_area_um2,5400.69
+redshank_lane_2_0,core_area_um2,8000.77
+redshank_lane_2_0,die_area_um2,8472.35
+redshank_lane_2_0,excepted_endpoints,1624
+redshank_lane_2_0,exceptions,19
+redshank_lane_2_0,hold_slack_ns,0.00565
+redshank_lane_2_0,max_delays_ns,3.5702
+redshank_lane_2_0,period_ns,0.8889
+redshank_lane_2_0,power_mw,12.3581
+redshank_lane_2_0,setup_slack_ns,0.029477
+redshank_lane_2_0,synth_cells,25562
+redshank_lane_2_0,timed_endpoints,45744
+redshank_lane_2_0,wire_length_um,181577
