@@ -598,6 +598,7 @@ include $(REPO)/metal.mk
 
 include $(REPO)/power.mk
 include $(REPO)/power_spare.mk
+include $(REPO)/power_proof.mk
 
 # ------------------------------------------------------------------------------
 # Sign-off of both levels

@@ -102,7 +102,8 @@ POWER_TOP_FINAL   := $(POWER_FINAL_TOP)/6_final.v
 POWER_BENCH       := $(addprefix $(POWER_SRC)/,$(NETSIM_BENCH_MODEL))
 POWER_NETLISTS     = NETSIM_DIR=$(POWER_NETSIM_DIR) NETSIM_LANE_FINAL=$(POWER_LANE_FINAL) \
                      NETSIM_TOP_FINAL=$(POWER_TOP_FINAL) NETSIM_SCAN_SPARES="--spares 'spare_g*'"
-POWER_STEPS        = power-spares power-views power-flat-timing power-lane-clocks power-layout-lane \
+POWER_STEPS        = power-rtl-proof power-rtl-proof-case power-release-proof power-release-proof-case \
+                     power-spares power-views power-flat-timing power-lane-clocks power-layout-lane \
                      power-layout-top power-netsim-scan power-netsim-reset power-netsim-rate-top power-netsim-latency
 
 .PHONY: power-spares power-inventory power-views power-flat-timing power-lane-clocks power-layout-lane power-layout-top power-netsim-scan
