@@ -47,6 +47,22 @@ redshank_1_3,setup_slack_ns,0.019825
 redshank_1_3,synth_cells,12536
 redshank_1_3,timed_endpoints,30779
 redshank_1_3,wire_length_um,465584
+redshank_2_0,bench_hist_samples_per_word,8
+redshank_2_0,bench_lane_symbols_per_word,48
+redshank_2_0,bench_lane_trigger_latency,4
+redshank_2_0,cell_area_um2,4010.9
+redshank_2_0,core_area_um2,89136.5
+redshank_2_0,die_area_um2,90497
+redshank_2_0,excepted_endpoints,208
+redshank_2_0,exceptions,22
+redshank_2_0,hold_slack_ns,0.007307
+redshank_2_0,max_delays_ns,2.6667
+redshank_2_0,period_ns,0.8889
+redshank_2_0,power_mw,220.101
+redshank_2_0,setup_slack_ns,0.016657
+redshank_2_0,synth_cells,12536
+redshank_2_0,timed_endpoints,30779
+redshank_2_0,wire_length_um,477846
 redshank_eco,bench_hist_samples_per_word,8
 redshank_eco,bench_lane_symbols_per_word,48
 redshank_eco,bench_lane_trigger_latency,4
