@@ -4,15 +4,15 @@
 
 .PHONY: handoff handoff-copies handoff-layout handoff-liberty handoff-sdc handoff-sdc-check handoff-sdc-case
 
-# The views are built from the flow's own folders: release 1.3's lane and
-# top, which are release 1.2's with the metal-only change laid in. These
-# can be pointed at copies, with HANDOFF_FLOW emptied so that the flow is
-# not run again.
+# The views are built from the flow's own folders: release 2.0's lane and
+# top with their spares. Release 1.3's come from METAL_LANE_DIR and
+# METAL_TOP_DIR with HANDOFF_FLOW=metal-finish. These can be pointed at
+# copies, with HANDOFF_FLOW emptied so that the flow is not run again.
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_WORK     ?= $(BUILD)/handoff_work
-HANDOFF_LANE_DIR ?= $(METAL_LANE_DIR)
-HANDOFF_TOP_DIR  ?= $(METAL_TOP_DIR)
-HANDOFF_FLOW     ?= metal-finish
+HANDOFF_LANE_DIR ?= $(POWER_SPARE_LANE_DIR)
+HANDOFF_TOP_DIR  ?= $(BUILD)/flow_power_spare
+HANDOFF_FLOW     ?= power-finish
 
 HANDOFF_MODES    = func_106 func_53 shift
 HANDOFF_CORNERS  = SS TT FF

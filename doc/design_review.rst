@@ -473,7 +473,7 @@ settlement and the run that covers it.
        levels keep the limits of section 9.4.
      - sign-off clocks and slack checks of release 2.0's lane (all modes,
        SS and FF), lane clock tree check, flat timing
-     - see release notes 2.0
+     - done (runs power_gating_01, signoff_clean_06)
    * - P2
      - No simulation reaches a carry into the upper segments (segment 1
        of COUNT after about 8,192 words, segment 2 after about 3.4 x 10^7),
@@ -484,7 +484,7 @@ settlement and the run that covers it.
        with each clock gate modelled as an enable, and a failing case on an
        enable without its restart term.
      - make power-rtl-proof and power-rtl-proof-case
-     - see release notes 2.0
+     - done (runs power_gating_01, signoff_clean_06)
    * - P3
      - The gates and their enable logic add about 1.6% of cell area, so at
        the stock utilization the lane grows a row and the top with it,
@@ -494,7 +494,7 @@ settlement and the run that covers it.
        utilization rises from 58% to 58.7% (section 12.2).
      - sign-off frozen check (outline, pins, pin order, ports) at both
        levels, floorplan checks in CI and make signoff
-     - see release notes 2.0
+     - done (runs power_gating_01, signoff_clean_06)
    * - P4
      - With the gates the lane's synthesis count rises, so 22 spare groups
        no longer leave one group over the 1% bar.
@@ -502,7 +502,7 @@ settlement and the run that covers it.
      - Release 2.0's lane takes 23 groups (276 gates against 256), counted
        from its own synthesis (section 11.3).
      - spare check of release 2.0
-     - see release notes 2.0
+     - done (runs power_gating_01, signoff_clean_06)
    * - P5
      - "A carry comes once in thousands of words" is false for SUM and
        SQUARES: segment 0 of SQUARES can carry every 42 words.

@@ -17,7 +17,15 @@ scan chains. Every figure in these notes names the run or the file that it
 comes from. Figures that rest on the typical-only timing view of the
 ``fakeregfile_128x64`` macro are marked as estimates.
 
-These notes describe release 1.3, a metal-only change of release 1.2, the
+These notes describe release 2.0, a new tape-out with release 1.3's
+function at lower power, and release 1.3 before it. Release 2.0 is laid out
+anew from its RTL at both levels, with new base layers and new spares, and
+is a drop-in for release 1.3: the same outline, ports, pin shapes, pin
+order, supply pins and M7 reservation, the lane's abstract the same as
+release 1.3's byte for byte, and the same limits at every mode and corner
+(*Redshank-ED Release Notes 2.0*). Only its timing views, netlists, SPEF,
+GDS and power differ, and sections 3, 9 and 10 give its figures beside
+release 1.3's. Release 1.3 is a metal-only change of release 1.2, the
 tape-out base. Release 1.2's lane is release 1.0's (run floorplan_01) and
 its top release 1.1's, which is release 1.0's final routed top (run
 top_route_13) with the change of START with CLEAR laid in by an ECO (run
@@ -127,12 +135,14 @@ whose drops add. The shares and the measured drops are given in the
 following table. The chip's drop down to the supply pins comes on top of
 these figures.
 
-====== ====== ========================== ======================== ================
-Level  Share  Measured                   Power counted            Run
-====== ====== ========================== ======================== ================
-lane   1.0%   0.48% VDD, 0.46% VSS       15.67 mW                 signoff_clean_02
-top    2.0%   1.43% VDD, 1.65% VSS       246.6 mW, lanes counted  signoff_clean_02
-====== ====== ========================== ======================== ================
+============ ====== ====== ========================== ======================== ================
+Release      Level  Share  Measured                   Power counted            Run
+============ ====== ====== ========================== ======================== ================
+1.0 to 1.3   lane   1.0%   0.48% VDD, 0.46% VSS       15.67 mW                 signoff_clean_02
+1.0 to 1.3   top    2.0%   1.43% VDD, 1.65% VSS       246.6 mW, lanes counted  signoff_clean_02
+2.0          lane   1.0%   0.41% VDD, 0.43% VSS       12.36 mW                 signoff_clean_06
+2.0          top    2.0%   1.27% VDD, 1.27% VSS       220.1 mW, lanes counted  signoff_clean_06
+============ ====== ====== ========================== ======================== ================
 
 Each level's drop is measured from its own supply pins, fed along their
 whole length, with the power of its workload run (func_106, TT). The top's
@@ -147,7 +157,11 @@ at 0 mW.
 The whole block draws 246.6 mW in the top's power check of run
 signoff_clean_02, which includes the eight lanes: 121.2 mW of the top's own
 cells and SRAMs and 8 x 15.67 mW of the lanes. The two instances of the
-ASIC draw about 493 mW.
+ASIC draw about 493 mW. Release 2.0 draws 220.1 mW: 121.2 mW of the top's
+own cells and SRAMs, as before, and 8 x 12.36 mW of the lanes. The two
+instances draw about 440 mW, so the chip's grid sees 53 mW less, and the
+worst drop of release 2.0 lies on a clock buffer near the north edge
+(294.3, 210.3 um on VDD; 191.4, 210.6 um on VSS).
 
 4. M7 tracks kept free
 ======================

@@ -409,3 +409,50 @@ another look, and the top is timed with release 1.3's views. The mask list
 KLayout, flattened under the level's top cell, and lists the layers that
 differ. Metal layers M1 to M9 and via layers V1 to V9 may differ; any other
 layer, V0, LIG and LISD among them, is a base layer and fails the list.
+
+11. Release 2.0
+===============
+
+Release 2.0's levels are laid out by the stages of release 1.0 in a make
+of their own (``power.mk``), with the lane's die held at release 1.3's
+height. Its spare stage ``spare_place.tcl`` lays spares into each level's
+final database as release 1.2's stage did, with the procedures of free
+sites, group placement, reach and placement rounds now in
+``change_procs.tcl`` beside those that release 1.3's stage uses. Unlike
+release 1.2's stage it swaps no register, takes the fill out before timing
+repair so that hold cells find room, and keeps every released cell locked
+through repair; it fails if a released cell changes row, orientation, or
+place without a change of footprint.
+
+The own checks of release 1.3 run on release 2.0's final lane and top
+(``POWER_STEPS`` in ``power.mk``): flat timing, the core and lane clock
+trees, the routed layouts against the floorplan, scan shift through every
+chain, the four-state reset, 20 rate switches under traffic in each of the
+eight lanes, the trigger latency with a loss of lock, and the spare check
+of both levels. The view comparison holds the lane's abstract to release
+1.3's byte for byte, and its pins, directions and timing arcs to release
+1.3's; it lists every port arc and pin capacitance that moved, but bounds
+neither, since the top is laid out and signed off with release 2.0's views
+and flat timing times the pair.
+
+Two proofs tie release 2.0 to release 1.3. ``make power-rtl-proof`` rewrites
+a copy of release 2.0's lane RTL so that every register on a new clock gate
+loads on the free clock when the gate's enable or test enable is 1, and
+proves it equal to release 1.3's lane register by register with the
+equivalence front end of Yosys (``tests/equivalence/release_2_0``). It
+checks apart that every register keeps its clock net and edge, and passes
+only when every partition is proved; an undecided partition or a time-out
+fails. ``make power-release-proof`` proves release 2.0's synthesized lane,
+with its clock gate cells, equal to a reference written from release 1.3's
+RTL. Each has a failing case on a copy of release 2.0 whose upper segments
+ignore a clear or reset (``tests/cases/equivalence/upper_enable_no_restart.patch``):
+the first must find exactly the 110 upper-segment totals different, the
+second a difference.
+
+``scripts/power_units`` splits a sign-off power run by unit (``make
+power-units``). It fails on a line of the instance table that it cannot
+read, on an instance that the netlist lacks, and on a total that differs
+from sign-off's power_mw by more than 0.1 uW (``make power-units-case``).
+``flow/scripts/gate_picture.tcl`` draws the lane's accumulator gates with
+their registers and gives each gate's distance to the middle of its
+registers.

@@ -899,7 +899,9 @@ planned farthest first from the registers, one more until every register
 lies within 22 um of a group's centre, which leaves 8 um for the spread of
 the group's cells. A group goes to the nearest window round its centre that
 has free sites for it, and its cells stand within 4.5 um of the window's
-centre. The lane needs 22 groups for the count. The top's registers lie in
+centre. The lane needs 22 groups for the count. Release 2.0's lane synthesizes to
+25,562 cells, so its bar is 256 gates, and it holds 23 groups, 276 gates;
+its top holds 36 groups for the reach (run signoff_clean_06). The top's registers lie in
 the select band and the slot strips over the whole width of the die, and
 need 35 groups, 350 gates, for the reach. The farthest register is 26.8 um
 from its group in the lane and 27.3 um at the top (run spare_change_01).
@@ -985,6 +987,16 @@ bits, all taken from registers of the word before, so it has most of a word
 clock to settle. The gate's delay moves the gated registers later than
 their neighbours on the free clock, which the tree builder balances at the
 gate's input, and hold is repaired at both corners as for every register.
+In release 2.0's layout the word clock reaches its registers, gated and
+free, with 313.7 ps of insertion and 17.5 ps of skew at SS at both rates,
+and hold at FF keeps +8.3 ps in the functional modes and +5.7 ps in shift
+(run power_gating_01).
+
+The gates and their enables add 836 cells to the lane's synthesis, about
+1.6% of its cell area. The lane keeps release 1.3's outline of 49.572 x
+170.91 um, so that the block stays a drop-in for the chip, and starts at
+58.7% utilization instead of 58%. With the larger synthesis count, the
+lane's spares are 23 groups (section 11.3).
 
 12.3 Test mode
 --------------

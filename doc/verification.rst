@@ -1031,6 +1031,50 @@ Mutant Draw    Change                       Cause
                                             run's time limit
 ====== ======= ============================ ==================================================
 
+8.5 Release 2.0 draw
+--------------------
+
+Release 2.0 runs release 1.3's benches unchanged, since they are locked,
+on the patched copy of its sources. The lane's draw is a new one, since its
+RTL changed: 26 of 30 (86.7%, 1 proved equivalent) in the general draw and
+15 of 20 (75%, 1 proved equivalent) in the control draw, against bars of
+85% and 70%. The top's RTL is release 1.3's, and so is its draw
+(@TOP_DRAW@). The lane's survivors and their causes are given in the
+following table. Since the bench may not change, none of them gets a
+better test in release 2.0, and each stays listed here.
+
+====== ======= ============================== ================================================
+Mutant Draw    Change                         Cause
+====== ======= ============================== ================================================
+5, 106 general the enable of a lowest-segment the gate then passes every edge, as release 1.3's
+       control clock gate stuck at 1 (COUNT   free clock did, and the segment loads the value
+               of class 12; SUM of class 10)  that it holds in every word without an
+                                              increment. The function is unchanged and only
+                                              power shows the fault (specification section
+                                              12.3)
+30,    general the carry of SQUARES' middle   needs a carry into the upper segment of SQUARES,
+105    control segment stuck at 0 (classes 8  about 2^32 words at the largest codes. The
+               and 13)                        release proofs cover the gating of this carry,
+                                              not the carry itself
+103    control the reset term of COUNT[4]'s   needs COUNT[4] to reach 2^24, as mutant 98 of
+               upper segment restart stuck    release 1.3
+               at 0, so that it restarts
+               in every word
+16     general stage 13 of the rate reset     as in release 1.3 (section 8.4)
+               chain stuck at 0
+25,    general the receive reset term of the  as in release 1.3: decides only when test mode
+109    control register file's wait flag      holds the receive side's synchronizer inactive
+               stuck at 0                     during rx_rst_n, which specification section
+                                              3.1 now defines as outside the function
+96     control the write side's seen flag     as in release 1.3
+               in the FIFO's read run stuck
+               at 1
+====== ======= ============================== ================================================
+
+Two of the survivors, 5 and 106, belong to release 2.0's change, and no
+functional test can catch them. The others lie on lines that release 1.3
+has too.
+
 9. Not covered
 ==============
 
