@@ -63,3 +63,6 @@ metal_change_01,top,release 1.3 metal-only change from spares on release 1.2's f
 signoff_clean_05,lane and top 1.3,make signoff of release 1.3 from a clean checkout,19.8,0.0,0.8,n/a,0,n/a,213865
 release_04,lane and top 1.3,signoff run --release on the clean build,19.8,0.0,11.3,n/a,0,4011.1,12577
 release_05,lane and top 1.3,make handoff with the SDC writer on both corners,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+power_01,lane and top 1.3,power by unit from the sign-off runs of signoff_clean_05,n/a,n/a,n/a,n/a,n/a,n/a,n/a
+power_gating_01,lane,release 2.0 laid out with accumulator clock gates and spares,29.5,0.0,5.7,n/a,0,5400.7,25562
+power_gating_01,top,release 2.0 top laid out against the lane before its spares,16.7,0.0,7.3,n/a,0,4010.9,12536
