@@ -6,9 +6,12 @@ EQ_EXE         = eqcheck
 EQ_THREADS     = 4
 EQ_LANE_JOB    = $(REPO)/tools/eqcheck_lane.yaml
 
-# The proof and the failing case together stay within ten minutes of CI.
+# The proof and the failing case together stay within twelve minutes of CI.
+# On release 2.0's placed lane the case found its difference in 65 s on a
+# loaded machine and ran out of 150 s on one with twice the load, so it
+# has 300 s.
 EQ_PROOF_WALL  = 420
-EQ_CASE_WALL   = 150
+EQ_CASE_WALL   = 300
 
 # Slow corner, as in synthesis. Only the cell functions matter here.
 EQ_LIBERTY     = $(foreach vt,R L SL,$(addprefix $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_, \
