@@ -65,8 +65,11 @@ Three proofs stand between release 2.0 and release 1.3:
   netlists equal to release 2.0's own synthesis and RTL (7,491 of 7,491
   registers in the lane).
 
-The bench, coverage and mutants of release 1.3 run on release 2.0's RTL
-and pass. The lane's draw is new, since its RTL changed (section 7).
+The bench and coverage of release 1.3 run on release 2.0's RTL and pass at
+both levels, and so do the lane's mutants. Both levels' mutant draws are
+new, since the lane's RTL changed and the top's draw takes the lanes' RTL
+too. The top's general draw is caught at 24 of 30 (80%), under the bar of
+85%, and stays open in ``signoff/pending`` (sections 7 and 8).
 
 3. Power
 ========
@@ -212,9 +215,77 @@ the reference for equivalence, [frozen] against release 1.3's final DEF
 keeping ports, pins, pin order and outline, and the goals of section 6.
 The runs are given in the following table.
 
-@RUNS@
+======================= ================================================= ==============
+Run                     Content                                           Verdict
+======================= ================================================= ==============
+power_01                release 1.3's power by group and by unit, from    the plan's
+                        the sign-off runs of signoff_clean_05             figures
+power_gating_01         release 2.0 laid out at both levels with its      both goals
+                        clock gates and spares, the sign-off command and  met; lane
+                        the own checks, on the working build              PASS, top
+                                                                          OPEN
+signoff_clean_06        ``make signoff`` from a clean checkout (7d62be7,  lane PASS;
+                        empty build): every level of every release from   top OPEN on
+                        RTL, the sign-off command on release 2.0's lane   mutants; every
+                        and top, the own checks and both proofs on        own check
+                        release 2.0; ``make signoff-earlier`` on the same passes;
+                        build                                             earlier: 6 of
+                                                                          7 PASS, 1.1's
+                                                                          top unended
+release_06              ``signoff run --release`` on release 2.0's lane,  lane PASS;
+                        and ``make handoff`` of release 2.0, on the clean top not run;
+                        build                                             hand-off
+                                                                          complete
+======================= ================================================= ==============
+
+The top is not signed off: 30 of its checks pass, and its mutant check
+catches 24 of the 30 mutants of the general draw (80%) against the bar of
+85%, with 16 of 20 in the control draw (80%, bar 70%). The draw is new,
+because the top's draw takes the lanes' RTL, which release 2.0 changed. Of
+the six survivors, three need runs far longer than the bench's (a lane
+SUM's upper segment, a histogram count's bit 21, a slot's high-half
+nibble), two lie in reset and rate-chain corners that the lane's own draw
+shows too, and one is a lane register that the top bench never reads.
+The bench is locked, so none can get a better test in this release, and
+the item stands in ``signoff/pending`` (*Redshank-ED Verification Plan*,
+section 8.5). Since an open item fails the release bars, the top's
+release run was not made.
+
+``make handoff`` of release 2.0 checks its stand-alone SDCs against the mode
+SDCs at both levels, every mode and both corners; the largest difference
+is 0.959 ps of hold in the lane's shift SDC at SS, inside the 1.0 ps
+tolerance (run release_06).
 
 8. Not checked
 ==============
 
-@NOT_CHECKED@
+* The top's general mutant draw is under its bar (above); the top is not
+  signed off and was not released.
+* The lane's view comparison with release 1.3 holds the abstract byte for
+  byte and the pins, directions and timing arcs alike, but lists its port
+  timing and pin capacitances without a bound (port arcs up to 343.9 ps,
+  pin capacitance up to 46.1 fF apart), because the lane is a new layout;
+  a chip that timed release 1.3's lane must time release 2.0's views
+  again.
+* The top is laid out against the lane before its spares, whose views
+  differ from the final lane's by at most 0.31 ps and 0.05 fF; the top's
+  spare stage, its GDS and the sign-off take the final lane (section 5).
+* The spare stage's timing repair was exercised only on a scratch run with
+  tightened margins; on both levels' layouts it had nothing to repair.
+* The hand-off's SDC check passes with 0.04 ps to spare (0.959 ps against
+  1.0 ps, hold in shift at SS), and on that figure the written SDC is the
+  less pessimistic one.
+* The clock gates open on ``scan_en``, not on ``test_mode``, so scan capture
+  uses the gates' functional enables; the gate's enable stuck at 1 is not
+  caught by any bench (mutants 5 and 106 of the lane's draws) and is
+  redundant in function.
+* CI's time alone on the machine was not taken at commit 7d62be7: the
+  machine ran the clean run's sign-offs until these records were written.
+  A CI run at that commit beside them passed its lane group (the lane's
+  function checks, 18 minutes) and its layout group (21 minutes), and was
+  stopped in the top's mutant check, which the clean run's top sign-off ran
+  in full with the result given above.
+* The limits of release 1.0 stand: the DRC deck runs on a sample of
+  windows, the kit has no LVS deck, the SRAM has a typical view only, and
+  the kit has one extraction corner (*Redshank-ED Release Notes 1.0*,
+  section 4).

@@ -1038,8 +1038,11 @@ Release 2.0 runs release 1.3's benches unchanged, since they are locked,
 on the patched copy of its sources. The lane's draw is a new one, since its
 RTL changed: 26 of 30 (86.7%, 1 proved equivalent) in the general draw and
 15 of 20 (75%, 1 proved equivalent) in the control draw, against bars of
-85% and 70%. The top's RTL is release 1.3's, and so is its draw
-(@TOP_DRAW@). The lane's survivors and their causes are given in the
+85% and 70%. The top's own RTL is release 1.3's, but its draw takes the
+lanes' RTL too, so it is new as well: 24 of 30 (80%) in the general draw,
+under the bar of 85%, and 16 of 20 (80%) in the control draw. The top's
+general draw therefore stays open in ``signoff/pending``, with the causes
+of its six survivors. The lane's survivors and their causes are given in the
 following table. Since the bench may not change, none of them gets a
 better test in release 2.0, and each stays listed here.
 
@@ -1074,6 +1077,28 @@ Mutant Draw    Change                         Cause
 Two of the survivors, 5 and 106, belong to release 2.0's change, and no
 functional test can catch them. The others lie on lines that release 1.3
 has too.
+
+The top's survivors of the general draw are given in the following table
+(run signoff_clean_06). None lies on a line that release 2.0 changed.
+
+====== ========================================= ============================================
+Mutant Change                                    Cause
+====== ========================================= ============================================
+6      lane 2's SUM, upper segment bit 5 stuck   needs a carry into SUM's upper segment,
+       at 0                                      far more words than a top run has
+7      slot 4's count bit 21 stuck at 0 in the   needs a bin count past 2^21
+       nibble carry
+34     slot 5's high-half selection bit 3 stuck  needs a bin whose high half the increment
+       at 1                                      reaches, past the counts of a top run
+9      lane 2's FIFO read-side wait flag: reset  a reset corner of the FIFO's read side that
+       term stuck at 0                           no top run distinguishes, like mutant 96 of
+                                                 the lane's control draw
+30     lane 0's rate reset chain, stage 8 stuck  a corner of the rate reset chain that no top
+       at 1                                      run distinguishes, like mutant 16 of the
+                                                 lane's general draw
+31     lane 6's address 0x13 (EYE2_ERR, high     the top bench never reads that register of
+       word) decoded at another address          lane 6
+====== ========================================= ============================================
 
 9. Not covered
 ==============

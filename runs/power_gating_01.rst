@@ -14,7 +14,7 @@ clock gate, enabled by a non-zero increment or a carry in, and by a clear or
 reset (*Redshank-ED Design Specification*, section 12.2). The patch is
 ``eco/release_2_0.patch``. Both levels were laid out from it by ``make
 power-finish`` on the working build, and signed off there; the clean build
-of run signoff_clean_06 gave the same DEFs.
+of run signoff_clean_06 gave the same sign-off figures at both levels.
 
 A trial of the same patch with release 1.3's flow settings made the lane
 one row taller (173.07 um), since the die height follows the cell area.

@@ -33,7 +33,23 @@ on the benches' workload; ID and LANE_ID are release 1.3's (release notes
 sources, and two proofs show release 2.0's lane equal to release 1.3's
 (`make power-rtl-proof`, `make power-release-proof`).
 
-@CLEAN@
+**Sign-off status.** `make signoff` from a clean clone of commit 7d62be7,
+with an empty build and home folder, built every level of every release
+from RTL and gave SIGNOFF PASS for release 2.0's lane (29 checks) and
+SIGNOFF OPEN for release 2.0's top: 30 of its checks pass, and its mutant
+check catches 24 of 30 mutants of the general draw (80%) against the bar
+of 85%. That item stands in `signoff/pending`: the top's draw is new since
+the lanes' RTL changed, and the bench of releases 1.0 to 1.3, which
+release 2.0 runs, is locked (verification plan, section 8.5). **The top of
+release 2.0 is therefore not signed off.** Every own check on release
+2.0's layouts and both proofs passed (run signoff_clean_06). The lane's
+`signoff run --release` passed and `make handoff` of release 2.0 completed
+on the same build (run release_06); the top's release run was not made.
+`make signoff-earlier` on the same build gave SIGNOFF PASS for the lanes
+and tops of releases 1.0, 1.2 and 1.3, with all 40 own checks of releases
+1.0 to 1.3 passing; release 1.1's top had no verdict yet when these records
+were written (run signoff_clean_06, section 3). Later commits change only documents and records, so the
+figures below stand for them.
 
 The table gives each target of the specification against the figure of
 release 2.0 in the clean run (run signoff_clean_06), or of the floorplan
@@ -110,7 +126,8 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `make handoff` | the views of release 2.0 for chip integration in `build/handoff` (doc/integration.rst); release 1.3's with `HANDOFF_LANE_DIR`, `HANDOFF_TOP_DIR` and `HANDOFF_FLOW` set to its folders |
 | `scripts/run_benches.sh` | every bench run in the simulator, with a pass and fail tally |
 
-`.ci/run` calls `make ci`. Build results go to `build/`.
+`.ci/run` calls `make ci`. Build results go to `build/`. CI's time alone on
+the machine was not taken at commit 7d62be7 (release notes 2.0, section 8).
 
 ## Documents
 
