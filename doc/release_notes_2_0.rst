@@ -229,9 +229,8 @@ signoff_clean_06        ``make signoff`` from a clean checkout (7d62be7,  lane P
                         RTL, the sign-off command on release 2.0's lane   mutants; every
                         and top, the own checks and both proofs on        own check
                         release 2.0; ``make signoff-earlier`` on the same passes;
-                        build                                             earlier: 6 of
-                                                                          7 PASS, 1.1's
-                                                                          top unended
+                        build                                             earlier: 7 of
+                                                                          7 PASS
 release_06              ``signoff run --release`` on release 2.0's lane,  lane PASS;
                         and ``make handoff`` of release 2.0, on the clean top not run;
                         build                                             hand-off

@@ -138,8 +138,8 @@ lane 1.0            SIGNOFF PASS, 28 checks, in 55 minutes  15.675 mW, +65.2 ps,
                                                             25,161
 top 1.0             SIGNOFF PASS, 30 checks, in 134 minutes 246.631 mW, +19.8 ps, +11.3 ps,
                                                             12,562
-top 1.1 (change)    no verdict: still in its mutant check   all checks before it passed
-                    when this record was written
+top 1.1 (change)    SIGNOFF PASS, 31 checks, in 122 minutes 246.639 mW, +19.8 ps, +11.3 ps,
+                                                            12,577
 lane 1.2            SIGNOFF PASS, 29 checks, in 55 minutes  15.675 mW, +65.2 ps, +4.9 ps,
                                                             25,161
 top 1.2             SIGNOFF PASS, 31 checks, in 141 minutes 246.646 mW, +19.8 ps, +11.3 ps,
