@@ -336,11 +336,12 @@ inverted output, so a chain's polarity follows the parity of its inversions.
 running the flow first where its results are missing. Both levels' views
 come from release 2.0's final databases, spares included. Release 2.0's
 lane abstract is release 1.3's byte for byte, with the same pins,
-directions and timing arcs; its port timing and pin capacitances differ, as
-from a new layout, and every change is listed by ``make power-views``
-(port arcs up to 343.9 ps at SS on test_mode's setup arcs, the largest pin
-capacitance change 46.1 fF at smp_data[45]'s limit). The top is timed with
-release 2.0's views. Release 1.3's views are built with
+directions and timing arcs. Its port timing and pin capacitances differ,
+because the lane is laid out anew, so a chip that timed release 1.3's lane
+must time release 2.0's views again. Section 9.1 names every port arc that
+moved by more than 45 ps and every pin capacitance that moved by more than
+5 fF, with its cause and its slack. The top is timed with release 2.0's
+views. Release 1.3's views are built with
 ``HANDOFF_LANE_DIR=build/flow_lane_metal HANDOFF_TOP_DIR=build/flow_metal
 HANDOFF_FLOW=metal-finish`` (run release_05). Release 1.2's views are built by
 ``make handoff`` with ``HANDOFF_LANE_DIR=build/flow_lane_spare
@@ -416,6 +417,246 @@ The timing views leave out the exceptions of the flow constraints that name
 setup paths of the PHY pins and triggers. The SRAM's typical view stands in
 at every corner, so every slack and view figure on an SRAM path is an
 estimate.
+
+9.1 Lane views of release 2.0 against release 1.3
+-------------------------------------------------
+
+The view comparison of run signoff_clean_06 (``make power-views``) reads
+each table of release 2.0's lane views at the points of release 1.3's table
+and logs the largest difference of every table that moved. The port arcs
+that moved by more than 45 ps at any corner are given in the following
+table, by group of ports and cause. Each row gives the group's largest
+change, with both releases' values at the table point where it occurs
+(slews in ps, load in fF), and the span of the signed changes, release 2.0
+less release 1.3, over the group. A setup or recovery value is the time
+that data needs before the lane's clock pin, a hold value the time that it
+must stay after it, and an output value is a delay or slew from the clock
+pin. The slack is the worst over the group's ports in the lane's sign-off
+of run signoff_clean_06, over SS, TT and FF, against the locked port budget
+of each mode (section 6). The causes were traced on both routed lanes with
+the views' own constraints in the open timer, whose clock latencies match
+the views' clock reports within 0.3 ps. All values are in ps.
+
+====================== ================ ========== ======= ======= ========== =================== ===================
+Ports                  Arc              Corner     1.3     2.0     Change     Cause               Slack in 2.0
+====================== ================ ========== ======= ======= ========== =================== ===================
+``phy_symbols`` bits 0 setup and hold   SS, TT     198.0   291.0   -85.7 to   more hold buffers,  setup +242.8, hold
+to 34, 36 to 44, 46 to to rxclk_f and                              +93.0      earlier word clock  +28.7 (FF)
+51, 54, 56 to 61, 63   rxclk_h (worst:
+to 72, 74 to 81, 83 to setup of bit 36
+85, 87, 88, 92 to 94   at 0 and 319 ps)
+``phy_samples`` bits 0 setup and hold   SS, TT     191.7   300.1   -101.0 to  more hold buffers,  setup +244.2, hold
+to 18, 20 to 22, 24 to to rxclk_f and                              +108.4     earlier word clock  +27.8 (FF)
+27, 29 to 47           rxclk_h (worst:
+                       setup of bit 7
+                       at 5 and 319 ps)
+``phy_symbols`` bits 0 setup and hold   SS, TT, FF 171.4   282.0   -102.8 to  more hold buffers,  shift hold +196.5
+to 44, 46 to 51, 54,   to scan_clk                                 +110.6     earlier scan_clk    (FF)
+56 to 72, 74 to 94     (worst: setup of
+                       bit 36 at 0 and
+                       319 ps)
+``phy_samples`` bits 0 setup and hold   SS, TT, FF 166.3   292.4   -118.0 to  more hold buffers,  shift hold +195.5
+to 18, 20 to 22, 24 to to scan_clk                                 +126.1     earlier scan_clk    (FF)
+27, 29 to 47           (worst: setup of
+                       bit 7 at 0 and
+                       319 ps)
+``csr_addr`` bits 0, 2 setup and hold   SS, TT     181.2   126.5   -54.7 to   earlier scan_clk    shift hold +11.8,
+to 4, 6, ``csr_sel``,  to scan_clk                                 +52.9                          functional hold
+``csr_write``,         (worst: hold of                                                            +15.7 (FF)
+``csr_wdata`` bits 1,  csr_write at 0
+12                     and 316 ps)
+``scan_in`` bits 0, 5, setup and hold   SS, TT, FF 172.0   117.5   -54.5 to   earlier scan_clk,   shift hold +13.3
+6                      to scan_clk and                             +52.7      new chain order     (FF)
+                       the word clocks
+                       (worst: hold of
+                       bit 0 at 0 and
+                       312 ps)
+``scan_en``            setup and hold   SS, TT, FF 439.8   613.0   -98.0 to   165 new clock gates not timed: held by
+                       to scan_clk,                                +173.2                         case analysis in
+                       core_clk and the                                                           every mode
+                       word clocks
+                       (worst: setup to
+                       scan_clk at 0
+                       and 0 ps)
+``test_mode``          setup and hold   SS, TT, FF 1417.2  1073.3  -343.9 to  path to the read    not timed: held by
+                       to axi_clk,                                 +82.9      data registers      case analysis in
+                       scan_clk,                                                                  every mode
+                       core_clk and the
+                       word clocks
+                       (worst: setup to
+                       axi_clk at 40
+                       and 320 ps)
+``rx_rst_n``           recovery to      SS, TT, FF -215.9  -44.1   +62.1 to   longer buffer chain +636.9 against its
+                       scan_clk,                                   +171.8                         888.9 ps bound
+                       rxclk_f and
+                       axi_clk (worst:
+                       to scan_clk at 0
+                       and 0 ps)
+``core_rst_n``         recovery to      SS, TT, FF -144.0  -269.5  -125.5 to  shorter buffer      +845.6 against its
+                       core_clk,                                   -46.5      chain               888.9 ps bound
+                       scan_clk and the
+                       word clocks
+                       (worst: to
+                       rxclk_f at 319
+                       and 10 ps)
+``axi_rst_n``          recovery to      SS, TT, FF 35.7    -89.2   -124.9 to  shorter buffer      +1729.4 against its
+                       axi_clk and                                 -51.5      chain               1777.8 ps bound
+                       scan_clk (worst:
+                       to axi_clk at 40
+                       and 0 ps)
+``smp_data`` bits 5,   delay from       SS, TT, FF 547.0   729.6   -79.9 to   output driver and   setup +104.7 (bit
+6, 11, 15, 18, 20, 25, core_clk (worst:                            +182.6     its wire, later     45, SS), hold +72.2
+26, 28, 35, 44, 45,    bit 45 at 40 ps                                        core_clk            (FF)
+47, 50, 51, 55, 65,    and 92.2 fF)
+69, 75
+``smp_data`` bits 2, 4 output slew from SS, TT, FF 555.9   876.7   -319.7 to  output driver and   setup +104.7, hold
+to 6, 9 to 11, 15, 17, core_clk and     (worst FF)                 +320.8     its wire            +65.0 (FF)
+18, 20, 22 to 29, 31,  scan_clk (worst:
+33 to 35, 37, 39 to    bit 47 at 92.2
+41, 43 to 48, 50, 51,  fF)
+53 to 55, 57 to 61, 65
+to 67, 69 to 79
+``smp_data`` bits 0 to delay from       SS, TT, FF 755.5   877.9   -118.4 to  earlier scan_clk,   shift hold +59.9
+14, 17, 19, 21 to 49,  scan_clk (worst:                            +122.4     output driver and   (FF)
+51 to 54, 56 to 67, 69 bit 45 at 160 ps                                       its wire
+to 79                  and 92.2 fF)
+``smp_valid``          delay and slew   SS, TT, FF 529.2   455.1   -74.1 to   earlier scan_clk,   setup +143.5, hold
+                       from core_clk,   (worst FF)                 -49.4      output driver and   +63.7 (FF)
+                       scan_clk and                                           its wire
+                       test_mode
+                       (worst: slew at
+                       92.2 fF)
+``csr_rdata`` bits 11, output slew from SS, TT, FF 280.2   380.4   -99.0 to   wire from the       setup +303.8, hold
+16, 17, 24, 28, 30     axi_clk and      (worst FF)                 +100.3     output buffer       +48.9 (FF)
+                       scan_clk (worst:
+                       bit 24 at 92.2
+                       fF)
+``csr_rdata`` bits 0   delay from       SS, TT, FF 471.4   402.2   -69.2 to   earlier scan_clk    shift hold +47.0
+to 6, 8 to 26, 28 to   scan_clk (worst:                            -45.0                          (FF)
+30                     bit 28 at 0 ps
+                       and 2.9 fF)
+``csr_ack``,           delay and slew   SS, TT, FF 474.4   421.0   -53.5 to   earlier scan_clk    shift hold +55.5
+``csr_err``            from scan_clk                               -45.4                          (FF)
+                       and axi_clk
+                       (worst: csr_ack
+                       at 0 ps and 6.1
+                       fF)
+``scan_out`` bits 0,   delay from       SS, TT, FF 487.9   411.8   -76.1 to   earlier scan_clk,   shift hold +46.2
+1, 3 to 6              scan_clk and the                            -45.2      new chain order     (FF)
+                       word clocks
+                       (worst: bit 4 at
+                       0 ps and 2.9 fF)
+``rxclk_h``            minimum period   SS, TT, FF 1012.0  842.0   -170.0 to  rate mux enable     no port budget
+                                                                   -83.0      path
+``rxclk_f``            minimum period   SS, TT     770.8   691.8   -79.0 to   rate mux enable     no port budget
+                                                                   -55.6      path
+``axi_clk``            minimum period   SS, TT     1466.1  1301.2  -164.9 to  not determined      no port budget
+                                                                   -82.2
+``scan_clk``           minimum period   SS, TT, FF 1712.8  1547.9  -164.9 to  not determined      no port budget
+                                                                   -86.9
+``scan_clk``           clock tree path, SS         379.1   321.4   -57.7 to   root buffer nearer  no port budget
+                       latest and                                  -45.8      the pin
+                       earliest (worst:
+                       latest fall at
+                       10 ps)
+====================== ================ ========== ======= ======= ========== =================== ===================
+
+The causes are the following.
+
+* More hold buffers, earlier word clock. The worst path from each PHY
+  input to its capture register (``u_capture.symbols`` or
+  ``u_capture.samples``) passes a median of 25.5 cells in release 2.0
+  against 20 in release 1.3, nearly all of them hold buffers, and its delay
+  at SS grew by 26 ps at the median (46 ps less to 47 ps more). The capture
+  registers see the word clock 22.5 ps earlier (mean 280.2 ps from the lane
+  pin against 302.7 ps at SS in func_106). Both raise the setup value and
+  lower the hold value by about their sum.
+* Earlier scan_clk. The lane's scan_clk root buffer stands 27.3 um from
+  the pin against 68.8 um in release 1.3, so every register sees scan_clk
+  about 50 ps earlier (the port registers at a mean of 293.2 ps against
+  343.3 ps at SS). The shift setup values rise, the hold values and the
+  delays from scan_clk fall by about that much. The chains were stitched
+  again on the new placement, so their first and last flops differ (chain
+  0 starts at ``u_counters.u_eye1.g_segment[0].total[4]`` against
+  ``u_control.reset_age[0]``).
+* 165 new clock gates. ``scan_en`` opens every clock gate, so it reaches the
+  test enable of 179 clock gates in release 2.0 against 14 in release 1.3.
+  A gate's enable is checked at the gate's clock pin, ahead of the branch
+  buffers of its registers, so ``scan_en`` must settle earlier.
+* Path to the read data registers. The longest ``test_mode`` path ends at
+  ``u_regs.csr_rdata``, through the register read decode. It takes 1,107.8
+  ps from the pin in release 2.0 against 1,450.6 ps, with other buffering
+  on the new placement. Its other arcs follow from the new input buffer
+  (``input190``, 16.1 um from the pin against 2.3 um).
+* Buffer chains of the resets. ``rx_rst_n`` reaches the reset of
+  ``u_clock.u_rate_reset`` through five buffers and an inverter in 261.8 ps
+  at SS, against two buffers and an inverter in 134.5 ps. ``core_rst_n``
+  reaches ``u_core_reset_core`` through one buffer in 49.0 ps against four
+  in 142.7 ps, and ``axi_rst_n`` reaches ``u_axi_reset`` through two buffers
+  in 62.7 ps against six in 215.3 ps. The resets are bounded to one period
+  of the clock that they clear and have no removal check.
+* Output driver and its wire. Each ``smp_data`` output is driven by its own
+  buffer 45 to 132 um from the pin, and a value at 92 fF is dominated by
+  that cell and the wire behind it. In release 2.0 ``smp_data[45]`` is
+  driven by an INVx1 (SLVT) 44.8 um from the pin, against a BUFx2 (LVT)
+  98.5 um away, ``smp_data[35]`` and ``smp_data[44]`` by an INVx2, and
+  ``smp_data[25]`` and ``smp_data[69]`` by a BUFx3. The other bits keep a
+  BUFx2 in another threshold flavour or at another distance. The FIFO's
+  output registers see core_clk 12.0 ps later (mean 134.8 ps against 122.8
+  ps at SS). At the 4 fF load of the lane's sign-off the change is smaller:
+  ``smp_data[45]`` arrives at its pin 347.7 ps after the core_clk edge
+  against 321.7 ps. The ``csr_rdata`` outputs keep a BUFx2 (RVT), whose
+  wire to the pin changed (``csr_rdata[16]`` 3.5 um against 33.4 um,
+  ``csr_rdata[24]`` 28.3 um against 11.4 um).
+* Rate mux enable path. The minimum period of a word clock is set by the
+  half-cycle gating check from ``u_clock.u_switch.enable_f`` or
+  ``enable_h`` to the mux's AND gate, whose slack at SS grew by 39.7 ps
+  (rxclk_f) and 85.4 ps (rxclk_h). It counts twice in the period.
+* Not determined. The path that sets the views' minimum period of axi_clk
+  and scan_clk, which moved by the same 164.9 ps at SS, was not found.
+  Neither clock has a port budget, and the lane's internal paths are
+  signed off at their own periods.
+
+The pin capacitances that moved by more than 5 fF are given in the following
+table. They are the same at every corner. An output's capacitance in the
+view is that of the lane's own net from the output buffer to the pin, so it
+follows the buffer's distance from the pin (from the cell's origin to the
+pin's centre). The slack is that of the pin's own port budget in the lane's
+sign-off of run signoff_clean_06.
+
+================= ======= ======= ======= ======================================== ======== ========
+Pin               1.3 fF  2.0 fF  Change  Output buffer, 1.3 and 2.0 (um)          Setup    Hold
+================= ======= ======= ======= ======================================== ======== ========
+``smp_data[9]``   14.50   23.70   +9.20   BUFx2 LVT at 96.9, BUFx2 SLVT at 115.0   +119.3   +90.2
+``smp_data[20]``  19.37   13.93   -5.44   BUFx2 SLVT at 112.0, BUFx2 LVT at 88.8   +138.6   +74.9
+``smp_data[25]``  16.65   22.07   +5.42   BUFx2 LVT at 105.0, BUFx3 SLVT at 117.9  +135.4   +91.2
+``smp_data[27]``  19.53   12.88   -6.65   BUFx2 SLVT at 115.5, BUFx2 LVT at 79.9   +142.4   +71.5
+``smp_data[35]``  22.32   6.75    -15.57  BUFx2 SLVT at 132.3, INVx2 SLVT at 54.9  +130.1   +81.9
+``smp_data[37]``  18.17   12.33   -5.85   BUFx2 SLVT at 112.0, BUFx2 SLVT at 89.1  +130.5   +79.4
+``smp_data[40]``  12.58   18.89   +6.31   BUFx2 LVT at 97.4, BUFx2 SLVT at 115.8   +134.8   +82.6
+``smp_data[43]``  17.19   9.79    -7.40   BUFx2 LVT at 94.2, BUFx2 LVT at 62.1     +145.5   +69.0
+``smp_data[44]``  16.08   7.36    -8.72   BUFx2 LVT at 96.1, INVx2 SLVT at 52.6    +117.8   +88.5
+``smp_data[45]``  18.51   7.04    -11.47  BUFx2 LVT at 98.5, INVx1 SLVT at 44.8    +104.7   +96.8
+``smp_data[45]``  92.16   46.08   -46.08  the limit of the INVx1 that now drives   +104.7   +96.8
+limit                                     it
+``smp_data[47]``  15.39   21.74   +6.35   BUFx2 LVT at 103.1, BUFx2 SLVT at 123.1  +114.7   +100.7
+``smp_data[55]``  21.76   14.80   -6.96   BUFx2 SLVT at 119.0, BUFx2 LVT at 97.7   +136.9   +76.5
+``smp_data[64]``  20.40   14.56   -5.85   BUFx2 SLVT at 116.1, BUFx2 LVT at 89.9   +139.9   +75.3
+``smp_data[65]``  17.82   23.55   +5.73   BUFx2 LVT at 101.7, BUFx2 SLVT at 125.0  +123.9   +95.3
+``smp_data[69]``  11.25   20.95   +9.70   BUFx2 LVT at 93.6, BUFx3 LVT at 123.1    +130.4   +85.9
+``smp_data[73]``  12.73   7.56    -5.17   BUFx2 LVT at 100.1, BUFx2 LVT at 63.1    +155.5   +65.7
+``smp_data[74]``  8.60    14.16   +5.57   BUFx2 LVT at 88.2, BUFx2 SLVT at 117.7   +146.4   +75.7
+================= ======= ======= ======= ======================================== ======== ========
+
+A chip must keep the load on ``smp_data[45]`` within the view's limit of
+46.08 fF, where release 1.3's view allowed 92.16 fF. No other
+pin's capacitance limit changed, and no input pin's capacitance moved by
+more than 5 fF. The slacks above were read per port by running the sign-off's
+own timing sessions of run signoff_clean_06 again, on its database,
+parasitics and mode SDCs, with a report for each port. They give the
+sign-off report's worst items exactly (for example +104.7 ps of output
+setup at ``smp_data[45]`` and +5.65 ps of hold in shift at
+``csr_wdata[0]``).
 
 10. Spare cells
 ===============

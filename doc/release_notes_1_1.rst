@@ -43,9 +43,10 @@ command's frozen check counts it.
 ================ ======= ======= ====================================================
 Figure           Goal    Result  Cells
 ================ ======= ======= ====================================================
-cells added      40      31      the waiting-run register, 22 gates of new
-                                 next-state logic, 5 inverters, 1 tie cell and 2
-                                 hold buffers
+cells added      40      31      the waiting-run register, 21 gates of new
+                                 next-state logic, an unloaded copy of the core
+                                 clock's test mux (section 6), 5 inverters, 1 tie
+                                 cell and 2 hold buffers
 cells removed    20      14      8 gates and 6 buffers of the rewritten
                                  next-state logic
 cells resized    n/a     1       one gate swapped from LVT to SLVT by setup repair
@@ -153,3 +154,58 @@ and 8.3).
   section 4).
 * Release 1.0's views stay buildable from its commit (3a9d609) with ``make
   handoff``. They were not built again for this release.
+
+6. Known issues
+===============
+
+The change left a cell with no load on two clock nets of the top. The ECO
+stage copies every gate of the new synthesis beside the released netlist,
+and the netlist update kept the copy of the core clock's test mux
+(``u_test_core.u_mux``) as ``eco_copy_9400``, an AO22x2 (RVT). Its output
+net ``eco_net_15125`` drives nothing, so it is in no clock path and no
+register depends on it. It stands in the same place, on the same nets, in
+the routed tops of releases 1.1, 1.2 and 1.3 (``build/flow_eco``,
+``build/flow_spare`` and ``build/flow_metal``), and its pins are given in
+the following table.
+
+=========== ============================= ==========================================
+Pin         Net                           Driver of the net and its other loads
+=========== ============================= ==========================================
+A1          ``clknet_1_0_0_core_clk``     ``clkbuf_1_0_0_core_clk``, the third
+                                          buffer from the core_clk port, feeding
+                                          the branches to the core_clk pins of all
+                                          eight lanes
+B1          ``clknet_3_0__f_scan_clk``    ``clkbuf_3_0__f_scan_clk``, the fourth
+                                          buffer from the scan_clk port, feeding
+                                          four leaf buffers
+A2          ``_12069_``                   test_mode inverted by ``u_test_axi.u_inv``
+B2          ``net17476``                  a buffer of test_mode
+Y           ``eco_net_15125``             no load
+=========== ============================= ==========================================
+
+The cell is placed in the select band at (146.232, 181.980) um, 8.2 um
+from ``clkbuf_2_0_0_core_clk`` and 79 um from the core_clk root buffer. It
+adds an input pin (0.47 fF on A1, 0.50 fF on B1 at SS) and a stub to each
+clock net, whose routed length grew from 167.6 to 174.3 um (core_clk) and
+from 158.3 to 165.4 um (scan_clk). In the functional modes its output
+follows core_clk, and in shift it follows scan_clk. Its share of the
+power was not measured apart, and the top's total stayed at 246.6 mW.
+
+No clock check looked at the cell as part of a tree. The sign-off
+command's clock check of each release counts register clock pins only
+(3,176 in the functional modes, 3,216 in shift), and its clock slew and
+port skew items are read at those pins. Its electrical check covers the
+cell's input pins among all pins and passed, its timing has no endpoint
+behind the cell, and its structure check has no item for an unloaded
+output. The project's own clock check (flat timing) measures core_clk and
+axi_clk at the register clock pins, so the cell's load is inside the
+figures that it passed: core_clk 385.2 ps with 33.1 ps of skew in release
+1.1 and 386.4 ps with 34.2 ps in releases 1.2 and 1.3, against 384.1 ps and
+32.6 ps in release 1.0, at SS in func_106 (run signoff_clean_06). It
+measures the slew at every clock pin only where an SDC limits clock slew,
+which no SDC does, and it does not measure the scan_clk tree. Release 1.3's
+frozen check found no change of the clock tree against release 1.2, so
+release 1.3 carries the cell unchanged.
+
+The frozen releases keep the cell. Release 2.0's top is laid out anew and
+has no such cell (*Redshank-ED Release Notes 2.0*, section 5).

@@ -98,7 +98,7 @@ Unit               1.3      2.0      Change
 ================== ======== ======== ===========================================
 level statistics   6.347    4.173    registers 4.961 to 2.788
 clock tree         2.969    2.900    165 gates join it; their branches are idle
-capture            2.576    1.913    fewer PHY input hold cells in the new layout
+capture            2.576    1.913    combinational share 2.225 to 1.567
 sample FIFO        1.251    1.273
 symbol check       1.120    1.093
 reference          0.712    0.706
@@ -110,9 +110,10 @@ sum                15.666   12.358
 
 The gating saves 2.17 mW in the level statistics and 0.40 mW in the error
 counters, 2.57 mW in all, against the plan's 2 to 2.4 mW. The capture
-unit's 0.66 mW is no effect of the plan: its combinational share is the
-PHY input delay cells and hold buffers, which the new layout's clock tree
-needed fewer of.
+unit's 0.66 mW is no effect of the plan. It lies in the unit's
+combinational share, the PHY input delay cells and hold buffers, which
+draw less in the new layout although the unit has more cells (3,840
+against 3,065). The cell mix behind that was not traced.
 
 At the top, the eight lanes account for 26.5 mW of the 26.5 mW saved. The
 top's own power outside sign-off's macro figure is 14.650 mW against
@@ -187,6 +188,16 @@ complete group (30 um bar)
 
 Every functional register is on a scan chain, the clock gates' registers
 included (7,451 scan flops in the lane, traced by the scan shift check).
+
+The top holds no ECO cell. Apart from clock buffers, clock gates and
+registers, the only cells on its clock nets are the two test clock muxes
+(``u_test_axi.u_mux`` and ``u_test_core.u_mux``), and no cell outside the
+spares has an unloaded output. The unloaded copy of the core clock's test
+mux that releases 1.1 to 1.3 carry on a core_clk and a scan_clk net is thus
+gone (*Redshank-ED Release Notes 1.1*, section 6). Every spare is tied to
+its group's TIELO and joins no clock net, though the spare grid places some
+next to clock root buffers (``spare_g28_nor2_0`` 0.5 um from
+``clkbuf_0_core_clk``).
 
 6. Goals
 ========
@@ -263,9 +274,11 @@ tolerance (run release_06).
 * The lane's view comparison with release 1.3 holds the abstract byte for
   byte and the pins, directions and timing arcs alike, but lists its port
   timing and pin capacitances without a bound (port arcs up to 343.9 ps,
-  pin capacitance up to 46.1 fF apart), because the lane is a new layout;
-  a chip that timed release 1.3's lane must time release 2.0's views
-  again.
+  pin capacitance up to 46.1 fF apart), because the lane is a new layout.
+  A chip that timed release 1.3's lane must time release 2.0's views
+  again. *Redshank-ED Integration Notes*, section 9.1, names every arc that
+  moved by more than 45 ps and every pin capacitance that moved by more
+  than 5 fF, with its cause and its slack.
 * The top is laid out against the lane before its spares, whose views
   differ from the final lane's by at most 0.31 ps and 0.05 fF; the top's
   spare stage, its GDS and the sign-off take the final lane (section 5).
