@@ -23,9 +23,10 @@ and the same limits at every mode and corner.
   workload).
 
 Releases 1.0 to 1.3 keep their sources, benches and scripts, and make still
-builds them. The testbench of releases 1.0 to 1.3 is locked, and release
-2.0 runs it unchanged, so the workload that gives the activity for power is
-the one that release 1.3 was measured on. The figures below come from the
+builds them. Release 2.0 runs release 1.3's testbench unchanged, because
+none of the tests tried on the top's mutant survivors both catches its
+mutant and stays inside the specification (run mutants_04). The workload that gives the activity for
+power is therefore the one that release 1.3 was measured on. The figures below come from the
 runs named in section 7.
 
 2. Plan and patch
@@ -251,15 +252,20 @@ release_06              ``signoff run --release`` on release 2.0's lane,  lane P
 The top is not signed off: 30 of its checks pass, and its mutant check
 catches 24 of the 30 mutants of the general draw (80%) against the bar of
 85%, with 16 of 20 in the control draw (80%, bar 70%). The draw is new,
-because the top's draw takes the lanes' RTL, which release 2.0 changed. Of
-the six survivors, three need runs far longer than the bench's (a lane
-SUM's upper segment, a histogram count's bit 21, a slot's high-half
-nibble), two lie in reset and rate-chain corners that the lane's own draw
-shows too, and one is a lane register that the top bench never reads.
-The bench is locked, so none can get a better test in this release, and
-the item stands in ``signoff/pending`` (*Redshank-ED Verification Plan*,
-section 8.5). Since an open item fails the release bars, the top's
-release run was not made.
+because the top's draw takes the lanes' RTL, which release 2.0 changed.
+Each of the six survivors was worked from its cause, and a test was tried
+on each that a short run reaches (run mutants_04). Three need counts far
+beyond any run of the bench (a lane SUM's upper segment, bit 21 of a bin
+count, and a bin of 0x00FFFFFF hits for the slot select). Lane 6's EYE2_ERR
+high word is read and compared with the model already, but the mutant
+changes what that read and the EYE1_ERR high word's return only once a
+count passes 2^32. The FIFO's wait term shows only when a word clock
+stops while a reset is asserted, which the specification excludes, so the
+test that catches it that way was not added to the bench. The rate reset
+chain's shorter count showed at the ports in no trial, since its hazard, a
+switch reversed part way, needs a simulation with delays. The item stands in ``signoff/pending`` at 24 of 30
+(*Redshank-ED Verification Plan*, section 8.5). Since an open item fails
+the release bars, the top's release run was not made.
 
 ``make handoff`` of release 2.0 checks its stand-alone SDCs against the mode
 SDCs at both levels, every mode and both corners; the largest difference

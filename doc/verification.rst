@@ -1034,8 +1034,11 @@ Mutant Draw    Change                       Cause
 8.5 Release 2.0 draw
 --------------------
 
-Release 2.0 runs release 1.3's benches unchanged, since they are locked,
-on the patched copy of its sources. The lane's draw is a new one, since its
+Release 2.0 runs release 1.3's benches unchanged on the patched copy of
+its sources. Checks could be added to them by a patch of the release's
+own, but none of the tests tried on the survivors below both catches its
+mutant and stays inside the specification (run mutants_04), so none was
+added. The lane's draw is a new one, since its
 RTL changed: 26 of 30 (86.7%, 1 proved equivalent) in the general draw and
 15 of 20 (75%, 1 proved equivalent) in the control draw, against bars of
 85% and 70%. The top's own RTL is release 1.3's, but its draw takes the
@@ -1043,8 +1046,9 @@ lanes' RTL too, so it is new as well: 24 of 30 (80%) in the general draw,
 under the bar of 85%, and 16 of 20 (80%) in the control draw. The top's
 general draw therefore stays open in ``signoff/pending``, with the causes
 of its six survivors. The lane's survivors and their causes are given in the
-following table. Since the bench may not change, none of them gets a
-better test in release 2.0, and each stays listed here.
+following table. Mutants 16 and 96 were tried with the top's stimulus of
+run mutants_04, and the others keep the causes that release 1.3's draw
+gave them.
 
 ====== ======= ============================== ================================================
 Mutant Draw    Change                         Cause
@@ -1063,15 +1067,20 @@ Mutant Draw    Change                         Cause
                upper segment restart stuck    release 1.3
                at 0, so that it restarts
                in every word
-16     general stage 13 of the rate reset     as in release 1.3 (section 8.4)
-               chain stuck at 0
+16     general stage 13 of the rate reset     with both clocks running the rate clears after
+               chain stuck at 0               eight word clocks anyway. A switch stalled by
+                                              stopping rxclk_h and then rx_rst_n catches it,
+                                              but stops a word clock during a reset, which
+                                              the specification excludes (run mutants_04)
 25,    general the receive reset term of the  as in release 1.3: decides only when test mode
 109    control register file's wait flag      holds the receive side's synchronizer inactive
                stuck at 0                     during rx_rst_n, which specification section
                                               3.1 now defines as outside the function
-96     control the write side's seen flag     as in release 1.3
-               in the FIFO's read run stuck
-               at 1
+96     control the write side's seen flag     lets the read side start while the write side
+               in the FIFO's read run stuck   is held, whose pointer is then 0 already.
+               at 1                           core_rst_n with the word clock stopped fails
+                                              with and without the mutant alike (run
+                                              mutants_04)
 ====== ======= ============================== ================================================
 
 Two of the survivors, 5 and 106, belong to release 2.0's change, and no
@@ -1079,26 +1088,40 @@ functional test can catch them. The others lie on lines that release 1.3
 has too.
 
 The top's survivors of the general draw are given in the following table
-(run signoff_clean_06). None lies on a line that release 2.0 changed.
+(run signoff_clean_06), each with the test tried on it (run mutants_04).
+None lies on a line that release 2.0 changed.
 
-====== ========================================= ============================================
-Mutant Change                                    Cause
-====== ========================================= ============================================
-6      lane 2's SUM, upper segment bit 5 stuck   needs a carry into SUM's upper segment,
-       at 0                                      far more words than a top run has
-7      slot 4's count bit 21 stuck at 0 in the   needs a bin count past 2^21
-       nibble carry
-34     slot 5's high-half selection bit 3 stuck  needs a bin whose high half the increment
-       at 1                                      reaches, past the counts of a top run
-9      lane 2's FIFO read-side wait flag: reset  a reset corner of the FIFO's read side that
-       term stuck at 0                           no top run distinguishes, like mutant 96 of
-                                                 the lane's control draw
-30     lane 0's rate reset chain, stage 8 stuck  a corner of the rate reset chain that no top
-       at 1                                      run distinguishes, like mutant 16 of the
-                                                 lane's general draw
-31     lane 6's address 0x13 (EYE2_ERR, high     the top bench never reads that register of
-       word) decoded at another address          lane 6
-====== ========================================= ============================================
+====== ======================== ============================== ================================
+Mutant Change                   Cause                          Test tried
+====== ======================== ============================== ================================
+6      lane 2's SUM, upper      needs a carry into SUM's upper none: far more words than a
+       segment bit 5 stuck at 0 segment                        top run has
+7      slot 4's count bit 21    needs a bin count past 2^21    none, as mutant 6
+       stuck at 0 in the nibble
+       carry
+34     slot 5's high-half       the flag counts only behind    lane 5 alone with one code per
+       selection bit 3 stuck at nibbles 0 to 5 all ones, so a  level, and the hazards run:
+       1 in nibble 6's flag     bin of bank 3 must reach       both pass with the mutant
+                                0x00FFFFFF hits
+9      lane 2's FIFO read-side  with the clocks running the    rx_rst_n with lane 2's word
+       wait flag: reset term    write side's flag rises in     clocks stopped: caught, but
+       stuck at 0               every reset of legal length,   outside the specification, so
+                                so the term never acts         not added
+30     lane 0's rate reset      the select is forced after     a switch stalled by stopping
+       chain, stage 8 stuck at  about seven rxclk_f edges, but rxclk_h, then rx_rst_n with
+       1                        both versions are back on      STATUS reads: passes with the
+                                rxclk_f with the rate cleared  mutant
+                                long before a reset ends
+31     lane 6's address 0x13    0x13 then reads SUM[2] bits    lane 6 with word errors, a
+       (EYE2_ERR, high word)    41:32 and 0x11 EYE2_ERR's high snapshot and reads of 0x11 and
+       decoded as 0x11          word; all are 0 until a count  0x13 compared with the model:
+                                passes 2^32. The workload and  passes with the mutant
+                                axi_reset runs read lane 6's
+                                0x13 already
+====== ======================== ============================== ================================
+
+The top's general draw therefore stays at 24 of 30 (80%), its best figure,
+and stands in ``signoff/pending``. Release 2.0's top is not signed off.
 
 9. Not covered
 ==============

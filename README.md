@@ -39,8 +39,9 @@ from RTL and gave SIGNOFF PASS for release 2.0's lane (29 checks) and
 SIGNOFF OPEN for release 2.0's top: 30 of its checks pass, and its mutant
 check catches 24 of 30 mutants of the general draw (80%) against the bar
 of 85%. That item stands in `signoff/pending`: the top's draw is new since
-the lanes' RTL changed, and the bench of releases 1.0 to 1.3, which
-release 2.0 runs, is locked (verification plan, section 8.5). **The top of
+the lanes' RTL changed, and no test tried on its six survivors both catches
+one and stays inside the specification (run mutants_04; verification plan,
+section 8.5). **The top of
 release 2.0 is therefore not signed off.** Every own check on release
 2.0's layouts and both proofs passed (run signoff_clean_06). The lane's
 `signoff run --release` passed and `make handoff` of release 2.0 completed
