@@ -247,6 +247,18 @@ release_06              ``signoff run --release`` on release 2.0's lane,  lane P
                         and ``make handoff`` of release 2.0, on the clean top not run;
                         build                                             hand-off
                                                                           complete
+mutants_04              tests tried on the survivors of the top's general none added;
+                        draw, and on the lane's survivors 16 and 96       top stays
+                                                                          24 of 30
+signoff_clean_07        ``make signoff`` from a clean checkout (62d38dc,  as
+                        empty build), as signoff_clean_06; CI alone on    signoff_clean_06,
+                        the machine at fb48988                            figure for
+                                                                          figure; CI
+                                                                          PASS, 2,871 s
+release_07              ``signoff run --release`` on release 2.0's lane,  lane PASS;
+                        and ``make handoff`` of release 2.0, on the clean top not run;
+                        build of signoff_clean_07                         hand-off
+                                                                          complete
 ======================= ================================================= ==============
 
 The top is not signed off: 30 of its checks pass, and its mutant check
@@ -270,7 +282,7 @@ the release bars, the top's release run was not made.
 ``make handoff`` of release 2.0 checks its stand-alone SDCs against the mode
 SDCs at both levels, every mode and both corners; the largest difference
 is 0.959 ps of hold in the lane's shift SDC at SS, inside the 1.0 ps
-tolerance (run release_06).
+tolerance (runs release_06 and release_07).
 
 8. Not checked
 ==============
@@ -297,12 +309,15 @@ tolerance (run release_06).
   uses the gates' functional enables; the gate's enable stuck at 1 is not
   caught by any bench (mutants 5 and 106 of the lane's draws) and is
   redundant in function.
-* CI's time alone on the machine was not taken at commit 7d62be7: the
-  machine ran the clean run's sign-offs until these records were written.
-  A CI run at that commit beside them passed its lane group (the lane's
-  function checks, 18 minutes) and its layout group (21 minutes), and was
-  stopped in the top's mutant check, which the clean run's top sign-off ran
-  in full with the result given above.
+* CI takes 47 minutes 51 seconds alone on the machine (commit fb48988,
+  fresh clone, empty build and home folder), against an aim of 20
+  minutes. The top's mutant check takes 2,864 s of it, because each of its
+  survivors runs all twelve top runs, which take about 390 s together.
+* ``make signoff-earlier`` was not run at commit 62d38dc, since releases
+  1.0 to 1.3 did not change; it last passed on the clean build of run
+  signoff_clean_06. In run signoff_clean_07 the clone had no copy of the
+  locked files beside it, so both sign-offs left the lock check out;
+  ``signoff lock`` in that clone and the lane's release run passed it.
 * The limits of release 1.0 stand: the DRC deck runs on a sample of
   windows, the kit has no LVS deck, the SRAM has a typical view only, and
   the kit has one extraction corner (*Redshank-ED Release Notes 1.0*,

@@ -71,3 +71,6 @@ signoff_clean_06,top 2.0,make signoff of release 2.0 from a clean checkout (top 
 release_06,lane 2.0,signoff run --release on the clean build and make handoff of release 2.0,29.5,0.0,5.7,n/a,0,5400.7,25562
 signoff_clean_06,lane and top 1.0 to 1.3,make signoff-earlier on the clean build of release 2.0,19.8,0.0,4.9,n/a,0,n/a,n/a
 mutants_04,top 2.0,tests tried on the survivors of the top's general mutant draw (none added),n/a,n/a,n/a,n/a,n/a,n/a,n/a
+signoff_clean_07,lane 2.0,make signoff of release 2.0 from a clean checkout of 62d38dc,29.5,0.0,5.7,n/a,0,5400.7,25562
+signoff_clean_07,top 2.0,make signoff of release 2.0 from a clean checkout of 62d38dc (top open on mutants),16.7,0.0,7.3,n/a,0,4010.9,12536
+release_07,lane 2.0,signoff run --release on the clean build of 62d38dc and make handoff of release 2.0,29.5,0.0,5.7,n/a,0,5400.7,25562

@@ -33,27 +33,29 @@ on the benches' workload; ID and LANE_ID are release 1.3's (release notes
 sources, and two proofs show release 2.0's lane equal to release 1.3's
 (`make power-rtl-proof`, `make power-release-proof`).
 
-**Sign-off status.** `make signoff` from a clean clone of commit 7d62be7,
+**Sign-off status.** `make signoff` from a clean clone of commit 62d38dc,
 with an empty build and home folder, built every level of every release
-from RTL and gave SIGNOFF PASS for release 2.0's lane (29 checks) and
-SIGNOFF OPEN for release 2.0's top: 30 of its checks pass, and its mutant
-check catches 24 of 30 mutants of the general draw (80%) against the bar
-of 85%. That item stands in `signoff/pending`: the top's draw is new since
-the lanes' RTL changed, and no test tried on its six survivors both catches
-one and stays inside the specification (run mutants_04; verification plan,
-section 8.5). **The top of
-release 2.0 is therefore not signed off.** Every own check on release
-2.0's layouts and both proofs passed (run signoff_clean_06). The lane's
+from RTL and gave SIGNOFF PASS for release 2.0's lane and SIGNOFF OPEN for
+release 2.0's top, figure for figure as the earlier clean run of commit
+7d62be7 (runs signoff_clean_07 and signoff_clean_06). All of the top's
+other checks pass, and its mutant check catches 24 of 30 mutants of the
+general draw (80%) against the bar of 85%. That item stands in
+`signoff/pending`: the top's draw is new since the lanes' RTL changed, and
+no test tried on its six survivors both catches one and stays inside the
+specification (run mutants_04; verification plan, section 8.5). **The top
+of release 2.0 is therefore not signed off, and was not released.** Every
+own check on release 2.0's layouts and both proofs passed. The lane's
 `signoff run --release` passed and `make handoff` of release 2.0 completed
-on the same build (run release_06); the top's release run was not made.
-`make signoff-earlier` on the same build gave SIGNOFF PASS for every lane
-and top of releases 1.0 to 1.3, with all 40 of their own checks passing
-(run signoff_clean_06, section 3). Later commits change only documents, records and the
-first line of the power-by-unit tables, so the figures below stand for them.
+with its SDC check on the same build (run release_07). `make
+signoff-earlier` last ran on the clean build of 7d62be7 and gave SIGNOFF
+PASS for every lane and top of releases 1.0 to 1.3, with all 40 of their
+own checks passing (run signoff_clean_06, section 3); those releases have
+not changed since. Later commits change only documents and records, so
+the figures below stand for them.
 
 The table gives each target of the specification against the figure of
-release 2.0 in the clean run (run signoff_clean_06), or of the floorplan
-run. Runs are recorded in `runs/`.
+release 2.0 in the clean runs (runs signoff_clean_06 and signoff_clean_07,
+which agree), or of the floorplan run. Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -126,8 +128,14 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `make handoff` | the views of release 2.0 for chip integration in `build/handoff` (doc/integration.rst); release 1.3's with `HANDOFF_LANE_DIR`, `HANDOFF_TOP_DIR` and `HANDOFF_FLOW` set to its folders |
 | `scripts/run_benches.sh` | every bench run in the simulator, with a pass and fail tally |
 
-`.ci/run` calls `make ci`. Build results go to `build/`. CI's time alone on
-the machine was not taken at commit 7d62be7 (release notes 2.0, section 8).
+`.ci/run` calls `make ci`. Build results go to `build/`. Run alone on the
+machine (15 cores, nothing else running) from a fresh clone of commit
+fb48988 with an empty build and home folder, `.ci/run` passed all 8 steps
+in 47 minutes 51 seconds (2,871 s). The top's function checks took 2,869 s
+of it, 2,864 s in the mutant check, beside the lane's function checks (745
+s) and the layout steps (852 s), so CI misses its aim of 20 minutes by the
+top's mutants. Later commits change documents, records and the text of
+the pending row only.
 
 ## Documents
 
