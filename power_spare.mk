@@ -3,21 +3,26 @@
 # ==============================================================================
 
 # The rules belong to the make of release 2.0's levels, in which LANE_DIR,
-# TOP_DIR and their keys name that release's layouts.
+# TOP_DIR and their keys name that release's layouts. Release 3.0 lays its
+# spares in by the same stages, in its own make with SPARE_RELEASE=grade:
+# its folders and its settings with spares then take that name.
 ifneq ($(LANE_RTL),)
+
+SPARE_RELEASE   ?= power
+SPARE_INVENTORY ?= 2_0
 
 .PHONY: power-spare-lane-stages power-spare-top-stages power-spare-lane-check power-spare-top-check
 .PHONY: power-spare-check power-spare-inventory
 
 # Each level's final routed database takes its spares in a folder of its
 # own, with the level's settings and a section of spares.
-POWER_SPARE_STAMPS      := $(BUILD)/power/stamps_spare
-POWER_SPARE_LANE_DIR    := $(BUILD)/flow_lane_power_spare
+POWER_SPARE_STAMPS      := $(BUILD)/$(SPARE_RELEASE)/stamps_spare
+POWER_SPARE_LANE_DIR    := $(BUILD)/flow_lane_$(SPARE_RELEASE)_spare
 POWER_SPARE_LANE_BASE   := $(POWER_SPARE_LANE_DIR)/results/asap7/lane/base
-POWER_SPARE_LANE_CONFIG := $(LANE_CONFIG) flow/lane/power_spare.mk
-POWER_SPARE_TOP_DIR     := $(BUILD)/flow_power_spare
+POWER_SPARE_LANE_CONFIG := $(LANE_CONFIG) flow/lane/$(SPARE_RELEASE)_spare.mk
+POWER_SPARE_TOP_DIR     := $(BUILD)/flow_$(SPARE_RELEASE)_spare
 POWER_SPARE_TOP_BASE    := $(POWER_SPARE_TOP_DIR)/results/asap7/top/base
-POWER_SPARE_TOP_CONFIG  := $(TOP_CONFIG) flow/top/power_spare.mk
+POWER_SPARE_TOP_CONFIG  := $(TOP_CONFIG) flow/top/$(SPARE_RELEASE)_spare.mk
 POWER_SPARE_SCRIPTS     := flow/scripts/spare_place.tcl flow/scripts/change_procs.tcl flow/scripts/grt_setup.tcl \
                            tools/eco_route.tcl tools/eco_netlist.tcl
 
@@ -38,8 +43,8 @@ power_spare_reset  = rm -f $(foreach stage,$(wordlist $(1),99,$(POWER_SPARE_STAG
 POWER_SPARE_LANE_VARS = SYNTH_NETLIST_FILES=$(LANE_NET)
 POWER_SPARE_TOP_VARS  = SYNTH_NETLIST_FILES=$(TOP_NET) LANE_LEF=$(POWER_SPARE_LANE_BASE)/redshank_lane.lef \
                         LANE_GDS=$(POWER_SPARE_LANE_BASE)/6_final.gds LANE_VIEWS=$(POWER_SPARE_LANE_DIR)/views
-power_spare_lane_orfs = $(call orfs,$(REPO)/flow/lane/power_spare.mk,$(POWER_SPARE_LANE_DIR),$(1),$(POWER_SPARE_LANE_VARS) $(2))
-power_spare_top_orfs  = $(call orfs,$(REPO)/flow/top/power_spare.mk,$(POWER_SPARE_TOP_DIR),$(1),$(POWER_SPARE_TOP_VARS) $(2))
+power_spare_lane_orfs = $(call orfs,$(REPO)/flow/lane/$(SPARE_RELEASE)_spare.mk,$(POWER_SPARE_LANE_DIR),$(1),$(POWER_SPARE_LANE_VARS) $(2))
+power_spare_top_orfs  = $(call orfs,$(REPO)/flow/top/$(SPARE_RELEASE)_spare.mk,$(POWER_SPARE_TOP_DIR),$(1),$(POWER_SPARE_TOP_VARS) $(2))
 
 POWER_SPARE_CHANGE_VARS = RUN_SCRIPT=$(REPO)/flow/scripts/spare_place.tcl RUN_LOG_NAME_STEM=5_4_spare \
                           ECO_TOOL_TCL=$(REPO)/tools/eco_route.tcl ECO_NETLIST_TCL=$(REPO)/tools/eco_netlist.tcl
@@ -131,7 +136,7 @@ power-spare-check:
 
 # The committed inventories, generated from the final layouts.
 power-spare-inventory: power-spare-check
-	sed 's:$(REPO)/::' $(POWER_SPARE_LANE_DIR)/check/inventory.txt > runs/spares_lane_2_0.txt
-	sed 's:$(REPO)/::' $(POWER_SPARE_TOP_DIR)/check/inventory.txt > runs/spares_top_2_0.txt
+	sed 's:$(REPO)/::' $(POWER_SPARE_LANE_DIR)/check/inventory.txt > runs/spares_lane_$(SPARE_INVENTORY).txt
+	sed 's:$(REPO)/::' $(POWER_SPARE_TOP_DIR)/check/inventory.txt > runs/spares_top_$(SPARE_INVENTORY).txt
 
 endif

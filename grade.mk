@@ -1,0 +1,251 @@
+# ==============================================================================
+# grade.mk : release 3.0, release 2.0's function at a faster speed grade
+# ==============================================================================
+
+.PHONY: grade-sources grade-lane grade-top grade-finish
+
+# Release 3.0 runs the lanes at up to 56.25 GBd and the core at 1.2 GHz
+# (specification, section 13). It takes release 2.0's sources, and both
+# levels are laid out anew from them by the stages of release 1.0 at the
+# grade's clocks, in a make of their own on the release's folders, settings
+# and constraints. The bench of release 3.0 is a patch on a copy of release
+# 2.0's bench that changes only its clock periods and what they give.
+GRADE_PATCHES   := $(wildcard eco/release_3_0*.patch)
+GRADE_DIR       := $(BUILD)/grade
+GRADE_SRC       := $(GRADE_DIR)/src
+GRADE_LANE_DIR  := $(BUILD)/flow_lane_grade
+GRADE_LANE_BASE := $(GRADE_LANE_DIR)/results/asap7/lane/base
+GRADE_TOP_DIR   := $(BUILD)/flow_grade
+GRADE_TOP_BASE  := $(GRADE_TOP_DIR)/results/asap7/top/base
+
+GRADE_SOURCES_KEY := $(call chain_key,$(POWER_SOURCES_KEY),$(GRADE_PATCHES))
+
+# The grade's clocks, and release 2.0's constraints that take their periods.
+GRADE_LANE_SDC  := constraints/lane/flow_3_0.sdc
+GRADE_LANE_SDCS := $(GRADE_LANE_SDC) $(addprefix constraints/lane/,clocks_3_0.sdc scan_clock.sdc variation.sdc drive.sdc \
+                   io.sdc crossings.sdc)
+GRADE_TOP_SDC   := constraints/top/flow_3_0.sdc
+GRADE_TOP_SDCS  := $(GRADE_TOP_SDC) $(addprefix constraints/top/,clocks_3_0.sdc scan_clock.sdc variation.sdc drive.sdc \
+                   io.sdc crossings.sdc)
+
+GRADE_LEVELS = LANE_DIR=$(GRADE_LANE_DIR) LANE_RTL_DIR=$(GRADE_SRC) 'LANE_EXTRA=flow/lane/power.mk flow/lane/grade.mk' \
+               LANE_SDC=$(GRADE_LANE_SDC) 'LANE_SDCS=$(GRADE_LANE_SDCS)' \
+               TOP_DIR=$(GRADE_TOP_DIR) TOP_RTL_DIR=$(GRADE_SRC) 'TOP_EXTRA=flow/top/power.mk flow/top/grade.mk' \
+               TOP_SDC=$(GRADE_TOP_SDC) 'TOP_SDCS=$(GRADE_TOP_SDCS)' SPARE_RELEASE=grade SPARE_INVENTORY=3_0
+grade_make   = $(MAKE) --no-print-directory $(1) $(GRADE_LEVELS) $(2)
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+$(GRADE_DIR)/stamps/sources.$(GRADE_SOURCES_KEY): | $(POWER_DIR)/stamps/sources.$(POWER_SOURCES_KEY)
+	rm -f $(GRADE_DIR)/stamps/sources.*
+	rm -rf $(GRADE_SRC)
+	mkdir -p $(GRADE_SRC) $(GRADE_DIR)/stamps
+	cp -r $(POWER_SRC)/. $(GRADE_SRC)/
+	$(foreach patch,$(GRADE_PATCHES),patch -p1 -d $(GRADE_SRC) --no-backup-if-mismatch < $(patch) &&) true
+	touch $@
+
+grade-sources: $(GRADE_DIR)/stamps/sources.$(GRADE_SOURCES_KEY)
+
+# ------------------------------------------------------------------------------
+# Layouts
+# ------------------------------------------------------------------------------
+
+# As in release 2.0, the top is laid out against the lane before its spares
+# and takes the lane with its spares in its own spare stage. The top's key
+# is the content of the lane's views. GRADE_TOP_LANE may name another lane
+# for a trial of the top.
+GRADE_SPARE_LANE_DIR := $(BUILD)/flow_lane_grade_spare
+GRADE_SPARE_TOP_DIR  := $(BUILD)/flow_grade_spare
+GRADE_TOP_LANE       ?= $(GRADE_LANE_DIR)
+GRADE_TOP_LANE_FILES  = $(addprefix $(GRADE_TOP_LANE)/,results/asap7/lane/base/redshank_lane.lef \
+                        results/asap7/lane/base/6_final.gds views/redshank_lane.v \
+                        $(foreach corner,SS TT FF,views/redshank_lane_$(corner).lib))
+GRADE_TOP_VARS        = TOP_LANE_DIR=$(GRADE_TOP_LANE) TOP_LANE_READY= \
+                        'TOP_LANE_KEY=$$(call content_key,$(GRADE_TOP_LANE_FILES))'
+
+# Each stage of either level, as grade-STAGE-LEVEL (grade-place-lane, say).
+grade-%-lane: grade-sources
+	$(call grade_make,$(patsubst grade-%,%,$@))
+
+grade-%-top: grade-sources
+	$(call grade_make,$(patsubst grade-%,%,$@),$(GRADE_TOP_VARS))
+
+grade-lane: grade-sources
+	$(call grade_make,views-lane)
+
+grade-spare-lane: grade-lane
+	$(call grade_make,power-spare-lane-stages)
+
+grade-top: grade-lane
+	$(call grade_make,finish-top,$(GRADE_TOP_VARS))
+
+grade-spare-top: grade-spare-lane grade-top
+	$(call grade_make,power-spare-top-stages,$(GRADE_TOP_VARS))
+
+grade-finish: grade-spare-top
+
+# ------------------------------------------------------------------------------
+# Path classes
+# ------------------------------------------------------------------------------
+
+# The worst setup paths of a stage by unit, as grade-path-classes-lane or
+# grade-path-classes-top with CLASS_STAGE (3_place, 4_cts or 5_1_grt).
+CLASS_STAGE ?= 3_place
+CLASS_SLACK ?= 50
+class_vars   = RUN_SCRIPT=$(REPO)/flow/scripts/path_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
+               CLASS_STAGE=$(CLASS_STAGE) CLASS_SLACK=$(CLASS_SLACK) CLASS_OUT=$(1)/classes_$(CLASS_STAGE).txt
+
+.PHONY: path-classes-lane path-classes-top
+
+path-classes-lane:
+	$(call lane_orfs,run,$(call class_vars,$(LANE_DIR)/reports/asap7/lane/base))
+
+path-classes-top:
+	$(call top_orfs,run,$(call class_vars,$(TOP_DIR)/reports/asap7/top/base))
+
+# ------------------------------------------------------------------------------
+# Sign-off command
+# ------------------------------------------------------------------------------
+
+.PHONY: signoff-lane-3-0 signoff-top-3-0
+
+signoff-lane-3-0:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_lane_3_0)
+
+signoff-top-3-0:
+	mkdir -p $(SIGNOFF_DIR)
+	$(call signoff_level,redshank_3_0)
+
+# ------------------------------------------------------------------------------
+# Own checks on release 3.0's layouts
+# ------------------------------------------------------------------------------
+
+# The checks of release 2.0, pointed at release 3.0's final lane and top,
+# spares included, in the grade's modes. The netlist benches are release
+# 3.0's, on the grade's clocks, and the top's rate run is made once more
+# with release 2.0's benches at release 2.0's clocks.
+GRADE_CHECK_DIR   := $(BUILD)/signoff/checks_grade
+GRADE_NETSIM_DIR  := $(BUILD)/netsim_grade
+GRADE_FINAL_LANE  := $(GRADE_SPARE_LANE_DIR)/results/asap7/lane/base
+GRADE_FINAL_TOP   := $(GRADE_SPARE_TOP_DIR)/results/asap7/top/base
+GRADE_LANE_FINAL  := $(GRADE_FINAL_LANE)/6_final.v
+GRADE_TOP_FINAL   := $(GRADE_FINAL_TOP)/6_final.v
+GRADE_BENCH       := $(addprefix $(GRADE_SRC)/,$(NETSIM_BENCH_MODEL))
+GRADE_MODES       := func_112 func_56 shift
+GRADE_NETLISTS     = NETSIM_DIR=$(GRADE_NETSIM_DIR) NETSIM_LANE_FINAL=$(GRADE_LANE_FINAL) \
+                     NETSIM_TOP_FINAL=$(GRADE_TOP_FINAL) NETSIM_SCAN_SPARES="--spares 'spare_g*'"
+GRADE_STEPS        = grade-spares grade-views grade-flat-timing grade-lane-clocks grade-layout-lane \
+                     grade-layout-top grade-netsim-scan grade-netsim-reset grade-netsim-rate-top \
+                     grade-netsim-rate-top-2-0 grade-netsim-latency
+
+.PHONY: grade-spares grade-inventory grade-views grade-flat-timing grade-lane-clocks grade-layout-lane
+.PHONY: grade-layout-top grade-netsim-scan grade-netsim-reset grade-netsim-rate-top grade-netsim-rate-top-2-0
+.PHONY: grade-netsim-latency grade-checks
+
+grade-spares:
+	$(call grade_make,power-spare-check,$(GRADE_TOP_VARS))
+
+grade-inventory:
+	$(call grade_make,power-spare-inventory,$(GRADE_TOP_VARS))
+
+# The lane is a drop-in for release 2.0's: its abstract, pins, directions
+# and timing arcs must be the same. Its port timing and pin capacitances
+# are listed against release 2.0's, not bounded, since the top is laid out
+# and signed off with release 3.0's views and flat timing times the pair.
+GRADE_VIEW_TOLERANCE = --tolerance-ps 1e9 --tolerance-ff 1e9 --list-over 0.5 0.1
+grade_views = scripts/compare_views --cell redshank_lane --lef $(POWER_FINAL_LANE)/redshank_lane.lef $(1) \
+	$(foreach corner,SS TT FF,--lib $(POWER_SPARE_LANE_DIR)/views/redshank_lane_$(corner).lib $(2)/redshank_lane_$(corner).lib) \
+	$(GRADE_VIEW_TOLERANCE)
+
+grade-views:
+	mkdir -p $(GRADE_CHECK_DIR)
+	$(call grade_views,$(GRADE_FINAL_LANE)/redshank_lane.lef,$(GRADE_SPARE_LANE_DIR)/views) > $(GRADE_CHECK_DIR)/views.log 2>&1; \
+	status=$$?; grep -v "^CHANGED" $(GRADE_CHECK_DIR)/views.log; exit $$status
+
+grade-flat-timing:
+	$(MAKE) --no-print-directory flat-timing CHECKS_DIR=$(GRADE_CHECK_DIR) FLAT_TOP=$(GRADE_TOP_FINAL) \
+		FLAT_TOP_RC=$(GRADE_FINAL_TOP)/6_final.spef FLAT_LANE=$(GRADE_LANE_FINAL) FLAT_LANE_RC=$(GRADE_FINAL_LANE)/6_final.spef \
+		'FLAT_MODES=$(GRADE_MODES)'
+
+grade-lane-clocks:
+	$(MAKE) --no-print-directory lane-clocks CHECKS_DIR=$(GRADE_CHECK_DIR) FLAT_LANE=$(GRADE_LANE_FINAL) \
+		FLAT_LANE_RC=$(GRADE_FINAL_LANE)/6_final.spef 'FLAT_MODES=$(GRADE_MODES)'
+
+grade-layout-lane:
+	$(MAKE) --no-print-directory layout-lane LAYOUT_LANE_DEF=$(GRADE_SPARE_LANE_DIR)/def/6_final.def
+
+grade-layout-top:
+	$(MAKE) --no-print-directory layout-top LAYOUT_TOP_DEF=$(GRADE_SPARE_TOP_DIR)/def/6_final.def \
+		LAYOUT_LANE_LEF=$(GRADE_FINAL_LANE)/redshank_lane.lef
+
+grade-netsim-scan:
+	$(MAKE) --no-print-directory netsim-scan-lane-final netsim-scan-top-final $(GRADE_NETLISTS)
+
+grade-netsim-reset: $(NETSIM_CELLS)
+	mkdir -p $(GRADE_NETSIM_DIR)
+	$(call netsim_run,lane_reset_tb,$(NETSIM_CELLS) $(GRADE_LANE_FINAL) $(GRADE_SRC)/tests/netsim/lane_reset_tb.sv,$(GRADE_NETSIM_DIR)/reset_lane_final.log,$(NETSIM_NETLIST))
+	$(call netsim_run,top_reset_tb,$(NETSIM_CELLS) $(NETSIM_SRAM) $(GRADE_LANE_FINAL) $(GRADE_TOP_FINAL) \
+		$(GRADE_SRC)/tests/netsim/top_reset_tb.sv,$(GRADE_NETSIM_DIR)/reset_top_final.log,$(NETSIM_NETLIST))
+
+grade-netsim-rate-top: $(NETSIM_CELLS)
+	mkdir -p $(GRADE_NETSIM_DIR)
+	$(call netsim_run,top_rate_tb,$(GRADE_BENCH) $(GRADE_SRC)/tests/netsim/top_rate_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAM) \
+		$(GRADE_LANE_FINAL) $(GRADE_TOP_FINAL),$(GRADE_NETSIM_DIR)/rate_top_final.log,$(call rate_top_options,$(RATE_TOP_SWITCHES),$(RATE_TOP_LANES)))
+
+# Release 2.0's lane rates and core clock, with release 2.0's benches.
+grade-netsim-rate-top-2-0: $(NETSIM_CELLS)
+	mkdir -p $(GRADE_NETSIM_DIR)
+	$(call netsim_run,top_rate_tb,$(POWER_BENCH) $(POWER_SRC)/tests/netsim/top_rate_tb.sv $(NETSIM_CELLS) $(NETSIM_SRAM) \
+		$(GRADE_LANE_FINAL) $(GRADE_TOP_FINAL),$(GRADE_NETSIM_DIR)/rate_top_final_2_0.log,$(call rate_top_options,$(RATE_TOP_SWITCHES),$(RATE_TOP_LANES)))
+
+grade-netsim-latency: $(NETSIM_CELLS)
+	mkdir -p $(GRADE_NETSIM_DIR)
+	$(call netsim_run,lane_rate_tb,$(GRADE_BENCH) $(GRADE_SRC)/tests/netsim/lane_rate_tb.sv $(NETSIM_CELLS) $(GRADE_LANE_FINAL),$(GRADE_NETSIM_DIR)/latency_lane_final.log,$(NETSIM_NETLIST) $(NETSIM_RANDOM_START) +test=latency)
+
+# Every own check, each run even when one before it failed.
+grade-checks:
+	@status=0; for step in $(GRADE_STEPS); do \
+		$(MAKE) --no-print-directory $$step THREADS=4 || { echo "FAIL  $$step"; status=1; }; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------------------
+
+# Release 3.0's routed lane and top, and the top's global-route congestion.
+GRADE_PICTURE_LEFS = $(PICTURE_CELL_LEFS) $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(GRADE_FINAL_LANE)/redshank_lane.lef
+
+.PHONY: grade-pictures
+
+grade-pictures:
+	mkdir -p $(GRADE_CHECK_DIR)/pictures
+	$(call picture,$(GRADE_SPARE_LANE_DIR)/def/6_final.def,$(REPO)/runs/grade_lane.png,$(PICTURE_CELL_LEFS),$(GRADE_CHECK_DIR)/pictures/lane.log)
+	$(call picture,$(GRADE_SPARE_TOP_DIR)/def/6_final.def,$(REPO)/runs/grade_top.png,$(GRADE_PICTURE_LEFS),$(GRADE_CHECK_DIR)/pictures/top.log,PICTURE_RESOLUTION=0.25)
+	PICTURE_DEF=$(GRADE_TOP_DIR)/def/5_1_grt.def PICTURE_STEM=$(GRADE_CHECK_DIR)/pictures/congestion \
+	PICTURE_LEFS="$(GRADE_PICTURE_LEFS)" FLOW_SCRIPTS=$(REPO)/flow/scripts $(TOP_GRT_ENV) \
+	$(call gui_script,$(REPO)/flow/scripts/congestion_picture.tcl,$(GRADE_CHECK_DIR)/pictures/congestion.log)
+	python3 flow/scripts/heatmap_png.py $(GRADE_CHECK_DIR)/pictures/congestion $(REPO)/runs/grade_congestion.png
+
+# ------------------------------------------------------------------------------
+# Trigger budget
+# ------------------------------------------------------------------------------
+
+# The trigger output's slack, the word clock's arrival at the trigger flop
+# and the flop's delay to the pin, at SS in both functional modes.
+TRIGGER_DIR = $(GRADE_CHECK_DIR)/trigger
+
+.PHONY: grade-trigger
+
+$(TRIGGER_DIR)/%.txt:
+	mkdir -p $(TRIGGER_DIR)
+	TRIGGER_MODE=$* TRIGGER_CORNER=SS TRIGGER_LIBS="$(call corner_libs,SS)" TRIGGER_OUT=$@ \
+	TRIGGER_NETLIST=$(GRADE_LANE_FINAL) TRIGGER_SPEF=$(GRADE_FINAL_LANE)/6_final.spef \
+	$(STA_EXE) -no_splash -exit scripts/trigger_budget.tcl > $(TRIGGER_DIR)/$*.log 2>&1
+
+grade-trigger:
+	rm -rf $(TRIGGER_DIR)
+	$(MAKE) --no-print-directory $(TRIGGER_DIR)/func_112.txt $(TRIGGER_DIR)/func_56.txt
+	cat $(TRIGGER_DIR)/func_112.txt; tail -n 1 $(TRIGGER_DIR)/func_56.txt
