@@ -18,14 +18,13 @@ STA_EXE      ?= sta
 
 # Every step runs even when an earlier one fails, so that one run lists all
 # that is left. A level passes only with SIGNOFF PASS, not OPEN. The whole
-# run builds every level through release 1.3, whose final layouts the
-# [frozen] tables of release 2.0 read, lays release 2.0 out from its RTL and
-# signs off its lane and top. The top's check of levels needs the lane's
-# whole run, so the lane's sign-off runs while the tops are laid out, once
-# release 1.3's lane, which its [frozen] table reads, is there.
-# Release 2.0's top is signed off beside the project's own checks of its
-# layouts on four threads. The configurations of releases 1.0 to 1.3 are
-# signed off by signoff-earlier.
+# run builds every level through release 2.0, whose final layouts the
+# [frozen] tables of release 3.0 read, lays release 3.0 out from release
+# 2.0's sources at the grade's clocks and signs off its lane and top. The
+# top's check of levels needs the lane's whole run, so the lane's sign-off
+# runs while the tops are laid out. Release 3.0's top is signed off beside
+# the project's own checks of its layouts on four threads. The
+# configurations of releases 1.0 to 2.0 are signed off by signoff-earlier.
 SIGNOFF_STEPS = flat-timing lane-clocks layout-lane layout-top netsim netsim-rate-top
 
 # $(call signoff_tally,STEPS): a line per step, and failure if one failed
@@ -43,22 +42,22 @@ signoff-earlier: FAILED = $(SIGNOFF_DIR)/failed_earlier
 signoff: views-lane
 	@mkdir -p $(FAILED); rm -f $(FAILED)/*.failed; \
 	$(MAKE) --no-print-directory power-spare-lane || touch $(FAILED)/power-spare-lane.failed; \
-	$(MAKE) --no-print-directory metal-views-lane || touch $(FAILED)/metal-views-lane.failed; \
-	( $(MAKE) --no-print-directory signoff-lane-2-0 || touch $(FAILED)/signoff-lane-2-0.failed ) & \
-	$(MAKE) --no-print-directory metal-finish || touch $(FAILED)/metal-finish.failed; \
+	$(MAKE) --no-print-directory grade-spare-lane || touch $(FAILED)/grade-spare-lane.failed; \
+	( $(MAKE) --no-print-directory signoff-lane-3-0 || touch $(FAILED)/signoff-lane-3-0.failed ) & \
 	$(MAKE) --no-print-directory power-finish || touch $(FAILED)/power-finish.failed; \
+	$(MAKE) --no-print-directory grade-finish || touch $(FAILED)/grade-finish.failed; \
 	wait; \
-	( $(MAKE) --no-print-directory signoff-top-2-0 || touch $(FAILED)/signoff-top-2-0.failed ) & \
-	for step in $(POWER_STEPS); do \
+	( $(MAKE) --no-print-directory signoff-top-3-0 || touch $(FAILED)/signoff-top-3-0.failed ) & \
+	for step in $(GRADE_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(FAILED)/$$step.failed; \
 	done; \
 	wait; \
-	$(call signoff_tally,power-spare-lane metal-views-lane metal-finish power-finish signoff-lane-2-0 signoff-top-2-0 $(POWER_STEPS))
+	$(call signoff_tally,power-spare-lane grade-spare-lane power-finish grade-finish signoff-lane-3-0 signoff-top-3-0 $(GRADE_STEPS))
 
-# Releases 1.0 to 1.3 on the layouts that make rebuilds, with their own
+# Releases 1.0 to 2.0 on the layouts that make rebuilds, with their own
 # checks beside the sign-off runs. The runs go in two streams, each top
 # after the lane whose run its check of levels reads.
-EARLIER_FIRST  = signoff-lane signoff-top signoff-eco
+EARLIER_FIRST  = signoff-lane signoff-top signoff-eco signoff-lane-2-0 signoff-top-2-0
 EARLIER_SECOND = signoff-lane-1-2 signoff-top-1-2 signoff-lane-1-3 signoff-top-1-3
 EARLIER_JOBS   ?= 4
 
@@ -68,17 +67,18 @@ signoff-earlier: views-lane
 	$(MAKE) --no-print-directory eco-finish || touch $(FAILED)/eco-finish.failed; \
 	$(MAKE) --no-print-directory spare-finish || touch $(FAILED)/spare-finish.failed; \
 	$(MAKE) --no-print-directory metal-finish || touch $(FAILED)/metal-finish.failed; \
+	$(MAKE) --no-print-directory power-finish || touch $(FAILED)/power-finish.failed; \
 	for stream in "$(EARLIER_FIRST)" "$(EARLIER_SECOND)"; do \
 		( for run in $$stream; do \
 			$(MAKE) --no-print-directory $$run SIGNOFF_JOBS=$(EARLIER_JOBS) || touch $(FAILED)/$$run.failed; \
 		  done ) & \
 	done; \
-	for step in $(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS); do \
+	for step in $(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS) $(POWER_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || touch $(FAILED)/$$step.failed; \
 	done; \
 	wait; \
-	$(call signoff_tally,finish-top eco-finish spare-finish metal-finish $(EARLIER_FIRST) $(EARLIER_SECOND) \
-		$(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS))
+	$(call signoff_tally,finish-top eco-finish spare-finish metal-finish power-finish $(EARLIER_FIRST) $(EARLIER_SECOND) \
+		$(SIGNOFF_STEPS) $(ECO_STEPS) $(SPARE_STEPS) $(METAL_STEPS) $(POWER_STEPS))
 
 # ------------------------------------------------------------------------------
 # Sign-off command, lane first
@@ -126,7 +126,8 @@ signoff-top-1-3:
 # Eight routed lanes under the routed top, each mode at both corners, one
 # timer session each. The SRAM's typical view stands in at both corners.
 FLAT_DIR     = $(CHECKS_DIR)/flat
-FLAT_RUNS    = $(foreach mode,func_106 func_53 shift,$(mode)_SS $(mode)_FF)
+FLAT_MODES  ?= func_106 func_53 shift
+FLAT_RUNS    = $(foreach mode,$(FLAT_MODES),$(mode)_SS $(mode)_FF)
 FLAT_TOP     ?= $(TOP_BASE)/6_final.v
 FLAT_TOP_RC  ?= $(TOP_BASE)/6_final.spef
 FLAT_LANE    ?= $(LANE_BASE)/6_final.v
@@ -165,6 +166,8 @@ LANE_CLOCK_RUNS  = $(FLAT_RUNS)
 LANE_CLOCK_SDC  ?=
 WORD_TREES_func_106 = {rxclk_f rxclk_f 350 80 u_clock.u_switch.*}
 WORD_TREES_func_53  = {rxclk_h rxclk_h 350 80 u_clock.u_switch.*}
+WORD_TREES_func_112 = $(WORD_TREES_func_106)
+WORD_TREES_func_56  = $(WORD_TREES_func_53)
 
 $(LANE_CLOCK_DIR)/%.clocks.txt:
 	mkdir -p $(LANE_CLOCK_DIR)

@@ -30,7 +30,7 @@ step() {
   fi
 }
 
-# Function checks of release 2.0 at each level. The top's mutants take
+# Function checks of release 3.0 at each level. The top's mutants take
 # longest, so the lane runs beside them on fewer threads.
 lane_group() {
   step build/ci/lane.tally lane_function make ci-function-lane THREADS=4
@@ -53,7 +53,7 @@ layout_group() {
 # once before them. The groups then share no build folder, so they run side
 # by side.
 rm -f build/ci/*.tally
-step build/ci/layout.tally sources make power-sources
+step build/ci/layout.tally sources make grade-sources
 lane_group &
 top_group &
 layout_group &
