@@ -1017,3 +1017,323 @@ toggle with the registers that drive them and cost about 1 mW, part of the
 2.3 mW of all hold buffers, and a clock tree with less skew between
 neighbouring chain registers would need fewer of them. These are flow
 changes, weighed only if the clock gating misses the goal.
+
+13. Speed grade of release 3.0
+==============================
+
+13.1 Grade
+----------
+
+Release 3.0 is a faster speed grade of release 2.0, for PHYs whose lanes run
+at up to 56.25 GBd (112.5 Gb/s) and at 28.125 GBd. It has release 2.0's
+function, ports, pins, pin order, supply pins and outline at both levels, so
+that it drops into a chip planned for release 2.0. Both levels are laid out
+anew from release 2.0's sources as a new tape-out, and the RTL is release
+2.0's. Sections 1 to 12 hold for the grade, except for the figures that this
+section gives in their place. The registers are unchanged, and RATE 0
+selects rxclk_f at whichever full rate the PHY runs.
+
+13.2 Clocks and modes
+---------------------
+
+The grade's clocks are given in the following table, with release 2.0's
+beside them. The setup uncertainty is 3% of the period and the hold
+uncertainty 8 ps, as in release 2.0.
+
+=========== ====================== ======================== ==============
+Clock       Release 2.0            Release 3.0              Setup unc.
+=========== ====================== ======================== ==============
+core_clk    0.8889 ns, 1.125 GHz   0.8333 ns, 1.2 GHz       25.0 ps
+axi_clk     1.7778 ns, 562.5 MHz   1.6666 ns, 600 MHz       50.0 ps
+rxclk_f     0.9035 ns, 1.1068 GHz  0.8533 ns, 1.171875 GHz  25.6 ps
+            (53.125 GBd)           (56.25 GBd)
+rxclk_h     1.8070 ns, 553.4 MHz   1.7066 ns, 585.9375 MHz  51.2 ps
+            (26.5625 GBd)          (28.125 GBd)
+scan_clk    10.0 ns, 100 MHz       10.0 ns, 100 MHz         300.0 ps
+=========== ====================== ======================== ==============
+
+axi_clk's period is exactly twice core_clk's and their rising edges are
+aligned, and the other relations of section 2.1 hold. The signed-off modes
+are given in the following table. func_112 is the main mode.
+
+========= ================================================== ===============================
+Mode      Case analysis                                      Clocks at registers
+========= ================================================== ===============================
+func_112  test_mode 0, scan_en 0, lane mux on rxclk_f        core_clk, axi_clk, rxclk_f
+func_56   test_mode 0, scan_en 0, lane mux on rxclk_h        core_clk, axi_clk, rxclk_h
+shift     test_mode 1, scan_en 1                             scan_clk
+========= ================================================== ===============================
+
+Operation at release 2.0's lane rates has no mode of its own. Section 13.9
+shows that the sign-off at the grade's clocks covers it.
+
+13.3 Targets kept
+-----------------
+
+The targets that the grade keeps from release 2.0 are given in the
+following table.
+
+============================== ========================================== ========
+Target                         Value                                      Section
+============================== ========================================== ========
+clock uncertainty              3% of the period for setup, 8 ps for hold  9
+PHY data and triggers          35% of the lane period outside the lane    9.2
+AXI4-Lite                      890 ps outside the block, each way         9.3
+lane word clock, both rates    350 ps insertion and 80 ps skew, from the  9.4
+                               lane pin through the mux
+core_clk and axi_clk           595 ps insertion and 100 ps skew, from     9.4
+                               the block port into every lane
+trigger latency                within 5 word clocks                       6.4
+SLVT cells                     at most 25% of each level's cells          9.5
+static IR drop                 1.0% in the lane, 2.0% at the top          10.4
+routing layers                 lane to M6, top to M7 with a third of M7   10.3
+                               kept free
+channels                       at most 10 um wide                         10.1
+spare cells                    release 1.2's bars                         11.3
+============================== ========================================== ========
+
+13.4 Port budgets
+-----------------
+
+The port budgets of section 9 and the lane's own budgets toward the top
+(*Redshank-ED Timing Constraints*, section 5.3) are given at both releases'
+clocks in the following table. The outside figure is the part of the period
+that the neighbour takes. The inside figure is the period less the outside
+figure and the setup uncertainty, and is left to the block. All figures are
+in ps.
+
+=============================== ========= ========= ========= ========= =========
+Ports                           Clock     Outside   Outside   Inside    Inside
+                                          2.0       3.0       2.0       3.0
+=============================== ========= ========= ========= ========= =========
+PHY data and trigger (35%)      rxclk_f   316.2     298.7     560.2     529.0
+PHY data and trigger (35%)      rxclk_h   632.5     597.3     1120.3    1058.1
+s_axi_* inputs and outputs      axi_clk   890.0     890.0     834.5     726.6
+lane csr_* ports (70%)          axi_clk   1244.5    1166.6    480.0     450.0
+lane smp_data, smp_valid (60%)  core_clk  533.3     500.0     328.9     308.3
+every data port in shift (30%)  scan_clk  3000.0    3000.0    6700.0    6700.0
+=============================== ========= ========= ========= ========= =========
+
+The PHY data are phy_symbols and phy_samples, and the trigger is
+err_trigger. The lane's csr_* ports are its register bus inputs and
+outputs.
+
+Every inside figure but the shift figure shrinks. The AXI4-Lite port loses
+the most, 107.9 ps, because its outside budget is a fixed 890 ps, and it
+keeps 726.6 ps in each direction. The PHY inputs lose 31.2 ps, so the setup
+spare of section 9.2 falls to about 470 ps at rxclk_f. The lane's register
+bus loses 30.0 ps and its sample bus 20.6 ps. The reset ports (rx_rst_n,
+core_rst_n) and the idle scan ports of the functional modes are bounded to
+one core_clk period, 833.3 ps, and axi_rst_n to one axi_clk period,
+1,666.6 ps.
+
+13.5 Lane word clock tree
+-------------------------
+
+The trigger is due at its pin 529.0 ps after the edge at the lane's clock
+pin at 56.25 GBd, 62% of the 853.3 ps period. That is the period less the
+298.7 ps output budget and the 25.6 ps setup uncertainty. The trigger
+flop's clock-to-output, its port buffer and the wire to the pin take about
+190 ps at SS with the 5% late derate. The word clock must therefore reach
+the trigger flop within 529.0 - 190 = 339 ps of the lane pin. In release
+2.0 the same sum gave 560.2 - 190 = 370 ps, above the 350 ps limit, so the
+limit alone bound the tree. At the grade the trigger binds first, and a
+tree at the full 350 ps would miss the trigger by about 11 ps.
+
+The lane's tree is therefore built to 330 ps at SS through the mux at both
+rates, which leaves about 9 ps for the spread of the flop-to-pin delay
+after routing. A tree that ends above 339 ps at the trigger flop is
+accepted only if the trigger's path is shortened by at least the excess,
+with the trigger flop and its port buffer placed closer to the pin. The
+350 ps limit still stands for every register, and the 80 ps skew limit is
+unchanged. At 28.125 GBd the trigger is due at 1,058.1 ps and does not
+bind.
+
+13.6 Histogram increment
+------------------------
+
+The increment budget of section 9.1 at the grade's core clock is given in
+the following table.
+
+=================================== =========== ===========
+Item (ps)                           Release 2.0 Release 3.0
+=================================== =========== ===========
+core_clk period                     888.9       833.3
+setup uncertainty (3%)              26.7        25.0
+macro clock to output (218 + 10%)   240.0       240.0
+macro write setup                   55.0        55.0
+macro clock skew                    20.0        20.0
+left for select, forward, increment 547.2       493.3
+placed margin required (5%)         44.4        41.7
+=================================== =========== ===========
+
+The macro's own delays do not scale with the clock, so the logic between
+the macro's output and its write loses 53.9 ps, about 10% of its budget.
+This path set release 2.0's core clock (section 9.1), and it is the path
+that the grade is most likely to miss. Placed timing must leave at least
+41.7 ps on it. The macro figures rest on the typical view and are
+estimates.
+
+13.7 Figures counted in cycles
+------------------------------
+
+The figures that sections 2.2, 3.1, 6.3, 6.4 and 6.7 give as a number of
+cycles are given in time at both releases' clocks in the following table.
+
+============================== ================================ =========== ===========
+Figure                         Count                            Release 2.0 Release 3.0
+============================== ================================ =========== ===========
+shortest mux output pulse      high phase of rxclk_f            451.75 ps   426.65 ps
+word clock gap in a switch     3 rxclk_f and 3 rxclk_h cycles   8.13 ns     7.68 ns
+select forced in reset         16 rxclk_f edges                 14.5 ns     13.7 ns
+rx_rst_n length needed         29 rxclk_f and 3 rxclk_h cycles  31.6 ns     29.9 ns
+core_rst_n, axi_rst_n needed   switch gap and 5 rxclk_h cycles  17.2 ns     16.2 ns
+rx_rst_n minimum                                                40 ns       40 ns
+core_rst_n, axi_rst_n minimum                                   24 ns       24 ns
+trigger latency                5 word clocks at the full rate   4.52 ns     4.27 ns
+counter window                 2^32 words at the full rate      3.88 s      3.66 s
+============================== ================================ =========== ===========
+
+The minimum reset lengths stay at 40 ns and 24 ns, because they must also
+cover operation at release 2.0's lane rates (section 13.9). The netlist
+simulation of rate switches checks every pulse at the mux output against
+426.65 ps at the grade's clocks. Firmware reads or clears the counters at
+least every 3.66 s at 56.25 GBd, against 3.88 s in release 2.0.
+
+The boundary of section 7.6 between an access that the core serves and one
+that is answered as in reset moves with core_clk. An access taken at the
+first axi_clk edge after core_rst_n rises is served when the release falls
+less than one core_clk period after the axi_clk edge before it, 833.3 ps
+at the grade against 888.9 ps. The examples of section 7.6 keep their
+outcomes. A release between 833.3 ps and 888.9 ps after an axi_clk edge,
+served in release 2.0, is answered as in reset at the grade.
+
+13.8 Sample FIFO and synchronizers
+----------------------------------
+
+The sample FIFO is written once per LOCKED word on the word clock and read
+once in every core_clk cycle in which it is not empty (section 6.8). Its
+rate margin, the read rate over the highest write rate less one, is given
+in the following table. The recovered clocks follow the far transmitter, so
+the margin is also given with rxclk_f 200 ppm fast against the chip PLL,
+the offset of two references of 100 ppm each.
+
+================================= ========== ============ ========= ===========
+Case                              core_clk   rxclk_f      Margin    At 200 ppm
+================================= ========== ============ ========= ===========
+release 2.0                       1.125 GHz  1.1068 GHz   1.65%     1.63%
+release 3.0                       1.2 GHz    1.171875 GHz 2.40%     2.38%
+release 3.0 at 53.125 GBd         1.2 GHz    1.1068 GHz   8.42%     8.40%
+================================= ========== ============ ========= ===========
+
+The margin grows at the grade, and the FIFO still never fills and needs no
+full flag. At the half rate the read rate is more than twice the write rate
+in every case. The grade must not run at 56.25 GBd with release 2.0's core
+clock of 1.125 GHz, because the read rate would then be 4.0% below the
+write rate and the FIFO would overflow.
+
+The settling time of a two-flop synchronizer is the period of its clock
+less the first flop's clock-to-output and the second flop's setup, which
+take about 145 ps together for the kit's flops at SS (about 105 ps and
+40 ps). The settling times are given in the following table.
+
+=========== ================================================ =========== ===========
+Clock       Synchronizers                                    Release 2.0 Release 3.0
+=========== ================================================ =========== ===========
+core_clk    FIFO write pointer and write reset flag,         744 ps      688 ps
+            core_rst_n and rx_rst_n in the core domain
+rxclk_f     rate mux enables, and in func_112 the word       759 ps      708 ps
+            clock's FIFO read reset flag, enable feedback,
+            control and command requests, and rx_rst_n and
+            core_rst_n in the receive domain
+rxclk_h     as rxclk_f, in func_56                           1662 ps     1562 ps
+axi_clk     acknowledges, switch, lock and rate status,      1633 ps     1522 ps
+            receive reset flag, axi_rst_n and rx_rst_n in
+            the axi_clk domain
+=========== ================================================ =========== ===========
+
+Every settling time shrinks with its period, by 50.2 ps to 111.2 ps, and
+the shortest is 688 ps on core_clk. The synchronizers keep their two
+flops. The crossing bounds of the constraints are the shorter period of
+the two clocks, 833.3 ps between a word clock and core_clk, 853.3 ps
+between rxclk_f and rxclk_h or axi_clk, and 1,666.6 ps between rxclk_h and
+axi_clk.
+
+13.9 Operation at release 2.0's lane rates
+------------------------------------------
+
+The grade also runs with rxclk_f at 0.9035 ns and rxclk_h at 1.8070 ns
+(53.125 GBd and 26.5625 GBd) while core_clk runs at 0.8333 ns and axi_clk
+at 1.6666 ns. A part signed off at the grade's clocks meets every target
+there, for the following reasons.
+
+- Setup. Every path inside a word clock domain, and every half-cycle path
+  of the mux's enable flops, has a longer period than at sign-off. The
+  paths of core_clk and axi_clk run at the clocks of sign-off. Each
+  crossing bound is the shorter period of its two clocks, and none is
+  shorter than at sign-off: 833.3 ps between a word clock and core_clk as
+  before, 903.5 ps against 853.3 ps between rxclk_f and rxclk_h or
+  axi_clk, and 1,666.6 ps between rxclk_h and axi_clk as before.
+- Hold. A hold check compares a launch and a capture at the same edge, so
+  it does not depend on the period, and the 8 ps uncertainty is fixed. On
+  the half-cycle paths of the mux's enable flops the hold margin grows with
+  the half period. The PHY's minimum of 0 ps at the lane pin is unchanged.
+- Port budgets. The lane's part of a PHY input or trigger path is a delay
+  that does not change with the period, and the PHY budgets are 35% of the
+  period. At each rate the PHY must meet the budget of the following
+  table, and the lane then has the inside figure beside it.
+- Other figures. The FIFO margin is 8.42% (section 13.8), every
+  synchronizer on a word clock settles longer than at sign-off, the
+  resets need 31.6 ns and 17.2 ns against their 40 ns and 24 ns minimums,
+  and the shortest pulse at the mux output is 451.75 ps. The netlist
+  simulation checks pulses against 426.65 ps, which therefore covers both
+  rates.
+
+The PHY budgets at the four lane rates are given in the following table,
+in ps.
+
+============ ========== ============================ ==========================
+Lane rate    Period     PHY data and trigger,        Lane inside, PHY inputs
+                        outside (35%)                and trigger due
+============ ========== ============================ ==========================
+56.25 GBd    853.3      298.7                        529.0
+28.125 GBd   1706.6     597.3                        1058.1
+53.125 GBd   903.5      316.2                        560.2
+26.5625 GBd  1807.0     632.5                        1120.3
+============ ========== ============================ ==========================
+
+A PHY built for release 2.0's budgets at 53.125 GBd therefore gives the
+grade 31.2 ps more room on its inputs and on its trigger than the sign-off
+allowed, and 62.2 ps more at 26.5625 GBd.
+
+13.10 Power
+-----------
+
+The power goals of the grade hold at TT on the workload at the grade's
+clocks (func_112). They are at most 14.93 mW for each lane and at most
+242.0 mW for the top, lanes included. They are release 2.0's goals of 14.10 mW and
+234.0 mW with each part scaled by the frequency of the clock that drives
+it. The 3 mW that sign-off adds to each macro and the macros' leakage,
+about 100 mW together, are not scaled. The derivation is given in the
+following table, in mW.
+
+=============================== ================== ======= ======= ===========
+Part                            Clock              2.0     Scale   3.0
+=============================== ================== ======= ======= ===========
+each lane                       rxclk_f            14.10   1.0588  14.93
+eight lanes                     rxclk_f            112.8   1.0588  119.4
+top's own dynamic power         core_clk, axi_clk  21.2    1.0667  22.6
+macro additions and leakage     none               100.0   1       100.0
+top, lanes included                                234.0           242.0
+=============================== ================== ======= ======= ===========
+
+The lane's power is nearly all on the word clock, and scales with rxclk_f
+(56.25 / 53.125). Its parts on core_clk and axi_clk (the FIFO's read side
+and the register file) scale by 1.2 / 1.125 and its leakage not at all,
+which together move the lane's figure by less than 0.01 mW. The top's own
+dynamic power is that of its logic, its clock tree and the macros'
+accesses, all on core_clk and axi_clk. Release 2.0's figures of 12.36 mW a lane and 220.10 mW for the
+top, scaled in the same way, give about 13.1 mW and 227 mW, inside the
+goals. Both goals lie below the figures at which the drops met their
+shares, release 1.3's 15.67 mW a lane (section 12.1) and 246.8 mW for the
+top (section 10.4), so the power grid needs no change for the grade.
