@@ -199,7 +199,7 @@ each reset port into each lane                          netlist, so the top's bo
                                                         lane's bound from it are summed from the port
 set_disable_timing on the scan lockup      top flat     the functional modes cut the lanes' scan_out
 latches in the functional modes                         pins, which are no leaf pins in a flat netlist
-set_max_delay of the rxclk_f period,      top flow     the PHY sends at one rate at a time, and the
+set_max_delay of the rxclk_f period,       top flow     the PHY sends at one rate at a time, and the
 set_false_path -hold between the two                    bound keeps the lane's pins timed at both rates
 rates of each lane
 set_false_path -setup from rxclk_h         lane flow    the PHY sends at one rate at a time, and the
@@ -281,3 +281,49 @@ crossings.sdc   crossing bounds and reset ports
 scan_idle.sdc   scan ports in the functional modes
 flat.sdc        top only: the lanes' rules for flat timing, after a mode file
 =============== ===============================================================
+
+9. Release 3.0's speed grade
+============================
+
+Release 3.0 runs at the clocks of *Redshank-ED Design Specification*,
+section 13, and is signed off in the modes func_112 (56.25 GBd), func_56
+(28.125 GBd) and shift. Its clocks are given in the following table. The
+setup uncertainty stays 3% of the period and the hold uncertainty 8 ps.
+
+=========== =========== ============= ============ ======================
+Clock       Period (ps) Setup unc.    Hold unc.    Modes
+=========== =========== ============= ============ ======================
+core_clk    833.3       25.0          8.0          func_112, func_56
+axi_clk     1666.6      50.0          8.0          func_112, func_56
+rxclk_f     853.3       25.6          8.0          func_112, func_56
+rxclk_h     1706.6      51.2          8.0          func_112, func_56
+scan_clk    10000.0     300.0         8.0          shift
+=========== =========== ============= ============ ======================
+
+axi_clk's period is exactly twice core_clk's, with rising edges aligned, so
+the paths between them stay single-cycle paths between related clocks.
+
+Every other file is release 2.0's. Their budgets and bounds are shares of
+the periods in ``clocks_3_0.sdc``, so each follows the grade: 298.7 ps
+outside the lane on the PHY data and trigger at 56.25 GBd, 597.3 ps at
+28.125 GBd, 1,166.6 ps on the lane's register bus and 500.0 ps on its
+sample bus, with the AXI4-Lite budget of 890 ps unchanged. The crossing
+bounds become 833.3 ps between a word clock and core_clk, 853.3 ps between
+rxclk_f and rxclk_h or axi_clk, and 1,666.6 ps between rxclk_h and
+axi_clk, and the reset and idle scan ports are bounded to 833.3 ps
+(axi_rst_n to 1,666.6 ps). No exception is added. The grade's files are
+given in the following table. shift.sdc serves both releases, since scan
+shift runs at 100 MHz in each.
+
+=============== ===============================================================
+File            Content
+=============== ===============================================================
+func_112.sdc    mode file: case analysis for rxclk_f, then the common files
+func_56.sdc     mode file: case analysis for rxclk_h, then the common files
+flow_3_0.sdc    flow file: both rates, test inputs free
+clocks_3_0.sdc  the grade's functional clocks and their uncertainty
+=============== ===============================================================
+
+At the top, the flow file bounds the paths from one rate of a lane to the
+other to 853.3 ps, and the cut of the cross-rate setup checks after the
+tree holds as in section 7, against the rxclk_h delays of 597.3 ps.

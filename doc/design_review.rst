@@ -528,3 +528,76 @@ the segment, and a segment gated off holds the value that the snapshot
 copies), zero, code-0 and non-zero increments that add nothing, the carry
 register on the free clock, scan shift, setup of the enable path at SS
 (about 450 ps of slack) and both rates, without a further finding.
+
+6. Findings on the speed grade's plan
+=====================================
+
+Release 3.0's plan (specification section 13) keeps release 2.0's RTL and
+lays both levels out anew at faster clocks. Its findings are listed in the
+following table with their severity, the settlement and the run that
+covers each. No pipeline change was made (finding G3), so no review of
+the architecture was needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 27 8 27 20 13
+
+   * - No.
+     - Failing case
+     - Severity
+     - Settlement
+     - Covered by
+     - Status
+   * - G1
+     - axi_clk at 1.6666 ns is exactly twice core_clk's 0.8333 ns. Were it
+       rounded to 600 MHz on its own, the core to axi_clk paths, which
+       are timed as single-cycle paths between related clocks, would see
+       their edges drift.
+     - medium
+     - The constraints give axi_clk as exactly twice core_clk's period with
+       aligned edges, and sign-off relates the two clocks. The paths
+       between them are timed at SS in every functional mode.
+     - top path classes of the routed layout (core_clk to axi_clk +93.6
+       ps, axi_clk to core_clk +59.9 ps at SS) and flat timing
+       (axi_clk group +94.7 ps in func_112 at SS)
+     - done (run grade_place_01)
+   * - G2
+     - The trigger is due 529.0 ps after the edge at the lane's clock pin,
+       less than the tree's insertion limit of 350 ps plus the flop's
+       delay to the pin.
+     - high
+     - Section 13.5 sets the tree's own target at 330 ps. The lane's
+       err_trigger slack is measured in func_112 at SS on the routed lane.
+     - make grade-trigger: the word clock reaches the trigger flop at
+       299.7 ps, the trigger reaches its pin at 433.7 ps, +95.3 ps of
+       slack in func_112 at SS
+     - done (run grade_place_01)
+   * - G3
+     - The slot increment with its same-bin forwarding leaves about 490
+       ps at 833.3 ps for select, forwarding, increment and write fan-out,
+       where release 2.0's final top can have used up to about 530 ps.
+     - high
+     - The first placement's path classes decide whether the pipeline
+       changes. At global route the slot loop had -3.1 ps over 512
+       endpoints, within reach of the router and the ECO, and was not the
+       worst class. The RTL stays release 2.0's.
+     - path classes of the first layout at global route and after routing
+       (slot loop +21.9 ps at SS routed)
+     - done (run grade_place_01)
+   * - G4
+     - The top's draw of mutants is release 2.0's, whose item stays in
+       signoff/pending, so the top's release run cannot pass.
+     - medium
+     - The item is listed for release 3.0's top with release 2.0's causes
+       (run mutants_04). The top is handed off from its SIGNOFF OPEN run,
+       and its release run is not made.
+     - sign-off of release 3.0's top
+     - open (listed in signoff/pending)
+   * - G5
+     - Release 2.0's power goals do not hold at faster clocks.
+     - low
+     - The goals are scaled by each clock's frequency, with the SRAMs'
+       added power and leakage unscaled: 14.93 mW a lane and 242.0 mW for
+       the top (section 13.10).
+     - power check of release 3.0's sign-off at both levels
+     - open

@@ -2,8 +2,8 @@
 # path_classes.tcl : worst setup paths of a stage, by unit
 # ==============================================================================
 
-# Run in the flow's setting on a stage's database (CLASS_STAGE, 3_place or
-# 5_1_grt, say). Each endpoint's worst path goes into a class named by the
+# Run in the flow's setting on a stage's database (CLASS_STAGE, 3_place,
+# 5_1_grt or 6_final with its extracted parasitics, say). Each endpoint's worst path goes into a class named by the
 # unit of its start and of its end, where a unit is an instance's first two
 # levels of hierarchy with loop indices folded, or a port's bus. The table
 # gives each class's endpoints under CLASS_SLACK ps and its worst path's
@@ -13,7 +13,7 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(CLASS_STAGE).odb $::env(CLASS_STAGE).sdc
 
-set tree_built [expr {[string match 4_* $::env(CLASS_STAGE)] || [string match 5_* $::env(CLASS_STAGE)]}]
+set tree_built [expr {[regexp {^[456]_} $::env(CLASS_STAGE)]}]
 if {$tree_built} {
     foreach clock [all_clocks] {
         unset_input_delay -clock $clock [all_inputs]
@@ -22,7 +22,9 @@ if {$tree_built} {
     set ::clock_tree_built 1
     source $::env(FLOW_SDC)
 }
-if {[string match 5_* $::env(CLASS_STAGE)]} {
+if {$::env(CLASS_STAGE) eq "6_final"} {
+    read_spef $::env(RESULTS_DIR)/6_final.spef
+} elseif {[string match 5_* $::env(CLASS_STAGE)]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
