@@ -4,17 +4,23 @@
 
 .PHONY: handoff handoff-copies handoff-layout handoff-liberty handoff-sdc handoff-sdc-check handoff-sdc-case
 
-# The views are built from the flow's own folders: release 2.0's lane and
-# top with their spares. Release 1.3's come from METAL_LANE_DIR and
-# METAL_TOP_DIR with HANDOFF_FLOW=metal-finish. These can be pointed at
-# copies, with HANDOFF_FLOW emptied so that the flow is not run again.
+# The views are built from the flow's own folders: release 3.0's lane and
+# top with their spares, in the grade's modes. Release 2.0's come from
+# POWER_SPARE_LANE_DIR and flow_power_spare with HANDOFF_FLOW=power-finish,
+# HANDOFF_MODES='func_106 func_53 shift', HANDOFF_CASE_MODE=func_106 and
+# HANDOFF_TOP_SDC=constraints/top/flow.sdc, and release 1.3's likewise from
+# METAL_LANE_DIR and METAL_TOP_DIR with HANDOFF_FLOW=metal-finish. These can
+# be pointed at copies, with HANDOFF_FLOW emptied so that the flow is not
+# run again.
 HANDOFF_DIR      ?= $(BUILD)/handoff
 HANDOFF_WORK     ?= $(BUILD)/handoff_work
-HANDOFF_LANE_DIR ?= $(POWER_SPARE_LANE_DIR)
-HANDOFF_TOP_DIR  ?= $(BUILD)/flow_power_spare
-HANDOFF_FLOW     ?= power-finish
+HANDOFF_LANE_DIR ?= $(GRADE_SPARE_LANE_DIR)
+HANDOFF_TOP_DIR  ?= $(GRADE_SPARE_TOP_DIR)
+HANDOFF_FLOW     ?= grade-finish
+HANDOFF_TOP_SDC  ?= $(GRADE_TOP_SDC)
+HANDOFF_CASE_MODE ?= func_112
 
-HANDOFF_MODES    = func_106 func_53 shift
+HANDOFF_MODES   ?= func_112 func_56 shift
 HANDOFF_CORNERS  = SS TT FF
 HANDOFF_SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
@@ -87,7 +93,7 @@ handoff-layout:
 
 # One corner a session, from the flow constraints with both rates in.
 top_view = VIEW_DB=$(handoff_base_top)/6_final.odb VIEW_SPEF=$(handoff_base_top)/6_final.spef \
-           VIEW_LIBS="$(call handoff_libs,top,$(1))" VIEW_SDC=$(REPO)/$(TOP_SDC) \
+           VIEW_LIBS="$(call handoff_libs,top,$(1))" VIEW_SDC=$(REPO)/$(HANDOFF_TOP_SDC) \
            VIEW_NAME=redshank VIEW_CORNER=$(1) VIEW_DIR=$(HANDOFF_WORK)/views \
            $(call pnr_script,$(REPO)/flow/scripts/top_views.tcl,$(HANDOFF_WORK)/views/$(1).log)
 
@@ -167,12 +173,12 @@ handoff-sdc-check:
 		--sdc $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(handoff_design_$(level))_$(mode).sdc)) \
 		> $(HANDOFF_WORK)/sdc_check.txt; status=$$?; cat $(HANDOFF_WORK)/sdc_check.txt; exit $$status
 
-# The check must reject the lane's func_106 SDC without rxclk_f on its
+# The check must reject the lane's full-rate SDC without rxclk_f on its
 # figures, not on a session that failed.
-HANDOFF_CASE_RUNS = lane_func_106_SS lane_func_106_FF
+HANDOFF_CASE_RUNS = lane_$(HANDOFF_CASE_MODE)_SS lane_$(HANDOFF_CASE_MODE)_FF
 
 handoff-sdc-case:
-	scripts/drop_sdc_clock rxclk_f $(HANDOFF_DIR)/redshank_lane_func_106.sdc $(HANDOFF_WORK)/sdc_case.sdc
+	scripts/drop_sdc_clock rxclk_f $(HANDOFF_DIR)/redshank_lane_$(HANDOFF_CASE_MODE).sdc $(HANDOFF_WORK)/sdc_case.sdc
 	-$(MAKE) --no-print-directory -j $(THREADS) \
 		$(foreach run,$(HANDOFF_CASE_RUNS),$(HANDOFF_CHECK)/$(run).original.txt $(HANDOFF_CHECK)/$(run).case.txt)
 	! scripts/compare_sdc_slack $(HANDOFF_CHECK) case $(HANDOFF_CASE_RUNS) --tolerance $(HANDOFF_SDC_TOLERANCE) \
@@ -180,4 +186,4 @@ handoff-sdc-case:
 	cat $(HANDOFF_WORK)/sdc_case.txt
 	! grep -q "missing\|incomplete\|cannot read\|lacks" $(HANDOFF_WORK)/sdc_case.txt
 	grep -q " FAIL$$" $(HANDOFF_WORK)/sdc_case.txt
-	@echo "SDC check rejects the lane's func_106 SDC without rxclk_f"
+	@echo "SDC check rejects the lane's $(HANDOFF_CASE_MODE) SDC without rxclk_f"
