@@ -1270,3 +1270,43 @@ The cells have no delays, so shift timing, lockup latch timing and pulses
 narrowed by cell delays are left to sign-off's timing. The checks cover
 lane 4's clocks in the rate bench, not the other lanes or the lane inside
 the top netlist, and no capture cycle or fault coverage of the scan chains.
+
+12. Release 3.0's bench
+=======================
+
+Release 3.0's bench is release 2.0's, with the clock periods of the speed
+grade and what follows from them (*Redshank-ED Design Specification*,
+section 13). The change is ``eco/release_3_0_bench.patch``, applied after
+release 2.0's patch to the copy of the sources that release 3.0's make
+builds, so that the bench and netlist-simulation files of releases 1.0 to
+2.0 stay as they are. No check is removed, loosened or made conditional,
+and each bench keeps its twelve runs and their names. The changes are given
+in the following table.
+
+============================== ============================= ==================================================
+File                           Release 2.0 to 3.0            Reason
+============================== ============================= ==================================================
+``tb/redshank_tb_pkg.sv``      rxclk_f 0.9035 to 0.8533 ns,  the grade's word clocks
+                               rxclk_h 1.8070 to 1.7066 ns
+``tb/lane_tb.sv``,             core_clk 0.8889 to 0.8333 ns  the core clock when no ``+period_ns`` is given
+``tb/top_tb.sv``,
+``tests/netsim/lane_rate_tb``,
+``tests/netsim/top_rate_tb``
+``tests/netsim/*_reset_tb``    the three periods             the grade's clocks
+``tb/phy_lane.sv``             start phases within 0.850 and each lane's random start phase within one period
+                               1.700 ns
+``tb/lane_tb.sv``              sweep steps of one and half   a step of one rxclk_f period over a rate switch,
+                               an rxclk_f period, release    half a period over a FIFO transfer, and releases
+                               phases 0.19 to 0.76 ns        spread over the period at the same ratio
+``tb/top_tb.sv``               core_rst_n behind a read at   the sweep must end before the answer due twelve
+                               2.906 to 9.937 ns, release    core periods after the address; the release and
+                               offsets 1.5 and 0.46 ns       reset points keep their place in the cycle
+``tests/netsim/lane_rate_tb``  shortest phase 426.65 ps      half the grade's rxclk_f period
+``tests/netsim/top_rate_tb``   gap threshold 1.133 ns        above the longest source phase, at the same ratio
+============================== ============================= ==================================================
+
+The reset lengths stay at 40 ns and 24 ns, the minimums of section 3, which
+cover both releases' lane rates. The scan shift bench runs on scan_clk
+alone and is unchanged. The rate switches are also simulated once with
+release 2.0's own benches at release 2.0's clocks on release 3.0's routed
+netlists (``make grade-netsim-rate-top-2-0``), against 451.75 ps.
