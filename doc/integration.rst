@@ -550,9 +550,9 @@ to 6, 8 to 26, 28 to   scan_clk (worst:                            -45.0        
                                                                    -83.0      path
 ``rxclk_f``            minimum period   SS, TT     770.8   691.8   -79.0 to   rate mux enable     no port budget
                                                                    -55.6      path
-``axi_clk``            minimum period   SS, TT     1466.1  1301.2  -164.9 to  not determined      no port budget
+``axi_clk``            minimum period   SS, TT     1466.1  1301.2  -164.9 to  other worst read    no port budget
                                                                    -82.2
-``scan_clk``           minimum period   SS, TT, FF 1712.8  1547.9  -164.9 to  not determined      no port budget
+``scan_clk``           minimum period   SS, TT, FF 1712.8  1547.9  -164.9 to  other worst read    no port budget
                                                                    -86.9
 ``scan_clk``           clock tree path, SS         379.1   321.4   -57.7 to   root buffer nearer  no port budget
                        latest and                                  -45.8      the pin
@@ -612,8 +612,10 @@ The causes are the following.
   half-cycle gating check from ``u_clock.u_switch.enable_f`` or
   ``enable_h`` to the mux's AND gate, whose slack at SS grew by 39.7 ps
   (rxclk_f) and 85.4 ps (rxclk_h). It counts twice in the period.
-* Not determined. The path that sets the views' minimum period of axi_clk
-  and scan_clk, which moved by the same 164.9 ps at SS, was not found.
+* Other worst read path. The views' minimum period of axi_clk and
+  scan_clk, which moved by the same 164.9 ps at SS, is set by the worst
+  register read path on axi_clk, which moved from ``u_regs.rx_waiting`` in
+  release 1.3 to ``u_regs.request_address`` in release 2.0 (section 11.2).
   Neither clock has a port budget, and the lane's internal paths are
   signed off at their own periods.
 
@@ -722,7 +724,192 @@ M7 at the top; every base layer, and M1, V7 and M8 as drawn, are release
 1.2's (``make metal-masks``, ``runs/mask_list_lane.txt`` and
 ``runs/mask_list_top.txt``).
 
-11. Not checked
+11. Speed grade of release 3.0
+==============================
+
+11.1 Choosing the grade
+-----------------------
+
+Release 3.0 is a faster speed grade of release 2.0, with release 2.0's
+function, registers, ports, pins, pin order, supply pins, outline and M7
+reservation at both levels. It is laid out anew from release 2.0's sources
+at the clocks of the following table (*Redshank-ED Design Specification*,
+section 13), and drops into a chip planned for release 2.0.
+
+=========== ============================ ============================
+Clock       Release 2.0                  Release 3.0
+=========== ============================ ============================
+core_clk    888.9 ps (1.125 GHz)         833.3 ps (1.2 GHz)
+axi_clk     1777.8 ps, 2:1 to core_clk   1666.6 ps, 2:1 to core_clk
+rxclk_f_k   903.5 ps (53.125 GBd)        853.3 ps (56.25 GBd)
+rxclk_h_k   1807.0 ps (26.5625 GBd)      1706.6 ps (28.125 GBd)
+scan_clk    10.0 ns                      10.0 ns
+=========== ============================ ============================
+
+A chip whose PHYs run at 56.25 GBd or 28.125 GBd takes release 3.0, and
+must then run core_clk at 1.2 GHz: at 56.25 GBd with release 2.0's core
+clock the sample FIFO is read 4.0% slower than it is written and overflows
+(specification, section 13.8). Release 3.0 also serves PHYs at release
+2.0's lane rates with its own core clock, where every target holds with
+more room (specification, section 13.9). The modes are func_112, func_56
+and shift, and the hand-off SDC files carry those names.
+
+The port budgets of section 6 scale with the periods. At 56.25 GBd the PHY
+data and trigger keep 298.7 ps outside the block, and the trigger must
+reach its pin within 529.0 ps of the rxclk_f_k edge at the block port; at
+28.125 GBd 597.3 ps and 1,058.1 ps. The AXI4-Lite port keeps its 890 ps
+outside and 726.6 ps inside in each direction. The resets and the idle scan
+ports are bounded to 833.3 ps (axi_rst_n to 1,666.6 ps). Release 3.0's
+clock trees measured in flat timing and on the routed lane are given in the
+following table, at SS in func_112 (run grade_place_01).
+
+============ ============================= ========== ===========
+Clock        Insertion at SS               Skew       Limit
+============ ============================= ========== ===========
+core_clk     357.9 ps from the block port  23.5 ps    595, 100 ps
+axi_clk      270.9 ps from the block port  15.8 ps    595, 100 ps
+rxclk_f_k    314.6 ps in the lane          22.2 ps    350, 80 ps
+rxclk_h_k    313.8 ps in the lane          22.2 ps    350, 80 ps
+============ ============================= ========== ===========
+
+The word clock reaches the lane's trigger flop 299.7 ps after the lane pin,
+within the grade's tree target of 330 ps, and the trigger reaches its pin
+at 433.7 ps, 95.3 ps inside its budget at 56.25 GBd (``make grade-trigger``).
+
+11.2 Lane views of release 3.0 against release 2.0
+--------------------------------------------------
+
+Release 3.0's lane abstract is release 2.0's byte for byte, with the same
+336 pins, directions and 4,143 timing tables at each corner (``make
+grade-views``). Its port timing and pin capacitances differ, because the
+lane is laid out anew at other clocks, so a chip that timed release 2.0's
+lane must time release 3.0's views again. The port arcs that moved by more
+than 45 ps at any corner are given in the following table, by pin group,
+with the largest change over the table's points (slews and loads up to
+92.16 fF) and its cause. The full list is ``runs/view_changes_3_0.txt``,
+generated by ``make grade-view-changes``. The causes were read from both
+final netlists and, where named, from the two lanes' timing in the
+place-and-route tool's timer with the views' own constraints. The slack is
+that of the group's port budget in release 3.0's lane sign-off (run
+grade_place_01), over every mode and corner.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 7 8 33 16
+
+   * - Pins
+     - Arcs
+     - Largest
+     - Corners
+     - Cause
+     - Slack in 3.0
+   * - ``smp_data``, 62 of 77 bits
+     - delay and slew from core_clk and scan_clk (worst: ``smp_data[25]``)
+     - 397.7
+     - SS, TT, FF
+     - output buffer and its wire to the pin, new on every bit; ``smp_data[25]`` has a BUFx2 RVT where release 2.0 had a BUFx3 SLVT, which shows at the table's 92 fF load
+     - at least +83.3 (worst output setup)
+   * - ``test_mode``
+     - setup and hold to rxclk_f, rxclk_h, axi_clk and core_clk
+     - 146.8
+     - SS, TT, FF
+     - the port's buffer tree to the clock gates' test enables and the read decode, laid out anew; not traced further
+     - no budget (held by case analysis)
+   * - ``phy_samples``, ``phy_symbols``
+     - setup and hold to rxclk_f, rxclk_h and scan_clk (worst: ``phy_samples[14]``)
+     - 119.6
+     - SS, TT
+     - fewer hold buffers: a median of 19 cells from each PHY input to its capture flop, against 25.5 in release 2.0
+     - not read per port; every input setup and hold item passed
+   * - ``scan_en``
+     - setup and hold to core_clk, axi_clk, rxclk_f and scan_clk
+     - 109.0
+     - SS, TT
+     - as ``test_mode``
+     - not read per port; shift passed
+   * - ``csr_rdata``, 5 bits
+     - delay and slew from axi_clk and scan_clk (worst: ``csr_rdata[24]``)
+     - 103.4
+     - SS, TT, FF
+     - wire from the output buffer to the pin
+     - at least +83.3 (worst output setup)
+   * - ``smp_valid``
+     - delay from core_clk, scan_clk and test_mode
+     - 78.1
+     - SS, TT, FF
+     - output buffer and its wire
+     - at least +83.3
+   * - ``rx_rst_n``, ``core_rst_n``
+     - setup to axi_clk, rxclk_f, scan_clk and core_clk
+     - 76.1
+     - SS, TT
+     - the resets' buffer chains, laid out anew; not traced further
+     - recovery +644.1 (``rx_rst_n``)
+   * - ``err_trigger``
+     - delay from rxclk_f, rxclk_h and scan_clk
+     - 71.7
+     - SS
+     - a BUFx6f SLVT drives the pin where release 2.0 had a BUFx3 SLVT, for the trigger's shorter budget
+     - +95.3 at 56.25 GBd (SS)
+   * - ``scan_out[2]``
+     - delay from rxclk_f, rxclk_h and scan_clk
+     - 69.7
+     - SS
+     - the chains stitched again on the new placement, with other last flops
+     - at least +44.4 (worst shift output hold)
+   * - ``csr_ack``
+     - delay from axi_clk and scan_clk
+     - 52.1
+     - FF
+     - output buffer and its wire
+     - at least +52.7 (worst output hold)
+
+The pin capacitances that moved by more than 5 fF are those of 37 of the
+``smp_data`` outputs, by up to 19.3 fF (``smp_data[25]``, 22.07 to 2.73
+fF), each of them the lane's own net from its output buffer to the pin,
+and two capacitance limits: ``err_trigger`` now allows 184.32 fF, where
+release 2.0's view allowed 92.16 fF, because of its larger driver, and
+``smp_data[45]`` allows 92.16 fF again, where release 2.0's INVx1 allowed
+46.08 fF, because a BUFx2 drives it. No input pin's capacitance moved by
+more than 5 fF.
+
+The minimum periods of the views are given in the following table, at SS,
+from ``make grade-min-period``. Each is the period that the view's clock
+needs for its worst path inside the lane, read on the three routed lanes
+with the views' own constraints.
+
+=========== ======= ======= ======= ==========================================================
+Clock       1.3     2.0     3.0     Path that sets it
+=========== ======= ======= ======= ==========================================================
+core_clk    710.2   743.2   668.0   release 2.0: ``u_core_reset_core.stage[1]`` to the FIFO's
+                                    ``smp_data[30]``; release 3.0: the FIFO's
+                                    ``read_pointer[2]`` to ``smp_data[55]``, repaired for the
+                                    shorter period
+axi_clk     1466.1  1301.2  1304.6  release 1.3: ``u_regs.rx_waiting`` to ``csr_rdata[12]``
+                                    (1,525.1 ps of arrival); releases 2.0 and 3.0:
+                                    ``u_regs.request_address`` to ``csr_rdata``
+rxclk_f     727.2   648.2   667.2   the half-cycle gating check from ``u_clock.u_switch.
+                                    enable_f`` to the mux's AND gate, counted twice
+rxclk_h     968.3   798.5   805.6   the same check from ``enable_h``
+scan_clk    1712.8  1547.9  1554.6  the axi_clk path above, clocked by scan_clk, whose setup
+                                    uncertainty is 246.7 ps (release 3.0: 250.0 ps) larger
+=========== ======= ======= ======= ==========================================================
+
+This traces the change of 164.9 ps on axi_clk and scan_clk that section 9.1
+left without a cause. In release 1.3 the read path from the receive-wait
+flag ``u_regs.rx_waiting`` through the register read decode to
+``csr_rdata[12]`` set axi_clk's minimum period, with 311.7 ps of slack at
+1,777.8 ps. It passed 18 cells, mostly RVT, with rebuffer inverters of 73 to
+103 ps each. In release 2.0 the same path, built with SLVT AND gates and
+BUFx3 rebuffers on the new placement, arrives 353.8 ps earlier (639.2 ps of
+slack), and the worst axi_clk register path became
+``u_regs.request_address[4]`` to ``csr_rdata[12]`` with 476.6 ps of slack:
+1,777.8 - 476.6 = 1,301.2 ps. scan_clk's minimum period is set by the same
+path clocked by scan_clk, and moved by the same amount. Neither clock has a
+port budget, and every path inside the lane is signed off at its own
+period.
+
+12. Not checked
 ===============
 
 The following were not checked on the delivered layouts.
