@@ -124,8 +124,8 @@
     },
     {
       "port": "scan_clk",
-      "period_ns": 10.0,
-      "target_ns": 10.0
+      "period_ns": 1.6666,
+      "target_ns": 1.6666
     }
   ],
   "reset": {
