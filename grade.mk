@@ -139,7 +139,7 @@ GRADE_NETLISTS     = NETSIM_DIR=$(GRADE_NETSIM_DIR) NETSIM_LANE_FINAL=$(GRADE_LA
                      NETSIM_TOP_FINAL=$(GRADE_TOP_FINAL) NETSIM_SCAN_SPARES="--spares 'spare_g*'"
 GRADE_STEPS        = grade-spares grade-views grade-flat-timing grade-lane-clocks grade-layout-lane \
                      grade-layout-top grade-netsim-scan grade-netsim-reset grade-netsim-rate-top \
-                     grade-netsim-rate-top-2-0 grade-netsim-latency
+                     grade-netsim-rate-top-2-0 grade-netsim-latency grade-trigger grade-view-changes-case
 
 .PHONY: grade-spares grade-inventory grade-views grade-flat-timing grade-lane-clocks grade-layout-lane
 .PHONY: grade-layout-top grade-netsim-scan grade-netsim-reset grade-netsim-rate-top grade-netsim-rate-top-2-0
@@ -289,3 +289,19 @@ grade-view-changes-case:
 	! scripts/view_changes $(GRADE_CHECK_DIR)/case/views.log > $(GRADE_CHECK_DIR)/case/view_changes.log 2>&1
 	grep -q "cannot parse" $(GRADE_CHECK_DIR)/case/view_changes.log
 	@echo "view summary rejects a changed arc that it cannot read"
+
+# ------------------------------------------------------------------------------
+# Power by unit
+# ------------------------------------------------------------------------------
+
+# Sign-off's power of release 3.0's lane and top by unit, as for release
+# 2.0 (make power-units), from the sign-off runs in SIGNOFF_DIR.
+.PHONY: grade-power-units
+
+grade-power-units:
+	mkdir -p $(POWER_UNITS_DIR)
+	$(call power_units,lane,redshank_lane_3_0,$(GRADE_LANE_FINAL))
+	$(call power_units,top,redshank_3_0,$(GRADE_TOP_FINAL),--macro-mw redshank_lane=$(SIGNOFF_DIR)/redshank_lane_3_0/report.json \
+		--macro-mw fakeregfile_128x64=3.0)
+	for run in redshank_lane_3_0 redshank_3_0; do \
+		sed 's:$(REPO)/::g' $(POWER_UNITS_DIR)/$$run.txt > runs/power_units_$$run.txt; done

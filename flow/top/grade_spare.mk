@@ -8,7 +8,7 @@ include $(REPO)/flow/top/grade.mk
 # Spares
 # ------------------------------------------------------------------------------
 
-# Release 2.0's group, with OAI22 as its inverting form. 1% of the 12,589
+# Release 2.0's group, with OAI22 as its inverting form. 1% of the 12,593
 # standard cells of synthesis at the grade's clocks is 126. The registers
 # of the select band and the slot strips need more groups for the reach
 # than the count does.
