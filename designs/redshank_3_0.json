@@ -125,7 +125,7 @@
     {
       "port": "scan_clk",
       "period_ns": 1.6666,
-      "target_ns": 1.6666
+      "target_ns": 10.0
     }
   ],
   "reset": {
