@@ -591,13 +591,14 @@ the architecture was needed.
      - The item is listed for release 3.0's top with release 2.0's causes
        (run mutants_04). The top is handed off from its SIGNOFF OPEN run,
        and its release run is not made.
-     - sign-off of release 3.0's top
-     - open (listed in signoff/pending)
+     - sign-off of release 3.0's top; the top's release run is not made
+     - open (listed in signoff/pending, run grade_signoff_01)
    * - G5
      - Release 2.0's power goals do not hold at faster clocks.
      - low
      - The goals are scaled by each clock's frequency, with the SRAMs'
        added power and leakage unscaled: 14.93 mW a lane and 242.0 mW for
        the top (section 13.10).
-     - power check of release 3.0's sign-off at both levels
-     - open
+     - power check of release 3.0's sign-off at both levels: 13.697 mW a
+       lane and 232.245 mW for the top
+     - done (run grade_signoff_01)

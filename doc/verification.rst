@@ -1310,3 +1310,16 @@ cover both releases' lane rates. The scan shift bench runs on scan_clk
 alone and is unchanged. The rate switches are also simulated once with
 release 2.0's own benches at release 2.0's clocks on release 3.0's routed
 netlists (``make grade-netsim-rate-top-2-0``), against 451.75 ps.
+
+Release 3.0's RTL is release 2.0's, so its mutant draws are release 2.0's:
+the top's mutated netlist equals release 2.0's once the source folder's
+name is set aside. Run at the grade's clocks, the draws give release 2.0's
+results, 26 of 30 and 15 of 20 in the lane, 24 of 30 and 16 of 20 at the
+top, with release 2.0's survivors (section 8.5), so no new survivor called
+for a test. Every lane and top run passes on the RTL at the grade's clocks
+(run grade_signoff_01), and the netlist simulations of section 11 pass on
+release 3.0's routed netlists: every chain shifted, outputs known after
+reset from all-X, a trigger latency of 4 word clocks, and 20 rate switches
+in each of the eight lanes with no mux pulse shorter than the lane's own
+half period, at the grade's clocks and again at release 2.0's with its own
+benches.

@@ -33,6 +33,15 @@ top       12,633   3,112       -41.9 ps       12,536
 The top's figure is synthesis's own estimate with ideal clocks and
 fan-out wires, which the layout then repairs.
 
+A first synthesis failed. The grade's constraints then stood in folders of
+their own and sourced release 2.0's files from the folders beside them,
+which synthesis may not read, so it dropped the crossing bounds, port
+budgets and scan clock with only warnings and timed the lane's asynchronous
+crossings as single-cycle paths: -371.8 ps, from the counter snapshots
+into the register read data. The grade's files now stand beside release
+2.0's in ``constraints/lane`` and ``constraints/top``, and synthesis reads
+them with no warning.
+
 2. Lane
 =======
 

@@ -74,3 +74,7 @@ mutants_04,top 2.0,tests tried on the survivors of the top's general mutant draw
 signoff_clean_07,lane 2.0,make signoff of release 2.0 from a clean checkout of 62d38dc,29.5,0.0,5.7,n/a,0,5400.7,25562
 signoff_clean_07,top 2.0,make signoff of release 2.0 from a clean checkout of 62d38dc (top open on mutants),16.7,0.0,7.3,n/a,0,4010.9,12536
 release_07,lane 2.0,signoff run --release on the clean build of 62d38dc and make handoff of release 2.0,29.5,0.0,5.7,n/a,0,5400.7,25562
+grade_place_01,lane 3.0,release 3.0's first layout at the grade's clocks with release 2.0's settings,39.4,0.0,6.9,n/a,0,5418.0,25670
+grade_place_01,top 3.0,release 3.0's first layout at the grade's clocks against the lane before its spares,22.5,0.0,9.9,n/a,0,3967.1,12593
+grade_signoff_01,lane 3.0,signoff run with the grade's bench on the working build (SIGNOFF PASS),39.4,0.0,6.9,n/a,0,5418.0,25670
+grade_signoff_01,top 3.0,signoff runs in parts with the grade's bench on the working build,22.5,0.0,9.9,n/a,0,3967.1,12593

@@ -63,6 +63,22 @@ redshank_2_0,setup_slack_ns,0.016657
 redshank_2_0,synth_cells,12536
 redshank_2_0,timed_endpoints,30779
 redshank_2_0,wire_length_um,477846
+redshank_3_0,bench_hist_samples_per_word,8
+redshank_3_0,bench_lane_symbols_per_word,48
+redshank_3_0,bench_lane_trigger_latency,4
+redshank_3_0,cell_area_um2,3967.09
+redshank_3_0,core_area_um2,89136.5
+redshank_3_0,die_area_um2,90497
+redshank_3_0,excepted_endpoints,208
+redshank_3_0,exceptions,22
+redshank_3_0,hold_slack_ns,0.009927
+redshank_3_0,max_delays_ns,2.4999
+redshank_3_0,period_ns,0.8333
+redshank_3_0,power_mw,232.245
+redshank_3_0,setup_slack_ns,0.022518
+redshank_3_0,synth_cells,12593
+redshank_3_0,timed_endpoints,30779
+redshank_3_0,wire_length_um,468556
 redshank_eco,bench_hist_samples_per_word,8
 redshank_eco,bench_lane_symbols_per_word,48
 redshank_eco,bench_lane_trigger_latency,4
@@ -143,3 +159,19 @@ redshank_lane_2_0,setup_slack_ns,0.029477
 redshank_lane_2_0,synth_cells,25562
 redshank_lane_2_0,timed_endpoints,45744
 redshank_lane_2_0,wire_length_um,181577
+redshank_lane_3_0,bench_lane_samples_per_word,8
+redshank_lane_3_0,bench_lane_symbols_per_word,48
+redshank_lane_3_0,bench_lane_trigger_latency,4
+redshank_lane_3_0,cell_area_um2,5418.03
+redshank_lane_3_0,core_area_um2,8000.77
+redshank_lane_3_0,die_area_um2,8472.35
+redshank_lane_3_0,excepted_endpoints,1640
+redshank_lane_3_0,exceptions,19
+redshank_lane_3_0,hold_slack_ns,0.006905
+redshank_lane_3_0,max_delays_ns,3.3532
+redshank_lane_3_0,period_ns,0.8333
+redshank_lane_3_0,power_mw,13.6973
+redshank_lane_3_0,setup_slack_ns,0.039409
+redshank_lane_3_0,synth_cells,25670
+redshank_lane_3_0,timed_endpoints,45744
+redshank_lane_3_0,wire_length_um,187117

@@ -1,17 +1,25 @@
 # Redshank-ED
 
 Redshank-ED is the level and linearity analyzer of a PAM4 error detector,
-one hard block on ASAP7 at a 1.125 GHz core clock. Eight lane partitions
+one hard block on ASAP7 at a 1.2 GHz core clock. Eight lane partitions
 (`redshank_lane`) along the south edge each check 48 decided symbols per word
 clock against a self-seeded PRBS13Q or PRBS31Q reference, count symbol and bit
 errors by the eye crossed, class eight ADC samples per word by the previous
 and current reference level, and drive an error trigger to the PHY. The top
 (`redshank`) holds the AXI4-Lite port, the register bus to the lanes, an 8:1
 lane select and a histogram engine of eight slots, each with its own
-1,024-bin copy in four 128x64 register-file macros. The block is signed off
-in three modes: func_106 (53.125 GBd), func_53 (26.5625 GBd) and shift.
+1,024-bin copy in four 128x64 register-file macros. Release 2.0 is signed
+off in three modes, func_106 (53.125 GBd), func_53 (26.5625 GBd) and shift.
+Release 3.0 is its faster speed grade, with lanes at up to 56.25 GBd and
+the core at 1.2 GHz, in the modes func_112 (56.25 GBd), func_56 (28.125
+GBd) and shift.
 
 <table>
+  <tr>
+    <td align="center"><img src="runs/grade_top.png" width="480" alt="Routed top layout of release 3.0 with cells, SRAMs and the eight lanes as outlines, run grade_place_01"><br>Top of release 3.0, lanes as outlines (run grade_place_01)</td>
+    <td align="center"><img src="runs/grade_lane.png" width="83" alt="Routed lane layout of release 3.0, run grade_place_01"><br>Lane of release 3.0</td>
+    <td align="center"><img src="runs/grade_congestion.png" width="240" alt="Global-route congestion of release 3.0's top, run grade_place_01"><br>Its top's congestion</td>
+  </tr>
   <tr>
     <td align="center"><img src="runs/power_top.png" width="480" alt="Routed top layout of release 2.0 with cells, SRAMs and the eight lanes as outlines, run power_gating_01"><br>Top of release 2.0, lanes as outlines (run power_gating_01)</td>
     <td align="center"><img src="runs/power_lane.png" width="83" alt="Routed lane layout of release 2.0, run power_gating_01"><br>Lane of release 2.0</td>
@@ -21,7 +29,65 @@ in three modes: func_106 (53.125 GBd), func_53 (26.5625 GBd) and shift.
 
 ## Status
 
-Release 2.0 is the current release: a new tape-out with release 1.3's
+Release 3.0 is the current release: a faster speed grade with release
+2.0's function, for PHYs at up to 56.25 GBd (112.5 Gb/s) and 28.125 GBd,
+with core_clk at 1.2 GHz (833.3 ps) and axi_clk at exactly twice its period.
+It is laid out anew from release 2.0's sources at both levels and drops
+into a chip planned for release 2.0 (same outline, ports, pins, pin order,
+supply pins and lane abstract; specification section 13). The RTL is
+release 2.0's: the first layout's paths by class showed the slot
+increment within reach of the layout (-3.1 ps at global route, not the
+worst class), and both levels met every mode and corner after routing and
+the ECO stage with release 2.0's flow settings (run grade_place_01). The
+bench is release 2.0's at the grade's clocks, `eco/release_3_0_bench.patch`
+on a copy of the sources. Each lane draws 13.70 mW and the top 232.25 mW
+at TT on the benches' workload, against goals of 14.93 and 242.0 mW scaled
+from release 2.0's (release notes 3.0).
+
+**Sign-off status of release 3.0.** On the working build (run
+grade_signoff_01), `signoff run` gave SIGNOFF PASS for release 3.0's lane
+(28 checks). Release 3.0's top was signed off in four partial runs on the
+same layout: every check passed but the general mutant draw, which
+catches 24 of 30 mutants (80%) against the bar of 85%. The draw and its six
+survivors are release 2.0's, since the RTL is, and the item stands in
+`signoff/pending` for release 3.0's top with the causes of run mutants_04.
+**Release 3.0's top is therefore not signed off.** Every own check of
+release 3.0 passed on its final layouts. `make signoff` from a clean clone
+with the locked files beside it, `make signoff-earlier` with release 2.0,
+the release runs and the hand-off from a clean build have not been made for
+release 3.0 yet.
+
+The table gives each target of the grade against release 3.0's figure on
+the working build of commit 4230396 (runs grade_place_01 and
+grade_signoff_01). Runs are recorded in `runs/`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| lane power | 14.93 mW at most (release 2.0's goal scaled) | 13.70 mW (release 2.0: 12.36 at its clocks) | grade_signoff_01 |
+| top power | 242.0 mW at most | 232.25 mW (release 2.0: 220.10) | grade_signoff_01 |
+| rxclk_f, rxclk_h, lane | 0.8533 and 1.7066 ns at SS, 5% OCV | setup +39.4 ps, hold +6.9 ps, all modes and corners | grade_signoff_01 |
+| core_clk, axi_clk, top | 0.8333 and 1.6666 ns at SS, 5% OCV | setup +22.5 ps, hold +9.9 ps | grade_signoff_01 |
+| flat timing, both levels | every mode at SS and FF | setup +18.1 ps, hold +7.5 ps | grade_place_01 |
+| lane word clock | 350 ps insertion, 80 ps skew, both rates; tree target 330 ps | 314.6 ps (rxclk_f), 313.8 ps (rxclk_h) at SS, skew 22.2 ps; 299.7 ps at the trigger flop | grade_place_01 |
+| trigger budget | due 529.0 ps after the lane's clock pin at 56.25 GBd | at the pin 433.7 ps, +95.3 ps | grade_place_01 |
+| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 357.9 ps, skew 23.5 ps; 270.9 ps, skew 15.8 ps | grade_place_01 |
+| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlist | grade_signoff_01 |
+| no pulse under half of rxclk_f | 426.65 ps at the grade, 451.75 ps at release 2.0's clocks | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes, at both | grade_signoff_01 |
+| lane symbols and samples per word | 48 and 8 | 48 and 8 | grade_signoff_01 (bench) |
+| histogram samples per word | 8 | 8 | grade_signoff_01 (bench) |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.45% and 0.46%, top 1.44% and 1.37% (VDD and VSS) | grade_signoff_01 |
+| SLVT share | 25% of cells at most | lane 19.2%, top 20.8% | grade_place_01 |
+| outlines | release 2.0's held | lane 8,472.4 um2, top 90,497 um2, frozen check passes | grade_signoff_01 |
+| spare gates | 1% of each level's synthesis cells | lane 276 of 257, top 360 of 126 | grade_place_01 |
+| spare reach | every register within 30 um of a complete group | lane 26.8 um, top 24.8 um | grade_place_01 |
+| mutants | 85% general, 70% control | lane 86.7% and 75%; top 80% and 80%, **general under the bar** (listed in `signoff/pending`), release 2.0's draws and survivors | grade_signoff_01 |
+| channels | 10 um at most | 9.14 um | grade_place_01 |
+| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | grade_place_01 |
+| cells | about 190,000 | 8 x 25,670 + 12,593 = 217,953 (synthesis) | grade_signoff_01 |
+
+### Release 2.0
+
+Release 2.0 is a new tape-out with release 1.3's
 function at lower power, laid out anew from its RTL at both levels and a
 drop-in for release 1.3 (same outline, ports, pins, pin order, supply pins
 and lane abstract). Each segment of every running total in the lane's
@@ -50,8 +116,11 @@ with its SDC check on the same build (run release_07). `make
 signoff-earlier` last ran on the clean build of 7d62be7 and gave SIGNOFF
 PASS for every lane and top of releases 1.0 to 1.3, with all 40 of their
 own checks passing (run signoff_clean_06, section 3); those releases have
-not changed since. Later commits change only documents and records, so
-the figures below stand for them.
+not changed since. Later commits add release 3.0 and leave release 2.0's
+sources, scripts and settings as they were (its spare stage now takes a
+release's name, with release 2.0's folders as the default, and its
+sign-off moved to `make signoff-earlier`), so the figures below stand for
+them.
 
 The table gives each target of the specification against the figure of
 release 2.0 in the clean runs (runs signoff_clean_06 and signoff_clean_07,
@@ -89,9 +158,9 @@ fewer slots would bin fewer than eight samples per cycle (run
 slot_count_01). Figures that rest on the SRAM macro's typical-only timing
 view are estimates.
 
-Releases 1.3, 1.2, 1.1 and 1.0 stay as they were, and make still builds
-them. The release notes (doc/release_notes.rst to
-doc/release_notes_2_0.rst) list the limits of all five: the DRC deck runs
+Releases 2.0, 1.3, 1.2, 1.1 and 1.0 stay as they were, and make still
+builds them. The release notes (doc/release_notes.rst to
+doc/release_notes_3_0.rst) list the limits of all six: the DRC deck runs
 on a sample of windows, the kit has no LVS deck, the SRAM's timing and
 power rest on its typical-only view.
 
@@ -101,7 +170,8 @@ The RTL is frozen at commit bf6785a. Later RTL changes need a reason from a
 report, a review or a failing test. Releases 1.1, 1.3 and 2.0 change it by
 patches in `eco/` on copies of the sources, each for the reason that its
 release notes give; release 2.0's comes from release 1.3's power report
-(run power_01). The outline that 58%
+(run power_01). Release 3.0 keeps release 2.0's RTL and changes only its
+bench's clock periods, by `eco/release_3_0_bench.patch`. The outline that 58%
 in the lane and 52% at the top yield is a die of 412.776 x 219.240 um with
 lanes of 49.572 x 170.910 um (specification section 10, run floorplan_01).
 
@@ -114,7 +184,7 @@ synthesis, place-and-route, simulation and equivalence tools that
 
 | Command | What it does |
 |---|---|
-| `make ci` | the CI steps: lock, design, bench, coverage and mutant checks of release 2.0's lane and top on the patched sources (those of releases 1.0 to 1.3, whose RTL and benches are frozen, run in `make signoff-earlier`), release 2.0's lane flow through global placement with the floorplan check, the equivalence proof of its placed lane, the early sign-off run of each level of release 2.0, and a reading of every release's configurations |
+| `make ci` | the CI steps: lock, design, bench, coverage and mutant checks of release 3.0's lane and top on its copy of the sources, with the bench at the grade's clocks (those of releases 1.0 to 2.0, whose RTL and benches are frozen, run in `make signoff-earlier`), release 3.0's lane flow through global placement with the floorplan check, the equivalence proof of its placed lane, the early sign-off run of each level of release 3.0, and a reading of every release's configurations |
 | `make place-lane`, `make place-top` | synthesis, floorplan and placement (release 1.0) |
 | `make finish-lane`, `make finish-top` | each level to GDS, with the lane's abstract and timing views (release 1.0) |
 | `make eco-finish` | release 1.1: the patch of `eco/` on a copy of the sources, its synthesis, and the change laid into release 1.0's routed top, to GDS |
@@ -123,19 +193,22 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `make power-finish` | release 2.0: its patch on a copy of release 1.3's sources, both levels laid out from it by release 1.0's stages, and spares laid into each, to GDS, with the lane's views; `make power-STAGE-LEVEL` runs one stage (`make power-place-lane`, say) |
 | `make power-rtl-proof`, `make power-release-proof` | release 2.0's lane RTL proved equal to release 1.3's with the clock gates as enables, and release 2.0's synthesized lane proved equal to release 1.3's RTL, each with its failing case (`-case`) |
 | `make power-units` | sign-off's power of releases 1.3 and 2.0 by unit, into `runs/power_units_*.txt` |
-| `make signoff` | every level from the RTL to GDS through release 2.0, then `signoff run` on release 2.0's lane and top and the project's own checks on release 2.0's layouts |
-| `make signoff-earlier` | `signoff run` on the lanes and tops of releases 1.0 to 1.3, with their own checks, on the layouts that make rebuilds |
-| `make handoff` | the views of release 2.0 for chip integration in `build/handoff` (doc/integration.rst); release 1.3's with `HANDOFF_LANE_DIR`, `HANDOFF_TOP_DIR` and `HANDOFF_FLOW` set to its folders |
+| `make grade-finish` | release 3.0: a copy of release 2.0's sources with the bench patch, both levels laid out from it at the grade's clocks by release 1.0's stages, and spares laid into each, to GDS, with the lane's views; `make grade-STAGE-LEVEL` runs one stage (`make grade-grt-top`, say) |
+| `make grade-checks` | release 3.0's own checks on its final layouts (spares, views, flat timing, trees, floorplans, netlist simulations, trigger budget) |
+| `make grade-path-classes-lane`, `-top` | the setup paths of a stage (`CLASS_STAGE`) by start and end unit, with depth, cell and wire delay and skew |
+| `make grade-trigger`, `grade-min-period`, `grade-view-changes`, `grade-power-units`, `grade-pictures` | release 3.0's trigger budget, the paths behind the lane views' minimum periods, the view changes against release 2.0 (`runs/view_changes_3_0.txt`), power by unit, and the pictures in `runs/` |
+| `make signoff` | every level from the RTL to GDS through release 3.0, then `signoff run` on release 3.0's lane and top and the project's own checks on release 3.0's layouts |
+| `make signoff-earlier` | `signoff run` on the lanes and tops of releases 1.0 to 2.0, with their own checks, on the layouts that make rebuilds |
+| `make handoff` | the views of release 3.0 for chip integration in `build/handoff` (doc/integration.rst); those of releases 2.0 and 1.3 with the variables that `handoff.mk` names |
 | `scripts/run_benches.sh` | every bench run in the simulator, with a pass and fail tally |
 
-`.ci/run` calls `make ci`. Build results go to `build/`. Run alone on the
-machine (15 cores, nothing else running) from a fresh clone of commit
-fb48988 with an empty build and home folder, `.ci/run` passed all 8 steps
-in 47 minutes 51 seconds (2,871 s). The top's function checks took 2,869 s
-of it, 2,864 s in the mutant check, beside the lane's function checks (745
-s) and the layout steps (852 s), so CI misses its aim of 20 minutes by the
-top's mutants. Later commits change documents, records and the text of
-the pending row only.
+`.ci/run` calls `make ci`. Build results go to `build/`. From a clean
+clone of commit 66da442 with an empty build and home folder, beside other
+runs on the machine, `.ci/run` passed 7 of its 8 steps in 2,736 s, the
+top's function checks taking 2,733 s of it; the eighth, the top's early
+run, failed on the design file's scan_clk target and passed in the same
+clone once that was fixed in commit 4230396 (run grade_signoff_01). CI
+misses its aim of 20 minutes by the top's mutants.
 
 ## Documents
 
@@ -148,14 +221,16 @@ the pending row only.
 | `doc/signoff.rst` | the project's own checks after sign-off |
 | `doc/design_review.rst` | the review findings and the runs that cover them |
 | `doc/integration.rst` | notes for chip integration and the hand-off views |
+| `doc/release_notes_3_0.rst` | release 3.0: what changed, power against release 2.0 and why, timing, area and cells, the layout and spares, the goals, how it was signed off, what was not checked |
 | `doc/release_notes_2_0.rst` | release 2.0: the plan and patch, the proofs, power, timing, area and cells before and after, the layout and spares, the goals, how it was signed off, what was not checked |
 | `doc/release_notes_1_3.rst` | release 1.3: the change, the spare map, the mask list, the goals, the spares left, how it was signed off, what was not checked |
 | `doc/release_notes_1_2.rst` | release 1.2: the spare plan, metal-only changes, the stage's size and goals, how it was signed off, what was not checked |
 | `doc/release_notes_1_1.rst` | release 1.1: the change, the ECO's size and goals, how it was signed off, what was not checked |
 | `doc/release_notes.rst` | release 1.0: what is delivered, how it was signed off, known limits |
-| `eco/` | the patches of releases 1.1 and 1.3 of the RTL, model and benches, and release 2.0's of the RTL alone, each applied to a copy of the sources before it |
+| `eco/` | the patches of releases 1.1 and 1.3 of the RTL, model and benches, release 2.0's of the RTL alone and release 3.0's of the benches alone, each applied to a copy of the sources before it |
 | `spare.mk`, `flow/*/spare.mk` | release 1.2's stage and its settings |
 | `metal.mk`, `flow/*/metal.mk`, `flow/*/metal_map.tcl` | release 1.3's stage, its settings and the change's map of each level |
-| `power.mk`, `power_spare.mk`, `power_proof.mk`, `flow/*/power*.mk` | release 2.0's layouts, spares, proofs and own checks, and its settings |
+| `power.mk`, `power_spare.mk`, `power_proof.mk`, `flow/*/power*.mk` | release 2.0's layouts, spares, proofs and own checks, and its settings; release 3.0 uses the spare stages too |
+| `grade.mk`, `flow/*/grade*.mk`, `constraints/*/*_3_0.sdc`, `constraints/*/func_112.sdc`, `func_56.sdc` | release 3.0's layouts, own checks and reports, its settings and its constraints |
 | `runs/` | the run table `runs.csv`, sign-off figures `signoff.csv` and a record of each run that decided something |
 | `tools/README.rst` | the tools, their versions and which one runs each step |
