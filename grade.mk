@@ -304,4 +304,5 @@ grade-power-units:
 	$(call power_units,top,redshank_3_0,$(GRADE_TOP_FINAL),--macro-mw redshank_lane=$(SIGNOFF_DIR)/redshank_lane_3_0/report.json \
 		--macro-mw fakeregfile_128x64=3.0)
 	for run in redshank_lane_3_0 redshank_3_0; do \
-		sed 's:$(REPO)/::g' $(POWER_UNITS_DIR)/$$run.txt > runs/power_units_$$run.txt; done
+		sed -e 's:$(REPO)/::g' -e '1s/make power-units/make grade-power-units/' $(POWER_UNITS_DIR)/$$run.txt \
+			> runs/power_units_$$run.txt; done
