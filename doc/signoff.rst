@@ -456,3 +456,32 @@ from sign-off's power_mw by more than 0.1 uW (``make power-units-case``).
 ``flow/scripts/gate_picture.tcl`` draws the lane's accumulator gates with
 their registers and gives each gate's distance to the middle of its
 registers.
+
+12. Release 3.0
+===============
+
+Release 3.0's levels are laid out by the stages of release 1.0 in a make of
+their own (``grade.mk``), at the grade's clocks and with release 2.0's flow
+settings, and its spares by release 2.0's spare stage, which takes the
+release's name (``SPARE_RELEASE=grade``). The own checks of release 2.0 run
+on release 3.0's final lane and top in the grade's modes (``GRADE_STEPS``
+in ``grade.mk``, ``make grade-checks``): the spare check of both levels,
+the view comparison against release 2.0's lane, flat timing in func_112,
+func_56 and shift at SS and FF, the core and lane clock trees, the routed
+layouts against the floorplan, scan shift through every chain, the
+four-state reset, 20 rate switches under traffic in each of the eight
+lanes at the grade's clocks and again with release 2.0's benches at
+release 2.0's clocks, the trigger latency, and the trigger's budget.
+Each check keeps the bad input on which it was seen to fail (section 6).
+The view summary that lists the port arcs moved by more than 45 ps and the
+pin capacitances moved by more than 5 fF (``make grade-view-changes``)
+stops on a change that it cannot read (``make grade-view-changes-case``).
+
+The trigger report (``make grade-trigger``) times the routed lane alone in
+func_112 and func_56 at SS, and gives the word clock's arrival at the
+trigger flop, the flop's delay to the pin and the output's slack against
+its budget. It is a report and judges nothing; the sign-off command's slack
+check holds the budget. No proof stands between release 3.0 and release
+2.0, since the RTL is the same; the sign-off command's equivalence and RTL
+checks prove each level's netlists equal to its own synthesis at the
+grade's clocks and to the RTL.
