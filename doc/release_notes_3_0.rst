@@ -168,6 +168,9 @@ grade_place_01          release 3.0's first layout at the grade's clocks  both l
 grade_signoff_01        the sign-off command on both levels with the      lane PASS;
                         grade's bench, on the working build, the top in   top open on
                         parts; a CI run in a clean clone                  mutants only
+grade_release_01        ``signoff run --release`` on the lane and ``make  lane PASS;
+                        handoff`` of release 3.0, on the working build    hand-off
+                                                                          complete
 ======================= ================================================= ==============
 
 The top is not signed off. Every check of the top passed in the partial
@@ -183,10 +186,15 @@ no port in a short run. The item stands in ``signoff/pending`` for release
 open item fails the release bars, the top's release run is not made, and
 the top is to be handed off from its SIGNOFF OPEN run.
 
+``make handoff`` of release 3.0 checks its stand-alone SDCs against the
+mode SDCs at both levels, every mode and both corners; the largest
+difference is 0.313 ps of setup in the lane's func_112 and func_56 SDCs at
+FF, inside the 1.0 ps tolerance (run grade_release_01).
+
 No whole sign-off run of the top and no clean-clone ``make signoff`` of
 release 3.0 has been made yet, nor ``make signoff-earlier`` with release
-2.0, the lane's release run from a clean build or ``make handoff`` of
-release 3.0 from one.
+2.0, and the lane's release run and ``make handoff`` were made on the
+working build only.
 
 8. Not checked
 ==============

@@ -52,10 +52,12 @@ catches 24 of 30 mutants (80%) against the bar of 85%. The draw and its six
 survivors are release 2.0's, since the RTL is, and the item stands in
 `signoff/pending` for release 3.0's top with the causes of run mutants_04.
 **Release 3.0's top is therefore not signed off.** Every own check of
-release 3.0 passed on its final layouts. `make signoff` from a clean clone
-with the locked files beside it, `make signoff-earlier` with release 2.0,
-the release runs and the hand-off from a clean build have not been made for
-release 3.0 yet.
+release 3.0 passed on its final layouts. On the same build the lane's
+`signoff run --release` passed (29 checks) and `make handoff` of release
+3.0 completed with its SDC check (0 differences over 1.0 ps, run
+grade_release_01). `make signoff` from a clean clone with the locked files
+beside it, `make signoff-earlier` with release 2.0, and the release runs
+and hand-off from a clean build have not been made for release 3.0 yet.
 
 The table gives each target of the grade against release 3.0's figure on
 the working build of commit 4230396 (runs grade_place_01 and
