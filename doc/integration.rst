@@ -17,8 +17,13 @@ scan chains. Every figure in these notes names the run or the file that it
 comes from. Figures that rest on the typical-only timing view of the
 ``fakeregfile_128x64`` macro are marked as estimates.
 
-These notes describe release 2.0, a new tape-out with release 1.3's
-function at lower power, and release 1.3 before it. Release 2.0 is laid out
+Release 3.0 is a faster speed grade of release 2.0, with lanes at up to
+56.25 GBd and the core at 1.2 GHz, and the same outline, ports, pins, pin
+order, supply pins and lane abstract; section 11 gives its clocks, budgets,
+trees and lane views against release 2.0's, and ``make handoff`` builds its
+views by default (section 9). The rest of these notes describe release
+2.0, a new tape-out with release 1.3's function at lower power, and release
+1.3 before it. Release 2.0 is laid out
 anew from its RTL at both levels, with new base layers and new spares, and
 is a drop-in for release 1.3: the same outline, ports, pin shapes, pin
 order, supply pins and M7 reservation, the lane's abstract the same as
@@ -142,7 +147,12 @@ Release      Level  Share  Measured                   Power counted            R
 1.0 to 1.3   top    2.0%   1.43% VDD, 1.65% VSS       246.6 mW, lanes counted  signoff_clean_02
 2.0          lane   1.0%   0.41% VDD, 0.43% VSS       12.36 mW                 signoff_clean_06
 2.0          top    2.0%   1.27% VDD, 1.27% VSS       220.1 mW, lanes counted  signoff_clean_06
+3.0          lane   1.0%   0.45% VDD, 0.46% VSS       13.70 mW                 grade_signoff_01
+3.0          top    2.0%   1.44% VDD, 1.37% VSS       232.2 mW, lanes counted  grade_signoff_01
 ============ ====== ====== ========================== ======================== ================
+
+Release 3.0's figures are measured at the grade's clocks (func_112, TT)
+and draw 232.2 mW a block, about 464 mW for the two instances of the ASIC.
 
 Each level's drop is measured from its own supply pins, fed along their
 whole length, with the power of its workload run (func_106, TT). The top's
@@ -332,8 +342,12 @@ inverted output, so a chain's polarity follows the parity of its inversions.
 9. Hand-off views
 =================
 
-``make handoff`` builds the views of release 2.0 into ``build/handoff``,
-running the flow first where its results are missing. Both levels' views
+``make handoff`` builds the views of release 3.0 into ``build/handoff``,
+with the SDC of its modes func_112, func_56 and shift, running the flow
+first where its results are missing (run grade_release_01, on the working
+build); the views of release 2.0 are built with the variables that
+``handoff.mk`` names. The rest of this section describes release 2.0's
+views, which release 3.0's match in kind and build. Both levels' views
 come from release 2.0's final databases, spares included. Release 2.0's
 lane abstract is release 1.3's byte for byte, with the same pins,
 directions and timing arcs. Its port timing and pin capacitances differ,
