@@ -70,7 +70,9 @@ scan_clk at axi_clk's 1.6666 ns the bench check passes.
 3. Own checks
 =============
 
-Every own check of release 3.0 passed, as given in the following table.
+Every own check of release 3.0 passed, as given in the following table,
+each first on its own and then all of them again in one call of ``make
+grade-checks`` after the hand-off of run grade_release_01 (exit 0).
 
 =============================== ======================================================
 Check                           Result
