@@ -5,11 +5,12 @@
 .PHONY: grade-sources grade-lane grade-top grade-finish
 
 # Release 3.0 runs the lanes at up to 56.25 GBd and the core at 1.2 GHz
-# (specification, section 13). It takes release 2.0's sources, and both
-# levels are laid out anew from them by the stages of release 1.0 at the
+# (specification, section 13). It takes release 2.0's sources with two
+# patches: the bench's clock periods and what they give, and the RTL's
+# synchronizing flops where a reset is read as data (specification, section
+# 13.11). Both levels are laid out anew by the stages of release 1.0 at the
 # grade's clocks, in a make of their own on the release's folders, settings
-# and constraints. The bench of release 3.0 is a patch on a copy of release
-# 2.0's bench that changes only its clock periods and what they give.
+# and constraints.
 GRADE_PATCHES   := $(wildcard eco/release_3_0*.patch)
 GRADE_DIR       := $(BUILD)/grade
 GRADE_SRC       := $(GRADE_DIR)/src
@@ -139,7 +140,8 @@ GRADE_NETLISTS     = NETSIM_DIR=$(GRADE_NETSIM_DIR) NETSIM_LANE_FINAL=$(GRADE_LA
                      NETSIM_TOP_FINAL=$(GRADE_TOP_FINAL) NETSIM_SCAN_SPARES="--spares 'spare_g*'"
 GRADE_STEPS        = grade-spares grade-views grade-flat-timing grade-lane-clocks grade-layout-lane \
                      grade-layout-top grade-netsim-scan grade-netsim-reset grade-netsim-rate-top \
-                     grade-netsim-rate-top-2-0 grade-netsim-latency grade-trigger grade-view-changes-case
+                     grade-netsim-rate-top-2-0 grade-netsim-latency grade-trigger grade-view-changes-case \
+                     grade-reset-reach grade-reset-reach-case grade-gating-case grade-m7-case
 
 .PHONY: grade-spares grade-inventory grade-views grade-flat-timing grade-lane-clocks grade-layout-lane
 .PHONY: grade-layout-top grade-netsim-scan grade-netsim-reset grade-netsim-rate-top grade-netsim-rate-top-2-0
@@ -210,6 +212,99 @@ grade-checks:
 	@status=0; for step in $(GRADE_STEPS); do \
 		$(MAKE) --no-print-directory $$step THREADS=4 || { echo "FAIL  $$step"; status=1; }; \
 	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Rate mux gating checks
+# ------------------------------------------------------------------------------
+
+# Each functional mode of the grade times the clock-gating setup and hold
+# checks at both AND gates of the lane's rate mux. scripts/gating_case.tcl
+# finds both checks met on the routed lane at SS, then delays each enable's
+# net past half its clock's period and must see the check fail.
+GATING_DIR  = $(GRADE_CHECK_DIR)/gating
+GATING_RUNS = func_112 func_56
+gating_run  = GATING_LIBS="$(call corner_libs,SS)" GATING_NETLIST=$(GRADE_LANE_FINAL) \
+	GATING_SPEF=$(GRADE_FINAL_LANE)/6_final.spef GATING_SDC=constraints/lane/$(1).sdc GATING_OUT=$(GATING_DIR)/$(1).txt \
+	$(STA_EXE) -no_splash -exit scripts/gating_case.tcl > $(GATING_DIR)/$(1).log 2>&1
+
+.PHONY: grade-gating-case
+
+grade-gating-case:
+	rm -rf $(GATING_DIR)
+	mkdir -p $(GATING_DIR)
+	$(foreach mode,$(GATING_RUNS),$(call gating_run,$(mode)) &) wait
+	@status=0; for mode in $(GATING_RUNS); do \
+		cat $(GATING_DIR)/$$mode.txt 2>/dev/null || tail -3 $(GATING_DIR)/$$mode.log; \
+		test "$$(tail -1 $(GATING_DIR)/$$mode.txt 2>/dev/null)" = PASS || status=1; \
+	done; exit $$status
+
+# ------------------------------------------------------------------------------
+# Floorplan check's M7 bound
+# ------------------------------------------------------------------------------
+
+# The chip keeps a third of the M7 tracks over the top. The case narrows
+# each M7 blockage of the grade's routed top by 7.5% (about 31% kept) and
+# must see the floorplan check refuse it.
+.PHONY: grade-m7-case
+
+grade-m7-case:
+	mkdir -p $(GRADE_CHECK_DIR)/case
+	awk '/- LAYER M7 RECT/ { $$10 = $$6 + int(($$10 - $$6) * 0.925) } { print }' \
+		$(GRADE_SPARE_TOP_DIR)/def/6_final.def > $(GRADE_CHECK_DIR)/case/m7_narrow.def
+	! $(MAKE) --no-print-directory layout-top LAYOUT_TOP_DEF=$(GRADE_CHECK_DIR)/case/m7_narrow.def \
+		LAYOUT_LANE_LEF=$(GRADE_FINAL_LANE)/redshank_lane.lef > $(GRADE_CHECK_DIR)/case/m7_narrow.log 2>&1
+	grep "a third of M7" $(GRADE_CHECK_DIR)/case/m7_narrow.log
+	test "$$(grep -c '^FAIL' $(GRADE_CHECK_DIR)/case/m7_narrow.log)" = 1
+	grep -q "^FAIL .*a third of M7" $(GRADE_CHECK_DIR)/case/m7_narrow.log
+	@echo "floorplan check refuses an M7 reservation below a third, and only that"
+
+# ------------------------------------------------------------------------------
+# Reset reach
+# ------------------------------------------------------------------------------
+
+# A register with an asynchronous clear or set changes its output at no
+# clock edge. scripts/reset_reach.tcl follows each such output through
+# logic to the registers, macro pins and output ports that it reaches, and
+# passes only registers of the same clock that the reset clears, flags that
+# only the reset logic reads, and synchronizer first stages. Each level's
+# final netlist is checked in each functional mode whose clocks differ.
+# The case runs the check on release 2.0's final netlists, whose lane
+# response and sample valid read a reset synchronizer's output through
+# logic, and must see both fail.
+REACH_DIR      = $(GRADE_CHECK_DIR)/reach
+REACH_TOP_LIBS = $(GRADE_SPARE_LANE_DIR)/views/redshank_lane_SS.lib $(SRAM_VIEW)
+REACH_RUNS     = lane_func_112 lane_func_56 top_func_112
+reach_run = REACH_LIBS="$(call corner_libs,SS)" REACH_MACROS="$(5)" REACH_MACRO_CELLS="redshank_lane fakeregfile_128x64" \
+	REACH_NETLIST=$(1) REACH_TOP=$(2) REACH_SDC=$(3) REACH_OUT=$(4).txt \
+	$(STA_EXE) -no_splash -exit scripts/reset_reach.tcl > $(4).log 2>&1
+reach_verdicts = status=0; for run in $(2); do \
+	if test "$$(tail -1 $(1)/$$run.txt 2>/dev/null)" = PASS; then echo "PASS  reset reach $$run"; \
+	else echo "FAIL  reset reach $$run"; grep "^FAIL " $(1)/$$run.txt 2>/dev/null | head -5; \
+	test -s $(1)/$$run.txt || tail -3 $(1)/$$run.log; status=1; fi; done
+
+.PHONY: grade-reset-reach grade-reset-reach-case
+
+grade-reset-reach:
+	rm -rf $(REACH_DIR)
+	mkdir -p $(REACH_DIR)
+	$(call reach_run,$(GRADE_LANE_FINAL),redshank_lane,constraints/lane/func_112.sdc,$(REACH_DIR)/lane_func_112) & \
+	$(call reach_run,$(GRADE_LANE_FINAL),redshank_lane,constraints/lane/func_56.sdc,$(REACH_DIR)/lane_func_56) & \
+	$(call reach_run,$(GRADE_TOP_FINAL),redshank,constraints/top/func_112.sdc,$(REACH_DIR)/top_func_112,$(REACH_TOP_LIBS)) & \
+	wait
+	@$(call reach_verdicts,$(REACH_DIR),$(REACH_RUNS)); exit $$status
+
+grade-reset-reach-case:
+	rm -rf $(REACH_DIR)/case
+	mkdir -p $(REACH_DIR)/case
+	$(call reach_run,$(POWER_LANE_FINAL),redshank_lane,constraints/lane/func_106.sdc,$(REACH_DIR)/case/lane_func_106) & \
+	$(call reach_run,$(POWER_TOP_FINAL),redshank,constraints/top/func_106.sdc,$(REACH_DIR)/case/top_func_106,$(POWER_SPARE_LANE_DIR)/views/redshank_lane_SS.lib $(SRAM_VIEW)) & \
+	wait
+	grep -q "^FAIL .* -> u_regs.csr_rdata" $(REACH_DIR)/case/lane_func_106.txt
+	grep -q "^FAIL .* -> port smp_valid" $(REACH_DIR)/case/lane_func_106.txt
+	grep -q "^FAIL u_core_reset.* -> u_axi_slave.s_axi_rresp" $(REACH_DIR)/case/top_func_106.txt
+	test "$$(tail -1 $(REACH_DIR)/case/lane_func_106.txt)" = FAIL
+	test "$$(tail -1 $(REACH_DIR)/case/top_func_106.txt)" = FAIL
+	@echo "reset reach fails release 2.0's lane read data, sample valid and AXI response"
 
 # ------------------------------------------------------------------------------
 # Pictures

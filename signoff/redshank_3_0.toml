@@ -17,7 +17,7 @@ lane     = "build/flow_lane_grade_spare"
 power    = "build/flow_grade"
 lane_run = "build/signoff/redshank_lane_3_0"
 
-# The reference for equivalence is the synthesis of release 2.0's RTL at the
+# The reference for equivalence is the synthesis of release 3.0's RTL at the
 # grade's clocks.
 [files]
 synth = "$power/synth/redshank.v"
@@ -28,7 +28,7 @@ gds   = "$build/results/asap7/top/base/6_final.gds"
 # Release 2.0's layout
 # ------------------------------------------------------------------------------
 
-# Release 3.0 is placed and routed anew from release 2.0's RTL. It stays a
+# Release 3.0 is placed and routed anew from its own RTL. It stays a
 # drop-in for release 2.0's top, so the ports, their pins and order, and
 # the outline are kept.
 [frozen]
