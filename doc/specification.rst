@@ -157,7 +157,8 @@ minimum length after the fall.
 The lane FIFO is flushed by either rx_rst_n or core_rst_n. Each side of the
 FIFO stays in reset until it has seen the other side's reset through a
 synchronized flag, so neither side runs while the other still holds stale
-pointers. ``smp_valid`` is low while either side is in reset.
+pointers. ``smp_valid`` is low while either side is in reset (in release
+3.0 from the first core_clk edge after the assertion, section 13.11).
 
 3.3 Handshakes across resets
 ----------------------------
@@ -1059,10 +1060,19 @@ are given in the following table. func_112 is the main mode.
 ========= ================================================== ===============================
 Mode      Case analysis                                      Clocks at registers
 ========= ================================================== ===============================
-func_112  test_mode 0, scan_en 0, lane mux on rxclk_f        core_clk, axi_clk, rxclk_f
-func_56   test_mode 0, scan_en 0, lane mux on rxclk_h        core_clk, axi_clk, rxclk_h
+func_112  test_mode 0, scan_en 0, rxclk_h stopped at the     core_clk, axi_clk, rxclk_f
+          output of its mux AND gate
+func_56   test_mode 0, scan_en 0, rxclk_f stopped at the     core_clk, axi_clk, rxclk_h
+          output of its mux AND gate
 shift     test_mode 1, scan_en 1                             scan_clk
 ========= ================================================== ===============================
+
+Release 3.0's modes state the applied rate after the mux's AND gates, not
+on their enable inputs, so that both modes time the clock-gating setup and
+hold checks of both enables at their AND gates, at SS with OCV and at FF:
+rxclk_f's at 853.3 ps and rxclk_h's at 1,706.6 ps. These checks hold each
+enable to changing only while its own clock is low, on which section 2.2
+rests the shortest mux output pulse.
 
 Operation at release 2.0's lane rates has no mode of its own. Section 13.9
 shows that the sign-off at the grade's clocks covers it.
@@ -1337,3 +1347,45 @@ top, scaled in the same way, give about 13.1 mW and 227 mW, inside the
 goals. Both goals lie below the figures at which the drops met their
 shares, release 1.3's 15.67 mW a lane (section 12.1) and 246.8 mW for the
 top (section 10.4), so the power grid needs no change for the grade.
+
+13.11 Resets read as data
+-------------------------
+
+Each reset is asserted at no clock edge. In release 3.0 no logic reads a
+reset synchronizer's output in a clock domain that the reset does not
+clear, or drives a block output from it, without two synchronizing flops
+of the reading clock between. Each response is therefore decided once, as
+a whole. The figures that move against section 7.6, interface section 5.3
+and the STATUS register are given in the following table. An edge that
+falls inside the first synchronizing flop's setup and hold window may take
+an assertion or release at that edge or at the next one.
+
+=============================== =========================================== ===========================================
+Figure                          Release 2.0                                 Release 3.0
+=============================== =========================================== ===========================================
+core_rst_n assertions that turn from the handshake edge to the response     from two axi_clk periods before the
+a core access into SLVERR,      edge                                        handshake edge to two periods before the
+read data 0                                                                 response edge
+RX_RESET rises                  at once, at rx_rst_n's assertion            at the second axi_clk edge after the
+                                                                            assertion
+RX_RESET falls                  as section 6.7 and interface section 9      two axi_clk edges later than in release 2.0
+                                give it
+CTRL and CMD writes refused     while the receive reset is asserted, as     while RX_RESET reads 1
+                                RX_RESET shows it
+snapshot reads give 0           while the receive reset is asserted         while RX_RESET reads 1
+``smp_valid`` low               from a reset's assertion                    from the first core_clk edge after the
+                                                                            assertion
+=============================== =========================================== ===========================================
+
+A core access that core_rst_n meets in the last two axi_clk periods before
+its response edge ends as the core side had answered it: with OKAY and the
+core's value where the answer was taken before the core's ready register
+fell, and otherwise with SLVERR and read data 0 (section 7.6). A core access
+whose handshake follows an assertion by less than two axi_clk periods ends
+with SLVERR and read data 0, a HIST_STATUS read too. A CTRL or CMD write
+whose request reaches the lane in the first two axi_clk cycles of an
+rx_rst_n assertion, before RX_RESET reads 1, gets OKAY and is then undone
+by the reset, as a write made just before the assertion is. ``smp_valid``
+is the FIFO's valid register itself, so the sample bus may show, until the
+first core_clk edge after either reset is asserted, the last word from
+before the flush. The latencies of section 7.6 are unchanged.

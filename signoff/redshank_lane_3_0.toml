@@ -15,7 +15,7 @@ build   = "build/flow_lane_grade_spare"
 power   = "build/flow_lane_grade"
 release = "build/flow_lane_power_spare"
 
-# The reference for equivalence is the synthesis of release 2.0's RTL at the
+# The reference for equivalence is the synthesis of release 3.0's RTL at the
 # grade's clocks.
 [files]
 synth = "$power/synth/redshank_lane.v"
@@ -26,7 +26,7 @@ gds   = "$build/results/asap7/lane/base/6_final.gds"
 # Release 2.0's layout
 # ------------------------------------------------------------------------------
 
-# Release 3.0 is placed and routed anew from release 2.0's RTL. It stays a
+# Release 3.0 is placed and routed anew from its own RTL. It stays a
 # drop-in for release 2.0's lane, so the ports, their pins and order, and
 # the outline are kept.
 [frozen]
@@ -78,15 +78,14 @@ output_pct = [0.0, 30.0]
 # Crossings
 # ------------------------------------------------------------------------------
 
-# The rxclk_h request ANDs the applied rate, forced low by the reset delay
-# chain during rx_rst_n, with the rxclk_f enable. They change one at a time,
-# a whole switch apart, so the first stage sees one change at a time. The
-# RATE netlist simulation checks every switch. In release 2.0's netlist the
-# rxclk_f enable reaches the request through the net that each mode's case
-# analysis holds at the mux's AND gate, so in both modes the enable is a
-# constant there and only the reset delay chain is seen to cross, at
-# 28.125 GBd. The rxclk_f enable's synchronizer that ends a switch is
-# hidden the same way, and is left to the RATE simulation.
+# The rate mux's requests. Each first stage of the mux's synchronizers takes
+# the other side's enable, gated by the select: the applied rate, forced low
+# by the reset delay chain during rx_rst_n. An enable changes only during a
+# switch and the select only between switches, so each first stage sees one
+# change at a time, and the RATE netlist simulation checks every switch. The
+# word domain takes each enable back through a synchronizer of its own,
+# which ends a switch. The reset delay chain's output reaches the rxclk_h
+# request through the select.
 [[crossing]]
 scheme = "other"
 from   = ["u_clock.u_rate_reset.stage"]
@@ -94,10 +93,22 @@ to     = ["u_clock.u_switch.sync_h"]
 reason = "rate mux request, whose inputs change one at a time a switch apart"
 
 [[crossing]]
+scheme   = "synchroniser"
+from     = ["u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h"]
+gated_by = ["u_control.rate_applied", "u_clock.u_rate_reset.stage"]
+reason   = "rate mux enables, into the other side's request and the word domain's switch synchronizers"
+
+# Each reset port reaches only the registers that it clears at once: the
+# stages of the reset synchronizers and of the rate mux's reset chain. What
+# a synchronizer's output reaches through logic is checked by the project's
+# reset reach check, which passes only registers that the reset clears in
+# the synchronizer's own clock, and synchronizer first stages.
+[[crossing]]
 scheme = "reset"
 from   = ["rx_rst_n", "core_rst_n", "axi_rst_n"]
+to     = ["u_rx_reset_*.stage", "u_core_reset_*.stage", "u_axi_reset.stage", "u_clock.u_rate_reset.stage"]
 modes  = ["func_112", "func_56"]
-reason = "reset ports, asserted at once and released by the reset synchronizers"
+reason = "reset ports, asserted at once into the registers that they clear, and released by the reset synchronizers"
 
 [[crossing]]
 scheme = "reset"
@@ -116,8 +127,8 @@ scheme   = "synchroniser"
 from     = ["u_regs.load_request", "u_regs.command_request", "u_control.load_busy",
             "u_control.command_busy", "u_control.switch_busy", "u_reference.locked_status",
             "u_control.rate_applied"]
-gated_by = ["u_regs.rx_waiting"]
-reason   = "handshake request and busy levels, lock and rate status"
+gated_by = ["u_regs.rx_waiting", "u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h", "u_clock.u_rate_reset.stage"]
+reason   = "handshake request and busy levels, lock and rate status; the applied rate also selects the rate mux, with each side's enable"
 
 [[crossing]]
 scheme = "qualified"

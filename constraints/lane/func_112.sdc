@@ -16,10 +16,11 @@ source $here/variation.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The rate mux passes rxclk_f. Its enables come from flops, so the applied
-# rate is stated on the inputs of its AND gates.
-set_case_analysis 1 [get_pins u_clock.u_switch.u_gate_f/B]
-set_case_analysis 0 [get_pins u_clock.u_switch.u_gate_h/B]
+# The rate mux passes rxclk_f. rxclk_h still runs and clocks its own side of
+# the mux, up to its AND gate, so the clock-gating setup and hold checks of
+# both enables at the mux's AND gates are timed; it is stopped at its gate's
+# output, so that only rxclk_f clocks the word domain.
+set_sense -type clock -stop_propagation -clocks [get_clocks rxclk_h] [get_pins u_clock.u_switch.u_gate_h/Y]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

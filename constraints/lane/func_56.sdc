@@ -16,10 +16,11 @@ source $here/variation.sdc
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
-# The rate mux passes rxclk_h. Its enables come from flops, so the applied
-# rate is stated on the inputs of its AND gates.
-set_case_analysis 1 [get_pins u_clock.u_switch.u_gate_h/B]
-set_case_analysis 0 [get_pins u_clock.u_switch.u_gate_f/B]
+# The rate mux passes rxclk_h. rxclk_f still runs and clocks its own side of
+# the mux, up to its AND gate, so the clock-gating setup and hold checks of
+# both enables at the mux's AND gates are timed; it is stopped at its gate's
+# output, so that only rxclk_h clocks the word domain.
+set_sense -type clock -stop_propagation -clocks [get_clocks rxclk_f] [get_pins u_clock.u_switch.u_gate_f/Y]
 
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]

@@ -10,15 +10,23 @@
 # Rate mux
 # ------------------------------------------------------------------------------
 
-# The applied rate is stated on the inputs of the rate mux AND gates, as the
-# lane's own mode SDCs do. In shift test_mode passes scan_clk after the mux.
+# The applied rate is stated as the lane's own mode SDCs state it. Release
+# 3.0's modes (rate_gating_checks set) stop the idle rate's clock at the
+# output of its AND gate, so that both gates' clock-gating checks are timed;
+# the modes of releases 1.0 to 2.0 hold the inputs of the AND gates. In
+# shift test_mode passes scan_clk after the mux.
 if {[info exists word_clocks] && [llength $word_clocks] == 1} {
     set other [expr {$word_clocks eq "rxclk_f" ? "rxclk_h" : "rxclk_f"}]
     set used  [string index $word_clocks end]
     set idle  [string index $other end]
     for {set lane 0} {$lane < 8} {incr lane} {
-        set_case_analysis 1 [get_pins u_lane_$lane/u_clock.u_switch.u_gate_$used/B]
-        set_case_analysis 0 [get_pins u_lane_$lane/u_clock.u_switch.u_gate_$idle/B]
+        if {[info exists rate_gating_checks] && $rate_gating_checks} {
+            set_sense -type clock -stop_propagation -clocks [get_clocks ${other}_$lane] \
+                [get_pins u_lane_$lane/u_clock.u_switch.u_gate_$idle/Y]
+        } else {
+            set_case_analysis 1 [get_pins u_lane_$lane/u_clock.u_switch.u_gate_$used/B]
+            set_case_analysis 0 [get_pins u_lane_$lane/u_clock.u_switch.u_gate_$idle/B]
+        }
     }
 }
 

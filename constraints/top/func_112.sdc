@@ -33,6 +33,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Ports and crossings
 # ------------------------------------------------------------------------------
 
+# Flat timing (flat.sdc) times the lanes' rate mux gating checks, as the
+# lane's own modes of this release do.
+set rate_gating_checks 1
 set word_clocks rxclk_f
 source $here/drive.sdc
 source $here/io.sdc
