@@ -221,9 +221,12 @@ proc is_constant {pin} {
     return [expr {[sta::pin_sim_logic_value $pin] in {0 1}}]
 }
 
+# Clocks are read before any reset state is held: a held enable would stop
+# a clock at its gate.
 set ::by_clocks [dict create]
 foreach name [dict keys $::registers] {
     set inst [get_cells $name]
+    set clocks [register_clocks $inst]
     set data {}
     set outputs {}
     foreach pin [get_pins -of_objects $inst] {
@@ -232,7 +235,7 @@ foreach name [dict keys $::registers] {
         if {$pin_lib in {Q QN}} { lappend outputs $pin [expr {$pin_lib eq "QN"}] }
     }
     if {$data ne "" && [llength $outputs] > 0} {
-        dict lappend ::by_clocks [register_clocks $inst] [list $name $data $outputs]
+        dict lappend ::by_clocks $clocks [list $name $data $outputs]
     }
 }
 
