@@ -56,6 +56,18 @@ set lane_area [expr {[plan lane_count] * $lane_width * $lane_height}]
 set needed_height [expr {(($cell_area + $sram_area) / $utilization + $lane_area) / $core_width}]
 set core_height [expr {max([snap_up $fixed_height [plan row_height]], [snap_near $needed_height [plan row_height]])}]
 
+# A release that must keep an earlier release's outline names its core
+# height, which must be whole rows and hold the regions.
+if {[info exists ::env(TOP_CORE_HEIGHT)] && $::env(TOP_CORE_HEIGHT) ne ""} {
+    set kept $::env(TOP_CORE_HEIGHT)
+    set rows [expr {$kept / [plan row_height]}]
+    if {abs($rows - round($rows)) > 1e-6 || $kept < [snap_up $fixed_height [plan row_height]]} {
+        error "top_floorplan: TOP_CORE_HEIGHT $kept um is not whole rows of [plan row_height] um over $fixed_height um"
+    }
+    puts [format "Top outline: core height kept at %.3f um (%.3f um from the cell area)" $kept $core_height]
+    set core_height $kept
+}
+
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 set free_area [expr {$core_width * $core_height - $lane_area}]
