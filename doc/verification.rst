@@ -1276,12 +1276,13 @@ the top netlist, and no capture cycle or fault coverage of the scan chains.
 
 Release 3.0's bench is release 2.0's, with the clock periods of the speed
 grade and what follows from them (*Redshank-ED Design Specification*,
-section 13). The change is ``eco/release_3_0_bench.patch``, applied after
+section 13), and with the reset figures that the synchronizing flops of
+release 3.0 move (section 13.11). The change is ``eco/release_3_0_bench.patch``, applied after
 release 2.0's patch to the copy of the sources that release 3.0's make
 builds, so that the bench and netlist-simulation files of releases 1.0 to
-2.0 stay as they are. No check is removed, loosened or made conditional,
-and each bench keeps its twelve runs and their names. The changes are given
-in the following table.
+2.0 stay as they are. No check is removed or loosened, and a check accepts
+two outcomes only where section 13.11 allows both. Each bench keeps its
+twelve runs and their names. The changes are given in the following table.
 
 ============================== ============================= ==================================================
 File                           Release 2.0 to 3.0            Reason
@@ -1303,6 +1304,37 @@ File                           Release 2.0 to 3.0            Reason
                                offsets 1.5 and 0.46 ns       reset points keep their place in the cycle
 ``tests/netsim/lane_rate_tb``  shortest phase 426.65 ps      half the grade's rxclk_f period
 ``tests/netsim/top_rate_tb``   gap threshold 1.133 ns        above the longest source phase, at the same ratio
+``tb/redshank_tb_pkg.sv``      synchronizer window of 40 ps  a reset change this close to an edge may be taken
+                               either side of an edge        at that edge or at the next (*Redshank-ED Design
+                                                             Specification*, section 13.11). 40 ps is the kit
+                                                             flop's setup time at SS (section 13.8), also
+                                                             taken for the hold side, which is not given
+``tb/lane_tb.sv``              RX_RESET reads 1 from the     RX_RESET rises at the second axi_clk edge, and
+                               second axi_clk edge after     CTRL and CMD writes are refused only while it
+                               rx_rst_n, not at once, probed reads 1 (*Redshank-ED Design Specification*,
+                               by a STATUS read or CTRL      section 13.11). An earlier write gets OKAY and the
+                               write taken at the edge       reset undoes it, so CTRL is also read back as 0
+                               before the assertion and at   during the reset
+                               the first and second after it
+``tb/lane_tb.sv``              RX_RESET low no earlier than  RX_RESET falls two axi_clk edges later than in
+                               the fourth axi_clk edge after release 2.0 (*Redshank-ED Design Specification*,
+                               the receive flag falls, not   section 13.11)
+                               the second
+``tb/lane_tb.sv``,             ``smp_valid`` low from the    ``smp_valid`` is the FIFO's valid register, so the
+``tb/redshank_tb_pkg.sv``      first core_clk edge after     sample bus may show the last word from before the
+                               either reset, not four or     flush until that edge (*Redshank-ED Design
+                               twelve edges later. A word    Specification*, section 13.11). Release 2.0's
+                               sampled before that edge must margins were wider than either release's figure
+                               be the one due before the
+                               flush
+``tb/top_tb.sv``               core_rst_n behind a window    the AXI side reads the core's reset through two
+                               read or a START with CLEAR:   synchronizing flops, so an access that it meets in
+                               SLVERR with data 0 up to two  the last two periods ends as the core side
+                               axi_clk periods before the    answered it (*Redshank-ED Design Specification*,
+                               response edge, then that or   section 13.11). The window reads of the last steps
+                               OKAY with the core's answer,  and the START with CLEAR met after edges 0 to 2 of
+                               and OKAY after the edge, not  its clear now end with OKAY
+                               SLVERR wherever it came first
 ============================== ============================= ==================================================
 
 The reset lengths stay at 40 ns and 24 ns, the minimums of section 3, which

@@ -18,7 +18,199 @@
      origin = $realtime;
      forever begin
        if (!clocks_held) begin
-@@ -577,31 +577,31 @@
+@@ -127,7 +127,8 @@
+   int     first_word = -1;
+   string  first_word_what;
+   bit     core_held = 0;
+-  longint core_reset_edge = 0;
++  real    reset_time = 0;
++  real    core_rise = 0;
+ 
+   // Outside its answer cycle a lane drives ack, err and data low
+   always @(posedge axi_clk) begin
+@@ -138,16 +139,24 @@
+                        bus.csr_ack, bus.csr_err, bus.csr_rdata));
+   end
+ 
++  // smp_valid is low from the first core_clk edge after either reset is
++  // asserted. A sample of an earlier edge that is taken after the flush may
++  // still show the last word from before it.
+   always @(posedge core_clk) begin
++    core_rise = $realtime;
+     #0.05;
+     if (fifo_watch) begin
+-      if (core_held && core_edges > core_reset_edge + 4)
++      if (core_held && core_rise > reset_time)
+         expect_true(smp_valid === 0, "smp_valid low while core_rst_n is asserted");
+-      if (lane.in_reset && core_edges > core_reset_edge + 12)
++      if (lane.in_reset && core_rise > reset_time)
+         expect_true(smp_valid === 0, "smp_valid low while rx_rst_n is asserted");
+-      if (smp_valid === 1 && first_word >= 0) check_first_word(smp_data);
+-      if (smp_valid === 1) lane.sample_word(smp_data);
+-      else if (smp_valid !== 0) fail("smp_valid unknown");
++      if (smp_valid === 1 && core_rise <= reset_time && reset_time < $realtime - 0.0005)
++        lane.sample_before_flush(smp_data);
++      else if (smp_valid === 1) begin
++        if (first_word >= 0) check_first_word(smp_data);
++        lane.sample_word(smp_data);
++      end else if (smp_valid !== 0)
++        fail("smp_valid unknown");
+     end
+   end
+ 
+@@ -323,21 +332,39 @@
+   task automatic assert_rx_reset(output real asserted);
+     rx_rst_n = 0;
+     lane.in_reset = 1;
+-    core_reset_edge = core_edges;
++    reset_time = $realtime;
+     asserted = $realtime;
+     // The bus monitor samples 50 ps after a core edge. A reset asserted in
+     // that same time step can be seen before or after the sample, so the
+     // flush is taken a step later and such a word counts as sent before it.
+     #0.001;
++    lane.fifo_restart(0);
+     model.reset();
+     lane.src.set_pattern(0);
+     lane.phy_rate = 0;
+-    lane.fifo_restart(0);
+   endtask
+ 
++  // RX_RESET as read by a request taken at the axi_clk edge at `taken`
++  // after rx_rst_n was asserted at `asserted`: 1 where it has surely risen
++  // at the second edge after the assertion, 0 where it surely has not, and
++  // -1 where an edge in the synchronizer window leaves either outcome.
++  function automatic int rx_reset_seen(real asserted, real taken);
++    int early = 0;
++    int late = 0;
++    for (longint k = axi_edges - 255; k <= axi_edges; k++) begin
++      if (k < 1) continue;
++      if (axi_rise[k % 256] > taken + 0.001) continue;
++      if (axi_rise[k % 256] > asserted - SYNC_WINDOW_NS) early++;
++      if (axi_rise[k % 256] > asserted + SYNC_WINDOW_NS) late++;
++    end
++    if (late >= 2) return 1;
++    if (early < 2) return 0;
++    return -1;
++  endfunction
++
+   // rx_rst_n at its minimum length
+   task automatic rx_reset_pulse(input real length_ns, input real lead = 1.0, input int lag = 0,
+-                                input bit poll_ctrl = 0, input bit all_totals = 0);
++                                input bit poll_ctrl = 0, input bit all_totals = 0, input int take = 1);
+     bit [31:0] value;
+     bit [31:0] rdata;
+     real asserted;
+@@ -345,26 +372,51 @@
+     int resp;
+     lane.stop_watch();
+ 
+-    // With a lead, the reset is asserted that many ns before the edge that
+-    // takes a request, which must already see RX_RESET. Without one it is
++    // With a lead, the reset is asserted that many ns before an axi_clk
++    // edge, and a request is taken at the edge before it (take 0), at that
++    // edge (take 1) or at the next one (take 2). RX_RESET rises at the
++    // second edge after the assertion, and only then are CTRL writes
++    // refused. An earlier write gets OKAY and the reset undoes it. Every
++    // lead keeps 0.2 ns from both edges. Without a lead the reset is
+     // asserted at once.
+     if (lead > 0) begin
++      real taken;
++      int seen;
++      string what;
+       fork
+-        agent.port.access(poll_ctrl, poll_ctrl ? CTRL : STATUS, 32'h4, 4'hF, rdata, resp);
+         begin
+-          @(posedge axi_clk);
++          repeat (take) @(posedge axi_clk);
++          agent.port.access(poll_ctrl, poll_ctrl ? CTRL : STATUS, 32'h4, 4'hF, rdata, resp);
++        end
++        begin
++          repeat (2) @(posedge axi_clk);
+           #(2 * core_period - lead);
+           assert_rx_reset(asserted);
+         end
+       join
+-      if (poll_ctrl) expect_equal(resp, SLVERR, $sformatf("CTRL write taken %.1f ns after rx_rst_n", lead));
+-      else expect_true(resp == OKAY && rdata[ST_RX_RESET], $sformatf("RX_RESET taken %.1f ns after rx_rst_n", lead));
+-    end else
++      taken = axi_rise[(bus.answer_edge - 1) % 256];
++      seen = rx_reset_seen(asserted, taken);
++      what = $sformatf("%s taken %.2f ns after rx_rst_n", poll_ctrl ? "CTRL write" : "STATUS read", taken - asserted);
++      if (poll_ctrl && seen >= 0) expect_equal(resp, seen ? SLVERR : OKAY, {what, ": response"});
++      else if (poll_ctrl) expect_true(resp == OKAY || resp == SLVERR, {what, ": response"});
++      else begin
++        expect_equal(resp, OKAY, {what, ": response"});
++        if (seen >= 0) expect_equal(rdata[ST_RX_RESET], seen, {what, ": RX_RESET"});
++      end
++    end else begin
+       assert_rx_reset(asserted);
++
++      // The first request below is taken at the second axi_clk edge from
++      // here. An assertion in the synchronizer window of the first edge may
++      // raise RX_RESET an edge later, so the request then waits an edge.
++      if (axi_rise[axi_edges % 256] + 2 * core_period - asserted < SYNC_WINDOW_NS) @(posedge axi_clk);
++    end
+     agent.refused(1, CTRL, 32'h4, "CTRL in rx_rst_n");
+     agent.refused(1, CMD, 32'h1, "CMD in rx_rst_n");
+     agent.read(STATUS, value);
+     expect_equal(value[ST_RX_RESET], 1, "RX_RESET in rx_rst_n");
++    agent.read(CTRL, value);
++    expect_equal(value, 0, "CTRL in rx_rst_n");
+     #(asserted + length_ns - $realtime);
+     rx_rst_n = 1;
+     lane.in_reset = 0;
+@@ -397,11 +449,13 @@
+   endtask
+ 
+   // RX_RESET falls only once the receive side's own reset flag has fallen
+-  // and crossed two flops on axi_clk. That flag falls no earlier than the
+-  // second rxclk_f edge after the release, so no answer may show the lane
+-  // out of reset for a request taken before the second axi_clk edge after
+-  // that. Polled with STATUS reads or with CTRL writes, which are refused
+-  // exactly as long as RX_RESET is high.
++  // and crossed two flops on axi_clk, and then two more flops that RX_RESET
++  // is read through. That flag falls no earlier than the second rxclk_f
++  // edge after the release, so no answer may show the lane out of reset for
++  // a request taken before the fourth axi_clk edge after that, counting an
++  // edge whose synchronizer window holds the fall. Polled with STATUS reads
++  // or with CTRL writes, which are refused exactly as long as RX_RESET is
++  // high.
+   task automatic rx_reset_fall(input real released, input bit poll_ctrl);
+     bit [31:0] rdata;
+     int resp;
+@@ -429,10 +483,10 @@
+         earliest = rxclk_f_rise[n];
+       end
+     seen = 0;
+-    for (longint k = bus.answer_edge - 255; k <= bus.answer_edge && seen < 2; k++)
+-      if (axi_rise[k % 256] > earliest) begin
++    for (longint k = bus.answer_edge - 255; k <= bus.answer_edge && seen < 4; k++)
++      if (axi_rise[k % 256] > earliest - SYNC_WINDOW_NS) begin
+         seen++;
+-        if (seen == 2) earliest = axi_rise[k % 256];
++        if (seen == 4) earliest = axi_rise[k % 256];
+       end
+     expect_true(request_time >= earliest - 0.001,
+                 $sformatf("RX_RESET low for a request at %.3f ns after rx_rst_n, before %.3f ns",
+@@ -554,14 +608,14 @@
+     agent.traffic(3000);
+     agent.snapshot(0, TOTALS, "statistics past 2^16 after CLEAR");
+     past_segment("statistics past 2^16 after CLEAR");
+-    rx_reset_pulse(40, 1.0, 0, 0, 1);
++    rx_reset_pulse(40, 1.0, 0, 0, 1, 1);
+     agent.traffic(3000);
+     agent.snapshot(0, TOTALS, "statistics past 2^16 after rx_rst_n");
+     past_segment("statistics past 2^16 after rx_rst_n");
+     high_codes(0);
+ 
+     agent.traffic(100);
+-    rx_reset_pulse(40, 0.3, 1, 1);
++    rx_reset_pulse(40, 0.3, 1, 1, 0, 2);
+     agent.traffic(100);
+     agent.snapshot(0, TOTALS, "rx_rst_n at rate 0");
+ 
+@@ -577,31 +631,31 @@
      for (int n = 0; n < 4; n++) begin
        bit rate = n / 2;
        string what = $sformatf("first lock after rx_rst_n at rate %0d, released %.2f ns after an rxclk_f edge",
@@ -37,8 +229,9 @@
      for (int step = 0; step < 36; step++) begin
        agent.set_ctrl(1, 0, 1, 0);
 -      #(step * 0.9035);
+-      rx_reset_pulse(40, 0.2 + 0.2 * (step % 7), step % 3, step / 3 % 2);
 +      #(step * 0.8533);
-       rx_reset_pulse(40, 0.2 + 0.2 * (step % 7), step % 3, step / 3 % 2);
++      rx_reset_pulse(40, 0.2 + 0.2 * (step % 7), step % 3, step / 3 % 2, 0, step % 3);
        agent.traffic(20);
 -      agent.snapshot(0, T_COUNT, $sformatf("rx_rst_n %.1f ns into a switch", step * 0.9035));
 +      agent.snapshot(0, T_COUNT, $sformatf("rx_rst_n %.1f ns into a switch", step * 0.8533));
@@ -56,7 +249,16 @@
      end
      figures();
    endtask
-@@ -763,7 +763,7 @@
+@@ -617,7 +671,7 @@
+       #(step * 0.1);
+       core_rst_n = 0;
+       core_held = 1;
+-      core_reset_edge = core_edges;
++      reset_time = $realtime;
+       // The bus monitor samples 50 ps after a core edge. A reset asserted in
+       // that same time step can be seen before or after the sample, so the
+       // flush is taken a step later and such a word counts as sent before it.
+@@ -763,7 +817,7 @@
        bit [31:0] status;
        bit old_rate = lane.phy_rate;
        agent.set_ctrl(!old_rate, 0, 1, 0);
@@ -65,7 +267,7 @@
        axi_rst_n = 0;
        csr_watch = 0;
        #24;
-@@ -778,9 +778,9 @@
+@@ -778,9 +832,9 @@
          lane.fifo_restart(1);
        end
        agent.write(CTRL, {29'd0, 1'b1, 1'b0, lane.phy_rate});
@@ -77,6 +279,35 @@
      end
      figures();
    endtask
+@@ -798,7 +852,7 @@
+       axi_rst_n = 0;
+       csr_watch = 0;
+       core_held = 1;
+-      core_reset_edge = core_edges;
++      reset_time = $realtime;
+       rx_rst_n = 0;
+       lane.in_reset = 1;
+       lane.stop_watch();
+@@ -806,10 +860,10 @@
+       // that same time step can be seen before or after the sample, so the
+       // flush is taken a step later and such a word counts as sent before it.
+       #0.001;
++      lane.fifo_restart(0);
+       model.reset();
+       lane.src.set_pattern(0);
+       lane.phy_rate = 0;
+-      lane.fifo_restart(0);
+       #24;
+       if (step % 2) begin
+         core_rst_n = 1;
+@@ -851,6 +905,7 @@
+     // CTRL and CMD refused while the receive side is in reset
+     rx_rst_n = 0;
+     lane.in_reset = 1;
++    reset_time = $realtime;
+     model.reset();
+     #2;
+     agent.read(STATUS, value);
 --- a/tb/phy_lane.sv
 +++ b/tb/phy_lane.sv
 @@ -27,8 +27,8 @@
@@ -92,7 +323,7 @@
      rise_time = 0;
 --- a/tb/redshank_tb_pkg.sv
 +++ b/tb/redshank_tb_pkg.sv
-@@ -8,8 +8,8 @@
+@@ -8,8 +8,14 @@
    import lane_model_pkg::*;
    import hist_model_pkg::*;
  
@@ -100,12 +331,72 @@
 -  localparam real RXCLK_H_NS = 1.8070;
 +  localparam real RXCLK_F_NS = 0.8533;
 +  localparam real RXCLK_H_NS = 1.7066;
++
++  // A reset that changes this close to an edge of a synchronizer's first
++  // flop may be taken at that edge or the next. The figure is the kit
++  // flop's setup time at SS, also used for the hold side, which the
++  // specification does not give.
++  localparam real SYNC_WINDOW_NS = 0.04;
  
    // Response codes; NONE stands for a missing answer
    localparam int OKAY   = 0;
+@@ -96,6 +102,12 @@
+     int         fifo_next;
+     int         fifo_words;
+ 
++    // Sample bus state at the last flush
++    bit         flush_resync;
++    bit         flush_tolerant;
++    int         flush_floor;
++    int         flush_acquiring;
++
+     function new(int lane);
+       this.lane = lane;
+       src = new(lane);
+@@ -207,6 +219,10 @@
+     endfunction
+ 
+     function void fifo_restart(bit tolerant);
++      flush_resync = fifo_resync;
++      flush_tolerant = fifo_tolerant;
++      flush_floor = fifo_floor;
++      flush_acquiring = model.acquiring;
+       fifo_resync = 1;
+       fifo_tolerant = tolerant;
+       fifo_floor = model.stream.size();
+@@ -249,6 +265,29 @@
+       fifo_next = s + 1;
+       fifo_words++;
+       checks++;
++    endfunction
++
++    // A word sampled before the first core_clk edge after a flush's reset
++    // is the valid register's last word from before the flush. It must be
++    // the word that was due then, as the state at the flush expected it.
++    function void sample_before_flush(entries_t entries);
++      int s = -1;
++      while (fifo_next < fifo_floor && !model.counted(fifo_next)) fifo_next++;
++      if (flush_resync) begin
++        s = find_word(flush_floor, entries);
++        if (s < 0 && flush_tolerant) return;
++      end else if (flush_acquiring >= 0 && fifo_next >= flush_acquiring)
++        s = find_word(fifo_next, entries);
++      else if (fifo_next < fifo_floor && model.stream[fifo_next].entries == entries)
++        s = fifo_next;
++      if (s < 0 || s >= fifo_floor) begin
++        fail($sformatf("lane %0d sample bus word %h in the core_clk cycle of a flush at word %0d is word %0d, expected word %0d from before it",
++                       lane, entries, fifo_floor, find_word(0, entries), fifo_next));
++        return;
++      end
++      fifo_next = s + 1;
++      fifo_words++;
++      checks++;
+     endfunction
+   endclass
+ 
 --- a/tb/top_tb.sv
 +++ b/tb/top_tb.sv
-@@ -123,7 +123,7 @@
+@@ -123,9 +123,10 @@
    // Core and register clocks
    // ------------------------------------------------------------------------
  
@@ -113,8 +404,11 @@
 +  real    core_period = 0.8333;
    longint core_edges = 0;
    longint axi_edges = 0;
++  real    axi_rise[256];
  
-@@ -133,7 +133,7 @@
+   // axi_clk rises with every other core_clk edge in the same step, so
+   // that paths between the two domains see no race.
+@@ -133,13 +134,16 @@
      real origin;
      core_clk = 0;
      axi_clk = 0;
@@ -123,7 +417,64 @@
      origin = $realtime;
      forever begin
        core_clk = 1;
-@@ -555,7 +555,7 @@
+       axi_clk = !core_edges[0];
+       core_edges++;
+-      if (axi_clk) axi_edges++;
++      if (axi_clk) begin
++        axi_edges++;
++        axi_rise[axi_edges % 256] = $realtime;
++      end
+       #(origin + (core_edges - 0.5) * core_period - $realtime);
+       core_clk = 0;
+       #(origin + core_edges * core_period - $realtime);
+@@ -188,6 +192,28 @@
+   longint taken_now = -1;
+   longint release_taken = -1;
+ 
++  // Response of a core access that core_rst_n, asserted at reset_time after
++  // the handshake, met before or after the edge at response_time. An
++  // assertion up to two axi_clk periods before the response edge turns it
++  // into SLVERR with data 0. In the last two periods, and in the
++  // synchronizer window before them, the access ends as the core side
++  // answered it: OKAY with the core's value, or SLVERR with data 0 where
++  // the ready register fell first. After the response edge it is the
++  // core's answer.
++  function automatic void expect_core_reset_response(input int resp, input bit [31:0] data, input bit [31:0] answer,
++                                                     input bit read, input real reset_time, input real response_time,
++                                                     input string what);
++    bit may_answer = reset_time >= response_time - 4 * core_period - SYNC_WINDOW_NS;
++    bit may_refuse = reset_time < response_time;
++    if (!may_refuse || (may_answer && resp == OKAY)) begin
++      expect_equal(resp, OKAY, {what, ": response"});
++      if (read) expect_equal(data, answer, {what, ": read data"});
++    end else begin
++      expect_equal(resp, SLVERR, {what, ": response"});
++      if (read) expect_equal(data, 0, {what, ": read data"});
++    end
++  endfunction
++
+   // ------------------------------------------------------------------------
+   // Start and lane control
+   // ------------------------------------------------------------------------
+@@ -540,13 +566,15 @@
+     agents[2].snapshot(0, T_COUNT, "lane 2 through core_rst_n");
+ 
+     // Window read accepted, then core_rst_n before the answer is due six
+-    // edges after the address: every step ends with SLVERR and data 0, even
+-    // where the core side had answered
++    // edges after the address: SLVERR and data 0 up to two axi_clk periods
++    // before the response, and then either that or the bin's value with
++    // OKAY. The engine is stopped, so the bin keeps the model's sum.
+     wake();
+     for (int step = 0; step < 16; step++) begin
+       bit [31:0] bin = (1 << 8) | (1 << 6) | lanes[2].src.mean[1];
+       real reset_time;
+       real address_time;
++      string what;
+       rvalid_time = 0;
+       ar_edge = -1;
+       fork
+@@ -555,7 +583,7 @@
            wait (ar_edge >= 0);
            @(posedge axi_clk);
            address_time = $realtime;
@@ -132,18 +483,20 @@
            reset_time = $realtime;
            core_rst_n = 0;
            #24;
-@@ -565,8 +565,8 @@
+@@ -564,9 +592,9 @@
+       join
        expect_true(reset_time < address_time + 6 * 2 * core_period,
                    $sformatf("core_rst_n of step %0d comes before the answer is due", step));
-       expect_equal(resp, SLVERR, $sformatf("window read with core_rst_n %.2f ns after its address, %.2f ns before RVALID",
+-      expect_equal(resp, SLVERR, $sformatf("window read with core_rst_n %.2f ns after its address, %.2f ns before RVALID",
 -                                           3.1 + step * 0.5, rvalid_time - reset_time));
 -      expect_equal(value, 0, $sformatf("window read data with core_rst_n %.2f ns after its address", 3.1 + step * 0.5));
-+                                           2.906 + step * 0.4687, rvalid_time - reset_time));
-+      expect_equal(value, 0, $sformatf("window read data with core_rst_n %.2f ns after its address", 2.906 + step * 0.4687));
++      what = $sformatf("window read with core_rst_n %.2f ns after its address, %.2f ns before RVALID",
++                       2.906 + step * 0.4687, rvalid_time - reset_time);
++      expect_core_reset_response(resp, value, hist.model.sum(bin), 1, reset_time, rvalid_time, what);
        hist.wait_idle("after core_rst_n behind a read");
      end
      quiet(8'b0000_0100);
-@@ -737,7 +737,7 @@
+@@ -737,7 +765,7 @@
  
      // An access presented in each of the first five cycles after axi_rst_n
      for (int lead = 1; lead <= 5; lead++)
@@ -152,15 +505,38 @@
      quiet(8'hFF);
      agents[6].snapshot(0, TOTALS, "lane 6");
      lane_figures(6);
-@@ -1283,7 +1283,7 @@
+@@ -1272,6 +1300,7 @@
+     string     what = $sformatf("core_rst_n after edge %0d of a START with CLEAR", m);
+     timed_t    w;
+     longint    edge_zero;
++    real       reset_time;
+     bit [31:0] value;
+     taken_now = -1;
+     fork
+@@ -1283,8 +1312,9 @@
            @(posedge core_clk);
            #0.05;
          end while (core_edges < edge_zero + m);
 -        #(0.15 + 0.5 * (m % 2));
 +        #(0.15 + 0.46 * (m % 2));
          wake();
++        reset_time = $realtime;
          core_rst_n = 0;
          #24;
+         core_rst_n = 1;
+@@ -1295,8 +1325,10 @@
+       end
+     join
+ 
+-    // The write is answered after the assertion only where m is 2 or less
+-    expect_equal(w.resp, m <= 2 ? SLVERR : OKAY, {what, ": response to START with CLEAR"});
++    // The write is answered after the assertion only where m is 2 or less,
++    // and then inside the last two axi_clk periods before its response
++    expect_core_reset_response(w.resp, 0, 0, 0, reset_time, axi_rise[w.answered % 256],
++                               {what, ": START with CLEAR"});
+     do quick_read(HIST_STATUS, value); while (value[HS_CORE_RESET]);
+     expect_equal(value, 0, {what, ": HIST_STATUS when CORE_RESET falls"});
+     for (int bank = 0; bank < 4; bank++)
 --- a/tests/netsim/lane_rate_tb.sv
 +++ b/tests/netsim/lane_rate_tb.sv
 @@ -11,9 +11,9 @@
