@@ -318,11 +318,30 @@ shift runs at 100 MHz in each.
 =============== ===============================================================
 File            Content
 =============== ===============================================================
-func_112.sdc    mode file: case analysis for rxclk_f, then the common files
-func_56.sdc     mode file: case analysis for rxclk_h, then the common files
+func_112.sdc    mode file: rxclk_f applied at the rate mux, then the common
+                files
+func_56.sdc     mode file: rxclk_h applied at the rate mux, then the common
+                files
 flow_3_0.sdc    flow file: both rates, test inputs free
 clocks_3_0.sdc  the grade's functional clocks and their uncertainty
 =============== ===============================================================
+
+The grade's functional modes state the applied rate differently from
+section 3. Both word clocks run, and the clock of the rate not in use is
+stopped at the output of its AND gate in the rate mux (``set_sense -type
+clock -stop_propagation`` on ``u_clock.u_switch.u_gate_h/Y`` in func_112,
+``u_gate_f/Y`` in func_56), with no case analysis on the AND gates' enable
+inputs. Each enable flop is then clocked by its own clock and each AND gate
+sees both its clock and its enable, so the clock-gating setup and hold
+checks at ``u_gate_f/B`` and ``u_gate_h/B`` are timed in both modes, at SS
+with the 5% derate and at FF. They hold the rule of *Redshank-ED Design
+Specification*, section 2.2, that an enable changes only while its own clock
+is low. Only the applied rate clocks the word domain. The flat timing of
+the top takes the same lines in its functional modes, for every lane. The
+enable synchronizers are crossings of the lane's sign-off configuration
+again, and its reset entry covers only registers that the reset clears
+(*Redshank-ED Design Specification*, section 13.11). Releases 1.0 to 2.0
+keep the case analysis of section 3.
 
 At the top, the flow file bounds the paths from one rate of a lane to the
 other to 853.3 ps, and the cut of the cross-rate setup checks after the

@@ -476,12 +476,41 @@ Each check keeps the bad input on which it was seen to fail (section 6).
 The view summary that lists the port arcs moved by more than 45 ps and the
 pin capacitances moved by more than 5 fF (``make grade-view-changes``)
 stops on a change that it cannot read (``make grade-view-changes-case``).
+The view comparison allows one difference in the arcs: the lane's
+``smp_valid`` has no arc from ``test_mode``, since it is a register output
+(*Redshank-ED Design Specification*, section 13.11). That arc must be gone,
+and release 2.0's views compared with themselves fail on it (``make
+grade-views-case``).
+
+Three checks of release 3.0 have no counterpart in earlier releases.
+
+- **Reset reach** (``scripts/reset_reach.tcl``, ``make grade-reset-reach``)
+  follows, in the timer on the routed netlist, every output of a register
+  with an asynchronous clear or set through the logic to the registers and
+  output ports that it reaches. An endpoint passes where the same reset
+  clears or sets the register, where it is the first flop of a synchronizer,
+  or where it belongs to the source's own clock and its D input is constant
+  while the reset is held; every other register or output port fails. It
+  runs on the lane in func_112 and func_56 and on the top in func_112.
+  Release 2.0's final lane and top must fail it on ``csr_rdata``,
+  ``smp_valid`` and ``s_axi_rresp`` (``make grade-reset-reach-case``).
+- **Rate mux gating** (``scripts/gating_case.tcl``, ``make
+  grade-gating-case``) reads the clock-gating setup and hold slack at
+  ``u_clock.u_switch.u_gate_f/B`` and ``u_gate_h/B`` of the routed lane at
+  SS in func_112 and func_56, which must exist and be 0 or more, and then
+  adds 0.55 of the enable's own clock period on each enable net, which must
+  make the setup slack negative.
+- **M7 bound** (``make grade-m7-case``): the routed top with every M7
+  reservation narrowed by 7.5%, to under a third of the die width, must fail
+  the floorplan check on the M7 reservation and on nothing else.
 
 The trigger report (``make grade-trigger``) times the routed lane alone in
 func_112 and func_56 at SS, and gives the word clock's arrival at the
 trigger flop, the flop's delay to the pin and the output's slack against
 its budget. It is a report and judges nothing; the sign-off command's slack
-check holds the budget. No proof stands between release 3.0 and release
-2.0, since the RTL is the same; the sign-off command's equivalence and RTL
-checks prove each level's netlists equal to its own synthesis at the
-grade's clocks and to the RTL.
+check holds the budget. Release 3.0's RTL is release 2.0's with the reset
+mend of section 13.11 of the specification (``eco/release_3_0_resets.patch``).
+No proof stands between the two releases, since the mend changes what the
+outputs show; the sign-off command's equivalence and RTL checks prove each
+level's netlists equal to its own synthesis at the grade's clocks and to
+the RTL.
