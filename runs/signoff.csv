@@ -162,16 +162,16 @@ redshank_lane_2_0,wire_length_um,181577
 redshank_lane_3_0,bench_lane_samples_per_word,8
 redshank_lane_3_0,bench_lane_symbols_per_word,48
 redshank_lane_3_0,bench_lane_trigger_latency,4
-redshank_lane_3_0,cell_area_um2,5418.03
+redshank_lane_3_0,cell_area_um2,5453.09
 redshank_lane_3_0,core_area_um2,8000.77
 redshank_lane_3_0,die_area_um2,8472.35
-redshank_lane_3_0,excepted_endpoints,1640
-redshank_lane_3_0,exceptions,19
-redshank_lane_3_0,hold_slack_ns,0.006905
+redshank_lane_3_0,excepted_endpoints,1592
+redshank_lane_3_0,exceptions,17
+redshank_lane_3_0,hold_slack_ns,0.00445
 redshank_lane_3_0,max_delays_ns,3.3532
 redshank_lane_3_0,period_ns,0.8333
-redshank_lane_3_0,power_mw,13.6973
-redshank_lane_3_0,setup_slack_ns,0.039409
-redshank_lane_3_0,synth_cells,25670
-redshank_lane_3_0,timed_endpoints,45744
-redshank_lane_3_0,wire_length_um,187117
+redshank_lane_3_0,power_mw,13.8858
+redshank_lane_3_0,setup_slack_ns,0.037042
+redshank_lane_3_0,synth_cells,25907
+redshank_lane_3_0,timed_endpoints,45760
+redshank_lane_3_0,wire_length_um,181206
