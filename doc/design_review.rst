@@ -532,11 +532,13 @@ register on the free clock, scan shift, setup of the enable path at SS
 6. Findings on the speed grade's plan
 =====================================
 
-Release 3.0's plan (specification section 13) keeps release 2.0's RTL and
-lays both levels out anew at faster clocks. Its findings are listed in the
+Release 3.0's plan (specification section 13) lays both levels out anew
+at faster clocks from release 2.0's RTL, with one RTL change, the reset
+mend of section 13.11 (finding G6). Its findings are listed in the
 following table with their severity, the settlement and the run that
 covers each. No pipeline change was made (finding G3), so no review of
-the architecture was needed.
+the architecture was needed. Findings G6 to G8 were found after release
+3.0's first layout, in its design and in the project's own checks.
 
 .. list-table::
    :header-rows: 1
@@ -602,3 +604,42 @@ the architecture was needed.
      - power check of release 3.0's sign-off at both levels: 13.697 mW a
        lane and 232.245 mW for the top
      - done (run grade_signoff_01)
+   * - G6
+     - A reset synchronizer's output, asserted asynchronously, was used as
+       data by axi_clk logic that the reset does not clear: at the top
+       the core reset into the AXI response code, read data and recorded
+       assertion, in the lane the receive reset into the read data, the
+       write refusal and the error flag, and ``smp_valid`` gated by a
+       reset. An assertion just before an edge could split one response
+       (OKAY with some data bits 0, or SLVERR with data) or lose the
+       recorded assertion.
+     - high
+     - Each assertion reaches the reading domain through two synchronizing
+       flops before any logic uses it, and ``smp_valid`` is the FIFO's
+       valid register (``eco/release_3_0_resets.patch``, specification
+       section 13.11, which gives the figures that moved). The lane's
+       reset crossing entry covers only registers that the reset clears.
+     - own reset reach check (lane 68 and top 38 failing endpoints before,
+       none after), the benches at the figures of section 13.11
+     - done (run grade_resets_01)
+   * - G7
+     - Every signed-off functional mode held the enables of the rate mux's
+       AND gates by case analysis, so the clock-gating setup and hold
+       checks there, on which the no-runt rule of section 2.2 rests, were
+       timed in no mode.
+     - medium
+     - func_112 and func_56 stop the idle rate's clock at its AND gate's
+       output instead, so both gating checks are timed at SS and FF, and
+       the crossing entries cover the enable synchronizers again. Releases
+       1.0 to 2.0 keep their modes.
+     - own rate mux gating check (no check timed before; setup +79.9 and
+       +443.9 ps, hold +261.5 and +281.1 ps after, and negative with an
+       enable delayed past half its clock's period)
+     - done (run grade_resets_01)
+   * - G8
+     - The floorplan check passed an M7 reservation of 30% of the die
+       width, under the third that the chip keeps.
+     - low
+     - The bound is one third.
+     - the routed top narrowed to 30.9% fails on the M7 line alone
+     - done (run grade_resets_01)
