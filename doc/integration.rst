@@ -227,8 +227,9 @@ the lane pin (run top_route_13).
 core_clk and axi_clk must come from one PLL at 2:1 with their rising edges
 aligned, since the block times paths between them as single-cycle paths.
 Each lane's rxclk_f_k and rxclk_h_k are asynchronous to the core clocks and
-to every other lane, and must both keep running while the lane's rate
-changes. scan_clk is used only in shift, and the lockup latches between the
+to every other lane. The clock of the rate not in use may stop, except
+during rx_rst_n and from a CTRL write that changes RATE until RATE_BUSY
+falls. scan_clk is used only in shift, and the lockup latches between the
 lanes take up its skew.
 
 6. Port budgets

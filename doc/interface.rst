@@ -172,7 +172,10 @@ no new request before the answer of the last one. A write with
 -------------
 
 The slave handles one transfer at a time. A write starts when both its
-address and its data have been accepted, in either order. If a read address
+address and its data have been accepted, in either order. AWREADY, WREADY
+and ARREADY stay high while BVALID or RVALID waits, so a new address or data
+word is taken then and held, and the held transfer is performed after the
+response has been taken. If a read address
 and a complete write are both pending in one cycle, the write is performed
 first and the read is performed after it, so a read of the written register
 returns the new value. Addresses are byte addresses, and every register is a
@@ -211,8 +214,10 @@ reaches the lane as ``csr_addr`` = r.
 5.3 Accesses and resets
 -----------------------
 
-While axi_rst_n is asserted, the port accepts no transfer: every ready and
-valid output is low. A transfer in progress when axi_rst_n is asserted is
+While axi_rst_n is asserted, the port accepts no transfer. Every ready and
+valid output is low from the first axi_clk edge after axi_rst_n is
+asserted, because the outputs are registers reset through the reset
+synchronizer, so BVALID or RVALID can be high until that edge. A transfer in progress when axi_rst_n is asserted is
 lost. Counting the first axi_clk edge after axi_rst_n rises as the first,
 AWREADY, WREADY and ARREADY rise at the third edge, so the first address
 and data are taken at the fourth.
@@ -270,6 +275,11 @@ row
 CTRL written while STATUS.RATE_BUSY = 1  accepted; the last value written is applied when
                                          the switch in progress has completed
 CTRL or CMD written while RX_RESET = 1   SLVERR, no effect
+CTRL or CMD write that axi_rst_n meets   applied if its response was raised before the
+                                         assertion, except a CTRL value stored while
+                                         RATE_BUSY = 1, which is discarded; one met
+                                         before its response may take effect or not.
+                                         No busy flag is left set
 CMD written while CMD_BUSY = 1           SLVERR, no effect
 snapshot register read while CMD_BUSY    SLVERR, read data 0
 access to a domain in reset              section 5.3
@@ -347,7 +357,9 @@ The lane registers are listed in the following table by word address
 (``csr_addr``). Pairs marked LO and HI hold bits 31:0 and the bits above 31
 of one value. Addresses not listed read 0 with an error (SLVERR at the AXI
 port) and writes to them or to read-only registers are refused in the same
-way.
+way. Reserved bits read 0 and ignore writes: CTRL keeps bits 13:8 and 2:0
+and CMD bits 1:0, so a CMD write of 0x4 does nothing and one of 0x5 is a
+SNAPSHOT.
 
 ============ ============== ==== ============ ========================================
 Word address Name           Type Reset        Fields
@@ -418,7 +430,12 @@ Field           Meaning
 LOCKED          the checker is locked (section 6.2 of the specification)
 RATE_BUSY       a control load or a rate switch is in progress
 RATE_APPLIED    the rate in use by the word clock
-RX_RESET        the receive side is in reset or has not yet left it
+RX_RESET        the receive side is in reset or has not yet left it. The receive
+                side's reset flag falls at the third word clock edge after
+                rx_rst_n rises, and RX_RESET falls within three axi_clk edges
+                after that word clock edge (five in release 3.0, *Redshank-ED
+                Design Specification*, section 13.11). CTRL writes are
+                accepted from then
 CMD_BUSY        a SNAPSHOT or CLEAR command is in progress
 =============== ==================================================================
 

@@ -46,8 +46,9 @@ scan_clk    10.0 ns   100 MHz    tester, shift only
 
 core_clk and axi_clk are synchronous, so paths between them are timed as
 ordinary paths and carry no synchronizer. Each lane's rxclk_f and rxclk_h are
-asynchronous to the core clocks and to every other lane. Both keep running
-while the rate changes.
+asynchronous to the core clocks and to every other lane. The clock of the
+rate not in use may stop, except during rx_rst_n and from a CTRL write that
+changes RATE until RATE_BUSY falls.
 
 2.2 Lane word clock
 -------------------
@@ -113,7 +114,7 @@ rx_rst_n_k  40 ns        Lane k's receive side returns to its reset state:
                          is cancelled. The applied rate returns to 0 once any
                          switch in progress has completed.
 core_rst_n  24 ns        The histogram engine stops (RUNNING, CLEARING, DONE,
-                         SAT and HIST_COUNT 0), its lane and run length
+                         SAT, HIST_COUNT and HIST_HIGH 0), its lane and run length
                          copies return to 0, a run waiting for its clear is
                          cancelled, and the lane select tree is emptied. Every lane FIFO is flushed on both sides.
                          The histogram contents are not cleared. Accesses to
@@ -165,9 +166,12 @@ pointers. ``smp_valid`` is low while either side is in reset (in release
 
 Every request and acknowledge pair between the lane's axi_clk and word
 clock domains is re-aligned when either side is reset, so that a reset of
-one side alone never makes the other side see a request that was not made.
-A control load or command that was in progress is cancelled, and its busy
-flag clears.
+one side alone never makes the other side see a request that was not made,
+and no busy flag is left set. rx_rst_n cancels a control load or command in
+progress. Under axi_rst_n alone, a CTRL or CMD write whose response has been
+raised is applied, except a CTRL value stored while RATE_BUSY = 1, which is
+discarded. A write that axi_rst_n meets before its response may take effect
+or not.
 
 4. Reference pattern
 ====================
@@ -245,7 +249,11 @@ The checker works on words. Its states are SEARCH, VERIFY and LOCKED.
 A change of the applied pattern or the applied rate, and rx_rst_n, return
 the checker to SEARCH without a RELOCKS increment. The checker judges each
 word two stages after capture. After a failed verify word or a loss of lock
-at word m, the new seed is word m+3. After rx_rst_n the applied rate is 0,
+at word m, the new seed is word m+3, and so it is after a PATTERN load that
+returns the checker to SEARCH at the end of its load's word m. After a rate
+switch the first seed is the word that the capture stage takes at the third
+edge of the new clock at the mux output. The new clock passes the mux from
+its first rising edge after its enable is set. After rx_rst_n the applied rate is 0,
 so the word clock runs from rxclk_f. Counting the first word clock edge after
 rx_rst_n rises as the first, the receive reset synchronizer releases at the
 second edge. The first seed is the word that the PHY presents just after the
@@ -521,17 +529,21 @@ The latencies at the AXI port, counted in axi_clk edges from the later of the
 AW and W handshakes (or from AR) to the edge that raises BVALID or RVALID,
 are given in the following table.
 
-========================================================== ======
-Access                                                     Cycles
-========================================================== ======
-DECERR, or SLVERR for a write strobe that is not all ones  1
-top register, or core access while the core is in reset    2
-HIST_CTRL, HIST_STATUS, HIST_COUNT, HIST_HIGH              3
-lane register                                              5
-window read (3 when refused)                               6
-========================================================== ======
+=============================================================== ======
+Access                                                          Cycles
+=============================================================== ======
+DECERR, or SLVERR for a write strobe that is not all ones       1
+top register, HIST_CTRL read, write to a read-only register or  2
+to the window, or core access while the core is in reset
+HIST_CTRL write, or HIST_STATUS, HIST_COUNT or HIST_HIGH read   3
+lane register                                                   5
+window read (3 when refused)                                    7
+=============================================================== ======
 
-DECERR takes priority over the write strobe SLVERR. HIST_CTRL reads 0.
+DECERR takes priority over the write strobe SLVERR. HIST_CTRL reads 0. A
+window read alone on an idle port always takes 7: the core side loads its
+answer seven core cycles after the request acts, at an edge that is also an
+axi_clk edge, and the axi_clk side takes it at the next axi_clk edge.
 
 7.7 START with CLEAR
 --------------------

@@ -175,8 +175,11 @@ rx_rst_n at rate 0, so this bound exists on rxclk_f alone. The rx_reset run
 reaches rxclk_h as the rate at which the reset is asserted. It checks the
 bound four times, twice from a lane locked at rate 0 with PRBS13Q and twice
 from a lane locked at rate 1 with PRBS31Q, with the release 0.2, 0.4, 0.6
-and 0.8 ns after an rxclk_f edge. The first lock after a switch to rxclk_h
-is not given exactly by the specification, and is taken as in section 2.
+and 0.8 ns after an rxclk_f edge. Section 6.2 of the specification gives
+the first seed after a rate switch (the word that the capture stage takes
+at the third edge of the new clock at the mux output); the bench does not
+check that word exactly, and takes the first lock after a switch to
+rxclk_h as in section 2.
 
 The PHY places errors in the words listed in the following table.
 
@@ -387,7 +390,7 @@ the same run, so that the COUNT of every class passes 4,096 before its full
 snapshot.
 
 In the core_reset run every window read that core_rst_n cuts before its
-answer is due, six axi_clk edges after its address, must end with SLVERR
+answer is due, seven axi_clk edges after its address, must end with SLVERR
 and data 0 (section 7.6 of the specification). The bench accepted OKAY
 before when RVALID came first. With OKAY expected for the last step in a
 copy of the bench, the run failed on that step.
