@@ -79,3 +79,5 @@ grade_place_01,top 3.0,release 3.0's first layout at the grade's clocks against 
 grade_signoff_01,lane 3.0,signoff run with the grade's bench on the working build (SIGNOFF PASS),39.4,0.0,6.9,n/a,0,5418.0,25670
 grade_signoff_01,top 3.0,signoff runs in parts with the grade's bench on the working build,22.5,0.0,9.9,n/a,0,3967.1,12593
 grade_release_01,lane 3.0,signoff run --release and make handoff of release 3.0 on the working build,39.4,0.0,6.9,n/a,0,5418.0,25670
+grade_resets_01,lane 3.0,the reset mend laid out and signed off with the gating checks timed (SIGNOFF PASS),37.0,0.0,4.5,n/a,0,5453.1,25907
+grade_resets_01,top 3.0,the reset mend laid out at release 2.0's core height and signed off (SIGNOFF OPEN on the general mutant draw),22.5,0.0,9.1,n/a,0,4064.5,12605

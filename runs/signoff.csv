@@ -66,19 +66,19 @@ redshank_2_0,wire_length_um,477846
 redshank_3_0,bench_hist_samples_per_word,8
 redshank_3_0,bench_lane_symbols_per_word,48
 redshank_3_0,bench_lane_trigger_latency,4
-redshank_3_0,cell_area_um2,3967.09
+redshank_3_0,cell_area_um2,4064.52
 redshank_3_0,core_area_um2,89136.5
 redshank_3_0,die_area_um2,90497
 redshank_3_0,excepted_endpoints,208
 redshank_3_0,exceptions,22
-redshank_3_0,hold_slack_ns,0.009927
+redshank_3_0,hold_slack_ns,0.009126
 redshank_3_0,max_delays_ns,2.4999
 redshank_3_0,period_ns,0.8333
-redshank_3_0,power_mw,232.245
-redshank_3_0,setup_slack_ns,0.022518
-redshank_3_0,synth_cells,12593
-redshank_3_0,timed_endpoints,30779
-redshank_3_0,wire_length_um,468556
+redshank_3_0,power_mw,233.585
+redshank_3_0,setup_slack_ns,0.02245
+redshank_3_0,synth_cells,12605
+redshank_3_0,timed_endpoints,30791
+redshank_3_0,wire_length_um,465735
 redshank_eco,bench_hist_samples_per_word,8
 redshank_eco,bench_lane_symbols_per_word,48
 redshank_eco,bench_lane_trigger_latency,4
