@@ -587,23 +587,25 @@ the architecture was needed. Findings G6 to G8 were found after release
        (slot loop +21.9 ps at SS routed)
      - done (run grade_place_01)
    * - G4
-     - The top's draw of mutants is release 2.0's, whose item stays in
-       signoff/pending, so the top's release run cannot pass.
+     - The top's draw of mutants leaves release 2.0's survivors, whose
+       item stays in signoff/pending, so the top's release run cannot
+       pass.
      - medium
      - The item is listed for release 3.0's top with release 2.0's causes
-       (run mutants_04). The top is handed off from its SIGNOFF OPEN run,
-       and its release run is not made.
+       (run mutants_04); the draw on the reset mend's RTL leaves the same
+       six survivors. The top is handed off from its SIGNOFF OPEN run, and
+       its release run is not made.
      - sign-off of release 3.0's top; the top's release run is not made
-     - open (listed in signoff/pending, run grade_signoff_01)
+     - open (listed in signoff/pending, run grade_resets_01)
    * - G5
      - Release 2.0's power goals do not hold at faster clocks.
      - low
      - The goals are scaled by each clock's frequency, with the SRAMs'
        added power and leakage unscaled: 14.93 mW a lane and 242.0 mW for
        the top (section 13.10).
-     - power check of release 3.0's sign-off at both levels: 13.697 mW a
-       lane and 232.245 mW for the top
-     - done (run grade_signoff_01)
+     - power check of release 3.0's sign-off at both levels: 13.886 mW a
+       lane and 233.585 mW for the top
+     - done (run grade_resets_01)
    * - G6
      - A reset synchronizer's output, asserted asynchronously, was used as
        data by axi_clk logic that the reset does not clear: at the top

@@ -13,18 +13,22 @@ Release 3.0 is a faster speed grade of release 2.0, for PHYs whose lanes
 run at up to 56.25 GBd (112.5 Gb/s) and 28.125 GBd, with the core at
 1.2 GHz. It has release 2.0's function, registers, ports, pins, pin order,
 supply pins and outline at both levels, so it drops into a chip planned for
-release 2.0, and it is laid out anew from release 2.0's sources as a new
-tape-out with its own spares.
+release 2.0, and it is laid out anew as a new tape-out with its own spares.
 
-* Function: unchanged. The RTL is release 2.0's, so ID reads 0x52530102
+* Function: release 2.0's, with the reset figures of *Redshank-ED Design
+  Specification*, section 13.11. The RTL is release 2.0's with the reset
+  mend of ``eco/release_3_0_resets.patch``: a reset's asynchronous
+  assertion reaches the logic of a clock domain that the reset does not
+  clear only through two synchronizing flops, so each AXI response and
+  each lane register read is decided once, as a whole. ID reads 0x52530102
   and LANE_ID 0x4C4E0101, as in release 2.0; the release notes and the
   views tell the releases apart.
 * Clocks: core_clk 833.3 ps, axi_clk 1,666.6 ps (exactly twice core_clk's
   period), rxclk_f 853.3 ps and rxclk_h 1,706.6 ps, in the modes func_112,
   func_56 and shift (*Redshank-ED Design Specification*, section 13).
-* Power: each lane draws 13.70 mW and the top 232.25 mW, lanes included,
-  at TT on the benches' workload at the grade's clocks, against goals of
-  14.93 mW and 242.0 mW.
+* Power: each lane draws 13.89 mW and the top 233.58 mW, lanes
+  included, at TT on the benches' workload at the grade's clocks, against
+  goals of 14.93 mW and 242.0 mW.
 
 Releases 1.0 to 2.0 keep their sources, benches and scripts, and make still
 builds them. The figures below come from the runs named in section 7.
@@ -32,18 +36,36 @@ builds them. The figures below come from the runs named in section 7.
 2. What changed
 ===============
 
-Only the clocks changed. The constraints of the grade are release 2.0's
-files with a clock table of their own (``clocks_3_0.sdc``) and mode files
-func_112 and func_56 at each level; every budget and crossing bound is a
-share of those periods (*Redshank-ED Timing Constraints*, section 9). Both
-levels were synthesized at the grade's clocks and laid out by release 2.0's
-flow settings and scripts unchanged, and spares were laid in by release
-2.0's spare stage with release 1.2's bars.
+The clocks changed, and three faults that release 3.0's first layout
+showed were mended before its sign-off (run grade_resets_01; *Redshank-ED
+Design Review*, section 6, findings G6 to G8).
 
-The bench is release 2.0's with the grade's clock periods and what follows
-from them, ``eco/release_3_0_bench.patch`` on a copy of the sources
-(*Redshank-ED Verification Plan*, section 12). No check was removed or
-loosened, and each bench keeps its twelve runs.
+* The reset mend above. Against release 2.0, RX_RESET rises at the second
+  axi_clk edge after rx_rst_n and falls two edges later, CTRL and CMD
+  writes are refused and snapshots read 0 while RX_RESET reads 1, a
+  core_rst_n assertion turns a core access into SLVERR from two axi_clk
+  periods before its handshake to two before its response edge, and
+  ``smp_valid`` falls at the first core_clk edge after either reset. The
+  latencies are unchanged.
+* The modes func_112 and func_56 stop the idle rate's clock at its AND
+  gate in the rate mux instead of holding the gates' enables, so the
+  clock-gating setup and hold checks there are timed at every corner, and
+  the crossing entries cover the enable synchronizers.
+* The floorplan check asks for at least a third of the die width in M7
+  reservations (0.30 before).
+
+The constraints of the grade are release 2.0's files with a clock table of
+their own (``clocks_3_0.sdc``) and mode files func_112 and func_56 at each
+level; every budget and crossing bound is a share of those periods
+(*Redshank-ED Timing Constraints*, section 9). Both levels were
+synthesized at the grade's clocks and laid out by release 2.0's flow
+settings and scripts, the top at release 2.0's core height, and spares were
+laid in by release 2.0's spare stage with release 1.2's bars.
+
+The bench is release 2.0's with the grade's clock periods and the reset
+figures of section 13.11, ``eco/release_3_0_bench.patch`` on a copy of the
+sources (*Redshank-ED Verification Plan*, section 12). No check was
+removed or loosened, and each bench keeps its twelve runs.
 
 The first layout's paths were read by class before any fix (run
 grade_place_01). The slot increment with its same-bin forwarding, which
@@ -51,7 +73,8 @@ the plan named as the likely first limit, had -3.1 ps over 512 endpoints at
 global route and was not the worst class, so the pipeline was left as it
 is and no RTL changed (*Redshank-ED Design Review*, section 6, finding G3).
 After detailed routing and the ECO stage both levels met every mode and
-corner, and no further fix was needed.
+corner, and no further fix was needed, on the first layout and again on
+the mend's.
 
 3. Power
 ========
@@ -64,22 +87,24 @@ clocks as the specification's section 13.10 derives the goals.
 Figure                          Lane 2.0  Lane 2.0     Lane 3.0  Top 2.0   Top 2.0      Top 3.0
                                           scaled                           scaled
 =============================== ========= ============ ========= ========= ============ =========
-power_mw                        12.358    13.08        13.697    220.101   227          232.245
-internal_power_mw               8.029                  9.111     15.301                 16.495
-switching_power_mw              4.243                  4.480     5.663                  5.917
-leakage_power_mw                0.087                  0.106     4.272                  4.254
-clock_power_mw                  2.920                  3.104     2.940                  3.279
+power_mw                        12.358    13.08        13.886    220.101   227          233.585
+internal_power_mw               8.029                  9.290     15.301                 16.388
+switching_power_mw              4.243                  4.481     5.663                  5.836
+leakage_power_mw                0.087                  0.115     4.272                  4.274
+clock_power_mw                  2.920                  3.032     2.940                  3.039
 =============================== ========= ============ ========= ========= ============ =========
 
-The lane draws 0.62 mW more than release 2.0's figure scaled. By unit
-(``make grade-power-units``), 0.52 mW of it lies in the capture unit, whose
-PHY input delay and hold cells draw 2.54 mW against 1.91 mW at release
-2.0's clocks (2.03 mW scaled), with fewer cells (2,905 against 3,840); the
-level statistics draw 0.14 mW more than scaled, and the other units scale.
-The cell mix in the capture unit was not traced. The leakage rises from
-0.087 to 0.106 mW with the SLVT share (19.2% against 15.9%). At the top,
-the eight lanes add 10.9 mW, and the top's own logic, clock tree and
-SRAMs 1.3 mW, close to the clocks' ratio.
+The figures are those of run grade_resets_01, on the mend's layouts. The
+lane draws 0.81 mW more than release 2.0's figure scaled, and 0.19 mW more
+than release 3.0's first layout (13.697 mW, run grade_signoff_01). On the
+first layout, by unit (``make grade-power-units``), 0.52 mW of the excess
+lay in the capture unit, whose PHY input delay and hold cells drew 2.54 mW
+against 1.91 mW at release 2.0's clocks (2.03 mW scaled), with fewer cells
+(2,905 against 3,840), and the level statistics drew 0.14 mW more than
+scaled; the units were not read again on the mend's layout, and the cell
+mix in the capture unit was not traced. The leakage rises from 0.087 to
+0.115 mW with the SLVT share (19.9% against 15.9%). At the top, the eight
+lanes add 12.2 mW against release 2.0, and the top's own logic, clock tree and SRAMs 1.3 mW.
 
 4. Timing, area and cells
 =========================
@@ -91,27 +116,31 @@ own clocks.
 =================================== ============ ============ ============ ============
 Figure                              Lane 2.0     Lane 3.0     Top 2.0      Top 3.0
 =================================== ============ ============ ============ ============
-setup slack, worst (ps)             +29.5        +39.4        +16.7        +22.5
-hold slack, worst (ps)              +5.7         +6.9         +7.3         +9.9
-word clock insertion, SS (ps)       313.7        314.6        n/a          n/a
-word clock skew, SS (ps)            17.5         22.2         n/a          n/a
-trigger flop's clock, SS (ps)       n/a          299.7        n/a          n/a
-trigger slack, func_112 SS (ps)     n/a          +95.3        n/a          n/a
-flat timing setup / hold (ps)       +13.7 / +8.7 +18.1 / +7.5
-SLVT share                          15.89%       19.16%       23.26%       20.77%
-synthesis cells                     25,562       25,670       12,536       12,593
-placed cells, fill and taps aside   32,988       32,424       33,847       33,064
-cell area (um2)                     5,400.7      5,418.0      4,010.9      3,967.1
-static IR drop, worst net           0.43%        0.46%        1.27%        1.44%
+setup slack, worst (ps)             +29.5        +37.0        +16.7        +22.5
+hold slack, worst (ps)              +5.7         +4.5         +7.3         +9.1
+rate mux gating setup / hold (ps)   not timed    +81.0 /      n/a          n/a
+                                                 +145.7
+word clock insertion, SS (ps)       313.7        329.1        n/a          n/a
+word clock skew, SS (ps)            17.5         27.2         n/a          n/a
+trigger flop's clock, SS (ps)       n/a          306.0        n/a          n/a
+trigger slack, func_112 SS (ps)     n/a          +95.1        n/a          n/a
+flat timing setup / hold (ps)       +13.7 / +8.7 +12.6 / +8.2
+SLVT share                          15.89%       19.9%        23.26%       23.8%
+synthesis cells                     25,562       25,907       12,536       12,605
+placed cells, fill and taps aside   32,988       32,837       33,847       34,692
+cell area (um2)                     5,400.7      5,453.1      4,010.9      4,064.5
+static IR drop, worst net           0.43%        0.51%        1.27%        1.25%
 =================================== ============ ============ ============ ============
 
 The setup slack is at the grade's clocks for release 3.0 and at release
-2.0's for release 2.0. The lane's worst setup path runs from the word
-reset synchronizer into ``u_capture`` in func_112 at SS, and the top's
-from a slot's read count into the readout's row sum. The slot loop has
-+21.9 ps after routing. The lane's word clock reaches the trigger flop at
-299.7 ps, within the grade's tree target of 330 ps, and the trigger meets
-its budget of 529.0 ps with 95.3 ps to spare (``make grade-trigger``).
+2.0's for release 2.0; release 3.0's are those of run grade_resets_01.
+The lane's worst setup path runs within the level statistics' squares in
+func_112 at SS, and the top's from the histogram control's read valid into
+a slot's read enables. The lane's word clock reaches the trigger flop at
+306.0 ps, within the grade's tree target of 330 ps, and the trigger meets
+its budget of 529.0 ps with 95.1 ps to spare (``make grade-trigger``). The
+lane's utilization after routing, with spares, is 68.2%, over the
+project's own bound of 68% at most placed (section 8).
 
 5. Layout
 =========
@@ -120,13 +149,14 @@ Both levels keep release 2.0's dies, 49.572 x 170.91 um for the lane and
 412.776 x 219.24 um for the top, and the sign-off frozen check finds no
 change of ports, pins, pin order or outline at either level against release
 2.0's final DEF. The lane's abstract is release 2.0's byte for byte. The
-top's global route left 7 tracks over on 5 gcell edges in the select band,
-and detailed routing ended clean at both levels.
+top keeps release 2.0's core height of 804 rows by a setting of its own,
+since its cell area at the floorplan's utilization would round a row
+higher. Detailed routing ended clean at both levels.
 
 Spares are laid into both routed levels as release 1.2 planned them. The
-lane's synthesis at the grade has 25,670 cells, so its 23 groups of 12
-gates (276) keep one group over the 1% bar of 257; the top's 12,593 cells
-give a bar of 126. The spare check passes at both levels (``make
+lane's synthesis at the grade has 25,907 cells, so its 23 groups of 12
+gates (276) keep one group over the 1% bar of 260; the top's 12,605 cells
+give a bar of 127. The spare check passes at both levels (``make
 grade-spares``).
 
 6. Goals
@@ -137,9 +167,9 @@ The goals beyond the locked limits are given in the following table.
 ================ ============ ======== ===================================================
 Figure           Goal         Result   Derivation
 ================ ============ ======== ===================================================
-lane power       14.93 mW     13.697   release 2.0's 14.10 mW scaled by rxclk_f
+lane power       14.93 mW     13.886   release 2.0's 14.10 mW scaled by rxclk_f
                  at most
-top power        242.0 mW     232.245  release 2.0's 234.0 mW, the lanes scaled by
+top power        242.0 mW     233.585  release 2.0's 234.0 mW, the lanes scaled by
                  at most               rxclk_f, the top's own logic by core_clk, the
                                        SRAMs' added power and leakage unscaled
 trigger latency  5 word       4        release 1.3's goal
@@ -153,7 +183,7 @@ Each level of release 3.0 has its own configuration,
 ``signoff/redshank_lane_3_0.toml`` and ``signoff/redshank_3_0.toml``,
 which include the grade's locked limits (``redshank_lane_3_0.limits.toml``
 and ``redshank_3_0.limits.toml``) unchanged, with the modes func_112,
-func_56 and shift, release 2.0's bench runs at the grade's clocks, the
+func_56 and shift, release 2.0's bench runs at the grade's clocks and reset figures, the
 synthesis at the grade's clocks as the reference for equivalence, [frozen]
 against release 2.0's final DEF keeping ports, pins, pin order and outline,
 and the goals of section 6. The runs are given in the following table.
@@ -171,30 +201,37 @@ grade_signoff_01        the sign-off command on both levels with the      lane P
 grade_release_01        ``signoff run --release`` on the lane and ``make  lane PASS;
                         handoff`` of release 3.0, on the working build    hand-off
                                                                           complete
+grade_resets_01         the reset mend, the rate mux gating checks and    lane PASS
+                        the M7 bound; both levels laid out again and      (release run
+                        signed off, the lane's release run, the own       too); top open
+                        checks and ``make handoff``, on the working       on mutants
+                        build                                             only
 ======================= ================================================= ==============
 
-The top is not signed off. Every check of the top passed in the partial
-runs of grade_signoff_01 but the general mutant draw, which catches 24 of
-30 (80%) against the bar of 85%, with 16 of 20 of the control draw (80%,
-bar 70%). The draw is release 2.0's: release 3.0 keeps release 2.0's RTL,
-and the mutated netlist equals release 2.0's. Its six survivors (6, 7, 9,
-30, 31 and 34) are those of release 2.0, with the causes of run mutants_04:
-counts far beyond any run of the bench, a word clock stopped in reset,
-which the specification excludes, and a reset chain's count that shows at
-no port in a short run. The item stands in ``signoff/pending`` for release
-3.0's top (*Redshank-ED Design Review*, section 6, finding G4). Since an
-open item fails the release bars, the top's release run is not made, and
-the top is to be handed off from its SIGNOFF OPEN run.
+Runs grade_place_01 to grade_release_01 were made on the first layout,
+from release 2.0's RTL; the figures of these notes are those of run
+grade_resets_01 unless a section says otherwise.
+
+The top is not signed off. Every check of the top passed in its whole run
+of grade_resets_01 but the general mutant draw, which catches 24 of 30
+(80%) against the bar of 85%, with 16 of 20 of the control draw (80%, bar
+70%). The draw on the mend's RTL leaves release 2.0's six survivors (6, 7,
+9, 30, 31 and 34), with the causes of run mutants_04: counts far beyond
+any run of the bench, a word clock stopped in reset, which the
+specification excludes, and a reset chain's count that shows at no port in
+a short run. The item stands in ``signoff/pending`` for release 3.0's top
+(*Redshank-ED Design Review*, section 6, finding G4). Since an open item
+fails the release bars, the top's release run is not made, and the top is
+to be handed off from its SIGNOFF OPEN run.
 
 ``make handoff`` of release 3.0 checks its stand-alone SDCs against the
 mode SDCs at both levels, every mode and both corners; the largest
-difference is 0.313 ps of setup in the lane's func_112 and func_56 SDCs at
-FF, inside the 1.0 ps tolerance (run grade_release_01).
+difference is 0.279 ps of hold in the lane's shift SDC at FF, inside the
+1.0 ps tolerance (run grade_resets_01).
 
-No whole sign-off run of the top and no clean-clone ``make signoff`` of
-release 3.0 has been made yet, nor ``make signoff-earlier`` with release
-2.0, and the lane's release run and ``make handoff`` were made on the
-working build only.
+No clean-clone ``make signoff`` of release 3.0 has been made, nor ``make
+signoff-earlier`` with release 2.0, and the lane's release run and ``make
+handoff`` were made on the working build only.
 
 8. Not checked
 ==============
@@ -203,16 +240,25 @@ working build only.
   windows, the kit has no LVS deck, the SRAM has a typical view only, and
   the kit has one extraction corner (*Redshank-ED Release Notes 1.0*,
   section 4).
-* The capture unit's cell mix behind its higher power was not traced.
+* The capture unit's cell mix behind its higher power was not traced, and
+  power by unit was not read on the mend's layout.
 * The lane's port arcs and pin capacitances are listed against release
-  2.0's without a bound (port arcs up to 397.7 ps and pin capacitances up
-  to 19.3 fF apart), since the lane is a new layout. A chip that timed
-  release 2.0's lane must time release 3.0's views again
-  (*Redshank-ED Integration Notes*, section 11.2).
+  2.0's without a bound (port arcs up to 392.6 ps and pin capacitances up
+  to 12.7 fF apart), since the lane is a new layout, and the causes of the
+  moves on the mend's layout were not traced. A chip that timed release
+  2.0's lane must time release 3.0's views again (*Redshank-ED Integration
+  Notes*, section 11.2).
+* The routed lane's utilization, 68.2%, is over the project's own bound of
+  68% at most placed, and ``make grade-layout-lane`` fails on it; no flow
+  change with a reason beyond the figure was found.
+* The sign-off command's crossing check judges a reset up to its first
+  synchronizer, so it does not see a synchronized reset used as data in a
+  domain that the reset does not clear; the project's reset reach check
+  covers that class on release 3.0's layouts only.
 * The top's general mutant draw is under its bar (section 7); the top is
   not signed off.
-* The own checks, the lane's sign-off and the top's partial sign-off runs
-  were made on the working build, not on a clean clone.
-* CI takes about 46 minutes, against an aim of 20 minutes, nearly all of
-  it in the top's mutant check (run grade_signoff_01).
-
+* The own checks, both levels' sign-off and the hand-off were made on the
+  working build, not on a clean clone.
+* CI's function step of the top took 61 minutes with 4 threads on the
+  working build, against an aim of 20 minutes for all of CI, nearly all of
+  it in the top's mutant check (run grade_resets_01).

@@ -1346,13 +1346,14 @@ alone and is unchanged. The rate switches are also simulated once with
 release 2.0's own benches at release 2.0's clocks on release 3.0's routed
 netlists (``make grade-netsim-rate-top-2-0``), against 451.75 ps.
 
-Release 3.0's RTL is release 2.0's, so its mutant draws are release 2.0's:
-the top's mutated netlist equals release 2.0's once the source folder's
-name is set aside. Run at the grade's clocks, the draws give release 2.0's
-results, 26 of 30 and 15 of 20 in the lane, 24 of 30 and 16 of 20 at the
-top, with release 2.0's survivors (section 8.5), so no new survivor called
-for a test. Every lane and top run passes on the RTL at the grade's clocks
-(run grade_signoff_01), and the netlist simulations of section 11 pass on
+Release 3.0's RTL is release 2.0's with the reset mend of section 13.11 of
+the specification. Its mutant draws at the grade's clocks catch 26 of 30
+and 15 of 20 in the lane, and 24 of 30 of the general draw at the top,
+with release 2.0's survivors (section 8.5): the lane's 5, 16, 25, 30, 96,
+103, 105, 106 and 109, and the top's 6, 7, 9, 30, 31 and 34. No survivor is new, so none
+called for a new test. Every lane and top run passes on the RTL at the
+grade's clocks (run grade_resets_01), and the netlist simulations of
+section 11 pass on
 release 3.0's routed netlists: every chain shifted, outputs known after
 reset from all-X, a trigger latency of 4 word clocks, and 20 rate switches
 in each of the eight lanes with no mux pulse shorter than the lane's own

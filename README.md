@@ -16,9 +16,9 @@ GBd) and shift.
 
 <table>
   <tr>
-    <td align="center"><img src="runs/grade_top.png" width="480" alt="Routed top layout of release 3.0 with cells, SRAMs and the eight lanes as outlines, run grade_place_01"><br>Top of release 3.0, lanes as outlines (run grade_place_01)</td>
-    <td align="center"><img src="runs/grade_lane.png" width="83" alt="Routed lane layout of release 3.0, run grade_place_01"><br>Lane of release 3.0</td>
-    <td align="center"><img src="runs/grade_congestion.png" width="240" alt="Global-route congestion of release 3.0's top, run grade_place_01"><br>Its top's congestion</td>
+    <td align="center"><img src="runs/grade_top.png" width="480" alt="Routed top layout of release 3.0 with cells, SRAMs and the eight lanes as outlines, run grade_resets_01"><br>Top of release 3.0, lanes as outlines (run grade_resets_01)</td>
+    <td align="center"><img src="runs/grade_lane.png" width="83" alt="Routed lane layout of release 3.0, run grade_resets_01"><br>Lane of release 3.0</td>
+    <td align="center"><img src="runs/grade_congestion.png" width="240" alt="Global-route congestion of release 3.0's top, run grade_resets_01"><br>Its top's congestion</td>
   </tr>
   <tr>
     <td align="center"><img src="runs/power_top.png" width="480" alt="Routed top layout of release 2.0 with cells, SRAMs and the eight lanes as outlines, run power_gating_01"><br>Top of release 2.0, lanes as outlines (run power_gating_01)</td>
@@ -32,60 +32,75 @@ GBd) and shift.
 Release 3.0 is the current release: a faster speed grade with release
 2.0's function, for PHYs at up to 56.25 GBd (112.5 Gb/s) and 28.125 GBd,
 with core_clk at 1.2 GHz (833.3 ps) and axi_clk at exactly twice its period.
-It is laid out anew from release 2.0's sources at both levels and drops
-into a chip planned for release 2.0 (same outline, ports, pins, pin order,
-supply pins and lane abstract; specification section 13). The RTL is
-release 2.0's: the first layout's paths by class showed the slot
-increment within reach of the layout (-3.1 ps at global route, not the
-worst class), and both levels met every mode and corner after routing and
-the ECO stage with release 2.0's flow settings (run grade_place_01). The
-bench is release 2.0's at the grade's clocks, `eco/release_3_0_bench.patch`
-on a copy of the sources. Each lane draws 13.70 mW and the top 232.25 mW
-at TT on the benches' workload, against goals of 14.93 and 242.0 mW scaled
-from release 2.0's (release notes 3.0).
+It is laid out anew at both levels and drops into a chip planned for
+release 2.0 (same outline, ports, pins, pin order, supply pins and lane
+abstract; specification section 13). Its RTL is release 2.0's with one
+change, `eco/release_3_0_resets.patch`: each reset's asynchronous assertion
+reaches the logic of a clock domain that the reset does not clear only
+through two synchronizing flops, so an AXI response or a lane register read
+is decided once, as a whole, and `smp_valid` is the sample FIFO's valid
+register (specification section 13.11 gives the figures that moved). Its
+functional modes time the clock-gating checks at the rate mux's AND gates
+(timing constraints section 9), and the floorplan check asks for a third of
+M7 (run grade_resets_01). The bench is release 2.0's at the grade's clocks
+and the figures of section 13.11, `eco/release_3_0_bench.patch`. Each lane
+draws 13.89 mW and the top 233.58 mW at TT on the benches' workload,
+against goals of 14.93 and 242.0 mW scaled from release 2.0's (release
+notes 3.0).
+
+Release 3.0's first layout, from release 2.0's RTL with no reset mend
+(runs grade_place_01, grade_signoff_01 and grade_release_01), is rebuilt by
+`make grade-finish` at commit bfe32ed; nothing of it is used by the current
+build.
 
 **Sign-off status of release 3.0.** On the working build (run
-grade_signoff_01), `signoff run` gave SIGNOFF PASS for release 3.0's lane
-(28 checks). Release 3.0's top was signed off in four partial runs on the
-same layout: every check passed but the general mutant draw, which
-catches 24 of 30 mutants (80%) against the bar of 85%. The draw and its six
-survivors are release 2.0's, since the RTL is, and the item stands in
-`signoff/pending` for release 3.0's top with the causes of run mutants_04.
-**Release 3.0's top is therefore not signed off.** Every own check of
-release 3.0 passed on its final layouts. On the same build the lane's
-`signoff run --release` passed (29 checks) and `make handoff` of release
-3.0 completed with its SDC check (0 differences over 1.0 ps, run
-grade_release_01). `make signoff` from a clean clone with the locked files
-beside it, `make signoff-earlier` with release 2.0, and the release runs
-and hand-off from a clean build have not been made for release 3.0 yet.
+grade_resets_01), `signoff run` gave SIGNOFF PASS for release 3.0's lane
+(28 checks, figures recorded in `runs/signoff.csv`), and its release run
+`signoff run --release` passed too (29 checks). For release 3.0's top it
+gave SIGNOFF OPEN: 29 checks passed, and the general mutant draw catches 24
+of 30 (80%) against the bar of 85%, with the six survivors of release
+2.0's draw and the causes of run mutants_04; the item stands in
+`signoff/pending`. **Release 3.0's top is therefore not signed off.** Every own
+check of release 3.0 passed in one call of `make grade-checks` but the
+lane's utilization: the routed lane with spares has 68.2% cell area over
+the core, against the floorplan check's own bound of 68% at most placed
+(67.7% on the first layout), and that miss stays listed. The sign-off
+command's crossing check judges a reset up to its first synchronizer, and
+it passed the first layout's reset outputs that axi_clk logic read as data;
+the project's reset reach check (`doc/signoff.rst`, section 12) stands in
+for that class, and failed on the first layout. `make handoff`
+built release 3.0's 22 views from the mend's layouts, its SDC check finding
+no difference over 1.0 ps (largest 0.279 ps). `make signoff` from a clean
+clone with the locked files beside it and `make signoff-earlier` with
+release 2.0 have not been made on the mend's layouts.
 
 The table gives each target of the grade against release 3.0's figure on
-the working build of commit 4230396 (runs grade_place_01 and
-grade_signoff_01). Runs are recorded in `runs/`.
+the working build (run grade_resets_01). Runs are recorded in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| lane power | 14.93 mW at most (release 2.0's goal scaled) | 13.70 mW (release 2.0: 12.36 at its clocks) | grade_signoff_01 |
-| top power | 242.0 mW at most | 232.25 mW (release 2.0: 220.10) | grade_signoff_01 |
-| rxclk_f, rxclk_h, lane | 0.8533 and 1.7066 ns at SS, 5% OCV | setup +39.4 ps, hold +6.9 ps, all modes and corners | grade_signoff_01 |
-| core_clk, axi_clk, top | 0.8333 and 1.6666 ns at SS, 5% OCV | setup +22.5 ps, hold +9.9 ps | grade_signoff_01 |
-| flat timing, both levels | every mode at SS and FF | setup +18.1 ps, hold +7.5 ps | grade_place_01 |
-| lane word clock | 350 ps insertion, 80 ps skew, both rates; tree target 330 ps | 314.6 ps (rxclk_f), 313.8 ps (rxclk_h) at SS, skew 22.2 ps; 299.7 ps at the trigger flop | grade_place_01 |
-| trigger budget | due 529.0 ps after the lane's clock pin at 56.25 GBd | at the pin 433.7 ps, +95.3 ps | grade_place_01 |
-| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 357.9 ps, skew 23.5 ps; 270.9 ps, skew 15.8 ps | grade_place_01 |
-| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlist | grade_signoff_01 |
-| no pulse under half of rxclk_f | 426.65 ps at the grade, 451.75 ps at release 2.0's clocks | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes, at both | grade_signoff_01 |
-| lane symbols and samples per word | 48 and 8 | 48 and 8 | grade_signoff_01 (bench) |
-| histogram samples per word | 8 | 8 | grade_signoff_01 (bench) |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.45% and 0.46%, top 1.44% and 1.37% (VDD and VSS) | grade_signoff_01 |
-| SLVT share | 25% of cells at most | lane 19.2%, top 20.8% | grade_place_01 |
-| outlines | release 2.0's held | lane 8,472.4 um2, top 90,497 um2, frozen check passes | grade_signoff_01 |
-| spare gates | 1% of each level's synthesis cells | lane 276 of 257, top 360 of 126 | grade_place_01 |
-| spare reach | every register within 30 um of a complete group | lane 26.8 um, top 24.8 um | grade_place_01 |
-| mutants | 85% general, 70% control | lane 86.7% and 75%; top 80% and 80%, **general under the bar** (listed in `signoff/pending`), release 2.0's draws and survivors | grade_signoff_01 |
-| channels | 10 um at most | 9.14 um | grade_place_01 |
-| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | grade_place_01 |
-| cells | about 190,000 | 8 x 25,670 + 12,593 = 217,953 (synthesis) | grade_signoff_01 |
+| lane power | 14.93 mW at most (release 2.0's goal scaled) | 13.89 mW (release 2.0: 12.36 at its clocks) | grade_resets_01 |
+| top power | 242.0 mW at most | 233.58 mW (release 2.0: 220.10) | grade_resets_01 |
+| rxclk_f, rxclk_h, lane | 0.8533 and 1.7066 ns at SS, 5% OCV | setup +37.0 ps, hold +4.5 ps, all modes and corners; rate mux gating setup +81.0 ps, hold +145.7 ps | grade_resets_01 |
+| core_clk, axi_clk, top | 0.8333 and 1.6666 ns at SS, 5% OCV | setup +22.5 ps, hold +9.1 ps | grade_resets_01 |
+| flat timing, both levels | every mode at SS and FF | setup +12.6 ps, hold +8.2 ps | grade_resets_01 |
+| lane word clock | 350 ps insertion, 80 ps skew, both rates; tree target 330 ps | 329.1 ps (rxclk_f), 326.6 ps (rxclk_h) at SS, skew 27.2 ps; 306.0 ps at the trigger flop | grade_resets_01 |
+| trigger budget | due 529.0 ps after the lane's clock pin at 56.25 GBd | at the pin 433.9 ps, +95.1 ps | grade_resets_01 |
+| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 371.0 ps, skew 20.3 ps; 255.8 ps, skew 15.8 ps | grade_resets_01 |
+| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlist | grade_resets_01 |
+| no pulse under half of rxclk_f | 426.65 ps at the grade, 451.75 ps at release 2.0's clocks | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes, at both | grade_resets_01 |
+| lane symbols and samples per word | 48 and 8 | 48 and 8 | grade_resets_01 (bench) |
+| histogram samples per word | 8 | 8 | grade_resets_01 (bench) |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.50% and 0.51%, top 1.25% and 1.25% (VDD and VSS) | grade_resets_01 |
+| SLVT share | 25% of cells at most | lane 19.9%, top 23.8% | grade_resets_01 |
+| outlines | release 2.0's held | lane 8,472.4 um2, top 90,497 um2, frozen check passes | grade_resets_01 |
+| spare gates | 1% of each level's synthesis cells | lane 276 of 260, top 360 of 127 | grade_resets_01 |
+| spare reach | every register within 30 um of a complete group | lane 27.7 um, top 27.9 um | grade_resets_01 |
+| mutants | 85% general, 70% control | lane 86.7% and 75%; top 80% and 80%, **general under the bar** (listed in `signoff/pending`), release 2.0's survivors | grade_resets_01 |
+| channels | 10 um at most | 9.14 um | grade_resets_01 |
+| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | grade_resets_01 |
+| lane utilization | 58% at the floorplan, 68% at most placed (own bound) | **68.2%, over the bound** | grade_resets_01 |
+| cells | about 190,000 | 8 x 25,907 + 12,605 = 219,861 (synthesis) | grade_resets_01 |
 
 ### Release 2.0
 
@@ -172,8 +187,10 @@ The RTL is frozen at commit bf6785a. Later RTL changes need a reason from a
 report, a review or a failing test. Releases 1.1, 1.3 and 2.0 change it by
 patches in `eco/` on copies of the sources, each for the reason that its
 release notes give; release 2.0's comes from release 1.3's power report
-(run power_01). Release 3.0 keeps release 2.0's RTL and changes only its
-bench's clock periods, by `eco/release_3_0_bench.patch`. The outline that 58%
+(run power_01). Release 3.0 changes release 2.0's RTL by
+`eco/release_3_0_resets.patch`, for the reset crossings that its first
+layout's review found (design review finding G6), and its bench by
+`eco/release_3_0_bench.patch`. The outline that 58%
 in the lane and 52% at the top yield is a die of 412.776 x 219.240 um with
 lanes of 49.572 x 170.910 um (specification section 10, run floorplan_01).
 
@@ -196,7 +213,7 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `make power-rtl-proof`, `make power-release-proof` | release 2.0's lane RTL proved equal to release 1.3's with the clock gates as enables, and release 2.0's synthesized lane proved equal to release 1.3's RTL, each with its failing case (`-case`) |
 | `make power-units` | sign-off's power of releases 1.3 and 2.0 by unit, into `runs/power_units_*.txt` |
 | `make grade-finish` | release 3.0: a copy of release 2.0's sources with the bench patch, both levels laid out from it at the grade's clocks by release 1.0's stages, and spares laid into each, to GDS, with the lane's views; `make grade-STAGE-LEVEL` runs one stage (`make grade-grt-top`, say) |
-| `make grade-checks` | release 3.0's own checks on its final layouts (spares, views, flat timing, trees, floorplans, netlist simulations, trigger budget) |
+| `make grade-checks` | release 3.0's own checks on its final layouts (spares, views, flat timing, trees, floorplans, netlist simulations, trigger budget, reset reach, rate mux gating, M7 bound), each with its failing case |
 | `make grade-path-classes-lane`, `-top` | the setup paths of a stage (`CLASS_STAGE`) by start and end unit, with depth, cell and wire delay and skew |
 | `make grade-trigger`, `grade-min-period`, `grade-view-changes`, `grade-power-units`, `grade-pictures` | release 3.0's trigger budget, the paths behind the lane views' minimum periods, the view changes against release 2.0 (`runs/view_changes_3_0.txt`), power by unit, and the pictures in `runs/` |
 | `make signoff` | every level from the RTL to GDS through release 3.0, then `signoff run` on release 3.0's lane and top and the project's own checks on release 3.0's layouts |
@@ -204,13 +221,13 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `make handoff` | the views of release 3.0 for chip integration in `build/handoff` (doc/integration.rst); those of releases 2.0 and 1.3 with the variables that `handoff.mk` names |
 | `scripts/run_benches.sh` | every bench run in the simulator, with a pass and fail tally |
 
-`.ci/run` calls `make ci`. Build results go to `build/`. From a clean
-clone of commit 66da442 with an empty build and home folder, beside other
-runs on the machine, `.ci/run` passed 7 of its 8 steps in 2,736 s, the
-top's function checks taking 2,733 s of it; the eighth, the top's early
-run, failed on the design file's scan_clk target and passed in the same
-clone once that was fixed in commit 4230396 (run grade_signoff_01). CI
-misses its aim of 20 minutes by the top's mutants.
+`.ci/run` calls `make ci`. Build results go to `build/`. On the working
+build, the CI steps of release 3.0's function passed on the mend (run
+grade_resets_01): the lane's in 5 minutes, and the top's in 61 minutes with
+4 threads, nearly all of it in the mutant check, whose general draw stays
+OPEN as `signoff/pending` lists it. CI misses its aim of 20 minutes by the
+top's mutants. The equivalence step and its failing case passed in 8 s and
+38 s. A whole `.ci/run` from a clean clone has not been made on the mend.
 
 ## Documents
 
@@ -229,7 +246,7 @@ misses its aim of 20 minutes by the top's mutants.
 | `doc/release_notes_1_2.rst` | release 1.2: the spare plan, metal-only changes, the stage's size and goals, how it was signed off, what was not checked |
 | `doc/release_notes_1_1.rst` | release 1.1: the change, the ECO's size and goals, how it was signed off, what was not checked |
 | `doc/release_notes.rst` | release 1.0: what is delivered, how it was signed off, known limits |
-| `eco/` | the patches of releases 1.1 and 1.3 of the RTL, model and benches, release 2.0's of the RTL alone and release 3.0's of the benches alone, each applied to a copy of the sources before it |
+| `eco/` | the patches of releases 1.1 and 1.3 of the RTL, model and benches, release 2.0's of the RTL alone, and release 3.0's of the benches and of the RTL's reset crossings, each applied to a copy of the sources before it |
 | `spare.mk`, `flow/*/spare.mk` | release 1.2's stage and its settings |
 | `metal.mk`, `flow/*/metal.mk`, `flow/*/metal_map.tcl` | release 1.3's stage, its settings and the change's map of each level |
 | `power.mk`, `power_spare.mk`, `power_proof.mk`, `flow/*/power*.mk` | release 2.0's layouts, spares, proofs and own checks, and its settings; release 3.0 uses the spare stages too |
