@@ -75,7 +75,9 @@ clone with the locked files beside it and `make signoff-earlier` with
 release 2.0 have not been made on the mend's layouts.
 
 The table gives each target of the grade against release 3.0's figure on
-the working build (run grade_resets_01). Runs are recorded in `runs/`.
+the working build of commit 6b8b05e (run grade_resets_01); later commits
+change only documents, run records and the pending list. Runs are recorded
+in `runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
