@@ -259,6 +259,5 @@ handoff`` were made on the working build only.
   not signed off.
 * The own checks, both levels' sign-off and the hand-off were made on the
   working build, not on a clean clone.
-* CI's function step of the top took 61 minutes with 4 threads on the
-  working build, against an aim of 20 minutes for all of CI, nearly all of
-  it in the top's mutant check (run grade_resets_01).
+* CI took 37 minutes in a clean clone, against an aim of 20 minutes,
+  nearly all of it in the top's mutant check (run grade_resets_01).

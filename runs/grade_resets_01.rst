@@ -235,15 +235,30 @@ over 1.0 ps in any mode and corner at either level (largest 0.279 ps, the
 lane's shift hold at FF), and its failing case, the lane's func_112 SDC
 without rxclk_f, failed on five figures, as it must.
 
-**CI steps.** On the working build the lane's function step passed in 5
+**CI.** On the working build the lane's function step passed in 5
 minutes and the top's in 61 minutes with 4 threads (bench 33 of 33,
 coverage 3 of 3, mutants open as listed), and the equivalence step with
-its failing case passed.
+its failing case passed. ``.ci/run`` in a clean clone of commit 51996dc,
+with an empty build and home folder and no other run on the machine,
+passed all 8 steps in 2,243 s:
+
+.. code-block:: text
+
+   CI PASS lane_function (399 s)
+   CI PASS top_function (2241 s)
+   CI PASS sources (1 s)
+   CI PASS lane_flow (39 s)
+   CI PASS lane_equivalence (59 s)
+   CI PASS lane_early (199 s)
+   CI PASS top_early (109 s)
+   CI PASS configs (10 s)
+   ci: 8 passed, 0 failed
 
 7. Not made
 ===========
 
-``make signoff`` from a clean clone with the locked files beside it,
-``make signoff-earlier`` with release 2.0, and a whole ``.ci/run`` from a
-clean clone were not made on the mend. The causes of the lane views' port
+``make signoff`` from a clean clone with the locked files beside it and
+``make signoff-earlier`` with release 2.0 were not made on the mend. In the
+clean clone's CI run the lock check was not applicable, since no locked
+files stood beside the clone. The causes of the lane views' port
 arcs that moved against release 2.0 on this layout were not traced.
