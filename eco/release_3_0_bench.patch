@@ -300,7 +300,174 @@
        #24;
        if (step % 2) begin
          core_rst_n = 1;
-@@ -851,6 +905,7 @@
+@@ -841,6 +895,166 @@
+     figures();
+   endtask
+ 
++  // ------------------------------------------------------------------------
++  // Snapshot reads met by rx_rst_n
++  // ------------------------------------------------------------------------
++
++  // Low words read across the reset. A negative entry is a class register
++  // (-0x40 COUNT, -0x42 SUM, -0x44 SQUARES) of a class whose samples are
++  // still on their way to the statistics when the read is sent.
++  int snapshot_reads[$] = '{'hAC, -'h44, -'h42, -'h40, 'h0C, -'h44, -'h42, -'h40, 'h14};
++
++  // Read outcomes by offset of the assertion from the edge that takes the read
++  int kept_at[7];
++  int zero_at[7];
++
++  function automatic void recorded_word(input int addr, output bit [31:0] value, output string name);
++    for (int t = 0; t < TOTALS; t++)
++      for (int half = 0; half < (width_of(t) > 32 ? 2 : 1); half++)
++        if (address_of(t) + half == addr) begin
++          value = agent.last_seen[t] >> (32 * half);
++          name = {name_of(t), width_of(t) > 32 ? (half ? " HI" : " LO") : ""};
++          return;
++        end
++    fail($sformatf("0x%02h is no snapshot register", addr));
++    value = 0;
++    name = "none";
++  endfunction
++
++  // The class found in most of the words received two to five words ago,
++  // and with most samples among those, since the statistics take a word
++  // about four word clocks after the PHY presents it
++  function automatic int pipeline_class();
++    int samples[16] = '{default: 0};
++    int words[16] = '{default: 0};
++    int best = 0;
++    for (int s = model.stream.size() - 5; s <= model.stream.size() - 2; s++)
++      if (s >= 0) begin
++        bit found[16] = '{default: 0};
++        for (int i = 0; i < 8; i++) begin
++          samples[model.stream[s].entries[10*i+6 +: 4]]++;
++          found[model.stream[s].entries[10*i+6 +: 4]] = 1;
++        end
++        for (int c = 0; c < 16; c++) words[c] += found[c];
++      end
++    for (int c = 1; c < 16; c++)
++      if (words[c] > words[best] || (words[c] == words[best] && samples[c] > samples[best])) best = c;
++    return best;
++  endfunction
++
++  // New statistics after a lock, every class with samples
++  task automatic snapshot_record(input string what);
++    agent.traffic(48);
++    agent.snapshot(0, TOTALS, what);
++    for (int c = 0; c < 16; c++)
++      expect_true(agent.last_seen[T_COUNT + c] > 0, $sformatf("%s: COUNT[%0d] has samples", what, c));
++  endtask
++
++  // rx_rst_n asserted offset + fraction axi_clk periods from the edge at
++  // which the lane takes a snapshot read. The read returns the last
++  // SNAPSHOT's value or 0, with OKAY, and 0 once RX_RESET is high and after
++  // the release.
++  task automatic snapshot_read_in_reset(input int kind, input int offset, input real fraction);
++    real period = 2 * core_period;
++    int addr = kind;
++    bit [31:0] wanted;
++    bit [31:0] value;
++    string name;
++    string what;
++    int resp;
++    longint take_edge;
++    real assert_at;
++    real asserted;
++    lane.stop_watch();
++
++    @(posedge axi_clk);
++    take_edge = axi_edges + 6;
++    assert_at = axi_rise[axi_edges % 256] + (6.0 + real'(offset) + fraction) * period;
++    fork
++      begin
++        while (axi_edges < take_edge - 1) @(posedge axi_clk);
++        #0.1;
++        if (kind < 0) addr = -kind + 8 * pipeline_class();
++        bus.csr_sel = 1;
++        bus.csr_write = 0;
++        bus.csr_addr = addr;
++        bus.csr_wdata = 0;
++        bus.answer_edge = take_edge + 1;
++        @(posedge axi_clk);
++        expect_equal(axi_edges, take_edge, "edge that takes a snapshot read");
++        #0.1;
++        bus.csr_sel = 0;
++        bus.csr_addr = 0;
++        @(posedge axi_clk);
++        #0.05;
++        value = bus.csr_rdata;
++        if (bus.csr_ack !== 1) resp = NONE;
++        else resp = (bus.csr_err === 1) ? SLVERR : OKAY;
++      end
++      begin
++        #(assert_at - $realtime);
++        assert_rx_reset(asserted);
++      end
++    join
++    recorded_word(addr, wanted, name);
++    what = $sformatf("%s (0x%02h) read, rx_rst_n at %.2f axi_clk periods from the edge that takes it",
++                     name, addr, offset + fraction);
++    if (resp == OKAY && value == wanted) kept_at[offset + 4]++;
++    else if (resp == OKAY && value == 0) zero_at[offset + 4]++;
++    else begin
++      string answer = "OKAY";
++      if (resp == SLVERR) answer = "SLVERR";
++      else if (resp == NONE) answer = "no answer";
++      fail($sformatf("%s: %s with 0x%08h, expected OKAY with 0x%08h or 0", what, answer, value, wanted));
++    end
++
++    // Reset held
++    if (asserted + 3 * period + SYNC_WINDOW_NS > $realtime) #(asserted + 3 * period + SYNC_WINDOW_NS - $realtime);
++    agent.read(STATUS, value);
++    expect_equal(value[ST_RX_RESET], 1, {what, ": RX_RESET in rx_rst_n"});
++    agent.read(addr, value);
++    expect_equal(value, 0, {what, ": read in rx_rst_n"});
++    if (asserted + 40 > $realtime) #(asserted + 40 - $realtime);
++    rx_rst_n = 1;
++    lane.in_reset = 0;
++
++    // Released, no SNAPSHOT yet
++    agent.wait_status(ST_RX_RESET, 0, 200, {what, ": RX_RESET falls"});
++    agent.read(addr, value);
++    expect_equal(value, 0, {what, ": read after rx_rst_n"});
++    agent.set_ctrl(0, 0, 1, 0);
++    agent.wait_status(ST_RATE_BUSY, 0, 300, {what, ": load"});
++    agent.wait_status(ST_LOCKED, 1, 400, {what, ": lock"});
++    lane.start_watch();
++  endtask
++
++  // Runs after test_rx_reset, on the lane that it leaves running. Offsets
++  // from four periods before the edge that takes the read to two
++  // after the edge that answers it. Most phases go to the cycles around
++  // the edge that takes the read, where the answer turns from the recorded
++  // value to 0.
++  task automatic test_snapshot_reset();
++    int phases[7] = '{4, 4, 12, 16, 12, 4, 4};
++    int n = 0;
++    string found = "";
++    agent.set_ctrl(0, 0, 1, 0);
++    agent.relock("start", 0);
++    snapshot_record("start");
++
++    for (int offset = -4; offset <= 2; offset++)
++      for (int k = 0; k < phases[offset + 4]; k++) begin
++        real fraction = 0.07 + 0.618 * k + 0.29 * offset;
++        fraction = fraction - $floor(fraction);
++        snapshot_read_in_reset(snapshot_reads[n % snapshot_reads.size()], offset, fraction);
++        snapshot_record($sformatf("rx_rst_n %0d", n));
++        n++;
++      end
++
++    for (int offset = -4; offset <= 2; offset++)
++      found = {found, $sformatf(" %0d:%0d/%0d", offset, kept_at[offset + 4], zero_at[offset + 4])};
++    $display("snapshot reads met by rx_rst_n, offset:recorded value/0%s", found);
++  endtask
++
+   task automatic test_commands();
+     bit [7:0] holes[6] = '{8'h04, 8'h07, 8'h17, 8'h3F, 8'hC0, 8'hFF};
+     bit [31:0] value;
+@@ -851,6 +1065,7 @@
      // CTRL and CMD refused while the receive side is in reset
      rx_rst_n = 0;
      lane.in_reset = 1;
@@ -308,6 +475,26 @@
      model.reset();
      #2;
      agent.read(STATUS, value);
+@@ -1679,6 +1894,7 @@
+     agent = new(port, lane);
+     if (!$value$plusargs("test=%s", test)) test = "workload";
+     if (test == "trigger_loads") limit_ns = 80000;
++    if (test == "rx_reset") limit_ns = 100000;
+     fork
+       begin
+         #(limit_ns);
+@@ -1691,7 +1907,10 @@
+       "workload":   test_workload();
+       "pattern":    test_pattern();
+       "rate":       test_rate();
+-      "rx_reset":   test_rx_reset();
++      "rx_reset": begin
++        test_rx_reset();
++        test_snapshot_reset();
++      end
+       "core_reset": test_core_reset();
+       "axi_reset":  test_axi_reset();
+       "all_resets": test_all_resets();
 --- a/tb/phy_lane.sv
 +++ b/tb/phy_lane.sv
 @@ -27,8 +27,8 @@

@@ -127,8 +127,9 @@ scheme   = "synchroniser"
 from     = ["u_regs.load_request", "u_regs.command_request", "u_control.load_busy",
             "u_control.command_busy", "u_control.switch_busy", "u_reference.locked_status",
             "u_control.rate_applied"]
-gated_by = ["u_regs.rx_waiting", "u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h", "u_clock.u_rate_reset.stage"]
-reason   = "handshake request and busy levels, lock and rate status; the applied rate also selects the rate mux, with each side's enable"
+gated_by = ["u_regs.rx_waiting", "u_regs.u_rx_reset_sync.second", "u_clock.u_switch.enable_f", "u_clock.u_switch.enable_h",
+            "u_clock.u_rate_reset.stage"]
+reason   = "handshake request and busy levels, lock and rate status; the applied rate also selects the rate mux, with each side's enable; the register file's synchronizers clear from its synchronized receive reset"
 
 [[crossing]]
 scheme = "qualified"
@@ -143,7 +144,7 @@ reason = "control and command words, held from the request until its busy level 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counters.*.snapshot", "u_stats.g_class[*].*.snapshot"]
-reason = "snapshot registers, read only while no command is in progress"
+reason = "snapshot registers, read only while no command is in progress; their clocks run only in a command, so a reset leaves them as they were"
 
 # ------------------------------------------------------------------------------
 # Structure
