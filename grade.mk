@@ -269,16 +269,22 @@ grade-m7-case:
 # clock edge. scripts/reset_reach.tcl follows each such output through
 # logic to the registers, macro pins and output ports that it reaches, and
 # passes only registers of the same clock that the reset clears, flags that
-# only the reset logic reads, and synchronizer first stages. Each level's
-# final netlist is checked in each functional mode whose clocks differ.
-# The case runs the check on release 2.0's final netlists, whose lane
-# response and sample valid read a reset synchronizer's output through
-# logic, and must see both fail.
+# only the reset logic reads, and synchronizer first stages. It then holds
+# each reset and judges every register of another clock and every output
+# port that reads a register which the reset changes at its assertion, or
+# a value taken from one, against the level's reset reader list. Each
+# level's final netlist is checked in each functional mode whose clocks
+# differ. The case runs the check on release 2.0's final netlists, whose
+# lane response and sample valid read a reset synchronizer's output through
+# logic, and whose snapshot copies, register file state (CTRL, busy flags,
+# status), FIFO entries, core answer and HIST_WORDS change at a reset's
+# assertion under readers of other domains, and must see each of them fail.
 REACH_DIR      = $(GRADE_CHECK_DIR)/reach
 REACH_TOP_LIBS = $(GRADE_SPARE_LANE_DIR)/views/redshank_lane_SS.lib $(SRAM_VIEW)
 REACH_RUNS     = lane_func_112 lane_func_56 top_func_112
 reach_run = REACH_LIBS="$(call corner_libs,SS)" REACH_MACROS="$(5)" REACH_MACRO_CELLS="redshank_lane fakeregfile_128x64" \
 	REACH_NETLIST=$(1) REACH_TOP=$(2) REACH_SDC=$(3) REACH_OUT=$(4).txt \
+	REACH_READERS=constraints/$(if $(filter redshank_lane,$(2)),lane,top)/reset_readers.txt \
 	$(STA_EXE) -no_splash -exit scripts/reset_reach.tcl > $(4).log 2>&1
 reach_verdicts = status=0; for run in $(2); do \
 	if test "$$(tail -1 $(1)/$$run.txt 2>/dev/null)" = PASS; then echo "PASS  reset reach $$run"; \
@@ -305,9 +311,15 @@ grade-reset-reach-case:
 	grep -q "^FAIL .* -> u_regs.csr_rdata" $(REACH_DIR)/case/lane_func_106.txt
 	grep -q "^FAIL .* -> port smp_valid" $(REACH_DIR)/case/lane_func_106.txt
 	grep -q "^FAIL u_core_reset.* -> u_axi_slave.s_axi_rresp" $(REACH_DIR)/case/top_func_106.txt
+	grep -q "^FAIL reader changed rx_rst_n: u_stats.g_class.*snapshot.* -> u_regs.csr_rdata" $(REACH_DIR)/case/lane_func_106.txt
+	grep -q "^FAIL reader taken rx_rst_n: u_regs.csr_rdata.* -> port:csr_rdata" $(REACH_DIR)/case/lane_func_106.txt
+	grep -q "^FAIL reader changed .*: u_fifo.g_entry.*entry_word.* -> u_fifo.smp_data" $(REACH_DIR)/case/lane_func_106.txt
+	grep -q "^FAIL reader changed core_rst_n: u_hist_ctrl.answer_data.* -> u_top_regs.access_rdata" $(REACH_DIR)/case/top_func_106.txt
+	grep -q "^FAIL reader changed axi_rst_n: u_top_regs.hist_words.* -> u_hist_ctrl" $(REACH_DIR)/case/top_func_106.txt
 	test "$$(tail -1 $(REACH_DIR)/case/lane_func_106.txt)" = FAIL
 	test "$$(tail -1 $(REACH_DIR)/case/top_func_106.txt)" = FAIL
-	@echo "reset reach fails release 2.0's lane read data, sample valid and AXI response"
+	@echo "reset reach fails release 2.0's lane read data, sample valid, snapshot copies, register file state"
+	@echo "and FIFO entries, and its top's AXI response, core answer and HIST_WORDS"
 
 # ------------------------------------------------------------------------------
 # Pictures

@@ -490,10 +490,26 @@ Three checks of release 3.0 have no counterpart in earlier releases.
   output ports that it reaches. An endpoint passes where the same reset
   clears or sets the register, where it is the first flop of a synchronizer,
   or where it belongs to the source's own clock and its D input is constant
-  while the reset is held; every other register or output port fails. It
-  runs on the lane in func_112 and func_56 and on the top in func_112.
-  Release 2.0's final lane and top must fail it on ``csr_rdata``,
-  ``smp_valid`` and ``s_axi_rresp`` (``make grade-reset-reach-case``).
+  while the reset is held; every other register or output port fails. The
+  check then holds each reset (the sources that one input drives) in its
+  reset state and finds, clock by clock, the registers that it changes at
+  its assertion, bit by bit at the first or second edge: those whose D input
+  becomes constant with no synchronizer between, less those whose clock
+  gate it closes. A register of the same clock that reads one of them and
+  is not itself changed has taken a value that the reset was changing, and
+  is followed in turn. Every register of another clock and every output
+  port that reads a changed or taken register, other than a synchronizer's
+  input stage, must be listed with its reason in the level's reset reader
+  list (``constraints/lane/reset_readers.txt``,
+  ``constraints/top/reset_readers.txt``); an unlisted reader fails, and so
+  does an entry that lists none. Pins of macros (the SRAMs, and the lanes
+  at the top) are not followed, so a lane's inputs are judged at neither
+  level. The check runs on the lane in func_112 and func_56 and on the top
+  in func_112. Release 2.0's final lane and top must fail it on
+  ``csr_rdata``, ``smp_valid`` and ``s_axi_rresp``, and on the readers of
+  the snapshot copies, of the register file's state that the receive reset
+  clears (through ``csr_rdata``), of the sample FIFO's entries, of the
+  core's answer and of HIST_WORDS (``make grade-reset-reach-case``).
 - **Rate mux gating** (``scripts/gating_case.tcl``, ``make
   grade-gating-case``) reads the clock-gating setup and hold slack at
   ``u_clock.u_switch.u_gate_f/B`` and ``u_gate_h/B`` of the routed lane at
