@@ -226,7 +226,15 @@ The histogram registers and the window are served by the core_clk domain. An
 access to them while that domain is in reset (HIST_STATUS.CORE_RESET = 1)
 gets SLVERR. If core_rst_n is asserted after such an access has been
 accepted and before it has been answered, the access ends with SLVERR and
-read data 0, and any reply of the core side to it is discarded.
+read data 0, and any reply of the core side to it is discarded. In release
+3.0 this holds for assertions from two axi_clk periods before the handshake
+edge to two periods before the response edge. An access that core_rst_n
+meets in the last two periods ends as the core side answered it: with OKAY
+and the core's value where the core side had answered before its ready
+register fell, and otherwise with SLVERR and read data 0. A HIST_STATUS read
+whose handshake edge is followed by a core_rst_n assertion before the next
+core_clk edge reads CORE_RESET with OKAY after 2 axi_clk cycles
+(*Redshank-ED Design Specification*, section 13.11).
 
 The lane registers are served by the lane's axi_clk domain and never wait
 for the lane's receive side. A write to CTRL or CMD of a lane whose receive

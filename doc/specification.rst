@@ -1366,11 +1366,38 @@ top (section 10.4), so the power grid needs no change for the grade.
 Each reset is asserted at no clock edge. In release 3.0 no logic reads a
 reset synchronizer's output in a clock domain that the reset does not
 clear, or drives a block output from it, without two synchronizing flops
-of the reading clock between. Each response is therefore decided once, as
-a whole. The figures that move against section 7.6, interface section 5.3
-and the STATUS register are given in the following table. An edge that
-falls inside the first synchronizing flop's setup and hold window may take
-an assertion or release at that edge or at the next one.
+of the reading clock between. No register that another domain takes as a
+whole changes at a reset's assertion either, so each response and each
+sample word is decided once, as a whole. The registers that another domain
+reads in this way are given in the following table, with what a reset does
+to them.
+
+=============================== ====================== ==========================================
+Registers                       Read by                In reset
+=============================== ====================== ==========================================
+lane snapshot copies            lane register file     keep their values, since their clocks run
+                                                       only in a SNAPSHOT. The register file
+                                                       reads them as 0 from RX_RESET's rise until
+                                                       the next SNAPSHOT
+CTRL, the control load and      lane register file,    cleared by the synchronized receive reset,
+command registers and the       receive side           at the axi_clk edge after RX_RESET rises
+status synchronizers
+FIFO entries, ``smp_data``      FIFO read side, top    keep their values. ``smp_data`` changes
+                                                       only with a new word, which ``smp_valid``
+                                                       shows
+core's answer (data and error)  top registers          keeps its value. The ready and valid flags
+                                                       that the reset clears decide whether the
+                                                       top registers take it
+HIST_LANE, HIST_WORDS           core side, at a START  cleared by axi_rst_n through two
+                                                       synchronizing flops, at the third axi_clk
+                                                       edge after the assertion
+=============================== ====================== ==========================================
+
+The figures that move against section 7.6, interface section 5.3 and the
+lane registers are given in the following table. An edge that falls inside
+the first synchronizing flop's setup and hold window may take an assertion
+or release at that edge or at the next one, and every figure that follows
+the flop moves with it.
 
 =============================== =========================================== ===========================================
 Figure                          Release 2.0                                 Release 3.0
@@ -1384,9 +1411,18 @@ RX_RESET falls                  as section 6.7 and interface section 9      two 
                                 give it
 CTRL and CMD writes refused     while the receive reset is asserted, as     while RX_RESET reads 1
                                 RX_RESET shows it
-snapshot reads give 0           while the receive reset is asserted         while RX_RESET reads 1
+CTRL, LOCKED, RATE_BUSY,        at the first axi_clk edge after the         at the third axi_clk edge after the
+RATE_APPLIED and CMD_BUSY       assertion                                   assertion
+return to 0 under rx_rst_n
+snapshot reads give 0           while the receive reset is asserted, then   from RX_RESET's rise until the next
+                                from the copies, which the reset clears,    SNAPSHOT
+                                until the next SNAPSHOT
 ``smp_valid`` low               from a reset's assertion                    from the first core_clk edge after the
                                                                             assertion
+``smp_data`` in reset           0 from the first core_clk edge after the    the last word shown, until a new word
+                                assertion
+HIST_LANE and HIST_WORDS        at the first axi_clk edge after axi_rst_n   at the third axi_clk edge after the
+return to 0                     is asserted                                 assertion
 =============================== =========================================== ===========================================
 
 A core access that core_rst_n meets in the last two axi_clk periods before
@@ -1394,10 +1430,15 @@ its response edge ends as the core side had answered it: with OKAY and the
 core's value where the answer was taken before the core's ready register
 fell, and otherwise with SLVERR and read data 0 (section 7.6). A core access
 whose handshake follows an assertion by less than two axi_clk periods ends
-with SLVERR and read data 0, a HIST_STATUS read too. A CTRL or CMD write
-whose request reaches the lane in the first two axi_clk cycles of an
-rx_rst_n assertion, before RX_RESET reads 1, gets OKAY and is then undone
-by the reset, as a write made just before the assertion is. ``smp_valid``
-is the FIFO's valid register itself, so the sample bus may show, until the
-first core_clk edge after either reset is asserted, the last word from
-before the flush. The latencies of section 7.6 are unchanged.
+with SLVERR and read data 0, a HIST_STATUS read too. A HIST_STATUS read
+whose handshake edge is followed by a core_rst_n assertion before the next
+core_clk edge reads CORE_RESET with OKAY after 2 axi_clk cycles. A CTRL or
+CMD write whose request reaches the lane in the first two axi_clk cycles of
+an rx_rst_n assertion, before RX_RESET reads 1, gets OKAY and is then undone
+by the reset, as a write made just before the assertion is. A HIST_CTRL
+write whose request the axi_clk side raised before axi_rst_n reached it is
+performed with the HIST_LANE and HIST_WORDS values written, and one whose
+request was not raised is not performed. ``smp_valid`` is the FIFO's valid
+register itself, so the sample bus may show, until the first core_clk edge
+after either reset is asserted, the last word from before the flush. The
+latencies of section 7.6 are unchanged.
