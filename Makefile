@@ -399,7 +399,8 @@ ci-equivalence-case: netlist-lane
 	rm -rf $(EQ_CASE_DIR)
 	mkdir -p $(EQ_CASE_DIR)
 	cp -r $(EQ_INPUTS) $(EQ_CASE_DIR)/inputs
-	tests/cases/equivalence/invert_gate $(EQ_INPUTS)/lane.v $(EQ_CASE_DIR)/inputs/lane.v
+	tests/cases/equivalence/invert_gate $(EQ_INPUTS)/lane.v $(EQ_CASE_DIR)/inputs/lane.v \
+		--cell BUFx2_ASAP7_75t_R --replacement INVx2_ASAP7_75t_R --registers 0
 	$(call eq_job,$(EQ_LANE_JOB),$(EQ_CASE_DIR),$(EQ_CASE_WALL))
 	$(call eq_refute,$(EQ_CASE_DIR))
 
