@@ -300,7 +300,7 @@
        #24;
        if (step % 2) begin
          core_rst_n = 1;
-@@ -841,6 +895,166 @@
+@@ -841,6 +895,366 @@
      figures();
    endtask
  
@@ -464,10 +464,210 @@
 +    $display("snapshot reads met by rx_rst_n, offset:recorded value/0%s", found);
 +  endtask
 +
++  // ------------------------------------------------------------------------
++  // SNAPSHOT write cut by axi_rst_n after rx_rst_n
++  // ------------------------------------------------------------------------
++
++  // Totals read across the cut. The class registers are filled in per trial.
++  int cut_totals[5] = '{T_WORDS, T_SYM_ERR, T_BIT_ERR, T_COUNT, T_SQUARES};
++  int cut_addresses[5];
++  int cut_class;
++
++  // Write outcomes by axi_clk cycle after the handshake edge
++  int performed_in[6];
++  int dropped_in[6];
++
++  task automatic cut_read(output longint unsigned values[5]);
++    bit [31:0] value;
++    foreach (cut_addresses[i]) begin
++      agent.read(cut_addresses[i], value);
++      values[i] = value;
++    end
++  endtask
++
++  function automatic string cut_list(input longint unsigned values[5], input longint unsigned recorded[5]);
++    string text = "";
++    foreach (cut_totals[i]) begin
++      text = {text, $sformatf(" %s LO 0x%08h", name_of(cut_totals[i]), values[i])};
++      if (values[i] != 0 && values[i] == recorded[i]) text = {text, " (pre-reset)"};
++    end
++    return text;
++  endfunction
++
++  // The read words agree with the model's totals at one word boundary in
++  // [last_lo, last_hi], on the model's counter base and open acquisition.
++  // Also gives the range of WORDS over those boundaries.
++  function automatic bit cut_explained(input longint unsigned values[5], input int last_lo, input int last_hi,
++                                       output longint unsigned words_lo, output longint unsigned words_hi);
++    totals_t t;
++    int skips = (model.acquiring >= 0) ? model.stream.size() - model.acquiring : 0;
++    bit any = 0;
++    words_lo = '1;
++    words_hi = 0;
++    if (last_lo < 0) last_lo = 0;
++    if (last_hi > model.stream.size()) last_hi = model.stream.size();
++    for (int b = model.base_lo; b <= model.base_hi; b++)
++      for (int s = 0; s <= skips; s++)
++        for (int k = last_lo; k <= last_hi; k++) begin
++          bit same = 1;
++          if (k < b) continue;
++          model.totals(b, k, s, t);
++          if (t[T_WORDS] < words_lo) words_lo = t[T_WORDS];
++          if (t[T_WORDS] > words_hi) words_hi = t[T_WORDS];
++          foreach (cut_totals[i])
++            if (t[cut_totals[i]][31:0] != values[i]) same = 0;
++          if (same) any = 1;
++        end
++    return any;
++  endfunction
++
++  // One trial. The lane takes the CMD write at edge h + 2 and answers at
++  // h + 3, which the AXI port answers at h + 5, where h is the edge of the
++  // write's AW and W handshake. axi_rst_n is asserted after_handshake axi_clk
++  // periods after h.
++  task automatic snapshot_cut(input int trial, input real after_handshake);
++    real period = 2 * core_period;
++    longint unsigned recorded[5];
++    longint unsigned after_rx[5];
++    longint unsigned values[5];
++    longint unsigned words_lo;
++    longint unsigned words_hi;
++    bit [31:0] again;
++    longint take_edge;
++    real handshake;
++    real assert_at;
++    real asserted;
++    bit sent;
++    bit zero;
++    bit explained;
++    int resp;
++    int first;
++    int cycle = int'($floor(after_handshake));
++    bit [31:0] status;
++    string what = $sformatf("SNAPSHOT write cut by axi_rst_n %.2f axi_clk periods after its handshake edge",
++                            after_handshake);
++
++    // Recorded values
++    cut_class = (7 * trial + 3) % 16;
++    cut_totals[3] = T_COUNT + cut_class;
++    cut_totals[4] = T_SQUARES + cut_class;
++    foreach (cut_totals[i]) cut_addresses[i] = address_of(cut_totals[i]);
++    agent.traffic(120);
++    agent.snapshot(0, T_COUNT, {what, ": recorded SNAPSHOT"});
++    cut_read(recorded);
++    if (!cut_explained(recorded, model.found_last_lo, model.found_last_hi, words_lo, words_hi))
++      fail($sformatf("%s: recorded SNAPSHOT of class %0d matches no word boundary:%s",
++                     what, cut_class, cut_list(recorded, recorded)));
++    foreach (recorded[i])
++      expect_true(recorded[i] != 0, $sformatf("%s: recorded %s is not 0", what, name_of(cut_totals[i])));
++
++    // Receive reset and relock
++    rx_reset_pulse(40, 0);
++    cut_read(after_rx);
++    foreach (after_rx[i])
++      expect_equal(after_rx[i], 0, $sformatf("%s: %s LO after rx_rst_n", what, name_of(cut_totals[i])));
++    agent.traffic(24, 40);
++
++    // The write and the reset
++    @(posedge axi_clk);
++    take_edge = axi_edges + 4;
++    handshake = axi_rise[axi_edges % 256] + 2 * period;
++    assert_at = handshake + after_handshake * period;
++    sent = assert_at > handshake + period;
++    first = model.stream.size() - 4;
++    resp = NONE;
++    fork
++      begin
++        // The top raises the request at h + 1 unless axi_rst_n came first
++        if (sent) begin
++          while (axi_edges < take_edge - 1) @(posedge axi_clk);
++          #0.1;
++          bus.csr_sel = 1;
++          bus.csr_write = 1;
++          bus.csr_addr = CMD;
++          bus.csr_wdata = 1;
++          bus.answer_edge = take_edge + 1;
++          @(posedge axi_clk);
++          expect_equal(axi_edges, take_edge, "edge that takes the cut write");
++          #0.1;
++          bus.csr_sel = 0;
++          bus.csr_write = 0;
++          bus.csr_addr = 0;
++          bus.csr_wdata = 0;
++          @(posedge axi_clk);
++          #0.05;
++          if (bus.csr_ack === 1) resp = (bus.csr_err === 1) ? SLVERR : OKAY;
++        end
++      end
++      begin
++        #(assert_at - $realtime);
++        axi_rst_n = 0;
++        asserted = $realtime;
++        #24;
++        axi_rst_n = 1;
++      end
++    join
++    repeat (4) @(posedge axi_clk);
++
++    // Read back once the command has settled
++    agent.wait_status(ST_CMD_BUSY, 0, 400, {what, ": CMD_BUSY falls"});
++    agent.read(STATUS, status);
++    expect_equal(status[ST_LOCKED], 1, {what, ": LOCKED through axi_rst_n"});
++    expect_equal(status[ST_RX_RESET], 0, {what, ": RX_RESET through axi_rst_n"});
++    cut_read(values);
++    agent.read(cut_addresses[0], again);
++    expect_equal(again, values[0], {what, ": WORDS LO read again"});
++
++    // Not performed (all 0) or a new SNAPSHOT taken after the relock
++    zero = 1;
++    foreach (values[i]) if (values[i] != 0) zero = 0;
++    explained = cut_explained(values, first, model.stream.size() + 1, words_lo, words_hi);
++    expect_true(recorded[0] > words_hi,
++                $sformatf("%s: recorded WORDS 0x%0h above any new one (0x%0h)", what, recorded[0], words_hi));
++    if (resp == SLVERR) fail({what, ": answered SLVERR"});
++    if (zero) dropped_in[cycle]++;
++    else if (explained) performed_in[cycle]++;
++    else
++      fail($sformatf("%s:%s read, expected all 0 or a new SNAPSHOT with WORDS LO 0x%08h to 0x%08h",
++                     what, cut_list(values, recorded), words_lo, words_hi));
++    if (asserted > handshake + 5 * period + SYNC_WINDOW_NS && !explained)
++      fail($sformatf("%s: write whose response was raised is not performed", what));
++  endtask
++
++  // Runs after test_axi_reset, on the lane that it leaves running. The
++  // assertion is swept from the handshake edge to one cycle past the AXI
++  // response, with most trials in the cycle after the edge that takes the
++  // write, where the lane's request stage holds it. Half of those lie in
++  // the first 0.52 ns of that cycle.
++  task automatic test_snapshot_cut();
++    int phases[6] = '{2, 4, 16, 6, 3, 3};
++    int n = 0;
++    string found = "";
++    agent.set_ctrl(0, 0, 1, 0);
++    agent.relock("start", 0);
++
++    // The first recorded WORDS must also lie above any count that the
++    // lane can reach after the relock
++    agent.traffic(300);
++
++    for (int cycle = 0; cycle < 6; cycle++)
++      for (int k = 0; k < phases[cycle]; k++) begin
++        real fraction = 0.05 + 0.618 * k + 0.37 * cycle;
++        fraction = fraction - $floor(fraction);
++        if (cycle == 2 && k < 8) fraction = 0.015 + 0.042 * k;
++        snapshot_cut(n, cycle + fraction);
++        n++;
++      end
++
++    for (int cycle = 0; cycle < 6; cycle++)
++      found = {found, $sformatf(" %0d:%0d/%0d", cycle, performed_in[cycle], dropped_in[cycle])};
++    $display("SNAPSHOT writes cut by axi_rst_n, cycle after the handshake:performed/not performed%s", found);
++  endtask
++
    task automatic test_commands();
      bit [7:0] holes[6] = '{8'h04, 8'h07, 8'h17, 8'h3F, 8'hC0, 8'hFF};
      bit [31:0] value;
-@@ -851,6 +1065,7 @@
+@@ -851,6 +1265,7 @@
      // CTRL and CMD refused while the receive side is in reset
      rx_rst_n = 0;
      lane.in_reset = 1;
@@ -475,15 +675,16 @@
      model.reset();
      #2;
      agent.read(STATUS, value);
-@@ -1679,6 +1894,7 @@
+@@ -1679,6 +2094,8 @@
      agent = new(port, lane);
      if (!$value$plusargs("test=%s", test)) test = "workload";
      if (test == "trigger_loads") limit_ns = 80000;
 +    if (test == "rx_reset") limit_ns = 100000;
++    if (test == "axi_reset") limit_ns = 80000;
      fork
        begin
          #(limit_ns);
-@@ -1691,7 +1907,10 @@
+@@ -1691,9 +2108,15 @@
        "workload":   test_workload();
        "pattern":    test_pattern();
        "rate":       test_rate();
@@ -493,8 +694,14 @@
 +        test_snapshot_reset();
 +      end
        "core_reset": test_core_reset();
-       "axi_reset":  test_axi_reset();
+-      "axi_reset":  test_axi_reset();
++      "axi_reset": begin
++        test_axi_reset();
++        test_snapshot_cut();
++      end
        "all_resets": test_all_resets();
+       "commands":   test_commands();
+       "random_start": test_workload();
 --- a/tb/phy_lane.sv
 +++ b/tb/phy_lane.sv
 @@ -27,8 +27,8 @@

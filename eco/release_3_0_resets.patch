@@ -76,21 +76,23 @@
  
    // SYMBOLS is always 48 times WORDS, so it is formed here
    assign symbols_checked = {words_snapshot[42:0], 5'd0} + {words_snapshot[43:0], 4'd0};
-@@ -209,9 +227,22 @@
+@@ -209,9 +227,24 @@
    end
  
    // Snapshot copies are only stable outside a command, so reads then are
 -  // refused. During a receive reset they read 0.
 +  // refused. A receive reset stops their clocks, so that they keep their
-+  // values, and they read 0 from the synchronizer's output until the next
-+  // SNAPSHOT. During a receive reset, as seen through the synchronizer,
++  // values, and they read 0 from the synchronizer's output until the
++  // receive side has taken a SNAPSHOT, as its busy flag shows. A command
++  // that a register reset removes before the receive side takes it leaves
++  // them at 0. During a receive reset, as seen through the synchronizer,
 +  // control writes are refused.
 +  logic snapshot_void;
 +
 +  always_ff @(posedge clock) begin
 +    if (rx_reset_seen) begin
 +      snapshot_void <= 1'b1;
-+    end else if (cmd_write && request_data[0]) begin
++    end else if (command_seen && command_data[0]) begin
 +      snapshot_void <= 1'b0;
 +    end
 +  end
@@ -101,7 +103,7 @@
    assign refused       = request_write ? write_refused : read_refused;
    assign ctrl_write    = request_valid && request_write && is_ctrl && !write_refused;
    assign cmd_write     = request_valid && request_write && is_cmd && !write_refused;
-@@ -227,7 +258,7 @@
+@@ -227,7 +260,7 @@
      end else begin
        csr_ack   <= request_valid;
        csr_err   <= request_valid && refused;
@@ -110,7 +112,7 @@
          csr_rdata <= register_value;
        end else begin
          csr_rdata <= 32'd0;
-@@ -240,6 +271,8 @@
+@@ -240,6 +273,8 @@
    // ------------------------------------------------------------------------
    // The value in flight is cleared only by the receive reset, so a register
    // reset alone never changes what the receive side may still be loading.
@@ -119,7 +121,7 @@
    always_ff @(posedge clock) begin
      if (!ctrl_reset_n) begin
        ctrl_value <= '0;
-@@ -267,7 +300,7 @@
+@@ -267,7 +302,7 @@
    end
  
    always_ff @(posedge clock) begin
@@ -128,7 +130,7 @@
        load_data <= '0;
      end else if (load_pending && !load_request && !load_seen) begin
        load_data <= ctrl_value;
-@@ -288,7 +321,7 @@
+@@ -288,7 +323,7 @@
    end
  
    always_ff @(posedge clock) begin

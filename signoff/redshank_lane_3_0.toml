@@ -144,7 +144,7 @@ reason = "control and command words, held from the request until its busy level 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_counters.*.snapshot", "u_stats.g_class[*].*.snapshot"]
-reason = "snapshot registers, read only while no command is in progress; their clocks run only in a command, so a reset leaves them as they were"
+reason = "snapshot registers, read only while no command is in progress; their clocks run only in a command, so a reset leaves them as they were, and they read as 0 from a receive reset until the receive side has taken a SNAPSHOT"
 
 # ------------------------------------------------------------------------------
 # Structure
