@@ -1378,7 +1378,8 @@ Registers                       Read by                In reset
 lane snapshot copies            lane register file     keep their values, since their clocks run
                                                        only in a SNAPSHOT. The register file
                                                        reads them as 0 from RX_RESET's rise until
-                                                       the next SNAPSHOT
+                                                       the receive side has taken the next
+                                                       SNAPSHOT
 CTRL, the control load and      lane register file,    cleared by the synchronized receive reset,
 command registers and the       receive side           at the axi_clk edge after RX_RESET rises
 status synchronizers
@@ -1411,11 +1412,11 @@ RX_RESET falls                  as section 6.7 and interface section 9      two 
                                 give it
 CTRL and CMD writes refused     while the receive reset is asserted, as     while RX_RESET reads 1
                                 RX_RESET shows it
-CTRL, LOCKED, RATE_BUSY,        at the first axi_clk edge after the         at the third axi_clk edge after the
-RATE_APPLIED and CMD_BUSY       assertion                                   assertion
-return to 0 under rx_rst_n
-snapshot reads give 0           while the receive reset is asserted, then   from RX_RESET's rise until the next
-                                from the copies, which the reset clears,    SNAPSHOT
+CTRL, LOCKED, RATE_BUSY,        at the first axi_clk edge after the         CTRL at the third axi_clk edge after the
+RATE_APPLIED and CMD_BUSY       assertion                                   assertion, and LOCKED, RATE_BUSY,
+return to 0 under rx_rst_n                                                  RATE_APPLIED and CMD_BUSY by that edge
+snapshot reads give 0           while the receive reset is asserted, then   from RX_RESET's rise until the receive
+                                from the copies, which the reset clears,    side has taken the next SNAPSHOT
                                 until the next SNAPSHOT
 ``smp_valid`` low               from a reset's assertion                    from the first core_clk edge after the
                                                                             assertion
@@ -1435,7 +1436,10 @@ whose handshake edge is followed by a core_rst_n assertion before the next
 core_clk edge reads CORE_RESET with OKAY after 2 axi_clk cycles. A CTRL or
 CMD write whose request reaches the lane in the first two axi_clk cycles of
 an rx_rst_n assertion, before RX_RESET reads 1, gets OKAY and is then undone
-by the reset, as a write made just before the assertion is. A HIST_CTRL
+by the reset, as a write made just before the assertion is. A SNAPSHOT
+write that axi_rst_n meets before its response is taken by the receive side
+or not, and the snapshot registers read 0 until the receive side has taken
+a SNAPSHOT. A HIST_CTRL
 write whose request the axi_clk side raised before axi_rst_n reached it is
 performed with the HIST_LANE and HIST_WORDS values written, and one whose
 request was not raised is not performed. ``smp_valid`` is the FIFO's valid
