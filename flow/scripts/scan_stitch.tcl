@@ -130,6 +130,82 @@ proc bands {insts count} {
     return $result
 }
 
+# Clock ports that reach a flop's clock pin, back through gates and clock
+# gates (their clock pin only), never through another register.
+proc clock_ports {inst} {
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {[dict exists $::clock_port_cache $clock_net]} {
+        return [dict get $::clock_port_cache $clock_net]
+    }
+    set ports {}
+    set seen {}
+    set nets [list $clock_net]
+    while {[llength $nets] > 0} {
+        set next {}
+        foreach net $nets {
+            if {$net eq "NULL" || [dict exists $seen [$net getName]]} {
+                continue
+            }
+            dict set seen [$net getName] 1
+            foreach bterm [$net getBTerms] {
+                lappend ports [$bterm getName]
+            }
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    continue
+                }
+                set driver [$iterm getInst]
+                set master [[$driver getMaster] getName]
+                if {[string match ICG* $master]} {
+                    lappend next [[$driver findITerm CLK] getNet]
+                } elseif {![regexp {^(S?DFF|SDF|DLL|DHL|ASYNC)} $master]} {
+                    foreach input [$driver getITerms] {
+                        if {[$input isInputSignal]} {
+                            lappend next [$input getNet]
+                        }
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+    dict set ::clock_port_cache $clock_net [lsort -unique $ports]
+    return [lsort -unique $ports]
+}
+set ::clock_port_cache {}
+
+# Moves the first and last flops of a chain that a clock of SCAN_END_CLOCKS
+# reaches to the chain's ends, so that scan_in and scan_out are timed
+# against the same clocks whatever the placement.
+proc keep_ends {ordered} {
+    set ends {}
+    set index 0
+    foreach flop $ordered {
+        foreach port [clock_ports $flop] {
+            if {$port in $::env(SCAN_END_CLOCKS)} {
+                lappend ends $index
+                break
+            }
+        }
+        incr index
+    }
+    if {[llength $ends] == 0} {
+        error "scan_stitch: no flop of a chain is clocked by $::env(SCAN_END_CLOCKS)"
+    }
+    set first [lindex $ends 0]
+    set last [lindex $ends end]
+    set head [lindex $ordered $first]
+    set tail [lindex $ordered $last]
+    if {$first != 0 || $last != [llength $ordered] - 1} {
+        puts "scan_stitch: chain ends moved from positions $first and $last of [llength $ordered]"
+    }
+    if {$first == $last} {
+        return [concat [list $head] [lreplace $ordered $first $first]]
+    }
+    set middle [lreplace [lreplace $ordered $last $last] $first $first]
+    return [concat [list $head] $middle [list $tail]]
+}
+
 # ------------------------------------------------------------------------------
 # Chain members
 # ------------------------------------------------------------------------------
@@ -190,7 +266,11 @@ foreach members [bands $scan_flops $chain_count] {
         incr latches
     }
 
-    foreach flop [serpentine $members $direction] {
+    set ordered [serpentine $members $direction]
+    if {[llength $lanes] == 0 && [info exists ::env(SCAN_END_CLOCKS)]} {
+        set ordered [keep_ends $ordered]
+    }
+    foreach flop $ordered {
         attach [$flop findITerm SI] $previous
         set previous [output_net $flop QN]
     }
