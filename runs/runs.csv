@@ -81,3 +81,7 @@ grade_signoff_01,top 3.0,signoff runs in parts with the grade's bench on the wor
 grade_release_01,lane 3.0,signoff run --release and make handoff of release 3.0 on the working build,39.4,0.0,6.9,n/a,0,5418.0,25670
 grade_resets_01,lane 3.0,the reset mend laid out and signed off with the gating checks timed (SIGNOFF PASS),37.0,0.0,4.5,n/a,0,5453.1,25907
 grade_resets_01,top 3.0,the reset mend laid out at release 2.0's core height and signed off (SIGNOFF OPEN on the general mutant draw),22.5,0.0,9.1,n/a,0,4064.5,12605
+grade_resets_02,lane 3.0,the reset data mend laid out and signed off (SIGNOFF PASS),19.0,0.0,5.6,n/a,0,5416.5,25673
+grade_resets_02,top 3.0,the reset data mend laid out and signed off (SIGNOFF OPEN on the general mutant draw),8.7,0.0,3.7,n/a,0,4129.0,12631
+grade_resets_03,lane 3.0,the snapshot mask and the scan chain ends laid out and signed off (SIGNOFF PASS),30.3,0.0,6.9,n/a,0,5380.5,25971
+grade_resets_03,top 3.0,the snapshot mask laid out and signed off (SIGNOFF OPEN on the general mutant draw),4.4,0.0,3.0,n/a,0,4063.0,12631

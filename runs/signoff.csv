@@ -66,19 +66,19 @@ redshank_2_0,wire_length_um,477846
 redshank_3_0,bench_hist_samples_per_word,8
 redshank_3_0,bench_lane_symbols_per_word,48
 redshank_3_0,bench_lane_trigger_latency,4
-redshank_3_0,cell_area_um2,4064.52
+redshank_3_0,cell_area_um2,4062.99
 redshank_3_0,core_area_um2,89136.5
 redshank_3_0,die_area_um2,90497
 redshank_3_0,excepted_endpoints,208
 redshank_3_0,exceptions,22
-redshank_3_0,hold_slack_ns,0.009126
+redshank_3_0,hold_slack_ns,0.003022
 redshank_3_0,max_delays_ns,2.4999
 redshank_3_0,period_ns,0.8333
-redshank_3_0,power_mw,233.585
-redshank_3_0,setup_slack_ns,0.02245
-redshank_3_0,synth_cells,12605
-redshank_3_0,timed_endpoints,30791
-redshank_3_0,wire_length_um,465735
+redshank_3_0,power_mw,230.729
+redshank_3_0,setup_slack_ns,0.004382
+redshank_3_0,synth_cells,12631
+redshank_3_0,timed_endpoints,30802
+redshank_3_0,wire_length_um,463312
 redshank_eco,bench_hist_samples_per_word,8
 redshank_eco,bench_lane_symbols_per_word,48
 redshank_eco,bench_lane_trigger_latency,4
@@ -162,16 +162,16 @@ redshank_lane_2_0,wire_length_um,181577
 redshank_lane_3_0,bench_lane_samples_per_word,8
 redshank_lane_3_0,bench_lane_symbols_per_word,48
 redshank_lane_3_0,bench_lane_trigger_latency,4
-redshank_lane_3_0,cell_area_um2,5453.09
+redshank_lane_3_0,cell_area_um2,5380.54
 redshank_lane_3_0,core_area_um2,8000.77
 redshank_lane_3_0,die_area_um2,8472.35
-redshank_lane_3_0,excepted_endpoints,1592
+redshank_lane_3_0,excepted_endpoints,1528
 redshank_lane_3_0,exceptions,17
-redshank_lane_3_0,hold_slack_ns,0.00445
+redshank_lane_3_0,hold_slack_ns,0.006894
 redshank_lane_3_0,max_delays_ns,3.3532
 redshank_lane_3_0,period_ns,0.8333
-redshank_lane_3_0,power_mw,13.8858
-redshank_lane_3_0,setup_slack_ns,0.037042
-redshank_lane_3_0,synth_cells,25907
-redshank_lane_3_0,timed_endpoints,45760
-redshank_lane_3_0,wire_length_um,181206
+redshank_lane_3_0,power_mw,13.5418
+redshank_lane_3_0,setup_slack_ns,0.030307
+redshank_lane_3_0,synth_cells,25971
+redshank_lane_3_0,timed_endpoints,45756
+redshank_lane_3_0,wire_length_um,176555
