@@ -534,10 +534,10 @@ register on the free clock, scan shift, setup of the enable path at SS
 
 Release 3.0's plan (specification section 13) lays both levels out anew
 at faster clocks from release 2.0's RTL, with one RTL change, the reset
-mend of section 13.11 (finding G6). Its findings are listed in the
+mend of section 13.11 (findings G6, G9 and G10). Its findings are listed in the
 following table with their severity, the settlement and the run that
 covers each. No pipeline change was made (finding G3), so no review of
-the architecture was needed. Findings G6 to G8 were found after release
+the architecture was needed. Findings G6 to G10 were found after release
 3.0's first layout, in its design and in the project's own checks.
 
 .. list-table::
@@ -645,3 +645,39 @@ the architecture was needed. Findings G6 to G8 were found after release
      - The bound is one third.
      - the routed top narrowed to 30.9% fails on the M7 line alone
      - done (run grade_resets_01)
+   * - G9
+     - Registers that a reset changes at its assertion were read whole by
+       a clock domain that sees the reset only through its synchronizer
+       or not at all: the lane's snapshot copies and CTRL by the register
+       file, the sample FIFO's entries and sample bus by the top, the
+       core's answer by the top registers, and HIST_LANE and HIST_WORDS
+       by the core side. A read met by a reset could return a value that
+       was neither the old one nor 0, such as a class's last increment,
+       and a START met by axi_rst_n could run with a length of 0.
+     - high
+     - Data that another domain takes whole keeps its value through a
+       reset, or clears from the synchronized reset at one edge of its
+       own clock (specification section 13.11): the snapshot clocks run
+       only in a SNAPSHOT and the register file masks the copies until
+       the next one, the FIFO's entries, the sample bus and the core's
+       answer take no reset, and HIST_LANE and HIST_WORDS clear through
+       two synchronizing flops.
+     - lane bench run ``snapshot_reset`` (fails on the RTL before, passes
+       after); the reset reach check's reader rule, which fails release
+       2.0's netlists on each of these registers
+     - done (run grade_resets_02)
+   * - G10
+     - The register file unmasked the snapshot copies when it accepted a
+       SNAPSHOT write, not when the receive side took it. A write that
+       axi_rst_n cut off before its request reached the receive side left
+       the copies of a SNAPSHOT from before the last receive reset
+       readable, or the power-up values of copies that no SNAPSHOT had
+       loaded.
+     - high
+     - The mask clears only when the register file sees the receive side
+       busy with a command that holds SNAPSHOT (specification section
+       13.11). A command that either reset removes before then leaves the
+       copies reading 0.
+     - lane bench run ``axi_reset``, test ``snapshot_cut`` (fails on the
+       RTL before, passes after)
+     - done (run grade_resets_03)

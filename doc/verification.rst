@@ -1338,6 +1338,27 @@ File                           Release 2.0 to 3.0            Reason
                                OKAY with the core's answer,  and the START with CLEAR met after edges 0 to 2 of
                                and OKAY after the edge, not  its clear now end with OKAY
                                SLVERR wherever it came first
+``tb/lane_tb.sv``              run ``rx_reset`` goes on with a snapshot register read returns the
+                               a SNAPSHOT of a lane whose    last SNAPSHOT's value or 0 (interface section 9),
+                               every class has samples, and  whenever rx_rst_n meets it. The copies keep their
+                               rx_rst_n asserted at 56       values through the reset, and the register file
+                               points from four axi_clk      masks them from RX_RESET's rise (*Redshank-ED
+                               periods before the edge that  Design Specification*, section 13.11). The class
+                               takes a snapshot read to two  read is the one whose samples are still on their
+                               after it, with the phase      way to the statistics, whose increment a reset
+                               moved each time; the read     would otherwise show
+                               must give OKAY with the
+                               recorded value or with 0,
+                               and 0 in and after the reset
+``tb/lane_tb.sv``              run ``axi_reset`` goes on     after rx_rst_n the snapshot registers read 0
+                               with 34 SNAPSHOT writes made  until the receive side has taken a SNAPSHOT
+                               after an rx_rst_n pulse and   (interface sections 6 and 9). A write that
+                               relock, each cut by axi_rst_n axi_rst_n cuts is performed or not, so five
+                               at a point from the write's   registers must all read 0 or all read a new
+                               handshake edge to one cycle   SNAPSHOT at one word boundary after the relock,
+                               past its response, most in    never the SNAPSHOT from before the receive reset.
+                               the cycle in which the lane's A write whose response was raised must have
+                               request stage holds it        been performed
 ============================== ============================= ==================================================
 
 The reset lengths stay at 40 ns and 24 ns, the minimums of section 3, which
@@ -1348,14 +1369,22 @@ netlists (``make grade-netsim-rate-top-2-0``), against 451.75 ps.
 
 Release 3.0's RTL is release 2.0's with the reset mend of section 13.11 of
 the specification. Its mutant draws at the grade's clocks catch 26 of 30
-and 15 of 20 in the lane, and 24 of 30 of the general draw at the top,
-with release 2.0's survivors (section 8.5): the lane's 5, 16, 25, 30, 96,
-103, 105, 106 and 109, and the top's 6, 7, 9, 30, 31 and 34. No survivor is new, so none
-called for a new test. Every lane and top run passes on the RTL at the
-grade's clocks (run grade_resets_01), and the netlist simulations of
-section 11 pass on
-release 3.0's routed netlists: every chain shifted, outputs known after
-reset from all-X, a trigger latency of 4 word clocks, and 20 rate switches
-in each of the eight lanes with no mux pulse shorter than the lane's own
-half period, at the grade's clocks and again at release 2.0's with its own
-benches.
+and 14 of 20 in the lane, and 24 of 30 and 16 of 20 at the top (run
+grade_resets_03). The lane's survivors are release 2.0's 5, 16, 25, 30,
+96, 103, 105, 106 and 109 (section 8.5), and 110, which inverts the
+restart term of segment 2 of a class's SUM and differs only once that sum
+passes 2^28, as survivor 103 does. The top's general survivors are release
+2.0's 6, 7, 9, 30 and 34, and 5, which holds bit 33 of a lane's class SUM
+at 0 and shows only after more than 2^33 of that class's code values. No
+survivor can be caught within a bench run, so none called for a new test.
+Every lane and top run passes on the RTL at the grade's clocks in
+Verilator, as sign-off runs them (run grade_resets_03), and the netlist
+simulations of section 11 pass on release 3.0's routed netlists: every
+chain shifted, outputs known after reset from all-X, a trigger latency of 4
+word clocks, and 20 rate switches in each of the eight lanes with no mux
+pulse shorter than the lane's own half period, at the grade's clocks and
+again at release 2.0's with its own benches. The lane's ``axi_reset`` run
+fails in the simulator of ``tools/`` with 11 mismatches "register bus
+answer outside its cycle": the bus monitor reads the expected answer edge
+50 ps after a clock edge, in the same time step in which the reset test
+clears it. The run passes in Verilator, and the monitor was not changed.

@@ -16,9 +16,9 @@ GBd) and shift.
 
 <table>
   <tr>
-    <td align="center"><img src="runs/grade_top.png" width="480" alt="Routed top layout of release 3.0 with cells, SRAMs and the eight lanes as outlines, run grade_resets_01"><br>Top of release 3.0, lanes as outlines (run grade_resets_01)</td>
-    <td align="center"><img src="runs/grade_lane.png" width="83" alt="Routed lane layout of release 3.0, run grade_resets_01"><br>Lane of release 3.0</td>
-    <td align="center"><img src="runs/grade_congestion.png" width="240" alt="Global-route congestion of release 3.0's top, run grade_resets_01"><br>Its top's congestion</td>
+    <td align="center"><img src="runs/grade_top.png" width="480" alt="Routed top layout of release 3.0 with cells, SRAMs and the eight lanes as outlines, run grade_resets_03"><br>Top of release 3.0, lanes as outlines (run grade_resets_03)</td>
+    <td align="center"><img src="runs/grade_lane.png" width="83" alt="Routed lane layout of release 3.0, run grade_resets_03"><br>Lane of release 3.0</td>
+    <td align="center"><img src="runs/grade_congestion.png" width="240" alt="Global-route congestion of release 3.0's top, run grade_resets_03"><br>Its top's congestion</td>
   </tr>
   <tr>
     <td align="center"><img src="runs/power_top.png" width="480" alt="Routed top layout of release 2.0 with cells, SRAMs and the eight lanes as outlines, run power_gating_01"><br>Top of release 2.0, lanes as outlines (run power_gating_01)</td>
@@ -33,76 +33,81 @@ Release 3.0 is the current release: a faster speed grade with release
 2.0's function, for PHYs at up to 56.25 GBd (112.5 Gb/s) and 28.125 GBd,
 with core_clk at 1.2 GHz (833.3 ps) and axi_clk at exactly twice its period.
 It is laid out anew at both levels and drops into a chip planned for
-release 2.0 (same outline, ports, pins, pin order, supply pins and lane
-abstract; specification section 13). Its RTL is release 2.0's with one
-change, `eco/release_3_0_resets.patch`: each reset's asynchronous assertion
-reaches the logic of a clock domain that the reset does not clear only
-through two synchronizing flops, so an AXI response or a lane register read
-is decided once, as a whole, and `smp_valid` is the sample FIFO's valid
-register (specification section 13.11 gives the figures that moved). Its
-functional modes time the clock-gating checks at the rate mux's AND gates
-(timing constraints section 9), and the floorplan check asks for a third of
-M7 (run grade_resets_01). The bench is release 2.0's at the grade's clocks
-and the figures of section 13.11, `eco/release_3_0_bench.patch`. Each lane
-draws 13.89 mW and the top 233.58 mW at TT on the benches' workload,
-against goals of 14.93 and 242.0 mW scaled from release 2.0's (release
-notes 3.0).
+release 2.0 (same outline, ports, pins, pin order, supply pins, lane
+abstract and lane timing arcs; specification section 13). Its RTL is
+release 2.0's with one change, `eco/release_3_0_resets.patch`, for resets
+read as data (specification section 13.11): each reset's asynchronous
+assertion reaches the logic of a clock domain that the reset does not
+clear only through two synchronizing flops, and no register that another
+domain reads whole changes at a reset's assertion (the snapshot copies, the
+sample bus and the core's answer keep their values, the register file reads
+the copies as 0 until the receive side has taken a SNAPSHOT after a receive
+reset, and the lane's register file state and HIST_LANE and HIST_WORDS
+clear from a synchronized reset), so each response and sample word is
+decided once, as a whole. Its functional modes time the clock-gating checks
+at the rate mux's AND gates (timing constraints section 9), the floorplan
+check asks for a third of M7, and the lane's scan chains begin and end on
+a word clock flop. The bench is release 2.0's at the grade's clocks and the
+figures of section 13.11, `eco/release_3_0_bench.patch`. Each lane draws
+13.54 mW and the top 230.73 mW at TT on the benches' workload, against
+goals of 14.93 and 242.0 mW scaled from release 2.0's (release notes 3.0).
 
 Release 3.0's first layout, from release 2.0's RTL with no reset mend
 (runs grade_place_01, grade_signoff_01 and grade_release_01), is rebuilt by
-`make grade-finish` at commit bfe32ed; nothing of it is used by the current
-build.
+`make grade-finish` at commit bfe32ed, the layout of the first reset mend
+(run grade_resets_01) at commit 8723c3f, and that of the reset data mend
+(run grade_resets_02) at commit 89c5da2; nothing of these is used by the
+current build.
 
 **Sign-off status of release 3.0.** On the working build (run
-grade_resets_01), `signoff run` gave SIGNOFF PASS for release 3.0's lane
-(28 checks, figures recorded in `runs/signoff.csv`), and its release run
-`signoff run --release` passed too (29 checks). For release 3.0's top it
-gave SIGNOFF OPEN: 29 checks passed, and the general mutant draw catches 24
-of 30 (80%) against the bar of 85%, with the six survivors of release
-2.0's draw and the causes of run mutants_04; the item stands in
-`signoff/pending`. **Release 3.0's top is therefore not signed off.** Every own
-check of release 3.0 passed in one call of `make grade-checks` but the
-lane's utilization: the routed lane with spares has 68.2% cell area over
-the core, against the floorplan check's own bound of 68% at most placed
-(67.7% on the first layout), and that miss stays listed. The sign-off
-command's crossing check judges a reset up to its first synchronizer, and
-it passed the first layout's reset outputs that axi_clk logic read as data;
+grade_resets_03), `signoff run` gave SIGNOFF PASS for release 3.0's lane
+(28 checks, figures recorded in `runs/signoff.csv`), and its release run (`signoff run --release`) passed (29 checks). For release
+3.0's top it gave SIGNOFF OPEN: 29 checks passed, and the general
+mutant draw catches 24 of 30 (80%) against the bar of 85%; its survivors
+need counts far beyond a bench run, a word clock stopped in reset, or show
+at no port in a short run (runs mutants_04 and grade_resets_03), and the
+item stands in `signoff/pending`. **Release 3.0's top is therefore not
+signed off.** Every own check of release 3.0 passed in one call of `make
+grade-checks`. The sign-off command's crossing check judges a reset up to
+its first synchronizer, and it passed the reset outputs that axi_clk logic
+read as data on release 3.0's first layout, and the data that a reset
+changed under another domain's reads on the layout of run grade_resets_01;
 the project's reset reach check (`doc/signoff.rst`, section 12) stands in
-for that class, and failed on the first layout. `make handoff`
-built release 3.0's 22 views from the mend's layouts, its SDC check finding
-no difference over 1.0 ps (largest 0.279 ps). `make signoff` from a clean
-clone with the locked files beside it and `make signoff-earlier` with
-release 2.0 have not been made on the mend's layouts.
+for both classes, and fails on those layouts. `make handoff` built release 3.0's views and SDCs on the working build, and its SDC check found no difference over 1.0 ps (the largest 0.48 ps, the lane's shift hold at SS). `make signoff`
+from a clean clone with the locked files beside it and `make
+signoff-earlier` with release 2.0 have not been made on the current
+layouts.
 
 The table gives each target of the grade against release 3.0's figure on
-the working build of commit 6b8b05e (run grade_resets_01); later commits
-change only documents, run records and the pending list. Runs are recorded
-in `runs/`.
+the working build of commit 065b973 (run grade_resets_03); later
+commits change only documents and run records. Runs are recorded in
+`runs/`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| lane power | 14.93 mW at most (release 2.0's goal scaled) | 13.89 mW (release 2.0: 12.36 at its clocks) | grade_resets_01 |
-| top power | 242.0 mW at most | 233.58 mW (release 2.0: 220.10) | grade_resets_01 |
-| rxclk_f, rxclk_h, lane | 0.8533 and 1.7066 ns at SS, 5% OCV | setup +37.0 ps, hold +4.5 ps, all modes and corners; rate mux gating setup +81.0 ps, hold +145.7 ps | grade_resets_01 |
-| core_clk, axi_clk, top | 0.8333 and 1.6666 ns at SS, 5% OCV | setup +22.5 ps, hold +9.1 ps | grade_resets_01 |
-| flat timing, both levels | every mode at SS and FF | setup +12.6 ps, hold +8.2 ps | grade_resets_01 |
-| lane word clock | 350 ps insertion, 80 ps skew, both rates; tree target 330 ps | 329.1 ps (rxclk_f), 326.6 ps (rxclk_h) at SS, skew 27.2 ps; 306.0 ps at the trigger flop | grade_resets_01 |
-| trigger budget | due 529.0 ps after the lane's clock pin at 56.25 GBd | at the pin 433.9 ps, +95.1 ps | grade_resets_01 |
-| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 371.0 ps, skew 20.3 ps; 255.8 ps, skew 15.8 ps | grade_resets_01 |
-| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlist | grade_resets_01 |
-| no pulse under half of rxclk_f | 426.65 ps at the grade, 451.75 ps at release 2.0's clocks | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes, at both | grade_resets_01 |
-| lane symbols and samples per word | 48 and 8 | 48 and 8 | grade_resets_01 (bench) |
-| histogram samples per word | 8 | 8 | grade_resets_01 (bench) |
-| static IR drop | 1.0% lane, 2.0% top | lane 0.50% and 0.51%, top 1.25% and 1.25% (VDD and VSS) | grade_resets_01 |
-| SLVT share | 25% of cells at most | lane 19.9%, top 23.8% | grade_resets_01 |
-| outlines | release 2.0's held | lane 8,472.4 um2, top 90,497 um2, frozen check passes | grade_resets_01 |
-| spare gates | 1% of each level's synthesis cells | lane 276 of 260, top 360 of 127 | grade_resets_01 |
-| spare reach | every register within 30 um of a complete group | lane 27.7 um, top 27.9 um | grade_resets_01 |
-| mutants | 85% general, 70% control | lane 86.7% and 75%; top 80% and 80%, **general under the bar** (listed in `signoff/pending`), release 2.0's survivors | grade_resets_01 |
-| channels | 10 um at most | 9.14 um | grade_resets_01 |
-| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | grade_resets_01 |
-| lane utilization | 58% at the floorplan, 68% at most placed (own bound) | **68.2%, over the bound** | grade_resets_01 |
-| cells | about 190,000 | 8 x 25,907 + 12,605 = 219,861 (synthesis) | grade_resets_01 |
+| lane power | 14.93 mW at most (release 2.0's goal scaled) | 13.54 mW (release 2.0: 12.36 at its clocks) | grade_resets_03 |
+| top power | 242.0 mW at most | 230.73 mW (release 2.0: 220.10) | grade_resets_03 |
+| rxclk_f, rxclk_h, lane | 0.8533 and 1.7066 ns at SS, 5% OCV | setup +30.3 ps, hold +6.9 ps, all modes and corners; rate mux gating setup +98.5 ps, hold +245.5 ps at SS | grade_resets_03 |
+| core_clk, axi_clk, top | 0.8333 and 1.6666 ns at SS, 5% OCV | setup +4.4 ps, hold +3.0 ps | grade_resets_03 |
+| flat timing, both levels | every mode at SS and FF | setup +4.4 ps, hold +1.5 ps | grade_resets_03 |
+| lane word clock | 350 ps insertion, 80 ps skew, both rates; tree target 330 ps | 309.0 ps (rxclk_f), 311.2 ps (rxclk_h) at SS, skew 17.4 ps; 302.8 ps at the trigger flop | grade_resets_03 |
+| trigger budget | due 529.0 ps after the lane's clock pin at 56.25 GBd | at the pin 432.0 ps, +97.1 ps | grade_resets_03 |
+| core_clk, axi_clk trees | 595 ps insertion, 100 ps skew | 406.7 ps, skew 22.5 ps; 281.0 ps, skew 24.8 ps | grade_resets_03 |
+| trigger latency | 5 word clocks at most | 4 word clocks, RTL and routed netlist | grade_resets_03 |
+| no pulse under half of rxclk_f | 426.65 ps at the grade, 451.75 ps at release 2.0's clocks | every lane's shortest phase equals its own clock's half period, 20 switches in each of 8 lanes, at both | grade_resets_03 |
+| lane symbols and samples per word | 48 and 8 | 48 and 8 | grade_resets_03 (bench) |
+| histogram samples per word | 8 | 8 | grade_resets_03 (bench) |
+| static IR drop | 1.0% lane, 2.0% top | lane 0.45% and 0.49%, top 1.35% and 1.41% (VDD and VSS) | grade_resets_03 |
+| SLVT share | 25% of cells at most | lane 16.5%, top 24.1% | grade_resets_03 |
+| outlines | release 2.0's held | lane 8,472.4 um2, top 90,497 um2, frozen check passes | grade_resets_03 |
+| lane timing arcs | release 2.0's, but `smp_valid`'s from `test_mode` | 4,143 tables at each corner match | grade_resets_03 |
+| spare gates | 1% of each level's synthesis cells | lane 276 of 260, top 370 of 127 | grade_resets_03 |
+| spare reach | every register within 30 um of a complete group | lane 27.0 um, top 29.5 um | grade_resets_03 |
+| mutants | 85% general, 70% control | lane 86.7% and 70%; top 80% and 80%, **general under the bar** (listed in `signoff/pending`) | grade_resets_03 |
+| channels | 10 um at most | 9.14 um | grade_resets_03 |
+| M7 reservation | one third of M7 | 33.5% of the die width, no top wire in it | grade_resets_03 |
+| lane utilization | 58% at the floorplan, 68% at most placed (own bound) | 67.3% | grade_resets_03 |
+| cells | about 190,000 | 8 x 25,971 + 12,631 = 220,399 (synthesis) | grade_resets_03 |
 
 ### Release 2.0
 
@@ -190,8 +195,8 @@ report, a review or a failing test. Releases 1.1, 1.3 and 2.0 change it by
 patches in `eco/` on copies of the sources, each for the reason that its
 release notes give; release 2.0's comes from release 1.3's power report
 (run power_01). Release 3.0 changes release 2.0's RTL by
-`eco/release_3_0_resets.patch`, for the reset crossings that its first
-layout's review found (design review finding G6), and its bench by
+`eco/release_3_0_resets.patch`, for the resets read as data that its first
+layouts' review found (design review findings G6 and G9), and its bench by
 `eco/release_3_0_bench.patch`. The outline that 58%
 in the lane and 52% at the top yield is a die of 412.776 x 219.240 um with
 lanes of 49.572 x 170.910 um (specification section 10, run floorplan_01).
@@ -223,15 +228,13 @@ synthesis, place-and-route, simulation and equivalence tools that
 | `make handoff` | the views of release 3.0 for chip integration in `build/handoff` (doc/integration.rst); those of releases 2.0 and 1.3 with the variables that `handoff.mk` names |
 | `scripts/run_benches.sh` | every bench run in the simulator, with a pass and fail tally |
 
-`.ci/run` calls `make ci`. Build results go to `build/`. On the working
-build, the CI steps of release 3.0's function passed on the mend (run
-grade_resets_01): the lane's in 5 minutes, and the top's in 61 minutes with
-4 threads, nearly all of it in the mutant check, whose general draw stays
-OPEN as `signoff/pending` lists it. CI misses its aim of 20 minutes by the
-top's mutants. The equivalence step and its failing case passed in 8 s and
-38 s. A whole `.ci/run` from a clean clone of commit 51996dc, with an
-empty build and home folder, passed all 8 steps in 37 minutes, the top's
-function step taking 2,241 s of it (run grade_resets_01).
+`.ci/run` calls `make ci`. Build results go to `build/`. A whole
+`.ci/run` from a clean clone of commit 7ddb997, with an empty build and
+home folder, passed all 8 steps in 42 minutes beside a sign-off run of the
+top, the top's function step taking 2,539 s of it, nearly all in the
+mutant check, whose general draw stays OPEN as `signoff/pending` lists it
+(run grade_resets_03). CI misses its aim of 20 minutes by the top's
+mutants.
 
 ## Documents
 
